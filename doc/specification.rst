@@ -1,0 +1,339 @@
+Mirepoix-ECF specification
+==========================
+
+Mirepoix-ECF is the electron-photon cluster finder of a Level-1 calorimeter
+trigger chip. Each of its tiles takes one barrel region of 15 x 20 crystals per
+bunch crossing and finds five clusters in it, one in each six-cycle pass. The
+top stages the input streams, locks the crossing phase, distributes the
+crossing start and the configuration, and merges the cluster words of all
+tiles onto two output lanes. The block is an ASAP7 hard macro with no SRAMs,
+clocked at 1.2024 GHz (831.67 ps), which is 30 times the 40.079 MHz crossing
+rate. Ports, registers and the outcome of colliding requests are given in the
+Mirepoix-ECF interface document.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - name
+   * - hardened tile, ``NUM_TILES`` instances
+     - module and sign-off name ``ecf_tile``, instance ``tile[i].u_tile``
+   * - top level
+     - module and sign-off name ``ecf_top``
+   * - core clock, 831.67 ps
+     - port and SDC clock ``clk``
+   * - fabric clock, 4.0 ns, asynchronous to ``clk``
+     - port and SDC clock ``hclk``, top only
+   * - modes
+     - ``func``, and ``shift`` (both clocks at 10 ns, ``scan_en`` and
+       ``test_mode`` at 1)
+   * - tile count
+     - parameter ``NUM_TILES`` of ``ecf_top``, 12 planned, 8 to 12 allowed
+
+Crystal conventions
+-------------------
+
+A crystal is addressed by eta (0 to 14) and phi (0 to 19), and its index is
+``eta*20 + phi``. Input word ``w`` (0 to 29) of a crossing holds eta row
+``w/2`` and phi ``10*(w%2)`` to ``10*(w%2)+9``, with crystal ``k`` of the word
+in bits ``[10k+9:10k]``. Each ET is an unsigned 10-bit number.
+
+Cluster finding
+---------------
+
+A tile processes one region in five passes. Each pass finds one seed among the
+crystals that are not masked, masks the 3 x 5 window around it, and sums the
+cluster around it.
+
+Seed search
+~~~~~~~~~~~
+
+The seed is the unmasked crystal with the largest ET. Among crystals of equal
+ET the lowest index wins, which is the lowest eta first and then the lowest
+phi. The search eliminates candidates two ET bits per step, most significant
+pair first, in five steps. At step ``s`` (0 to 4) every candidate presents the
+pair ``v = ET[9-2s:8-2s]``, and three OR trees over the candidates give
+``any3`` (some candidate has ``v`` = 3), ``any2`` (some has ``v`` at least 2)
+and ``any1`` (some has ``v`` at least 1). A candidate survives the step when
+
+``c' = c & (~any3 | v == 3) & (~any2 | v[1]) & (~any1 | v != 0)``
+
+so exactly the candidates whose pair equals the largest pair survive. The
+largest pairs of the five steps, most significant first, form the seed ET.
+After the fifth step the lowest-index survivor is the seed.
+
+Masking
+~~~~~~~
+
+At the start of a region no crystal is masked, and every crystal is a
+candidate of pass 0. After each pick the 3 x 5 window around the seed
+``(e, p)``, which is eta ``e-1`` to ``e+1`` and phi ``p-2`` to ``p+2``, is
+masked, clipped at the region's edges. The window is masked whether or not
+the seed passes the threshold. The candidates of the next pass are the
+crystals that are not masked. The mask only removes crystals from later seed
+searches; it never changes a sum.
+
+Sums and strips
+~~~~~~~~~~~~~~~
+
+For the seed ``(e, p)`` over the rows ``e-1`` to ``e+1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - sum
+     - crystals
+   * - ``core_sum``
+     - phi ``p-2`` to ``p+2``
+   * - ``lower_sum``
+     - phi ``p-7`` to ``p-3``
+   * - ``upper_sum``
+     - phi ``p+3`` to ``p+7``
+
+Crystals outside the region add zero, and sums use the stored ETs whether or
+not a crystal is masked. A strip joins when ``8 * strip_sum >= factor *
+core_sum``, where ``factor`` is the 3-bit strip factor. The cluster ET is
+``core_sum`` plus each joined strip, saturated at 4,095. The sums are exact:
+a strip sum is at most 15 x 1,023 = 15,345, so ``8 * strip_sum`` fits 17 bits,
+as does ``factor * core_sum``.
+
+Cluster valid
+~~~~~~~~~~~~~
+
+A cluster is valid when the seed ET is at or above the seed threshold and its
+region is not in error. A region is in error when one of its 30 words arrives
+with ``valid`` low, when its stream's marker is low with word 0, or when the
+marker is high with any other word. The word is written to the region store
+in every case, so the fields of a word in error are still computed from the
+data that arrived.
+
+Configuration
+~~~~~~~~~~~~~
+
+A region uses one seed threshold and one strip factor throughout. Each tile
+keeps two copies. The arrival copy is taken from ``cfg_threshold`` and
+``cfg_factor`` with word 0 of a region. It moves to the processing copy when
+that region's passes start, which is before the next crossing start can
+overwrite the arrival copy. The processing copy of the threshold is compared
+at each pick, and the factor travels with each pass into the window summer,
+because the summer of pass 4 overlaps the next region.
+
+Tile pipeline
+-------------
+
+Cycles are counted from cycle ``A``, in which the tile input register holds
+word 0 of a region and the registered crossing start. Word ``w`` is in the
+input register in cycle ``A+w`` and is written to its slot of the arrival bank
+at the end of that cycle. Regions alternate between the two banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cycle
+     - action
+   * - ``A`` to ``A+29``
+     - words written to the arrival bank, region error accumulated, arrival
+       copy of the configuration taken in ``A``
+   * - end of ``A+29``
+     - processing copy loaded, mask cleared, every crystal made a candidate,
+       ``slice`` loaded with pair 0 (word 29's crystals from the input
+       register, the others from the bank)
+   * - ``A+30+6p+s``, ``s`` = 0 to 4
+     - pass ``p``, elimination step ``s``; ``slice`` loaded with pair
+       ``s+1`` for the next step
+   * - ``A+30+6p+5``
+     - pick: lowest-index survivor, threshold check, 3 x 5 mask, candidates
+       of the next pass loaded, ``slice`` loaded with pair 0 for the next pass
+   * - ``P+1`` to ``P+3``, with ``P`` the pick cycle
+     - one selected eta row (20 crystals, 200 bits) of the pass's bank
+       registered per cycle, the valid rows from the lowest up
+   * - ``P+2`` to ``P+4``
+     - each registered row shifted by phi and its three five-crystal groups
+       added to the core, lower and upper sums
+   * - ``P+5``
+     - strip rule and saturation
+   * - ``P+6``
+     - formatter: the cluster word registered at the tile output, with
+       ``out_valid`` high for the first cycle (``A+42+6p``)
+
+The two ET bits of every crystal for a step are registered one step ahead in
+``slice``, because a 10:1 select over two banks and five bit pairs inside the
+loop would cost about 280 ps that the loop does not have. For pass 0 the
+slices of word 29 come from the tile input register in the cycle of its bank
+write.
+
+The seed finder has moved to the other bank when the summer reads pass 4's
+rows, and that bank receives the next-but-one region, row 0 first, from
+``A+60`` on. Row ``r`` is rewritten at the end of ``A+60+2r`` at the earliest.
+The summer reads its first row in ``A+60`` and the ``k``-th in ``A+59+k``, so
+its reads are never later than the rewrite. No stage may be added ahead of the
+first row read, since row 0 has no margin.
+
+Tile output
+~~~~~~~~~~~
+
+The word of pass ``p`` leaves the tile output register in cycles ``A+42+6p``
+to ``A+47+6p``, with ``out_valid`` high in the first of them. ``out_error``
+toggles at the end of ``A+29`` when the region is in error.
+
+Top
+---
+
+Stream staging
+~~~~~~~~~~~~~~
+
+Every stream passes the same top registers: the pin register, then one
+pipeline stage that also carries the crossing start, the configuration and
+the tile reset. All tiles therefore run in lockstep on one crossing start.
+Every tile word passes two register stages on its way to the merge.
+
+Crossing phase
+~~~~~~~~~~~~~~
+
+The crossing phase (0 to 29) is kept at the pin-register stage. A stream's
+marker counts in a cycle when its pin register holds ``valid`` and ``bx0``
+high, and a marker majority is a count above ``NUM_TILES / 2`` (7 of 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - state
+     - rule
+   * - unlocked (after a core reset)
+     - the first cycle with a marker majority locks the phase: that cycle is
+       phase 0 and gives a crossing start
+   * - locked
+     - the phase counts 0 to 29 on its own, and phase 0 gives a crossing start
+       when the last start is at least 30 cycles old
+   * - candidate phase
+     - a majority in a cycle other than phase 0 makes that phase the
+       candidate. Each later crossing with a majority at the candidate phase
+       counts one more, and a crossing without one clears the count
+   * - phase move
+     - the third consecutive crossing with a majority at the candidate phase
+       makes that cycle phase 0. Its start is given only if the last start is
+       at least 30 cycles old, so the first start at the new phase normally
+       comes 30 cycles later
+   * - lock lost
+     - while locked, a phase 0 without a marker majority sets ``LOCK_LOST``
+
+Crossing starts are never less than 30 cycles apart. A start is forwarded to
+the tiles only while the core's synchronized copy of ``RUN`` is 1, and then
+every tile starts a region with it. Each tile checks its own stream's valid
+and marker against the start.
+
+Configuration capture
+~~~~~~~~~~~~~~~~~~~~~
+
+The core captures the seed threshold and strip factor from the AHB registers
+in the cycle after its synchronized copy of ``RUN`` rises. AHB writes to
+CONFIG are refused while ``RUN`` is set, so the captured bits are stable. A
+new capture reaches the tiles only with a forwarded crossing start, and each
+tile takes it with word 0 of the region that starts there.
+
+Merge
+~~~~~
+
+In phase ``j`` (0 to 5) of each pass, lane 0 carries ``tile[2j]`` and lane 1
+``tile[2j+1]``. The merge starts its six phases when the word of tile 0
+arrives with its valid, so a crossing's 60 words leave in pass order over 30
+cycles, and ``clu_bx0`` marks the pair of phase 0 of pass 0.
+
+Status
+~~~~~~
+
+Tile errors reach the ``hclk`` status register as toggles through two-flop
+synchronizers and edge detectors, as does ``LOCK_LOST``. A synchronized copy
+of the core reset also enters the ``hclk`` domain. While either reset is
+asserted and for three ``hclk`` cycles after, each edge detector's reference
+flop follows its synchronizer and reports no edge, so a reset of one domain
+alone raises no error. ``CORE_IDLE`` is high when no crossing start has been
+forwarded in the last 80 core cycles, which is longer than the 75 cycles from
+a forwarded start to the region's last cluster word.
+
+Latency
+-------
+
+Cycle ``X`` is the cycle in which word 29 of a crossing is on ``xtal_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - cycles
+     - ends in
+   * - pin register and top pipeline stage
+     - 2
+     - ``X+2``
+   * - tile input register (word 29, cycle ``A+29``)
+     - 1
+     - ``X+3``
+   * - five passes
+     - 30
+     - ``X+33``
+   * - pass 4 window sum and formatter
+     - 7
+     - ``X+40``
+   * - top output pipeline
+     - 2
+     - ``X+42``
+   * - merge over six phases and output register
+     - 6
+     - ``X+48``
+   * - last input word to last cluster word
+     - 48
+     - bound 52
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - settings
+   * - ``func``
+     - 831.67 ps
+     - 4.0 ns
+     - ``scan_en`` = 0 and ``test_mode`` = 0 by case analysis
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis
+
+The two clocks are asynchronous. Only three kinds of signal cross between
+them: ``RUN`` into the core through a two-flop synchronizer; the captured
+threshold and factor, which are qualified by that synchronizer and stable
+while ``RUN`` is set; and the status toggles and levels into the ``hclk``
+domain through two-flop synchronizers.
+
+Resets
+------
+
+``rst_n`` passes a two-flop synchronizer in the ``clk`` domain, and its
+synchronized copy resets every core register that needs a reset, synchronously.
+``hresetn`` is released by the AHB system on an ``hclk`` edge, so it resets the
+AHB slave synchronously and directly, under the 2.0 ns input budget, without a
+synchronizer. Datapath registers (region banks, slices, sums and cluster words)
+have no reset, and valid bits guard them. In ``shift`` mode ``test_mode``
+bypasses the reset synchronizers.
+
+The minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles
+for ``hresetn``. The core reset takes 4 ``clk`` cycles to reach every tile
+register (synchronizer, pipeline stage, tile port register) and must last at
+least three ``hclk`` cycles (12 ns, 15 ``clk`` cycles) to be seen by the
+``hclk`` domain's copy; 32 cycles (26.6 ns) covers both with margin. The AHB
+slave needs one ``hclk`` edge, and the edge detectors' hold of three cycles
+follows the release, so 8 cycles leave margin for a fabric that releases
+``hresetn`` late.

@@ -1,0 +1,80 @@
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.83167
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.port]]
+name = "xtal_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clu_*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_cycles_per_region"
+max = 30
+
+[[goal]]
+figure = "bench_passes_per_region"
+min = 5
+max = 5
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 52
+
+[[goal]]
+figure = "bench_mismatches"
+max = 0
