@@ -1,0 +1,124 @@
+Mirepoix-ECF design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each row gives a case that failed on the
+plan, its severity, the fix that the specification now carries, and the test
+or run that covers it. Rows R1 to R9 come from the first review of the plan,
+and S1 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With ``scan_en`` registered at the tile port, that flop sits in a chain
+       during shift. Whenever it shifts a 0 the 60 bank clock gates lose
+       their test enable, and about 6,000 bank flops miss shift edges.
+     - ``scan_en``, ``test_mode`` and the scan ports are not registered in
+       the tile. ``scan_en`` is buffered as a tree, timed at 100 MHz in
+       ``shift`` and held at 0 by case analysis in ``func``.
+     - scan shift simulation through every chain of both levels
+   * - R2
+     - high
+     - A 10:1 slice select (two banks by five bit pairs) inside the
+       elimination loop put the loop at about 1,095 ps in LVT and 886 ps in
+       SLVT, against about 741 ps available at SS with OCV.
+     - A 2-bit ``slice`` register per crystal is loaded one step ahead. Word
+       29's slices come from the tile input register. The loop's cells are
+       SLVT.
+     - placed timing at SS, and the loop report for every tile instance
+   * - R3
+     - high
+     - Row select, shift and add in one cycle was about 954 ps in LVT.
+       Retiming the row select moves pass 4's reads one cycle later, and a
+       pass-4 seed at eta 0 or 1 then sums row 0 of region N+2.
+     - The summer registers one row per cycle in the three cycles after the
+       pick, adds a cycle later and applies the strip rule in its own cycle.
+       It takes six cycles and the latency becomes 48 of 52.
+     - testbench run with a pass-4 seed at eta 0 and a different row 0 two
+       regions later, and the workload's latency figure
+   * - R4
+     - high
+     - With ``hresetn`` through a two-flop synchronizer, a ``RUN`` write in
+       the first ``hclk`` cycle after release met a slave still in reset. It
+       completed OKAY and was lost.
+     - The AHB slave is reset synchronously by ``hresetn`` itself, which the
+       AHB system releases on an ``hclk`` edge, under the 2.0 ns input
+       budget. Only the copy into the other domain is synchronized.
+     - testbench access in the first ``hclk`` cycle after ``hresetn`` rises,
+       and a crossing start in the first ``clk`` cycle after the core reset
+   * - R5
+     - high
+     - ``RUN`` = 1 written and a threshold written right behind it. The
+       ERROR decision saw the old ``RUN`` = 0 and answered OKAY, so the
+       threshold changed after the core had captured it. The other order
+       gave a false ERROR.
+     - The ERROR decision uses the ``RUN`` value that the transfer in its
+       data phase will leave.
+     - testbench run with both orders back to back
+   * - R6
+     - medium
+     - ``RUN`` cleared, threshold rewritten and ``RUN`` set within about
+       12 ns. The core took the new threshold during pass 1 of a region in
+       flight, so its passes used two thresholds.
+     - A new capture is forwarded only with a crossing start. Each tile
+       copies the configuration for each region and carries it with each
+       pass into the summer. A core-idle status bit is added.
+     - testbench run that reconfigures during every pass of a region
+   * - R7
+     - medium
+     - Tile 7's error toggle stood at 1 and software had cleared its status
+       bit. A core reset alone returned the toggle to 0, and the ``hclk``
+       edge detector set the bit again. A fabric reset alone did the reverse.
+     - A synchronized copy of the core reset enters the ``hclk`` domain.
+       While either reset is asserted and for three ``hclk`` cycles after,
+       each reference flop follows its synchronizer and reports no edge.
+     - testbench resets of each domain alone after odd and even error counts
+   * - R8
+     - medium
+     - The crossing phase followed stream 0 alone. One spurious marker on it
+       restarted all tiles, and a one-word slip of stream 0 flagged every
+       other stream until reset.
+     - The phase locks on a majority of the markers, runs on its own, and
+       moves only after three consecutive crossings agree on a new phase.
+       Starts are at least 30 cycles apart, and lock loss is a status bit.
+     - testbench run with a spurious marker, a slipped stream and a silent
+       stream 0
+   * - R9
+     - medium
+     - The top's cells (about 2,600 to 3,000 um2) fill about 6.5 um of band
+       at 62%, but the north-west streams need about 16 um of tracks, so one
+       band sized for wiring left the top near 35%.
+     - Each band is a placeable strip sized for 62% beside a plain channel of
+       at most 10 um sized by its track count. The north-west streams may be
+       split between the spine and the channel between rows 2 and 3.
+     - floorplan check in CI (placeable utilization, channel widths), and the
+       top's global-route overflow
+   * - S1
+     - medium
+     - Region N arrives with threshold 100. ``RUN`` is cleared, the threshold
+       set to 200 and ``RUN`` set, so the core captures 200 before cycle 30.
+       The start of region N+1 forwards 200 in the cycle in which N's passes
+       begin. With one copy per tile taken at each crossing start, N is
+       judged with 200, although it arrived under 100.
+     - Each tile keeps an arrival copy, taken with word 0, and a processing
+       copy, loaded from it when that region's passes start, one cycle
+       before the next start can overwrite the arrival copy.
+     - testbench reconfiguration run, with the new capture forwarded at the
+       start that coincides with the first pass of the region in flight
+
+The review also worked these cases through the plan and found them sound: the
+elimination rule and tie order against a brute-force search on random
+regions, the word layout and crystal index, the window, strip and saturation
+arithmetic (a strip sum times 8 fits 17 bits), the 30-cycle throughput, the
+tile area at 62%, 1,226 south pins against about 3,500 M5 tracks, M7 wiring
+over tiles 0 and 1, the pick-and-mask path (about 565 ps in LVT), the IR-drop
+split, 20 chains of at most 400 flops per tile, and the sign-off capacity per
+level.
