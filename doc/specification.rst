@@ -97,7 +97,9 @@ For the seed ``(e, p)`` over the rows ``e-1`` to ``e+1``:
 
 Crystals outside the region add zero, and sums use the stored ETs whether or
 not a crystal is masked. A strip joins when ``8 * strip_sum >= factor *
-core_sum``, where ``factor`` is the 3-bit strip factor. The cluster ET is
+core_sum``, where ``factor`` is the 3-bit strip factor. A strip that lies
+wholly outside the region has a sum of 0, so it joins only with a factor or a
+``core_sum`` of 0, and then adds nothing. The cluster ET is
 ``core_sum`` plus each joined strip, saturated at 4,095. The sums are exact:
 a strip sum is at most 15 x 1,023 = 15,345, so ``8 * strip_sum`` fits 17 bits,
 as does ``factor * core_sum``.
@@ -224,9 +226,18 @@ high, and a marker majority is a count above ``NUM_TILES / 2`` (7 of 12).
    * - lock lost
      - while locked, a phase 0 without a marker majority sets ``LOCK_LOST``
 
+A majority is a count ``n`` with ``2n > NUM_TILES`` (5 of 8, 6 of 10, 7 of
+12). The first majority at a new phase counts one, so the move comes in the
+third crossing that shows it. A majority at another phase while a candidate is
+counting replaces the candidate with a count of one, and a majority at phase 0
+leaves the candidate as it is. Every start that the phase gives counts as the
+last start for the 30-cycle rule, whether or not it is forwarded. A normal
+move therefore sets ``LOCK_LOST`` at the two old phase 0 cycles before it.
+Stream words between the old and the new phase belong to no region.
+
 Crossing starts are never less than 30 cycles apart. A start is forwarded to
-the tiles only while the core's synchronized copy of ``RUN`` is 1, and then
-every tile starts a region with it. Each tile checks its own stream's valid
+the tiles only while the core's synchronized copy of ``RUN`` is 1 in the start
+cycle, and then every tile starts a region with it. Each tile checks its own stream's valid
 and marker against the start.
 
 Configuration capture
@@ -244,7 +255,9 @@ Merge
 In phase ``j`` (0 to 5) of each pass, lane 0 carries ``tile[2j]`` and lane 1
 ``tile[2j+1]``. The merge starts its six phases when the word of tile 0
 arrives with its valid, so a crossing's 60 words leave in pass order over 30
-cycles, and ``clu_bx0`` marks the pair of phase 0 of pass 0.
+cycles, and ``clu_bx0`` marks the pair of phase 0 of pass 0. A lane that is
+not valid carries 0. The first pair of a crossing leaves 48 cycles after word
+0 of the crossing is on ``xtal_data``.
 
 Status
 ~~~~~~
