@@ -1,0 +1,65 @@
+module ecf_config (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       run_register,
+  input  logic [9:0] threshold_register,
+  input  logic [2:0] factor_register,
+  input  logic       start,
+  output logic       run,
+  output logic [9:0] threshold,
+  output logic [2:0] factor,
+  output logic       core_idle
+);
+
+  localparam logic [6:0] IDLE_CYCLES = 7'd80;
+
+  logic       run_sync;
+  logic       capture;
+  logic [6:0] busy_count;
+
+  // run enable
+  ecf_sync2 u_run_sync (
+    .clk (clk),
+    .d   (run_register),
+    .q   (run_sync)
+  );
+
+  // starts wait for the delayed copy, so that the first one already carries the new capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= run_sync;
+    end
+  end
+
+  // configuration capture
+  assign capture = run_sync && !run;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      threshold <= threshold_register;
+      factor <= factor_register;
+    end
+  end
+
+  // idle status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_count <= 7'd0;
+    end else if (start) begin
+      busy_count <= IDLE_CYCLES;
+    end else if (busy_count != 7'd0) begin
+      busy_count <= busy_count - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_idle <= 1'b1;
+    end else begin
+      core_idle <= !start && busy_count <= 7'd1;
+    end
+  end
+
+endmodule
