@@ -1,0 +1,110 @@
+set period 831.67
+set fabric_period 4000
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# fabric clock
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 120 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls tied off
+# Both only select scan paths and the reset synchronizer bypass, so
+# functional timing holds them at 0.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# port drive and load
+set core_inputs [get_ports xtal_*]
+set core_outputs [get_ports clu_*]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# crystal streams and cluster lanes
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 330 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 375 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# AHB-Lite slave
+set fabric_outside [at_mean_arrival hclk]
+set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
+set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# scan ports
+# The chains carry no data while scan_en is 0. Their ports are still timed
+# against their own clock, with no outside delay, so that no end is left
+# unconstrained. The last chain is the fabric one.
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+set fabric_scan_inputs {}
+set fabric_scan_outputs {}
+foreach port [get_ports {scan_in* scan_out*}] {
+    regexp {^(scan_in|scan_out)\[([0-9]+)\]$} [get_full_name $port] -> kind chain
+    set side [expr {$chain == $fabric_chain ? "fabric" : "core"}]
+    set direction [expr {$kind eq "scan_in" ? "inputs" : "outputs"}]
+    lappend ${side}_scan_$direction $port
+}
+set_input_delay {*}$core_outside 0 $core_scan_inputs
+set_output_delay {*}$core_outside 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_outside 0 $fabric_scan_outputs
+
+# synchronizer first stages
+proc data_pins {pattern} {
+    get_pins -of_objects [get_cells $pattern] -filter "name == D"
+}
+set fabric_reset_first [data_pins u_status_sync.u_reset_sync.stage1*]
+set run_first [data_pins u_config.u_run_sync.stage1*]
+set capture [data_pins {u_config.threshold* u_config.factor*}]
+set status_first [data_pins {u_status_sync.u_error_sync.stage1* u_status_sync.u_lock_lost_sync.stage1*
+    u_status_sync.u_locked_sync.stage1* u_status_sync.u_idle_sync.stage1*}]
+
+# core reset pin
+# rst_n is asserted and released without regard to either clock and is
+# sampled only by the first stages of the two reset synchronizers. It is timed
+# into the core like a pin with no outside delay. Into the fabric copy it is a
+# crossing, bounded by one core period for the wire from the south edge, and
+# hold is meaningless there.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $fabric_reset_first $period
+set_false_path -hold -from [get_ports rst_n] -to $fabric_reset_first
+
+# RUN into the core
+# RUN enters the core only through its two-flop synchronizer. The bound of one
+# core period keeps the resolution time of the first stage, and hold is
+# meaningless between asynchronous clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $run_first $period
+set_false_path -hold -from [get_clocks hclk] -to $run_first
+
+# threshold and factor into the core
+# The captured bits are written at least one fabric cycle before RUN rises and
+# are loaded only in the cycle after the synchronized RUN rises, so they are
+# stable when taken. One core period bounds their skew against RUN.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $capture $period
+set_false_path -hold -from [get_clocks hclk] -to $capture
+
+# status into the fabric
+# Error and lock-lost toggles and the locked and idle levels enter the fabric
+# only through two-flop synchronizers, each bit on its own. One fabric period
+# bounds the wire from the farthest tile, and hold is meaningless between
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $status_first $fabric_period
+set_false_path -hold -from [get_clocks clk] -to $status_first

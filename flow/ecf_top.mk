@@ -1,0 +1,66 @@
+TOP := ecf_top
+TOP_BUILD ?= build/$(TOP)
+TOP_RTL ?= $(addprefix rtl/,ecf_sync2.sv ecf_reset_sync.sv ecf_input_stage.sv \
+	ecf_stream_pipe.sv ecf_word_pipe.sv ecf_crossing.sv ecf_config.sv ecf_merge.sv \
+	ecf_status_sync.sv ecf_ahb_regs.sv ecf_top.sv)
+TOP_SDC := constraints/$(TOP)_func.sdc
+TOP_UTILIZATION := 0.62
+TOP_CHAINS := 12
+TOP_CHAIN_LENGTH := 400
+
+# The tile enters the top as a macro, through its abstract and timing view.
+TOP_SYNTH_LIBS = $(SYNTH_LIBS) $(TILE_SLOW_LIB)
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(TILE_SLOW_LIB)
+TOP_LEFS = $(LEF_FILES) $(TILE_LEF)
+
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-image clean-top
+top: top-place top-image
+
+# top synthesis
+$(TOP_BUILD)/1_synth.md5: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TILE_SLOW_LIB) $(TILE_LEF) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(TOP_SYNTH_LIBS) $(DONT_USE))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.md5
+	DESIGN=$(TOP) RESULTS=$(TOP_BUILD) RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
+	LIB_SLOW_FILES="$(TOP_SYNTH_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
+	$(call logged,$(SYNTH),$(TOP_BUILD)/1_synth.log)
+	@cat $(TOP_BUILD)/1_synth.rpt
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+# top layout stages
+# Arguments: stage, checkpoint read, script, further inputs, settings.
+top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
+	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
+	UTILIZATION=$(TOP_UTILIZATION) CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH)
+
+define top_stage
+$(TOP_BUILD)/$(1).md5: $(TOP_BUILD)/$(2) flow/$(3) $(4) $(PNR_HOOK) FORCE
+	$$(call stamp,$(PNR_VERSION) $(TOP_SLOW_LIBS) $(DONT_USE) $(5))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
+	$$(top_env) $$(call logged,$$(PNR) flow/$(3),$(TOP_BUILD)/$(1).log)
+	@cat $(TOP_BUILD)/$(1).rpt
+endef
+
+$(eval $(call top_stage,2_1_floorplan,1_synth.v,ecf_top_floorplan.tcl,$(TOP_SDC) $(TILE_LEF) \
+	flow/scan_swap.tcl,$(TOP_UTILIZATION)))
+$(eval $(call top_stage,2_2_pins,2_1_floorplan.odb,ecf_top_pins.tcl,,))
+$(eval $(call top_stage,3_pdn,2_2_pins.odb,ecf_top_pdn.tcl,,))
+$(eval $(call top_stage,4_place,3_pdn.odb,ecf_top_place.tcl,$(TOP_SDC) \
+	flow/ecf_top_scan_stitch.tcl,$(TOP_CHAINS) $(TOP_CHAIN_LENGTH)))
+
+$(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb flow/ecf_top_image.tcl
+	DEF_FILE=$(TOP_BUILD)/4_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
+	$(call logged,$(IMAGE) flow/ecf_top_image.tcl,$(TOP_BUILD)/4_place_image.log)
+
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+top-pins: $(TOP_BUILD)/2_2_pins.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+top-image: $(TOP_BUILD)/4_place.png
+
+clean-top:
+	rm -rf $(TOP_BUILD)/[0-9]_*

@@ -1,0 +1,455 @@
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach library $::env(LIB_SLOW_FILES) {
+    read_liberty $library
+}
+read_verilog $::env(RESULTS)/1_synth.v
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FILE)
+source $::env(PNR_HOOK)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+source flow/scan_swap.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set utilization $::env(UTILIZATION)
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc snap_up {value grid} {
+    expr {$grid * ceil($value / $grid - 1e-9)}
+}
+
+# tile abstract
+set tile_master [$db findMaster $::env(TILE)]
+if {$tile_master eq "NULL"} {
+    error "floorplan: no abstract of $::env(TILE) was read"
+}
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master} {
+        lappend tiles [$inst getName]
+    }
+}
+set tiles [lsort -dictionary $tiles]
+set tile_count [llength $tiles]
+
+# tile pins by bundle
+# The scan pins run over the tiles to the north edge, so only the functional
+# pins load the channels.
+set stream_pins 0
+set config_pins 0
+set word_pins 0
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [string match scan_* [$mterm getName]]} {
+        continue
+    }
+    set box [$mterm getBBox]
+    if {[$box yMin] == 0} {
+        incr stream_pins
+    } elseif {[$box yMax] == [$tile_master getHeight]} {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            incr word_pins
+        } else {
+            incr config_pins
+        }
+    }
+}
+
+# routing capacity
+# Tracks per micron across a channel, at the share that the router keeps after
+# its layer adjustment of 0.25. In a strip, M2 and M3 serve the cells.
+set route_share 0.75
+set horizontal {}
+set vertical {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![regexp {^M([2-7])$} [$layer getName] -> level]} {
+        continue
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lappend horizontal [list $level [microns [$layer getPitchY]]]
+    } else {
+        lappend vertical [list $level [microns [$layer getPitchX]]]
+    }
+}
+proc tracks_per_micron {layers lowest} {
+    set sum 0.0
+    foreach layer $layers {
+        lassign $layer level pitch
+        if {$level >= $lowest} {
+            set sum [expr {$sum + 1.0 / $pitch}]
+        }
+    }
+    return $sum
+}
+set channel_density [expr {$route_share * [tracks_per_micron $horizontal 2]}]
+set strip_density [expr {$route_share * [tracks_per_micron $horizontal 4]}]
+set vertical_channel_density [expr {$route_share * [tracks_per_micron $vertical 3]}]
+set vertical_strip_density [expr {$route_share * [tracks_per_micron $vertical 5]}]
+
+# grids
+# Tiles sit on the common grid of the M5 and M7 tracks and the site, so their
+# pins line up with the top's tracks. Rows are 0.27 um.
+foreach library [$db getLibs] {
+    set site [$library findSite asap7sc7p5t]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+proc gcd {a b} {
+    expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}
+}
+set x_grid_dbu [$site getWidth]
+foreach layer $vertical {
+    lassign $layer level pitch
+    if {$level == 5 || $level == 7} {
+        set pitch_dbu [expr {round($pitch * $dbu)}]
+        set x_grid_dbu [expr {$x_grid_dbu * $pitch_dbu / [gcd $x_grid_dbu $pitch_dbu]}]
+    }
+}
+set x_grid [microns $x_grid_dbu]
+
+# band contents
+# Registers are assigned by name, following the data flow. Every stream's pin
+# registers and the crossing phase lie in the south band. The pipeline stage
+# of a stream lies in the south band for the south-east tiles and in the spine
+# for the upper ones, and a tile's word pipeline in the spine for the east
+# tiles and in the west band for the north-west ones. The merge and the fabric
+# side lie in the west band.
+proc register_band {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^tile\[([0-9]+)\]\.u_input_stage\.} $name]} {
+        return south
+    }
+    if {[regexp {^tile\[([0-9]+)\]\.u_stream_pipe\.} $name -> slot]} {
+        return [expr {$slot / 4 == 0 ? "south" : "spine"}]
+    }
+    if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe[01]\.} $name -> slot]} {
+        return [expr {$slot / 4 < 2 ? "spine" : "west"}]
+    }
+    if {[regexp {^u_(crossing|core_reset_sync)\.} $name]} {
+        return south
+    }
+    if {[regexp {^u_config\.} $name]} {
+        return spine
+    }
+    if {[regexp {^u_(merge|status_sync|ahb_regs)\.} $name]} {
+        return west
+    }
+    return ""
+}
+
+set band_of [dict create]
+set open_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set band [register_band [$inst getName]]
+    if {$band ne ""} {
+        dict set band_of [$inst getName] $band
+    } else {
+        lappend open_cells $inst
+    }
+}
+
+# A gate joins the band of its nearest registers. Each pass counts votes only
+# from the cells that earlier passes placed in bands. Nets of more than 16
+# pins (clock, resets, scan enable, configuration) span several bands and say
+# nothing of where a gate belongs.
+set passes 0
+while {[llength $open_cells] && $passes < 20} {
+    set settled $band_of
+    set still_open {}
+    foreach inst $open_cells {
+        set votes [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set name [[$other getInst] getName]
+                if {[dict exists $settled $name]} {
+                    dict incr votes [dict get $settled $name]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[regexp {^xtal_} [$bterm getName]]} {
+                    dict incr votes south
+                } elseif {[regexp {^(clu_|ahb_)} [$bterm getName]]} {
+                    dict incr votes west
+                }
+            }
+        }
+        if {[dict size $votes]} {
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            dict set band_of [$inst getName] $best
+        } else {
+            lappend still_open $inst
+        }
+    }
+    set open_cells $still_open
+    incr passes
+}
+
+# Tie cells serve the tiles' static pins and are counted in the south band.
+set band_area [dict create south 0.0 spine 0.0 west 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set band [expr {[dict exists $band_of [$inst getName]] ? [dict get $band_of [$inst getName]] : "south"}]
+    dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+}
+set cell_area [tcl::mathop::+ {*}[dict values $band_area]]
+
+# channel widths
+# A channel that only serves the pins on its two sides must let half of one
+# tile edge's pins jog along it at once. Channels with traffic along them are
+# sized for the bundles that cross the boundary of the north-west quadrant.
+set channel_limit 10.0
+set edge_pins [expr {max($stream_pins, $config_pins + $word_pins)}]
+set minimum_channel [snap_up [expr {$edge_pins / 2.0 / $channel_density}] $row_height]
+
+proc slots_in {tiles low high} {
+    set count 0
+    foreach name $tiles {
+        regexp {^tile\\?\[([0-9]+)} $name -> slot
+        if {$slot >= $low && $slot <= $high} {
+            incr count
+        }
+    }
+    return $count
+}
+set east_tiles [slots_in $tiles 0 7]
+set north_west_low [slots_in $tiles 8 9]
+set north_west_high [slots_in $tiles 10 11]
+set stream_bundle [expr {$stream_pins + $config_pins}]
+
+proc channel_width {name demand capacity density} {
+    upvar minimum_channel minimum channel_limit limit row_height row
+    set width [snap_up [expr {max($minimum, ($demand - $capacity) / $density)}] $row]
+    if {$width > $limit} {
+        error [format "floorplan: the %s channel needs %.2f um for %d wires, over the %.1f um limit" \
+            $name $width $demand $limit]
+    }
+    return $width
+}
+
+# vertical channels
+# Tiles have no pins on their east and west edges and the vertical traffic
+# runs over them on M7, so the channels between columns take the minimum.
+set column_channel [expr {[snap_up [expr {$tile_width + $minimum_channel}] $x_grid] - $tile_width}]
+set slot_pitch_x [expr {$tile_width + $column_channel}]
+
+set rows_channel_east $minimum_channel
+set upper_demand [expr {$north_west_high * $stream_bundle}]
+set upper_channel [channel_width "row 2 to 3" $upper_demand 0 $channel_density]
+set north_demand [expr {$north_west_high * $word_pins}]
+set north_channel [channel_width north $north_demand 0 $channel_density]
+
+# Rows stop short of a tile edge, so that rails and cell pins stay clear of
+# the tile's edge obstructions.
+set halo [expr {2 * $row_height}]
+
+# west band
+# The strip lies against the west edge and rises from the spine's strip, its
+# channel against the north-west tiles up to the north edge. A strip must hold
+# two of its widest registers side by side between the endcaps of a row, or
+# it cannot be legalized, so where that width rules, the strip ends short of
+# the north edge. The merge takes every tile's word, and the words run along
+# the channel to reach it.
+set widest 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $band_of [$inst getName]] && [dict get $band_of [$inst getName]] eq "west"
+            && [$inst findITerm CLK] ne "NULL"} {
+        set widest [expr {max($widest, [microns [$master getWidth]])}]
+    }
+}
+set tap_width [microns [[$db findMaster TAPCELL_ASAP7_75t_L] getWidth]]
+set west_height [expr {$halo + 2 * $tile_height + $upper_channel + $north_channel}]
+set west_area [expr {[dict get $band_area west] / $utilization}]
+set west_strip [snap_up [expr {max($west_area / $west_height, 2 * ($widest + $tap_width))}] $site_width]
+set west_strip_height [snap_up [expr {$west_area / $west_strip}] $row_height]
+set west_demand [expr {$tile_count * $word_pins}]
+set west_channel [channel_width west $west_demand 0 $vertical_channel_density]
+set west_width [snap_up [expr {$west_strip + $west_channel}] $x_grid]
+set west_channel [expr {$west_width - $west_strip}]
+
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [expr {$west_width + $column * $slot_pitch_x}]
+}
+set die_width [expr {$west_width + 4 * $slot_pitch_x}]
+set notch_width [expr {[lindex $column_x 2] - $column_channel}]
+
+# south band
+set south_length [expr {$die_width - $notch_width}]
+set south_strip [snap_up [expr {[dict get $band_area south] / $utilization / $south_length}] $row_height]
+set south_channel $minimum_channel
+
+# spine
+set spine_strip [snap_up [expr {[dict get $band_area spine] / $utilization / $die_width}] $row_height]
+set spine_demand [expr {$north_west_low * $stream_bundle + $east_tiles * $word_pins}]
+set spine_channel [channel_width spine $spine_demand [expr {$strip_density * $spine_strip}] \
+    $channel_density]
+
+# rows of slots
+set row_y {}
+set y [expr {$south_strip + $south_channel}]
+lappend row_y $y
+set y [snap_up [expr {$y + $tile_height + $rows_channel_east}] $row_height]
+lappend row_y $y
+set notch_height [snap_up [expr {$y + $tile_height}] $row_height]
+set spine_strip_y [expr {$notch_height + $spine_channel}]
+set spine_top [expr {$spine_strip_y + $spine_strip}]
+set y [expr {$spine_top + $halo}]
+lappend row_y $y
+set y [snap_up [expr {$y + $tile_height + $upper_channel}] $row_height]
+lappend row_y $y
+set die_height [snap_up [expr {$y + $tile_height + $north_channel}] $row_height]
+set west_strip_top [expr {min($die_height, $spine_top + $west_strip_height)}]
+
+# outline
+# The south-west notch belongs to another block, so the die is an L and
+# nothing of this block lies in the notch on any layer.
+set outline [list $notch_width 0 $die_width 0 $die_width $die_height 0 $die_height \
+    0 $notch_height $notch_width $notch_height]
+initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# rows in the strips only
+foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+}
+proc strip_rows {name x_low y_low x_high y_high} {
+    set block [ord::get_db_block]
+    upvar #0 site site
+    set dbu [$block getDbUnitsPerMicron]
+    set row_dbu [$site getHeight]
+    set x [expr {round($x_low * $dbu)}]
+    set sites [expr {int((round($x_high * $dbu) - $x) / [$site getWidth])}]
+    set first [expr {round($y_low * $dbu) / $row_dbu}]
+    set last [expr {round($y_high * $dbu) / $row_dbu}]
+    for {set index $first} {$index < $last} {incr index} {
+        set orient [expr {$index % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block ${name}_row_$index $site $x [expr {$index * $row_dbu}] \
+            $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+strip_rows south $notch_width 0 $die_width $south_strip
+strip_rows spine 0 $spine_strip_y $die_width $spine_top
+strip_rows west 0 $spine_top $west_strip $west_strip_top
+
+# band regions
+# Each band's cells are held to its strip for global placement, so that the
+# placer follows the data flow instead of pulling registers into whichever
+# strip is nearest. Tie cells go with the south band.
+foreach {band x_low y_low x_high y_high} [list south $notch_width 0 $die_width $south_strip \
+        spine 0 $spine_strip_y $die_width $spine_top west 0 $spine_top $west_strip $west_strip_top] {
+    set region [odb::dbRegion_create $block ${band}_band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+        [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+    set band_region($band) $region
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    $band_region([expr {[dict exists $band_of $name] ? [dict get $band_of $name] : "south"}]) addInst $inst
+}
+
+# tiles
+# Every tile keeps R0, so streams enter from the south and words leave north
+# in every slot.
+foreach name $tiles {
+    regexp {^tile\\?\[([0-9]+)} $name -> slot
+    set quadrant [expr {$slot / 4}]
+    set column [expr {($quadrant == 2 ? 0 : 2) + $slot % 2}]
+    set row [expr {($quadrant == 0 ? 0 : 2) + ($slot % 4) / 2}]
+    set inst [$block findInst $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round([lindex $column_x $column] * $dbu)}] \
+        [expr {round([lindex $row_y $row] * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# keep-outs
+# Every channel and the halo are hard placement blockages, routing only.
+proc keep_out {x_low y_low x_high y_high} {
+    if {$x_high > $x_low && $y_high > $y_low} {
+        create_blockage -region [list $x_low $y_low $x_high $y_high]
+    }
+}
+set east_x [lindex $column_x 2]
+keep_out $notch_width $south_strip $die_width [lindex $row_y 0]
+keep_out $notch_width [expr {[lindex $row_y 0] + $tile_height}] $die_width [lindex $row_y 1]
+keep_out 0 $notch_height $die_width $spine_strip_y
+keep_out $west_strip $spine_top $die_width [lindex $row_y 2]
+keep_out $west_strip [expr {[lindex $row_y 2] + $tile_height}] $die_width [lindex $row_y 3]
+keep_out $west_strip [expr {[lindex $row_y 3] + $tile_height}] $die_width $die_height
+keep_out $west_strip $spine_top [lindex $column_x 0] $die_height
+keep_out 0 $west_strip_top $west_strip $die_height
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {[lindex $column_x $column] + $tile_width}]
+    keep_out $x $spine_top [expr {$x + $column_channel}] $die_height
+    if {$column >= 2} {
+        keep_out $x $south_strip [expr {$x + $column_channel}] $notch_height
+    }
+}
+keep_out $notch_width $south_strip [lindex $column_x 2] $notch_height
+
+# taps
+# A 25 um step keeps every cell within 30 um of a tap on both wells. The west
+# strip's rows are shorter than that, so the endcaps at their ends serve. The
+# strips already keep their halo, so the rows are cut no further.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 0 -halo_width_y 0
+
+# report
+set strip_area [expr {$south_strip * $south_length + $spine_strip * $die_width \
+    + $west_strip * ($west_strip_top - $spine_top)}]
+set report [open $::env(RESULTS)/2_1_floorplan.rpt w]
+puts $report [format "tile %.3f x %.3f um, %d tiles" $tile_width $tile_height $tile_count]
+puts $report [format "tile pins stream %d config %d word %d" $stream_pins $config_pins $word_pins]
+puts $report [format "tracks per um channel %.1f strip %.1f vertical channel %.1f vertical strip %.1f" \
+    $channel_density $strip_density $vertical_channel_density $vertical_strip_density]
+puts $report [format "slot pitch %.3f x %.3f um" $slot_pitch_x \
+    [expr {[lindex $row_y 1] - [lindex $row_y 0]}]]
+puts $report [format "die %.3f x %.3f um, notch %.3f x %.3f um" \
+    $die_width $die_height $notch_width $notch_height]
+puts $report [format "core area %.1f um2" [expr {$die_width * $die_height - $notch_width * $notch_height}]]
+foreach {band strip channel demand} [list south $south_strip $south_channel 0 \
+        spine $spine_strip $spine_channel $spine_demand west $west_strip $west_channel $west_demand] {
+    puts $report [format "%s band cells %.1f um2 strip %.3f um channel %.3f um wires %d" \
+        $band [dict get $band_area $band] $strip $channel $demand]
+}
+puts $report [format "channel rows 0 to 1 %.3f um, rows 2 to 3 %.3f um wires %d, north %.3f um wires %d" \
+    [expr {[lindex $row_y 1] - [lindex $row_y 0] - $tile_height}] \
+    [expr {[lindex $row_y 3] - [lindex $row_y 2] - $tile_height}] $upper_demand \
+    [expr {$die_height - [lindex $row_y 3] - $tile_height}] $north_demand]
+puts $report [format "west strip rises %.3f um from the spine's strip" [expr {$west_strip_top - $spine_top}]]
+puts $report [format "column channel %.3f um, minimum channel %.3f um, halo %.3f um" \
+    $column_channel $minimum_channel $halo]
+puts $report [format "cells %.1f um2, strips %.1f um2, utilization %.1f%%" \
+    $cell_area $strip_area [expr {100.0 * $cell_area / $strip_area}]]
+close $report
+
+write_db $::env(RESULTS)/2_1_floorplan.odb
+write_def $::env(RESULTS)/2_1_floorplan.def

@@ -1,0 +1,114 @@
+foreach library $::env(LIB_SLOW_FILES) {
+    read_liberty $library
+}
+read_db $::env(RESULTS)/2_2_pins.odb
+
+set block [ord::get_db_block]
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# slot pitch and strips, from the placed tiles and the band regions
+set tile_origin {}
+foreach slot {0 1 2} {
+    set inst [$block findInst "tile\\\[$slot\\\].u_tile"]
+    lappend tile_origin [lmap value [$inst getLocation] {microns $value}]
+}
+set slot_pitch_x [expr {[lindex $tile_origin 1 0] - [lindex $tile_origin 0 0]}]
+set slot_pitch_y [expr {[lindex $tile_origin 2 1] - [lindex $tile_origin 0 1]}]
+set tile_master [[$block findInst "tile\\\[0\\\].u_tile"] getMaster]
+
+foreach region [$block getRegions] {
+    regexp {^([a-z]+)_band$} [$region getName] -> band
+    set box [lindex [$region getBoundaries] 0]
+    set strip($band) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
+
+# mesh
+# M8 and M9 repeat eight times over a slot, so every tile sees the same
+# straps and its M7 landings fall in the same places.
+set mesh_width 1.6
+set mesh_x [expr {$slot_pitch_x / 8}]
+set mesh_y [expr {$slot_pitch_y / 8}]
+set mesh_spacing_x [expr {$mesh_x / 2 - $mesh_width}]
+set mesh_spacing_y [expr {$mesh_y / 2 - $mesh_width}]
+set mesh_offset_x [expr {fmod([lindex $tile_origin 0 0], $mesh_x) + $mesh_x / 8}]
+set mesh_offset_y [expr {fmod([lindex $tile_origin 0 1], $mesh_y) + $mesh_y / 8}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# band straps
+# M5 pairs every 5.4 um tie the rails to one M6 pair along the middle of each
+# horizontal strip, and the M6 pairs reach M9 through stacked vias. Straps that
+# meet no rail are trimmed away, so only the strips keep them. The west strip
+# is too narrow for that pitch and gets one M3 pair along its middle, tied to
+# the rails and stacked up to every M8 strap above it, because M5 there would
+# also reach the M8 straps over the channels and stay in them.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+foreach band {south spine} {
+    set middle [expr {([lindex $strip($band) 1] + [lindex $strip($band) 3]) / 2}]
+    add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $slot_pitch_y \
+        -offset [expr {$middle - (2 * 0.288 + 0.096) / 2}] -number_of_straps 1
+}
+set middle [expr {([lindex $strip(west) 0] + [lindex $strip(west) 2]) / 2}]
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.09 -pitch $slot_pitch_x \
+    -offset [expr {$middle - (3 * 0.09) / 2}] -number_of_straps 1
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing_y -pitch $mesh_y \
+    -offset $mesh_offset_y
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing_x -pitch $mesh_x \
+    -offset $mesh_offset_x
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M3 M8}
+add_pdn_connect -grid top -layers {M6 M9}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tile landings
+# M7 straps over each tile join its M6 supply pins to the M8 straps above,
+# one pair under every M9 pair. The V6 cuts are spread to 0.34 by 0.08 um,
+# because the generated arrays stand 34 nm apart where the kit's rules ask
+# for 45.
+define_pdn_grid -macro -name tiles -cells [list [$tile_master getName]] -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width 0.288 -spacing [expr {$mesh_x / 2 - 0.288}] \
+    -pitch $mesh_x -offset [expr {$mesh_x / 8 + ($mesh_width - 0.288) / 2}]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tiles -layers {M7 M8}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# report
+set report [open $::env(RESULTS)/3_pdn.rpt w]
+puts $report [format "mesh M8 %.3f um pitch, M9 %.3f um pitch, %.1f um wide" $mesh_y $mesh_x $mesh_width]
+foreach name {VDD VSS} {
+    set length [dict create M1 0 M2 0 M3 0 M4 0 M5 0 M6 0 M7 0 M8 0 M9 0]
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            set run [expr {max([$box getDX], [$box getDY])}]
+            dict set length $layer [expr {[dict get $length $layer] + [microns $run]}]
+        }
+    }
+    puts $report "$name [join [lmap {layer run} $length {format "%s %.0f um" $layer $run}] {, }]"
+}
+close $report
+
+write_db $::env(RESULTS)/3_pdn.odb
+write_def $::env(RESULTS)/3_pdn.def

@@ -1,0 +1,56 @@
+include = "signoff/ecf_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ecf_top/1_synth.v"
+def = "build/ecf_top/6_final.def"
+gds = "build/ecf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecf_top_shift.sdc"]
+
+[[macro]]
+name = "ecf_tile"
+lef = "build/ecf_tile/ecf_tile.lef"
+gds = "build/ecf_tile/6_final.gds"
+lib = { slow = "build/ecf_tile/ecf_tile_slow.lib", typical = "build/ecf_tile/ecf_tile_typical.lib", fast = "build/ecf_tile/ecf_tile_fast.lib" }
+report = "build/signoff/ecf_tile/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, sampled by the reset synchronizers of both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pin around both synchronizers so that scan controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.run"]
+reason = "RUN enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.threshold", "u_ahb_regs.factor"]
+reason = "threshold and factor are written only while RUN is 0 and are loaded in the cycle after the synchronized RUN rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tile*u_word_pipe1.error", "u_crossing.lock_lost_toggle", "u_crossing.locked", "u_config.core_idle"]
+reason = "error and lock-lost toggles and the locked and idle levels enter the fabric domain each through its own two-flop synchronizer"
