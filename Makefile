@@ -45,6 +45,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
+comma := ,
+
 # Runs a tool with its log in the build folder, and shows its end on failure.
 logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
@@ -59,6 +61,16 @@ TILE_UTILIZATION := 0.62
 TILE_CHAINS := 20
 TILE_CHAIN_LENGTH := 400
 
+# clock tree and repair margins, in ps
+# Registers on port paths must sit within 30 ps of the mean clock arrival,
+# which bounds the skew. Hold is repaired 12 ps past zero, because flat
+# timing at the top reads hold inside the tile 4 to 6 ps worse than the tile
+# alone, and routing takes a few more.
+TILE_MAX_SKEW := 25
+TILE_MAX_CLOCK_SLEW := 50
+TILE_SETUP_MARGIN := 5
+TILE_HOLD_MARGIN := 8
+
 # tile views for the top
 TILE_NETLIST := $(TILE_BUILD)/$(TILE).v
 TILE_LEF := $(TILE_BUILD)/$(TILE).lef
@@ -66,9 +78,10 @@ TILE_SLOW_LIB := $(TILE_BUILD)/$(TILE)_slow.lib
 TILE_FAST_LIB := $(TILE_BUILD)/$(TILE)_fast.lib
 TILE_DEF := $(TILE_BUILD)/$(TILE).def
 
-.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place clean-tile FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-image \
+	tile-views tile-views-placed tile-equiv clean-tile FORCE
 all: tile
-tile: tile-place
+tile: tile-route tile-gds tile-views tile-image
 
 # tile synthesis
 $(TILE_BUILD)/1_synth.md5: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) FORCE
@@ -87,8 +100,10 @@ tile-synth: $(TILE_BUILD)/1_synth.v
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
 # Arguments: stage, checkpoint read, script, further inputs, settings.
 tile_env = DESIGN=$(TILE) RESULTS=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) \
-	LIB_SLOW_FILES="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" UTILIZATION=$(TILE_UTILIZATION) \
-	CHAINS=$(TILE_CHAINS) CHAIN_LENGTH=$(TILE_CHAIN_LENGTH)
+	LIB_SLOW_FILES="$(SLOW_LIBS)" LIB_FAST_FILES="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" \
+	UTILIZATION=$(TILE_UTILIZATION) CHAINS=$(TILE_CHAINS) CHAIN_LENGTH=$(TILE_CHAIN_LENGTH) \
+	CTS_MAX_SKEW=$(TILE_MAX_SKEW) CTS_MAX_SLEW=$(TILE_MAX_CLOCK_SLEW) \
+	SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN)
 
 define tile_stage
 $(TILE_BUILD)/$(1).md5: $(TILE_BUILD)/$(2) flow/$(3) $(4) $(PNR_HOOK) FORCE
@@ -105,10 +120,96 @@ $(eval $(call tile_stage,3_pdn,2_floorplan.odb,ecf_tile_pdn.tcl,,))
 $(eval $(call tile_stage,4_place,3_pdn.odb,ecf_tile_place.tcl,$(TILE_SDC) \
 	flow/scan_stitch.tcl flow/loop_vt.tcl flow/loop_report.tcl,$(TILE_CHAINS) $(TILE_CHAIN_LENGTH)))
 
+$(eval $(call tile_stage,5_cts,4_place.odb,ecf_tile_cts.tcl,$(TILE_SDC) \
+	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl,$(FAST_LIBS) $(TILE_MAX_SKEW) \
+	$(TILE_MAX_CLOCK_SLEW) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
+$(eval $(call tile_stage,6_route,5_cts.odb,ecf_tile_route.tcl,$(TILE_SDC) \
+	flow/loop_vt.tcl flow/loop_report.tcl,$(FAST_LIBS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
+
+# The last misses on extracted wires are repaired on the routed database, and
+# only the nets that the repair touched are routed again.
+$(eval $(call tile_stage,6_final,6_route.odb,ecf_tile_eco.tcl,$(TILE_SDC) \
+	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl,$(FAST_LIBS) \
+	$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
+
+# tile GDS
+# The DEF is merged with the cell layouts. The LEF files are named in full,
+# because the kit's technology file looks for them beside the DEF.
+CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb flow/gds_merge.py
+	@echo "GDS of $(TILE)"
+	@$(call logged,klayout -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd def_file=$(TILE_BUILD)/6_final.def -rd lef_files="$(LEF_FILES)" \
+		-rd cell_gds="$(CELL_GDS)" -rd top=$(TILE) -rd out=$@ -r flow/gds_merge.py,$(TILE_BUILD)/6_final_gds.log)
+	@tail -1 $(TILE_BUILD)/6_final_gds.log
+
+# tile picture
+$(TILE_BUILD)/$(TILE).png: $(TILE_BUILD)/6_final.odb flow/ecf_tile_image.tcl
+	@DEF_FILE=$(TILE_BUILD)/6_final.def IMAGE_FILE=$@ \
+	$(call logged,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/ecf_tile_image.tcl,$(TILE_BUILD)/image.log)
+
+# tile views for the top
+# The abstract, netlist and DEF come from one checkpoint, and each timing view
+# from a session of its own with one corner loaded. TILE_VIEW_SOURCE=4_place
+# gives early views, with ideal clocks and estimated wires, before routing.
+TILE_VIEW_SOURCE ?= 6_final
+TYPICAL_LIBS := $(call liberty,LVT,TT) $(call liberty,RVT,TT) $(call liberty,SLVT,TT)
+view_env = DESIGN=$(TILE) RESULTS=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+	LIB_SLOW_FILES="$(SLOW_LIBS)" CLOCK_TREE_BUILT=$(if $(filter 4_place,$(TILE_VIEW_SOURCE)),0,1) \
+	ROUTED=$(if $(filter 6_final,$(TILE_VIEW_SOURCE)),1,0)
+
+$(TILE_BUILD)/views.md5: $(TILE_BUILD)/$(TILE_VIEW_SOURCE).odb flow/ecf_tile_abstract.tcl \
+		flow/ecf_tile_timing_view.tcl $(TILE_SDC) $(PNR_HOOK) FORCE
+	$(call stamp,$(PNR_VERSION) $(TILE_VIEW_SOURCE) $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+
+$(TILE_BUILD)/views.log: $(TILE_BUILD)/views.md5
+	@echo "views of $(TILE) from $(TILE_VIEW_SOURCE)"
+	@$(view_env) $(call logged,$(PNR) flow/ecf_tile_abstract.tcl,$(TILE_BUILD)/views_abstract.log)
+	@$(view_env) CORNER=slow CORNER_LIB_FILES="$(SLOW_LIBS)" \
+	$(call logged,$(PNR) flow/ecf_tile_timing_view.tcl,$(TILE_BUILD)/views_slow.log)
+	@$(view_env) CORNER=fast CORNER_LIB_FILES="$(FAST_LIBS)" \
+	$(call logged,$(PNR) flow/ecf_tile_timing_view.tcl,$(TILE_BUILD)/views_fast.log)
+	@$(view_env) CORNER=typical CORNER_LIB_FILES="$(TYPICAL_LIBS)" \
+	$(call logged,$(PNR) flow/ecf_tile_timing_view.tcl,$(TILE_BUILD)/views_typical.log)
+	@echo "$(TILE_VIEW_SOURCE)" > $@
+
+# tile equivalence
+# The prover refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real build folder with its inputs one level down.
+# scan_out is taken off both sides, because the RTL ties it low and the
+# layout drives it from the chains.
+TILE_EQUIV = $(realpath $(TILE_BUILD))/equiv
+
+$(TILE_BUILD)/equiv.md5: $(TILE_BUILD)/6_final.odb $(TILE_RTL) $(EQUIV_JOB) FORCE
+	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS))
+
+$(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/equiv.md5
+	@echo "equivalence of $(TILE)"
+	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
+	@$(call logged,$(call reference,$(TILE),$(TILE_EQUIV)/in/reference.v,scan_out,$(TILE_RTL)),$(TILE_EQUIV)/reference.log)
+	@perl -0pe 's/\A(module \S+ \([^;]*?)(\s*scan_out,|,\s*scan_out(?=\)))/$$1/; s/^ *output (\[\d+:0\] )?scan_out;/ wire $$1scan_out;/m' \
+		$(TILE_BUILD)/6_final.v > $(TILE_EQUIV)/in/netlist.v
+	@cp -r $(TILE_BUILD)/1_synth_stages $(TILE_EQUIV)/in/stages
+	@{ cat $(EQUIV_JOB); echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(SLOW_LIBS))]"; echo "threads: $(THREADS)"; } > $(TILE_EQUIV)/job.yaml
+	@cd $(TILE_EQUIV) && $(call logged,$(call prove,job.yaml),prove.log)
+	@tail -3 $(TILE_EQUIV)/prove.log
+	@touch $@
+
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-pdn: $(TILE_BUILD)/3_pdn.odb
 tile-place: $(TILE_BUILD)/4_place.odb
 	@cat $(TILE_BUILD)/4_place.rpt
+tile-cts: $(TILE_BUILD)/5_cts.odb
+	@cat $(TILE_BUILD)/5_cts.rpt
+tile-route: $(TILE_BUILD)/6_final.odb
+	@cat $(TILE_BUILD)/6_final.rpt
+tile-gds: $(TILE_BUILD)/6_final.gds
+tile-image: $(TILE_BUILD)/$(TILE).png
+tile-views: $(TILE_BUILD)/views.log
+tile-views-placed:
+	@$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=4_place
+tile-equiv: $(TILE_BUILD)/equiv.pass
 
 clean-tile:
 	rm -rf $(TILE_BUILD)

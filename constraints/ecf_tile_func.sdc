@@ -20,7 +20,11 @@ set_case_analysis 0 [get_ports scan_en]
 # port drive and load
 set functional_inputs [get_ports {rst_n in_* cfg_*}]
 set functional_outputs [get_ports out_*]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+# The timing views are written without a driver on clk, because the model
+# would add that cell's delay to every arc while the top drives clk itself.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $functional_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports scan_in*]
 set_load 10 $functional_outputs

@@ -316,7 +316,9 @@ address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
 high. Read data is driven in the data phase from the register as it stands in
 that cycle. An ERROR response takes two cycles: ``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high. Addresses not listed read as 0 and ignore
-writes, with an OKAY response.
+writes, with an OKAY response. ``ahb_haddr[11:2]`` is decoded in full, so no
+register has an alias. ``ahb_hrdata`` is 0 outside the data phase of a read.
+An address phase in the second cycle of an ERROR response is taken.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +417,11 @@ Where requests meet
    * - a transfer in the first ``hclk`` cycle after ``hresetn`` rises
      - taken, because the slave is reset synchronously by ``hresetn`` itself
    * - a transfer while ``hresetn`` is low
-     - not taken: no register is written, ``ahb_hreadyout`` is 1 and
-       ``ahb_hresp`` is 0
+     - not taken: no register is written. From the first ``hclk`` edge at
+       which ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0
+       and ``ahb_hrdata`` is 0. In the cycle before that edge the outputs
+       still show the response in progress, because they come from
+       registers.
    * - ``RUN`` cleared, CONFIG rewritten and ``RUN`` set while a region is in
        flight
      - the region in flight keeps the configuration that it started with. The

@@ -244,7 +244,9 @@ Configuration capture
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core captures the seed threshold and strip factor from the AHB registers
-in the cycle after its synchronized copy of ``RUN`` rises. AHB writes to
+in the cycle after its synchronized copy of ``RUN`` rises. Starts are enabled
+by a copy of ``RUN`` one cycle later than the synchronizer, so the first start
+forwarded after a capture already carries the new configuration. AHB writes to
 CONFIG are refused while ``RUN`` is set, so the captured bits are stable. A
 new capture reaches the tiles only with a forwarded crossing start, and each
 tile takes it with word 0 of the region that starts there.
@@ -267,7 +269,9 @@ synchronizers and edge detectors, as does ``LOCK_LOST``. A synchronized copy
 of the core reset also enters the ``hclk`` domain. While either reset is
 asserted and for three ``hclk`` cycles after, each edge detector's reference
 flop follows its synchronizer and reports no edge, so a reset of one domain
-alone raises no error. ``CORE_IDLE`` is high when no crossing start has been
+alone raises no error. A real error toggle that arrives inside those three
+cycles is lost too, which is accepted because the regions around a reset are
+not trusted anyway. ``CORE_IDLE`` is high when no crossing start has been
 forwarded in the last 80 core cycles, which is longer than the 75 cycles from
 a forwarded start to the region's last cluster word.
 
@@ -341,6 +345,14 @@ AHB slave synchronously and directly, under the 2.0 ns input budget, without a
 synchronizer. Datapath registers (region banks, slices, sums and cluster words)
 have no reset, and valid bits guard them. In ``shift`` mode ``test_mode``
 bypasses the reset synchronizers.
+
+Both reset synchronizers sample the pin as data on their own clock, so
+assertion also takes two edges and the clocks must run during a reset. The
+``hclk`` copy of the core reset samples the ``rst_n`` pin directly. A tile
+registers its reset at its port, so it is reset one cycle after that port,
+and a start that arrives with the first high ``rst_n`` at the tile port is
+taken. The first stream word taken after a core reset is the one on the pins
+in the first cycle after the synchronized reset is released.
 
 The minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles
 for ``hresetn``. The core reset takes 4 ``clk`` cycles to reach every tile

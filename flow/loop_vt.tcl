@@ -52,7 +52,7 @@ proc vt_counts {} {
     set total 0
     foreach cell [get_cells *] {
         set master [get_property $cell ref_name]
-        if {[string match TAPCELL* $master]} {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
             continue
         }
         incr total

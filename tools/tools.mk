@@ -23,4 +23,11 @@ export PNR_HOOK
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # equivalence: $(call prove,job file)
-prove = eqcheck --threads $(THREADS) --config $(1)
+prove = eqcheck --config $(1)
+
+# equivalence reference: $(call reference,top,output,removed ports,sources)
+# The reference keeps the RTL's words unoptimised. Ports that the layout
+# rewires are taken off it.
+reference = EDA_NO_STAMP=1 gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) \
+	$(addprefix --remove-port ,$(3)) -o $(2) $(4)
+EQUIV_JOB := tools/equiv.yaml
