@@ -19,15 +19,39 @@ PNR = EDA_NO_STAMP=1 laypnr -threads $(THREADS) -no_splash -no_init -exit
 PNR_HOOK := tools/pnr_hook.tcl
 export PNR_HOOK
 
+# clock tree bounds: $(call tree_bounds,skew,slew at the registers)
+# The tree builder spends skew on timing unless a limit bounds it.
+tree_bounds = -max_skew $(1) -max_slew $(2)
+
 # simulation: $(call simulate,file list,top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # equivalence: $(call prove,job file)
 prove = eqcheck --config $(1)
 
-# equivalence reference: $(call reference,top,output,removed ports,sources)
-# The reference keeps the RTL's words unoptimised. Ports that the layout
-# rewires are taken off it.
-reference = EDA_NO_STAMP=1 gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) \
-	$(addprefix --remove-port ,$(3)) -o $(2) $(4)
+# equivalence: $(eval $(call equivalence,top,build folder,checkpoint,RTL,ports))
+# Proves the checkpoint's netlist equal to the RTL, with scan held off. The
+# named outputs are taken off the reference and off a copy of the netlist.
+# eqcheck refuses paths through symbolic links and inputs in its own folder,
+# so it runs in the real build folder with its inputs one level down.
 EQUIV_JOB := tools/equiv.yaml
+comma := ,
+
+define equivalence
+$(2)/$(3)_equiv.md5: $(2)/$(3).odb $(4) $(EQUIV_JOB) FORCE
+	$$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS) $(5))
+
+$(2)/$(3)_equiv.pass: $(2)/$(3)_equiv.md5
+	@echo "equivalence of $(1)"
+	@rm -rf $(2)/equiv && mkdir -p $(2)/equiv/in
+	@$$(call logged,EDA_NO_STAMP=1 gatesyn ref --top $(1) $$(addprefix --lib ,$(SLOW_LIBS)) \
+		$$(addprefix --remove-port ,$(5)) -o $(2)/equiv/in/reference.v $(4),$(2)/equiv/reference.log)
+	@PORTS="$(5)" perl -0pe 'for my $$$$port (split " ", $$$$ENV{PORTS}) { s/\A(module \S+ \([^;]*?)(\s*$$$$port,|,\s*$$$$port(?=\)))/$$$$1/; s/^ *output (\[\d+:0\] )?$$$$port;/ wire $$$$1$$$$port;/m }' \
+		$(2)/$(3).v > $(2)/equiv/in/netlist.v
+	@cp -r $(2)/1_synth_stages $(2)/equiv/in/stages
+	@{ cat $(EQUIV_JOB); echo "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$(SLOW_LIBS))]"; \
+		echo "threads: $(THREADS)"; } > $(2)/equiv/job.yaml
+	@cd $$(realpath $(2)/equiv) && $$(call logged,$$(call prove,job.yaml),prove.log)
+	@tail -1 $(2)/equiv/prove.log
+	@touch $$@
+endef
