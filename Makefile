@@ -45,8 +45,6 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-comma := ,
-
 # Runs a tool with its log in the build folder, and shows its end on failure.
 logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
@@ -62,10 +60,10 @@ TILE_CHAINS := 20
 TILE_CHAIN_LENGTH := 400
 
 # clock tree and repair margins, in ps
-# Registers on port paths must sit within 30 ps of the mean clock arrival,
-# which bounds the skew. Hold is repaired 12 ps past zero, because flat
-# timing at the top reads hold inside the tile 4 to 6 ps worse than the tile
-# alone, and routing takes a few more.
+# Registers on port paths must stay within 5% of the period (41.6 ps) of the
+# mean clock arrival, so the skew is bounded well below that. Hold is
+# repaired to 8 ps, because flat timing at the top reads hold inside the tile
+# 4 to 6 ps worse than the tile alone.
 TILE_MAX_SKEW := 25
 TILE_MAX_CLOCK_SLEW := 50
 TILE_SETUP_MARGIN := 5
@@ -76,6 +74,7 @@ TILE_NETLIST := $(TILE_BUILD)/$(TILE).v
 TILE_LEF := $(TILE_BUILD)/$(TILE).lef
 TILE_SLOW_LIB := $(TILE_BUILD)/$(TILE)_slow.lib
 TILE_FAST_LIB := $(TILE_BUILD)/$(TILE)_fast.lib
+TILE_TYPICAL_LIB := $(TILE_BUILD)/$(TILE)_typical.lib
 TILE_DEF := $(TILE_BUILD)/$(TILE).def
 
 .PHONY: all tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-gds tile-image \
@@ -102,7 +101,7 @@ tile-synth: $(TILE_BUILD)/1_synth.v
 tile_env = DESIGN=$(TILE) RESULTS=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) \
 	LIB_SLOW_FILES="$(SLOW_LIBS)" LIB_FAST_FILES="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" \
 	UTILIZATION=$(TILE_UTILIZATION) CHAINS=$(TILE_CHAINS) CHAIN_LENGTH=$(TILE_CHAIN_LENGTH) \
-	CTS_MAX_SKEW=$(TILE_MAX_SKEW) CTS_MAX_SLEW=$(TILE_MAX_CLOCK_SLEW) \
+	CTS_BOUNDS="$(call tree_bounds,$(TILE_MAX_SKEW),$(TILE_MAX_CLOCK_SLEW))" \
 	SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN)
 
 define tile_stage
@@ -120,15 +119,15 @@ $(eval $(call tile_stage,3_pdn,2_floorplan.odb,ecf_tile_pdn.tcl,,))
 $(eval $(call tile_stage,4_place,3_pdn.odb,ecf_tile_place.tcl,$(TILE_SDC) \
 	flow/scan_stitch.tcl flow/loop_vt.tcl flow/loop_report.tcl,$(TILE_CHAINS) $(TILE_CHAIN_LENGTH)))
 
-$(eval $(call tile_stage,5_cts,4_place.odb,ecf_tile_cts.tcl,$(TILE_SDC) \
+$(eval $(call tile_stage,5_cts,4_place.odb,ecf_tile_cts.tcl,$(TILE_SDC) flow/tile_stage.tcl \
 	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl,$(FAST_LIBS) $(TILE_MAX_SKEW) \
 	$(TILE_MAX_CLOCK_SLEW) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
-$(eval $(call tile_stage,6_route,5_cts.odb,ecf_tile_route.tcl,$(TILE_SDC) \
+$(eval $(call tile_stage,6_route,5_cts.odb,ecf_tile_route.tcl,$(TILE_SDC) flow/tile_stage.tcl \
 	flow/loop_vt.tcl flow/loop_report.tcl,$(FAST_LIBS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
 
 # The last misses on extracted wires are repaired on the routed database, and
 # only the nets that the repair touched are routed again.
-$(eval $(call tile_stage,6_final,6_route.odb,ecf_tile_eco.tcl,$(TILE_SDC) \
+$(eval $(call tile_stage,6_final,6_route.odb,ecf_tile_eco.tcl,$(TILE_SDC) flow/tile_stage.tcl \
 	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl,$(FAST_LIBS) \
 	$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
 
@@ -163,7 +162,7 @@ $(TILE_BUILD)/views.md5: $(TILE_BUILD)/$(TILE_VIEW_SOURCE).odb flow/ecf_tile_abs
 		flow/ecf_tile_timing_view.tcl $(TILE_SDC) $(PNR_HOOK) FORCE
 	$(call stamp,$(PNR_VERSION) $(TILE_VIEW_SOURCE) $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 
-$(TILE_BUILD)/views.log: $(TILE_BUILD)/views.md5
+$(TILE_BUILD)/views.source: $(TILE_BUILD)/views.md5
 	@echo "views of $(TILE) from $(TILE_VIEW_SOURCE)"
 	@$(view_env) $(call logged,$(PNR) flow/ecf_tile_abstract.tcl,$(TILE_BUILD)/views_abstract.log)
 	@$(view_env) CORNER=slow CORNER_LIB_FILES="$(SLOW_LIBS)" \
@@ -175,26 +174,9 @@ $(TILE_BUILD)/views.log: $(TILE_BUILD)/views.md5
 	@echo "$(TILE_VIEW_SOURCE)" > $@
 
 # tile equivalence
-# The prover refuses paths through symbolic links and inputs in its own
-# folder, so it runs in the real build folder with its inputs one level down.
-# scan_out is taken off both sides, because the RTL ties it low and the
-# layout drives it from the chains.
-TILE_EQUIV = $(realpath $(TILE_BUILD))/equiv
-
-$(TILE_BUILD)/equiv.md5: $(TILE_BUILD)/6_final.odb $(TILE_RTL) $(EQUIV_JOB) FORCE
-	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS))
-
-$(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/equiv.md5
-	@echo "equivalence of $(TILE)"
-	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
-	@$(call logged,$(call reference,$(TILE),$(TILE_EQUIV)/in/reference.v,scan_out,$(TILE_RTL)),$(TILE_EQUIV)/reference.log)
-	@perl -0pe 's/\A(module \S+ \([^;]*?)(\s*scan_out,|,\s*scan_out(?=\)))/$$1/; s/^ *output (\[\d+:0\] )?scan_out;/ wire $$1scan_out;/m' \
-		$(TILE_BUILD)/6_final.v > $(TILE_EQUIV)/in/netlist.v
-	@cp -r $(TILE_BUILD)/1_synth_stages $(TILE_EQUIV)/in/stages
-	@{ cat $(EQUIV_JOB); echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(SLOW_LIBS))]"; echo "threads: $(THREADS)"; } > $(TILE_EQUIV)/job.yaml
-	@cd $(TILE_EQUIV) && $(call logged,$(call prove,job.yaml),prove.log)
-	@tail -3 $(TILE_EQUIV)/prove.log
-	@touch $@
+# scan_out is left out of the comparison, because the RTL ties it low and
+# the layout drives it from the chains.
+$(eval $(call equivalence,$(TILE),$(TILE_BUILD),6_final,$(TILE_RTL),scan_out))
 
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-pdn: $(TILE_BUILD)/3_pdn.odb
@@ -206,10 +188,10 @@ tile-route: $(TILE_BUILD)/6_final.odb
 	@cat $(TILE_BUILD)/6_final.rpt
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-image: $(TILE_BUILD)/$(TILE).png
-tile-views: $(TILE_BUILD)/views.log
+tile-views: $(TILE_BUILD)/views.source
 tile-views-placed:
 	@$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=4_place
-tile-equiv: $(TILE_BUILD)/equiv.pass
+tile-equiv: $(TILE_BUILD)/6_final_equiv.pass
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
@@ -217,3 +199,4 @@ clean-tile:
 FORCE:
 
 -include flow/ecf_top.mk
+-include flow/checks.mk

@@ -27,6 +27,7 @@
       "rtl/ecf_status_sync.sv",
       "rtl/ecf_ahb_regs.sv",
       "rtl/ecf_top.sv",
+      "tb/ecf_tb_pkg.sv",
       "tb/ecf_tb.sv"
     ],
     "inc": [],

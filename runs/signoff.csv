@@ -1,0 +1,17 @@
+name,figure,value
+ecf_tile,bench_cycles_per_region,30
+ecf_tile,bench_latency_cycles,48
+ecf_tile,bench_mismatches,0
+ecf_tile,bench_passes_per_region,5
+ecf_tile,cell_area_um2,5142.51
+ecf_tile,core_area_um2,7279.5
+ecf_tile,die_area_um2,7652.75
+ecf_tile,excepted_endpoints,0
+ecf_tile,exceptions,1
+ecf_tile,hold_slack_ns,0.00926
+ecf_tile,period_ns,0.83167
+ecf_tile,power_mw,9.24845
+ecf_tile,setup_slack_ns,0.044546
+ecf_tile,synth_cells,21677
+ecf_tile,timed_endpoints,39182
+ecf_tile,wire_length_um,196998
