@@ -58,26 +58,37 @@ exist in the strips alone.
      - place
    * - south
      - pin registers of all streams, the pipeline stage of the south-east
-       tiles, crossing phase, core reset synchronizer
+       tiles, crossing phase and the run bit that gates its start
      - strip along the south edge under slots 0 and 1, channel between it and
        row 0
    * - spine
-     - pipeline stage of the eight upper streams, word pipeline of the east
-       tiles, configuration capture
+     - pipeline stage of the eight upper streams, first word register of the
+       east tiles, captured configuration, run bit synchronizer, core reset
+       synchronizer
      - channel along the notch's north edge across the whole width, strip
        above it, under row 2
    * - west
-     - word pipeline of the north-west tiles, merge, output registers, AHB-Lite
-       slave, status synchronizers
-     - strip along the west edge, rising from the spine's strip, channel
-       between it and column 0 up to the north edge
+     - first word register of the north-west tiles, second word register of
+       every tile, merge, output registers, AHB-Lite slave, status
+       synchronizers
+     - strip along the west edge from the spine's strip to the north edge,
+       channel between it and column 0
 
 The other plain channels lie between rows 0 and 1, between rows 2 and 3,
 along the north edge above row 3, and between the columns, the notch's east
 edge and the east edge. Every register is assigned to its band by name, and
-each gate follows the band of its nearest registers. The bands hold their
-cells only during global placement, so that repair buffers can go wherever
-there is room.
+each gate follows the band of its nearest registers, those that it drives
+counting twice. Nets of more than 8 pins (resets, start, configuration, scan
+enable) and the first stages of synchronizers do not vote. A gate that meets
+only such nets follows the cell that drives it. The bands hold their cells
+only during global placement, so that repair buffers can go wherever there is
+room.
+
+The second word register of every tile sits beside the merge, so that the
+merge's phase selects stay inside the west strip. The core reset synchronizer
+and the configuration sit in the spine, which meets the south band, the
+upper streams and the fabric side at about equal distances. The run bit stays
+with the crossing phase, because together they form the start of a region.
 
 Tile and grids
 --------------
@@ -111,11 +122,72 @@ tracks, which is what the router keeps after its layer adjustment of 0.25.
    * - vertical, channel
      - M3, M5, M7
      - 48.2
+   * - vertical, strip
+     - M5, M7
+     - 27.3
    * - vertical, over a tile
      - M7
      - 0.75 x 15.6 = 11.7
 
 In a strip, M2 and M3 serve the cells.
+
+Stream registers
+----------------
+
+Every pin register and every pipeline register of a stream is held under the
+tile pin that it serves, in rows of its own, with the driver of its long wire
+beside it. A stream gets enough rows for its 103 registers, each 1.404 um
+wide with a 0.378 um driver, to fill the tile's width to 62%:
+103 x 1.782 / (87.48 x 0.62) = 3.38, so 4 rows.
+
+Under each south-row tile the south strip holds the pin registers of the six
+streams of its column and the pipeline stages of its own two slots, 32 rows
+in all. The upper streams are staged in the spine under the east column of
+their pin registers, four to a column (16 rows), so that they climb straight
+up from their pin registers over the east tiles on M7 and run west only after
+the stage. The north-west streams then run two slot pitches west along the
+spine to their tiles, and those of slots 10 and 11 climb over slots 8 and 9.
+
+The core reset synchronizer, the test bypass behind it and the inverter that
+the bypass drives are held in the spine straight above the notch's east edge.
+The reset is synchronous and reaches registers in every band within one
+cycle, and from there the south band, the spine and the west band are about
+equally far.
+
+Repeater allowance
+------------------
+
+Repair buffers long wires, and the buffers can stand only in the strips. The
+repeater pitch is the optimum spacing of a BUFx4 on M6 and M7, which carry the
+long bundles: with its 28 ps of intrinsic delay and input load and the RC of
+M6 (0.0119 kohm and 0.176 fF a um), sqrt(2 x 28 / (0.0119 x 0.176)) = 164 um,
+so 170 um. A bundle takes one repeater a wire where it leaves its strip and
+one more every pitch along its route, of 0.1021 um2 each. The repeaters are
+counted in the band that the bundle runs along, and for a climb over the
+tiles in the band that drives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - band
+     - bundles
+     - allowance (um2)
+   * - south
+     - every stream's climb from its pin register to its stage, none for
+       slots 0 and 1, one slot pitch for slots 2 and 3, two for the others
+     - 225.3
+   * - spine
+     - the north-west streams two slot pitches west, the east tiles' words to
+       the merge
+     - 201.8
+   * - west
+     - the north-west tiles' words down to the merge
+     - 32.1
+
+Repair leaves wires up to 300 um unbuffered, the longest stretch without rows
+on any route (from the north edge to a tile of row 0), because a buffer placed
+over the tiles or in a plain channel only lands at the nearest strip.
 
 Channel widths
 --------------
@@ -123,14 +195,9 @@ Channel widths
 A tile has 103 stream pins on its south edge, and on its north edge 19
 configuration inputs and 34 word outputs (``out_word``, ``out_valid``,
 ``out_error``). Scan pins run over the tiles to the north edge and are not
-counted. A stream bundle is the stream and configuration pins of one tile
-(122 wires), a word bundle the word outputs (34 wires).
-
-A channel that only serves the pins on its two sides must let half of one
-tile edge's pins jog along it at once, which gives a minimum of
-103 / 2 / 48.2 = 1.07 um, so 1.08 um. A channel with traffic along it is
-sized for the bundles that cross the east edge of the north-west quadrant,
-less what its strip carries on M4 and M6.
+counted. A channel that only serves the pins on its two sides must let half
+of both edges' pins jog along it at once, which gives a minimum of
+(103 + 19 + 34) / 2 / 48.2 = 1.62 um.
 
 .. list-table::
    :header-rows: 1
@@ -141,77 +208,88 @@ less what its strip carries on M4 and M6.
      - wires
      - width
    * - spine
-     - streams of slots 8 and 9, words of slots 0 to 7
-     - 516
-     - (516 - 27.3 x 2.70) / 48.2, so 9.18 um
+     - streams of slots 8 to 11, words of slots 0 to 7, configuration
+     - 703
+     - the limit, 9.99 um on the row grid, for 481 wires
    * - rows 2 to 3
-     - streams of slots 10 and 11
-     - 244
-     - 244 / 48.2, so 5.13 um
+     - words of slots 8 and 9
+     - 68
+     - 1.62 + 68 / 48.2, so 3.24 um
    * - north edge
      - words of slots 10 and 11
      - 68
-     - 68 / 48.2, so 1.62 um
+     - 3.24 um
    * - west (vertical)
      - every tile's word, on its way to the merge
      - 408
-     - 408 / 48.2 = 8.46 um, 9.07 um on the tile grid
+     - (408 - 27.3 x 3.294) / 48.2 = 6.60 um, 7.074 um on the tile grid
    * - south, rows 0 to 1
      - none
      - 0
-     - minimum, 1.08 um
-   * - between columns
+     - minimum, 1.62 um
+   * - notch's east edge, and between columns 1 and 2
+     - reset, start, configuration and chains from the south band's west end
+     - not counted
+     - one tile grid step over the others, 4.104 um
+   * - between other columns
      - none, the vertical traffic runs over the tiles
      - 0
      - tile width plus the minimum on the tile grid, 2.376 um
 
-The streams of slots 10 and 11 are split from those of slots 8 and 9 to keep
-the spine under 10 um. Their pipeline stage sits in the spine under slots 4
-and 5, from where they climb over those tiles and run west between rows 2 and
-3.
+The spine's bundles exceed what a 10 um channel holds, so its strip carries
+the rest on M4 and M6: (703 - 481) / 27.3 = 8.1 um, so 8.37 um. With the
+stages of slots 9 to 11 under their own tiles, the router took the south strip
+and the channel along the notch as often as the climb over the tiles, because
+that route is no longer, and both overflowed. Split between the spine and the
+channel between rows 2 and 3, the streams of slots 10 and 11 also took the
+spine as often as not, for the same reason. So every north-west stream runs
+along the spine.
 
 Strips
 ------
 
-A strip is sized for 62% utilization of the cells of its band, counted after
-the scan flops replace the plain ones. Utilization of the top is its cell area
+A strip with stacked streams gets their rows and, above them, rows for its
+other cells and repeaters at 62%. Utilization of the top is its cell area
 over the area of the strips.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 48
+   :widths: 14 20 20 46
 
    * - band
      - cells (um2)
-     - length (um)
+     - of them stream registers
      - strip
    * - south
-     - 708.9
-     - 182.1
-     - 708.9 / 0.62 / 182.1 = 6.28, so 6.48 um (24 rows)
+     - 677.8 + 225.3
+     - 616.7
+     - 32 rows and (903.1 - 616.7) / 0.62 / 183.8 = 2.51, so 11.34 um
    * - spine
-     - 613.3
-     - 371.5
-     - 613.3 / 0.62 / 371.5 = 2.66, so 2.70 um (10 rows)
+     - 525.3 + 201.8
+     - 341.2
+     - the spine's routes, 8.37 um
    * - west
-     - 194.0
-     - see below
-     - 3.024 um wide, 103.68 um high
+     - 313.2 + 32.1
+     - 0
+     - 3.294 um wide, 181.98 um high
 
-Over the whole height of the west band (182.25 um) the west strip would be
-1.72 um wide, which holds one scan flop a row and cannot be legalized. A strip
-is therefore at least two of its widest registers (1.404 um) and two taps
-(0.108 um) wide, 3.024 um on the site grid, and the west strip then rises
-only 312.9 / 3.024 = 103.5 um, so 103.68 um, from the spine's strip. The
-three strips give 2,496.6 um2 for 1,516.3 um2 of cells, 60.7% after rounding
-to rows and sites.
+Over the whole height of the west band (181.98 um) the west strip would be
+557 / 181.98 = 3.06 um wide. A row must hold two of the widest registers
+between the endcaps and the supply strap pair along the strip
+(2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which rules. The strips give
+5,793.5 um2 for 1,516.3 um2 of synthesized cells, and 1,975.6 um2 with the
+allowance. Placed and repaired, the cells fill 2,248.2 um2, 38.8% of the
+strips: the south strip 51%, the spine's 28% and the west strip 62%, taps
+included. The spine's strip is sized for its tracks rather than for its
+cells, so the top stays well under 62% as long as the spine's channel is held
+to 10 um.
 
 Die and core
 ------------
 
 The core is the die. Both are the L with these corners, in um, counter-clockwise
-from the south-east corner of the notch: (189.432, 0), (371.520, 0),
-(371.520, 377.730), (0, 377.730), (0, 183.600), (189.432, 183.600).
+from the south-east corner of the notch: (187.704, 0), (371.520, 0),
+(371.520, 389.880), (0, 389.880), (0, 189.540), (187.704, 189.540).
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +299,18 @@ from the south-east corner of the notch: (189.432, 0), (371.520, 0),
      - derivation
    * - slot pitch in x, 89.856 um
      - tile 87.48 um plus column channel 2.376 um
-   * - slot pitch in y, 88.56 um
-     - tile 87.48 um plus channel 1.08 um
+   * - slot pitch in y, 89.10 um
+     - tile 87.48 um plus channel 1.62 um
    * - die width, 371.520 um
-     - west band 12.096 um plus four slot pitches
-   * - die height, 377.730 um
-     - south band 7.56, two rows of slots, spine 11.88 and halo 0.54, row 2,
-       channel 5.13, row 3, north channel 1.62, on the row grid
-   * - notch, 189.432 x 183.600 um
-     - west band and two slot pitches less one column channel, by the south
+     - west band 10.368 um, four slot pitches and one more step of 1.728 um
+       at the notch
+   * - die height, 389.880 um
+     - south band 12.96, two rows of slots, spine 18.36 and halo 0.54, row 2,
+       channel 3.24, row 3, north channel 3.24
+   * - notch, 187.704 x 189.540 um
+     - west band and two slot pitches less the notch channel, by the south
        band and rows 0 and 1
-   * - core area, 105,554.5 um2
+   * - core area, 109,270.8 um2
      - of which 91,834 um2 are tiles
 
 Pins
@@ -251,14 +330,14 @@ Pins
      - ``xtal_*``, ``clk``, ``rst_n``
      - 1,226
      - M5
-     - 182.1
-     - 3,793, 32%
+     - 183.8
+     - 3,829, 32%
    * - west
      - ``clu_*``, ``hclk``, ``hresetn``, ``ahb_*``
      - 155
      - M4
-     - 194.1
-     - 4,044, 4%
+     - 200.3
+     - 4,173, 4%
    * - north
      - ``scan_*``, ``test_mode``, ``scan_en``
      - 508
@@ -273,14 +352,16 @@ The streams then climb straight up and no channel spreads them along a tile.
 ``clk`` and ``rst_n`` enter in the channel between slots 0 and 1. Beside the
 west strip, the cluster lanes take the lower half of the west edge and the
 AHB-Lite port the upper half. A tile's chain ports lie above its own column,
-the top's chains above the west band and column 0, and ``test_mode`` and
-``scan_en`` above the channel between columns 1 and 2.
+``test_mode`` and ``scan_en`` above the channel between columns 1 and 2. The
+top's core chains are spread along the whole north edge, and the stitch pairs
+the chains with the ports in order of x, each chain by the middle of its two
+ends. The fabric chain lies above the west band and column 0.
 
-The pin registers and the pipeline stages are placed by the script before the
-other cells. Each pin register sits right above its pin in the bottom rows of
-the south strip, and each pipeline register under the tile pin it drives, in
-the south strip for slots 0 to 3 and in the top rows of the spine for the
-others, two rows to a stream.
+A tile's chain pins meet their ports only over other tiles, where no buffer
+can stand. These nets keep their one driver, and those of the tiles in rows 0
+and 1 get one buffer in the spine where their route crosses it. Left to
+repair, their buffers went to the nearest strip, for a tile of row 0 the
+south strip below it, and the wire went there and back.
 
 Power grid
 ----------
@@ -300,7 +381,8 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
      - along the rows of every strip
    * - M3
      - one pair, 0.09 um
-     - along the west strip, stacked up to every M8 strap above it
+     - along the west strip's east edge, stacked up to every M8 strap above
+       it
    * - M5
      - pairs of 0.12 um, 5.4 um pitch
      - across the horizontal strips, tying rails to M6
@@ -321,5 +403,7 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
 The mesh repeats eight times over a slot, so every tile sees the same straps
 and its M7 landings fall in the same places. The west strip's pair is on M3
 because M5 there would also reach the M8 straps over the channels and stay in
-them. Straps that meet no rail are trimmed, so the plain channels keep no
-band straps.
+them. It runs along the strip's east edge over the endcaps, because a pair
+down the middle cuts every row into two pieces too short for a register.
+Straps that meet no rail are trimmed, so the plain channels keep no band
+straps.

@@ -8,6 +8,16 @@ TOP_UTILIZATION := 0.62
 TOP_CHAINS := 12
 TOP_CHAIN_LENGTH := 400
 
+# repeaters
+# The pitch (um) is the optimum spacing of the repeater below on M6 and M7, which
+# carry the long bundles, and sets the floorplan's repeater allowance. Repair
+# leaves wires up to the longest stretch without rows unbuffered (from the
+# north edge to a tile of row 0), because a buffer placed there only lands at
+# the nearest strip.
+TOP_REPEATER_PITCH := 170
+TOP_REPEATER := BUFx4_ASAP7_75t_R
+TOP_MAX_WIRE_LENGTH := 300
+
 # The tile enters the top as a macro, through its abstract and timing view.
 TOP_SYNTH_LIBS = $(SYNTH_LIBS) $(TILE_SLOW_LIB)
 TOP_SLOW_LIBS = $(SLOW_LIBS) $(TILE_SLOW_LIB)
@@ -34,7 +44,8 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # Arguments: stage, checkpoint read, script, further inputs, settings.
 top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
 	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
-	UTILIZATION=$(TOP_UTILIZATION) CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH)
+	UTILIZATION=$(TOP_UTILIZATION) CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
+	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH)
 
 define top_stage
 $(TOP_BUILD)/$(1).md5: $(TOP_BUILD)/$(2) flow/$(3) $(4) $(PNR_HOOK) FORCE
@@ -46,11 +57,12 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
 endef
 
 $(eval $(call top_stage,2_1_floorplan,1_synth.v,ecf_top_floorplan.tcl,$(TOP_SDC) $(TILE_LEF) \
-	flow/scan_swap.tcl,$(TOP_UTILIZATION)))
+	flow/scan_swap.tcl,$(TOP_UTILIZATION) $(TOP_REPEATER_PITCH) $(TOP_REPEATER)))
 $(eval $(call top_stage,2_2_pins,2_1_floorplan.odb,ecf_top_pins.tcl,,))
 $(eval $(call top_stage,3_pdn,2_2_pins.odb,ecf_top_pdn.tcl,,))
 $(eval $(call top_stage,4_place,3_pdn.odb,ecf_top_place.tcl,$(TOP_SDC) \
-	flow/ecf_top_scan_stitch.tcl,$(TOP_CHAINS) $(TOP_CHAIN_LENGTH)))
+	flow/ecf_top_scan_stitch.tcl,$(TOP_UTILIZATION) $(TOP_CHAINS) $(TOP_CHAIN_LENGTH) \
+	$(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_MAX_WIRE_LENGTH)))
 
 $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb flow/ecf_top_image.tcl
 	DEF_FILE=$(TOP_BUILD)/4_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \

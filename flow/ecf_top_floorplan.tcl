@@ -121,11 +121,15 @@ set x_grid [microns $x_grid_dbu]
 
 # band contents
 # Registers are assigned by name, following the data flow. Every stream's pin
-# registers and the crossing phase lie in the south band. The pipeline stage
-# of a stream lies in the south band for the south-east tiles and in the spine
-# for the upper ones, and a tile's word pipeline in the spine for the east
-# tiles and in the west band for the north-west ones. The merge and the fabric
-# side lie in the west band.
+# registers, the crossing phase and the run bit that gates its start lie in
+# the south band. The captured configuration, the run bit's synchronizer and
+# the core reset synchronizer lie in the spine, which meets the south band,
+# the fabric side and the upper streams at about equal distances. The pipeline
+# stage of a stream lies in the south band for the south-east tiles and in the
+# spine for the upper ones. A tile's first word register lies in the spine for
+# the east tiles and in the west band for the north-west ones, and every
+# second word register beside the merge in the west band, so that the merge's
+# select lines stay short. The merge and the fabric side lie in the west band.
 proc register_band {name} {
     set name [string map {\\ ""} $name]
     if {[regexp {^tile\[([0-9]+)\]\.u_input_stage\.} $name]} {
@@ -134,13 +138,19 @@ proc register_band {name} {
     if {[regexp {^tile\[([0-9]+)\]\.u_stream_pipe\.} $name -> slot]} {
         return [expr {$slot / 4 == 0 ? "south" : "spine"}]
     }
-    if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe[01]\.} $name -> slot]} {
+    if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe0\.} $name -> slot]} {
         return [expr {$slot / 4 < 2 ? "spine" : "west"}]
     }
-    if {[regexp {^u_(crossing|core_reset_sync)\.} $name]} {
+    if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe1\.} $name]} {
+        return west
+    }
+    if {[regexp {^u_config\.(threshold|factor|u_run_sync)} $name]} {
+        return spine
+    }
+    if {[regexp {^u_(crossing|config)\.} $name]} {
         return south
     }
-    if {[regexp {^u_config\.} $name]} {
+    if {[regexp {^u_core_reset_sync\.} $name]} {
         return spine
     }
     if {[regexp {^u_(merge|status_sync|ahb_regs)\.} $name]} {
@@ -164,9 +174,15 @@ foreach inst [$block getInsts] {
 }
 
 # A gate joins the band of its nearest registers. Each pass counts votes only
-# from the cells that earlier passes placed in bands. Nets of more than 16
-# pins (clock, resets, scan enable, configuration) span several bands and say
-# nothing of where a gate belongs.
+# from the cells that earlier passes placed in bands. Nets of more than 8
+# pins (clock, resets, scan enable, configuration and the crossing start)
+# span several bands and say nothing of where a gate belongs. Counted, the
+# start's loads in the spine drew half of the crossing logic there, and its
+# path climbed between the south band and the spine three times. The first
+# stage of a synchronizer takes its input from the other clock within a
+# bound of its own, so it does not vote either. The cells that a gate drives
+# count twice, so that a gate between two bands, such as a reset gate ahead
+# of a pipeline register, lies with the register that it feeds.
 set passes 0
 while {[llength $open_cells] && $passes < 20} {
     set settled $band_of
@@ -175,13 +191,17 @@ while {[llength $open_cells] && $passes < 20} {
         set votes [dict create]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
                 continue
             }
+            set weight [expr {[$iterm isOutputSignal] ? 2 : 1}]
             foreach other [$net getITerms] {
                 set name [[$other getInst] getName]
+                if {[regexp {sync.*stage1} $name]} {
+                    continue
+                }
                 if {[dict exists $settled $name]} {
-                    dict incr votes [dict get $settled $name]
+                    dict incr votes [dict get $settled $name] $weight
                 }
             }
             foreach bterm [$net getBTerms] {
@@ -203,8 +223,40 @@ while {[llength $open_cells] && $passes < 20} {
     incr passes
 }
 
+# A gate that meets only broadcast nets (the reset's own drivers) joins the
+# band of the cell that drives it. By default it fell into the south band, and
+# the reset climbed from its synchronizer to there and back.
+set passes 0
+while {[llength $open_cells] && $passes < 20} {
+    set still_open {}
+    foreach inst $open_cells {
+        set band ""
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [dict exists $band_of [[$other getInst] getName]]} {
+                    set band [dict get $band_of [[$other getInst] getName]]
+                }
+            }
+        }
+        if {$band ne ""} {
+            dict set band_of [$inst getName] $band
+        } else {
+            lappend still_open $inst
+        }
+    }
+    set open_cells $still_open
+    incr passes
+}
+
 # Tie cells serve the tiles' static pins and are counted in the south band.
+# The stream registers are counted apart as well, because they take rows of
+# their own.
 set band_area [dict create south 0.0 spine 0.0 west 0.0]
+set stream_area [dict create south 0.0 spine 0.0 west 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -213,15 +265,19 @@ foreach inst [$block getInsts] {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set band [expr {[dict exists $band_of [$inst getName]] ? [dict get $band_of [$inst getName]] : "south"}]
     dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+    if {[regexp {^tile\\?\[[0-9]+\\?\]\.u_(input_stage|stream_pipe)\.} [$inst getName]]} {
+        dict set stream_area $band [expr {[dict get $stream_area $band] + $area}]
+    }
 }
 set cell_area [tcl::mathop::+ {*}[dict values $band_area]]
 
 # channel widths
-# A channel that only serves the pins on its two sides must let half of one
-# tile edge's pins jog along it at once. Channels with traffic along them are
-# sized for the bundles that cross the boundary of the north-west quadrant.
+# A channel that only serves the pins on its two sides must let half of the
+# pins of both tile edges jog along it at once. Channels with traffic along
+# them are sized for the bundles that cross the boundary of the north-west
+# quadrant.
 set channel_limit 10.0
-set edge_pins [expr {max($stream_pins, $config_pins + $word_pins)}]
+set edge_pins [expr {$stream_pins + $config_pins + $word_pins}]
 set minimum_channel [snap_up [expr {$edge_pins / 2.0 / $channel_density}] $row_height]
 
 proc slots_in {tiles low high} {
@@ -235,6 +291,7 @@ proc slots_in {tiles low high} {
     return $count
 }
 set east_tiles [slots_in $tiles 0 7]
+set north_west [slots_in $tiles 8 11]
 set north_west_low [slots_in $tiles 8 9]
 set north_west_high [slots_in $tiles 10 11]
 set stream_bundle [expr {$stream_pins + $config_pins}]
@@ -255,58 +312,137 @@ proc channel_width {name demand capacity density} {
 set column_channel [expr {[snap_up [expr {$tile_width + $minimum_channel}] $x_grid] - $tile_width}]
 set slot_pitch_x [expr {$tile_width + $column_channel}]
 
+# The words of the north-west tiles leave along the channels above them to
+# the west band, beside the pins' jogs.
 set rows_channel_east $minimum_channel
-set upper_demand [expr {$north_west_high * $stream_bundle}]
-set upper_channel [channel_width "row 2 to 3" $upper_demand 0 $channel_density]
+set upper_demand [expr {$north_west_low * $word_pins}]
+set upper_channel [channel_width "row 2 to 3" $upper_demand [expr {-$minimum_channel * $channel_density}] \
+    $channel_density]
 set north_demand [expr {$north_west_high * $word_pins}]
-set north_channel [channel_width north $north_demand 0 $channel_density]
+set north_channel [channel_width north $north_demand [expr {-$minimum_channel * $channel_density}] \
+    $channel_density]
 
 # Rows stop short of a tile edge, so that rails and cell pins stay clear of
 # the tile's edge obstructions.
 set halo [expr {2 * $row_height}]
 
-# west band
-# The strip lies against the west edge and rises from the spine's strip, its
-# channel against the north-west tiles up to the north edge. A strip must hold
-# two of its widest registers side by side between the endcaps of a row, or
-# it cannot be legalized, so where that width rules, the strip ends short of
-# the north edge. The merge takes every tile's word, and the words run along
-# the channel to reach it.
-set widest 0
+# stacked stream registers
+# Each stream's registers are set in rows of their own under the tile pins
+# that they serve, each with the driver of its long wire beside it. Enough
+# rows are given to a stream that these fill them to the target utilization.
+set register_width 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[dict exists $band_of [$inst getName]] && [dict get $band_of [$inst getName]] eq "west"
-            && [$inst findITerm CLK] ne "NULL"} {
-        set widest [expr {max($widest, [microns [$master getWidth]])}]
+    if {[$inst findITerm CLK] ne "NULL"} {
+        set register_width [expr {max($register_width, [microns [[$inst getMaster] getWidth]])}]
     }
 }
+set repeater_master [$db findMaster $::env(REPEATER)]
+set repeater_width [microns [$repeater_master getWidth]]
+set repeater_area [expr {$repeater_width * $row_height}]
+set stream_rows [expr {int(ceil($stream_pins * ($register_width + $repeater_width) \
+    / ($tile_width * $utilization)))}]
+odb::dbIntProperty_create $block stream_rows $stream_rows
+
+# repeater allowance
+# Repair buffers long wires every repeater pitch, and the buffers can stand
+# only in the strips. A bundle takes one repeater a wire where it leaves its
+# strip and one more every repeater pitch along its route, counted in the band
+# that it runs along, and for a climb over the tiles in the band that drives
+# it. A stream climbs from its pin register to its pipeline stage, and the
+# north-west streams then run two slot pitches west along the spine, those of
+# row 3 also over a tile of row 2. A word runs from its tile's north edge to
+# the spine or the west strip, and then to the merge at the west edge.
+set repeater_pitch $::env(REPEATER_PITCH)
+set slot_pitch_y [expr {$tile_height + $minimum_channel}]
+set allowance [dict create south 0.0 spine 0.0 west 0.0]
+proc add_bundle {band wires length} {
+    upvar allowance allowance repeater_pitch pitch repeater_area area
+    dict set allowance $band [expr {[dict get $allowance $band] + $wires * (1 + $length / $pitch) * $area}]
+}
+foreach name $tiles {
+    regexp {^tile\\?\[([0-9]+)} $name -> slot
+    set quadrant [expr {$slot / 4}]
+    set column [expr {($quadrant == 2 ? 0 : 2) + $slot % 2}]
+    set row [expr {($quadrant == 0 ? 0 : 2) + ($slot % 4) / 2}]
+    add_bundle south $stream_pins [expr {min($row, 2) * $slot_pitch_y}]
+    if {$slot >= 8} {
+        add_bundle spine $stream_bundle [expr {($row - 2) * $slot_pitch_y + 2 * $slot_pitch_x}]
+    }
+    set across [expr {($column + 0.5) * $slot_pitch_x}]
+    if {$quadrant < 2} {
+        add_bundle spine $word_pins [expr {abs($row - 1) * $slot_pitch_y + $across}]
+    } else {
+        add_bundle west $word_pins [expr {($row - 1) * $slot_pitch_y + $across}]
+    }
+}
+set placed_area [dict create]
+foreach band {south spine west} {
+    dict set placed_area $band [expr {[dict get $band_area $band] + [dict get $allowance $band]}]
+}
+
+# west band
+# The strip runs along the west edge from the spine's strip to the north
+# edge, its channel beside it against the north-west tiles. The merge takes
+# every tile's word, and the words run down the channel and the strip to reach
+# it, those of the north-west tiles from their north edges. A row must hold two
+# of the widest registers between its endcaps and the supply strap pair along
+# the strip, or it cannot be legalized.
 set tap_width [microns [[$db findMaster TAPCELL_ASAP7_75t_L] getWidth]]
+set strap_width 0.27
 set west_height [expr {$halo + 2 * $tile_height + $upper_channel + $north_channel}]
-set west_area [expr {[dict get $band_area west] / $utilization}]
-set west_strip [snap_up [expr {max($west_area / $west_height, 2 * ($widest + $tap_width))}] $site_width]
-set west_strip_height [snap_up [expr {$west_area / $west_strip}] $row_height]
+set west_area [expr {[dict get $placed_area west] / $utilization}]
+set west_minimum [expr {2 * $register_width + 2 * $tap_width + $strap_width}]
+set west_strip [snap_up [expr {max($west_area / $west_height, $west_minimum)}] $site_width]
 set west_demand [expr {$tile_count * $word_pins}]
-set west_channel [channel_width west $west_demand 0 $vertical_channel_density]
+set west_channel [channel_width west $west_demand [expr {$vertical_strip_density * $west_strip}] \
+    $vertical_channel_density]
 set west_width [snap_up [expr {$west_strip + $west_channel}] $x_grid]
 set west_channel [expr {$west_width - $west_strip}]
 
+# The channel along the notch's east edge, and above it between columns 1
+# and 2, carries what leaves the south band's west end for the spine
+# (configuration, start, reset, lock and the top's scan chains) beside the
+# tiles' own pins, so it is one step of the tile grid wider than the others.
+set notch_channel [expr {$column_channel + $x_grid}]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-    lappend column_x [expr {$west_width + $column * $slot_pitch_x}]
+    lappend column_x [expr {$west_width + $column * $slot_pitch_x + ($column >= 2 ? $x_grid : 0)}]
 }
-set die_width [expr {$west_width + 4 * $slot_pitch_x}]
-set notch_width [expr {[lindex $column_x 2] - $column_channel}]
+set die_width [expr {[lindex $column_x 3] + $slot_pitch_x}]
+set notch_width [expr {[lindex $column_x 2] - $notch_channel}]
+
+# strips with stacked streams
+# Under each tile whose pins it serves, a strip holds the stream registers in
+# rows of their own, and its other cells and repeaters take further rows at
+# the target utilization.
+proc stacked_strip {band streams length} {
+    upvar placed_area placed stream_area stream utilization utilization stream_rows rows row_height row
+    set rest [expr {[dict get $placed $band] - [dict get $stream $band]}]
+    snap_up [expr {$streams * $rows * $row + $rest / $utilization / $length}] $row
+}
 
 # south band
+# Under each south-row tile lie the pin registers of its column's streams and
+# the pipeline stages of its own two slots.
 set south_length [expr {$die_width - $notch_width}]
-set south_strip [snap_up [expr {[dict get $band_area south] / $utilization / $south_length}] $row_height]
+set south_stacked [expr {([slots_in $tiles 0 $tile_count] + 1) / 2 + 2}]
+set south_strip [stacked_strip south $south_stacked $south_length]
 set south_channel $minimum_channel
 
 # spine
-set spine_strip [snap_up [expr {[dict get $band_area spine] / $utilization / $die_width}] $row_height]
-set spine_demand [expr {$north_west_low * $stream_bundle + $east_tiles * $word_pins}]
-set spine_channel [channel_width spine $spine_demand [expr {$strip_density * $spine_strip}] \
-    $channel_density]
+# Under each east column lie the pipeline stages of the upper streams whose
+# pin registers lie under it, four to a column with twelve tiles. From there
+# every north-west stream runs west along the spine to its tile, as does every
+# east tile's word to the merge, with the configuration and the start. The
+# channel takes these up to its limit, and the strip the rest on its own M4
+# and M6 tracks.
+set spine_stacked [expr {([slots_in $tiles 4 11] + 1) / 2}]
+set spine_strip [stacked_strip spine $spine_stacked $die_width]
+set spine_demand [expr {$north_west * $stream_pins + $east_tiles * $word_pins + $config_pins}]
+set spine_channel [expr {$channel_limit - fmod($channel_limit, $row_height)}]
+set spine_channel [expr {min($spine_channel, [snap_up [expr {$spine_demand / $channel_density}] $row_height])}]
+set spine_routes [expr {($spine_demand - $spine_channel * $channel_density) / $strip_density}]
+set spine_strip [expr {max($spine_strip, [snap_up $spine_routes $row_height])}]
 
 # rows of slots
 set row_y {}
@@ -322,7 +458,7 @@ lappend row_y $y
 set y [snap_up [expr {$y + $tile_height + $upper_channel}] $row_height]
 lappend row_y $y
 set die_height [snap_up [expr {$y + $tile_height + $north_channel}] $row_height]
-set west_strip_top [expr {min($die_height, $spine_top + $west_strip_height)}]
+set west_strip_top $die_height
 
 # outline
 # The south-west notch belongs to another block, so the die is an L and
@@ -405,12 +541,12 @@ keep_out $west_strip $spine_top $die_width [lindex $row_y 2]
 keep_out $west_strip [expr {[lindex $row_y 2] + $tile_height}] $die_width [lindex $row_y 3]
 keep_out $west_strip [expr {[lindex $row_y 3] + $tile_height}] $die_width $die_height
 keep_out $west_strip $spine_top [lindex $column_x 0] $die_height
-keep_out 0 $west_strip_top $west_strip $die_height
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {[lindex $column_x $column] + $tile_width}]
-    keep_out $x $spine_top [expr {$x + $column_channel}] $die_height
+    set next [expr {$column < 3 ? [lindex $column_x [expr {$column + 1}]] : $die_width}]
+    keep_out $x $spine_top $next $die_height
     if {$column >= 2} {
-        keep_out $x $south_strip [expr {$x + $column_channel}] $notch_height
+        keep_out $x $south_strip $next $notch_height
     }
 }
 keep_out $notch_width $south_strip [lindex $column_x 2] $notch_height
@@ -437,18 +573,23 @@ puts $report [format "die %.3f x %.3f um, notch %.3f x %.3f um" \
 puts $report [format "core area %.1f um2" [expr {$die_width * $die_height - $notch_width * $notch_height}]]
 foreach {band strip channel demand} [list south $south_strip $south_channel 0 \
         spine $spine_strip $spine_channel $spine_demand west $west_strip $west_channel $west_demand] {
-    puts $report [format "%s band cells %.1f um2 strip %.3f um channel %.3f um wires %d" \
-        $band [dict get $band_area $band] $strip $channel $demand]
+    puts $report [format "%s band cells %.1f um2 repeaters %.1f um2 strip %.3f um channel %.3f um wires %d" \
+        $band [dict get $band_area $band] [dict get $allowance $band] $strip $channel $demand]
 }
 puts $report [format "channel rows 0 to 1 %.3f um, rows 2 to 3 %.3f um wires %d, north %.3f um wires %d" \
     [expr {[lindex $row_y 1] - [lindex $row_y 0] - $tile_height}] \
     [expr {[lindex $row_y 3] - [lindex $row_y 2] - $tile_height}] $upper_demand \
     [expr {$die_height - [lindex $row_y 3] - $tile_height}] $north_demand]
-puts $report [format "west strip rises %.3f um from the spine's strip" [expr {$west_strip_top - $spine_top}]]
-puts $report [format "column channel %.3f um, minimum channel %.3f um, halo %.3f um" \
-    $column_channel $minimum_channel $halo]
-puts $report [format "cells %.1f um2, strips %.1f um2, utilization %.1f%%" \
-    $cell_area $strip_area [expr {100.0 * $cell_area / $strip_area}]]
+puts $report [format "column channel %.3f um, notch channel %.3f um, minimum channel %.3f um, halo %.3f um" \
+    $column_channel $notch_channel $minimum_channel $halo]
+puts $report [format "repeater pitch %.1f um, %.4f um2 a repeater, %d rows a stream of %.3f um registers" \
+    $repeater_pitch $repeater_area $stream_rows $register_width]
+puts $report [format "stream registers south %.1f um2 spine %.1f um2, spine routes %.1f um of strip" \
+    [dict get $stream_area south] [dict get $stream_area spine] $spine_routes]
+set planned_area [tcl::mathop::+ {*}[dict values $placed_area]]
+puts $report [format "cells %.1f um2, with repeaters %.1f um2, strips %.1f um2, utilization %.1f%% and %.1f%%" \
+    $cell_area $planned_area $strip_area [expr {100.0 * $cell_area / $strip_area}] \
+    [expr {100.0 * $planned_area / $strip_area}]]
 close $report
 
 write_db $::env(RESULTS)/2_1_floorplan.odb

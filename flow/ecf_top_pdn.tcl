@@ -50,18 +50,20 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # M5 pairs every 5.4 um tie the rails to one M6 pair along the middle of each
 # horizontal strip, and the M6 pairs reach M9 through stacked vias. Straps that
 # meet no rail are trimmed away, so only the strips keep them. The west strip
-# is too narrow for that pitch and gets one M3 pair along its middle, tied to
-# the rails and stacked up to every M8 strap above it, because M5 there would
-# also reach the M8 straps over the channels and stay in them.
+# is too narrow for that pitch and gets one M3 pair, tied to the rails and
+# stacked up to every M8 strap above it, because M5 there would also reach the
+# M8 straps over the channels and stay in them. The pair runs along the
+# strip's east edge, over the endcaps. Down the middle it cut every row into
+# two pieces too short for a register, and legalizing then moved the west
+# band's registers into the spine.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 foreach band {south spine} {
     set middle [expr {([lindex $strip($band) 1] + [lindex $strip($band) 3]) / 2}]
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $slot_pitch_y \
         -offset [expr {$middle - (2 * 0.288 + 0.096) / 2}] -number_of_straps 1
 }
-set middle [expr {([lindex $strip(west) 0] + [lindex $strip(west) 2]) / 2}]
 add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.09 -pitch $slot_pitch_x \
-    -offset [expr {$middle - (3 * 0.09) / 2}] -number_of_straps 1
+    -offset [expr {[lindex $strip(west) 2] - 3 * 0.09}] -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing_y -pitch $mesh_y \
     -offset $mesh_offset_y
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing_x -pitch $mesh_x \

@@ -114,9 +114,10 @@ set_io_pin_constraint -pin_names [concat hclk hresetn [ports ahb_*]] \
     -region [format "left:%.3f-%.3f" $middle $west_high]
 
 # scan and test
-# A tile's chain ports lie above its own column. The top's own chains lie over
-# the west band and the first column, test_mode and scan_en above the middle
-# of the north edge.
+# A tile's chain ports lie above its own column, and test_mode and scan_en
+# above the middle of the north edge. The top's core chains are spread along
+# the whole edge, and the stitch gives each the ports nearest its flops. The
+# fabric chain lies above the west band and the first column.
 for {set slot 0} {$slot < $tile_count} {incr slot} {
     lassign [tile_span $slot] low high
     set names {}
@@ -127,10 +128,13 @@ for {set slot 0} {$slot < $tile_count} {incr slot} {
 }
 lassign [tile_span 8] - first_column_high
 set names {}
-for {set chain [expr {$tile_chains * $tile_count}]} {$chain < $chains} {incr chain} {
+for {set chain [expr {$tile_chains * $tile_count}]} {$chain < $chains - 1} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_io_pin_constraint -pin_names $names -region [format "top:0-%.3f" $first_column_high]
+set_io_pin_constraint -pin_names $names -region [format "top:0-%.3f" $die_width]
+set fabric_chain [expr {$chains - 1}]
+set_io_pin_constraint -pin_names [list "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]"] \
+    -region [format "top:0-%.3f" $first_column_high]
 lassign [tile_span 9] - middle_low
 lassign [tile_span 4] middle_high
 set_io_pin_constraint -pin_names {test_mode scan_en} \

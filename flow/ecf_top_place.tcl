@@ -13,17 +13,22 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # stream registers
-# Every stream register is set right under the pin that it serves, two rows
-# to a stream so that neighbouring bits fit side by side, and held there while
-# the rest is placed. The pin registers take the bottom rows of the south
-# strip, over the crystal pins. The pipeline stage of a south-east tile sits
-# in the south strip above them, that of an upper tile in the top rows of the
-# spine, under the tile pin it drives. Streams 10 and 11 are staged under the
-# tile two columns east in the lower row, from where they climb and run west
-# in the channel between rows 2 and 3. Left free, the placer drags registers
-# along the strips toward their far ends, and the strips' few horizontal
-# tracks overflow.
+# Every stream register is set right under the pin that it serves, in the
+# rows that the floorplan gave each stream, so that neighbouring bits and
+# their drivers fit side by side. They are held there while the rest is
+# placed, and kept there once legal. The pin registers take the bottom rows
+# of the south strip, over the crystal pins. The pipeline stage of a
+# south-east tile sits in the south strip above them, that of an upper tile
+# in the top rows of the spine, under the tile pin it drives. The north-west
+# streams are staged in the spine under the east column of their pin
+# registers, so that they climb straight up from them and run west only after
+# the stage. Staged under their own tiles, their bundles ran west through the
+# south strip and climbed in the channel along the notch, which overflowed,
+# because that route is no longer than the climb over the tiles. Left free,
+# the placer drags registers along the strips toward their far ends, and the
+# strips' few horizontal tracks overflow.
 set block [ord::get_db_block]
+set stream_rows [[odb::dbIntProperty_find $block stream_rows] getValue]
 
 proc strip_rows {prefix order} {
     set rows {}
@@ -64,11 +69,11 @@ proc register_behind {net forward} {
 
 set held {}
 proc hold_under {pins rows first} {
-    upvar held held
+    upvar held held stream_rows stream_rows
     set order 0
     foreach pin [lsort -integer -index 0 $pins] {
         lassign $pin x inst
-        set row [lindex $rows [expr {$first + $order % 2}]]
+        set row [lindex $rows [expr {$first + $order % $stream_rows}]]
         set site [[$row getSite] getWidth]
         set origin [[$row getBBox] xMin]
         set left [expr {$origin + $site * round(($x - [[$inst getMaster] getWidth] / 2 - $origin) / double($site))}]
@@ -106,13 +111,13 @@ set stacked [dict create]
 foreach slot [lsort -integer [dict keys $stream_pins]] {
     set column [lindex [[$block findInst "tile\\\[[expr {$slot % 2}]\\\].u_tile"] getLocation] 0]
     dict incr stacked south$column
-    hold_under [dict get $stream_pins $slot] $south_rows [expr {2 * [dict get $stacked south$column] - 2}]
+    hold_under [dict get $stream_pins $slot] $south_rows [expr {$stream_rows * ([dict get $stacked south$column] - 1)}]
 }
 
 # pipeline stages
 foreach slot [lsort -integer [dict keys $stream_pins]] {
     set tile [$block findInst "tile\\\[$slot\\\].u_tile"]
-    set under [expr {$slot >= 10 ? [$block findInst "tile\\\[[expr {$slot - 6}]\\\].u_tile"] : $tile}]
+    set under [expr {$slot >= 8 ? [$block findInst "tile\\\[[expr {4 + $slot % 2}]\\\].u_tile"] : $tile}]
     set column [lindex [$under getLocation] 0]
     set shift [expr {$column - [lindex [$tile getLocation] 0]}]
     set pins {}
@@ -127,32 +132,153 @@ foreach slot [lsort -integer [dict keys $stream_pins]] {
     }
     set band [expr {$slot < 4 ? "south" : "spine"}]
     dict incr stacked $band$column
-    hold_under $pins [set ${band}_rows] [expr {2 * [dict get $stacked $band$column] - 2}]
+    hold_under $pins [set ${band}_rows] [expr {$stream_rows * ([dict get $stacked $band$column] - 1)}]
 }
 
-# Placement goes by wire length alone. Timed placement weighs the broadcast
-# nets that span the die so heavily that it drags whole bands' logic toward
-# them, and the top's wiring then overflows the channels.
+# core reset root
+# The synchronous core reset reaches registers in every band within one
+# cycle, so its synchronizer, the test bypass behind it and the inverter that
+# the bypass drives are held in the spine straight above the notch's east
+# edge, where the south band, the spine and the west band are about equally
+# far. Repair may buffer their nets but not move or rebuild them: placed
+# freely, the bypass went to the far west end of the spine and the inverter
+# into the south band.
+proc driven_gates {inst} {
+    set gates {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set gate [$load getInst]
+            if {$gate ne $inst && ![$gate isBlock] && [$gate findITerm CLK] eq "NULL"} {
+                lappend gates $gate
+            }
+        }
+    }
+    return $gates
+}
+set reset_root {}
+foreach inst [$block getInsts] {
+    if {[string match u_core_reset_sync.* [$inst getName]]} {
+        lappend reset_root $inst
+    }
+}
+set bypass [concat {*}[lmap inst $reset_root {driven_gates $inst}]]
+set inverters {}
+foreach gate $bypass {
+    foreach load [driven_gates $gate] {
+        if {[string match INV* [[$load getMaster] getName]]} {
+            lappend inverters $load
+        }
+    }
+}
+set reset_x [lindex [lsort -integer [lmap row $south_rows {[$row getBBox] xMin}]] 0]
+set reset_row [lindex $spine_rows [expr {[llength $spine_rows] / 2}]]
+foreach inst [concat $reset_root $bypass $inverters] {
+    $inst setOrient [$reset_row getOrient]
+    $inst setLocation $reset_x [[$reset_row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set reset_x [expr {$reset_x + [[$inst getMaster] getWidth]}]
+}
+foreach inst [concat $bypass $inverters] {
+    $inst setDoNotTouch 1
+}
+
+# Placement goes by wire length alone. Timed placement adds buffers, which
+# belong to no band region, while the regions close every row to them.
 global_placement -density 0.70
 
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-
 # The band regions have done their work. Repair buffers join no region, and a
-# region closes its rows to all other cells, so they are dropped here.
-foreach region [[ord::get_db_block] getRegions] {
+# region closes its rows to all other cells, so they are dropped here. The
+# stream registers were set without regard to the taps, so they are legalized
+# with the rest and then fixed where they landed.
+foreach region [$block getRegions] {
     foreach inst [$region getRegionInsts] {
         $region removeInst $inst
     }
     odb::dbRegion_destroy $region
 }
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus FIRM
+}
 
 source flow/ecf_top_scan_stitch.tcl
 
+# tile chain ports
+# A tile's chain pins meet their ports on the north edge only over other
+# tiles, where no buffer can stand. Repair put such a net's buffers in the
+# nearest strip, for a tile of row 0 the south strip below it, and for one of
+# row 2 the west strip, and the wire went there and back. So each of these
+# nets keeps its one driver, and one that passes the spine on its way gets a
+# buffer there, where its route crosses it.
+set spine_low [lindex [lsort -integer [lmap row $spine_rows {[$row getBBox] yMin}]] 0]
+set spine_high [lindex [lsort -integer -decreasing [lmap row $spine_rows {[$row getBBox] yMax}]] 0]
+set row_height [[[lindex $spine_rows 0] getSite] getHeight]
+set spine_y [expr {($spine_low + $spine_high) / 2 / $row_height * $row_height}]
+set pass_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set slot_height [[[$block findInst "tile\\\[0\\\].u_tile"] getMaster] getHeight]
+set kept 0
+set passed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+        continue
+    }
+    set tile_pin ""
+    set far ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+            set tile_pin $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set far $bterm
+    }
+    if {$tile_pin eq "" || $far eq ""} {
+        continue
+    }
+    set pin_box [$tile_pin getBBox]
+    set far_box [$far getBBox]
+    set low [expr {min([$pin_box yMin], [$far_box yMin])}]
+    set high [expr {max([$pin_box yMax], [$far_box yMax])}]
+    if {$high - $low < $slot_height} {
+        continue
+    }
+    incr kept
+    if {$spine_low > $low + $slot_height / 2 && $spine_high < $high - $slot_height / 2} {
+        set buffer [odb::dbInst_create $block $pass_master "spine_pass_$passed"]
+        set half [odb::dbNet_create $block "spine_pass_${passed}_net"]
+        set load [expr {[$tile_pin isOutputSignal] ? $far : $tile_pin}]
+        $load disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $half
+        $load connect $half
+        $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $spine_y
+        $buffer setPlacementStatus PLACED
+        $half setDoNotTouch 1
+        incr passed
+    }
+    $net setDoNotTouch 1
+}
+puts "tile chain ports: $kept kept, $passed with a buffer in the spine"
+detailed_placement
+
 # repair
+# The strips are sized for the stacked streams and the spine's tracks rather
+# than for cell area, so area is cheap here and repair may spend it on slack.
+# A second pass of setup repair on the legalized placement takes up what the
+# first left on the long climbs.
 estimate_parasitics -placement
-repair_design
+set_opt_config -area_per_period 20
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
@@ -173,6 +299,7 @@ set routed_wns [sta::worst_slack -max]
 set routed_tns [sta::total_negative_slack -max]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $results/4_place_routed_paths.rpt
+report_failing_paths -format tsv -max_count 200 -file $results/4_place_routed_failing.tsv
 report_wire_length -summary > $results/4_place_wire.rpt
 
 set dbu [$block getDbUnitsPerMicron]

@@ -64,6 +64,16 @@ set runs {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     lappend runs [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 }
+
+# The core chains' ports are spread along the north edge. Runs and ports are
+# paired in order of x, the runs by the middle of their two ends, so that
+# every chain starts and ends as near its ports as the edge allows.
+proc run_middle {members} {
+    set first [lindex [[lindex $members 0 2] getLocation] 0]
+    set last [lindex [[lindex $members end 2] getLocation] 0]
+    expr {($first + $last) / 2}
+}
+set runs [lmap entry [lsort -integer -index 0 [lmap run $runs {list [run_middle $run] $run}]] {lindex $entry 1}]
 lappend runs $fabric_flops
 
 # chain ports
@@ -77,10 +87,17 @@ foreach bterm [$block getBTerms] {
 }
 set first [expr {$ports - [llength $runs]}]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core_ports {}
+for {set chain $first} {$chain < $ports - 1} {incr chain} {
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    lappend core_ports [list [$box xMin] $chain]
+}
+set chain_order [lmap entry [lsort -integer -index 0 $core_ports] {lindex $entry 1}]
+lappend chain_order [expr {$ports - 1}]
 
 set index 0
 foreach members $runs {
-    set chain [expr {$first + $index}]
+    set chain [lindex $chain_order $index]
 
     # A chain must not end on a synchronizer's first stage, whose output would
     # then be seen raw at the port, so the last other flop is moved to the end.
