@@ -1,0 +1,47 @@
+# checks of the project's own, and the continuous integration run
+
+CI_BUILD := build/ci
+SIGNOFF := signoff run
+
+check_env = LEF_FILES="$(1)" LEVEL=$(2) STAGE=$(3) DEF=$(4) UTILIZATION=$(5) \
+	CHAINS=$(6) CHAIN_LENGTH=$(7) MAX_LAYER=$(8)
+
+define run_check
+	@$(1) $(call logged,$(PNR) flow/check_targets.tcl,$(2))
+	@grep -E "^(pass|open|FAIL|note|TARGETS)" $(2)
+endef
+
+.PHONY: ci ci-function ci-mutants ci-flow ci-early check-targets check-flow
+
+# floorplan and scan targets
+check-targets: $(TILE_BUILD)/4_place.odb $(TOP_BUILD)/4_place.odb
+	$(call run_check,$(call check_env,$(LEF_FILES),tile,floorplan,$(TILE_BUILD)/2_floorplan.def,$(TILE_UTILIZATION),$(TILE_CHAINS),$(TILE_CHAIN_LENGTH),M6),$(TILE_BUILD)/check_floorplan.log)
+	$(call run_check,$(call check_env,$(LEF_FILES),tile,placed,$(TILE_BUILD)/4_place.def,$(TILE_UTILIZATION),$(TILE_CHAINS),$(TILE_CHAIN_LENGTH),M6),$(TILE_BUILD)/check_placed.log)
+	$(call run_check,$(call check_env,$(LEF_FILES) $(TILE_LEF),top,placed,$(TOP_BUILD)/4_place.def,$(TOP_UTILIZATION),13,$(TOP_CHAIN_LENGTH),M7),$(TOP_BUILD)/check_placed.log)
+
+# slack and router violations of the flow's last stage at each level
+check-flow:
+	tclsh flow/check_flow.tcl \
+		flow_tile_slow_wns $(TILE_BUILD)/6_final.rpt \
+		flow_tile_fast_hold $(TILE_BUILD)/6_final.rpt \
+		flow_tile_slow_hold $(TILE_BUILD)/6_final.rpt \
+		flow_tile_route_drc $(TILE_BUILD)/6_final_drc.rpt \
+		flow_top_placement_wns $(TOP_BUILD)/4_place.rpt
+
+# signoff's function checks
+ci-function:
+	$(SIGNOFF) signoff/ecf_top.toml --only lock,design,bench --out $(CI_BUILD)/top_function
+	$(SIGNOFF) signoff/ecf_tile.toml --only lock,design --out $(CI_BUILD)/tile_function
+
+ci-mutants:
+	$(SIGNOFF) signoff/ecf_top.toml --only mutants --out $(CI_BUILD)/top_mutants
+
+# the flow at full size, as far as it goes
+ci-flow: tile top tile-equiv
+
+# constraints and taps on the placed databases
+ci-early: ci-flow
+	$(SIGNOFF) signoff/ecf_tile.toml --early $(TILE_BUILD)/4_place.def --out $(CI_BUILD)/tile_early
+	$(SIGNOFF) signoff/ecf_top.toml --early $(TOP_BUILD)/4_place.def --out $(CI_BUILD)/top_early
+
+ci: ci-function ci-mutants ci-flow ci-early check-targets check-flow
