@@ -1,0 +1,199 @@
+Mirepoix-ECF verification
+=========================
+
+Top-level testbench
+-------------------
+
+The testbench ``ecf_tb`` drives ``ecf_top`` with its twelve tiles through the
+ports alone. It is built from ``tb/ecf_tb_pkg.sv``, which holds the cluster
+model, and ``tb/ecf_tb.sv``. Its model of the design was written from the
+Mirepoix-ECF specification and the Mirepoix-ECF interface document, not from
+the RTL. A run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` only
+when every check in it passed. Otherwise it ends with ``BENCH FAIL`` and the
+first error, and a watchdog ends a hung run the same way.
+
+``clk`` takes its period from ``+period_ns`` (0.83167 ns when it is absent).
+``hclk`` runs at 4.0 ns with its first edge at 1.37 ns, so the two clocks have
+no fixed phase. Both resets are low from time 0. All inputs change on falling
+clock edges and all outputs are sampled on falling edges, so the bench is free
+of races with the design and with a netlist in its place.
+
+Stimulus
+~~~~~~~~
+
+The stream generator sends full-rate crossings on all twelve streams, with
+sparse regions of three to eight clusters unless a run queues its own regions
+for a tile. Each stream can lose the valid of one word, gain or lose a marker,
+be delayed by whole words, or fall silent, and data keeps changing while
+``xtal_valid`` is low.
+
+The AHB-Lite master runs single and back-to-back pipelined transfers. It can
+hold a transfer until a given time, present it while ``hresetn`` is low, and
+place a transfer to a second slave on the bus whose data phase has wait states
+(``ahb_hready`` is the AND of ``ahb_hreadyout`` and that slave's ready). Every
+response is checked: no wait state on OKAY, the two-cycle ERROR exactly for a
+CONFIG write while ``RUN`` is set, ``ahb_hreadyout`` high and ``ahb_hresp`` low
+when the slave has no data phase, and ``ahb_hrdata`` at 0 outside the data
+phase of a read. CTRL, CONFIG, INFO and unmapped addresses must read back the
+value that the accepted writes left.
+
+Checking
+~~~~~~~~
+
+The bench models the crossing phase at the pin-register stage, with the
+two-flop reset synchronizer (bypassed when ``test_mode`` is 1), the marker
+majority, the flywheel, the candidate phase and the move on the third
+crossing. For every crossing start it takes the 30 words that were on the pins
+of each stream as that tile's region, applies the region error rule, and
+computes the five cluster words of every tile with each configuration that
+the core may hold for that start.
+
+A crossing start is forwarded when ``RUN``, as the AHB registers hold it, was
+stable from 6 cycles before the start to 3 cycles after it. It then carries
+the settings captured at the last rise of ``RUN``. When ``RUN`` changed inside
+that interval the start may be dropped, or it may carry the earlier capture
+if ``RUN`` was set before the interval, or the capture of a rise inside it.
+Every other start is judged strictly.
+
+``clu_bx0`` opens a window of 30 cycles. The window belongs to the forwarded
+start whose last input word is 23 to 52 cycles before the window's last cycle,
+and its latency must be exactly 48. In each cycle of the window both lanes
+must be valid and carry tile ``2j`` and ``2j+1`` of pass ``p``. Every word is
+compared with the model under each allowed configuration, and the window is
+charged with the mismatches of the configuration that fits best, so a region
+must match one configuration in all its passes and tiles. Outside a window
+``clu_valid`` must be 0. A forwarded start that never produces a window is an
+error.
+
+TILE_ERROR, LOCK_LOST, LOCKED and ``CORE_IDLE`` are checked on every read
+against a model of events and W1C writes. A read is not judged for a bit while
+an event for it may still be on its way, which the bench bounds as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - case
+     - bound
+   * - toggle or level from the core to the ``hclk`` register
+     - 24 ns
+   * - edge detectors blind after ``hresetn`` rises
+     - 12 ns
+   * - ``CORE_IDLE`` read as 0
+     - a start forwarded 24 ns plus 4 to 75 cycles before the read
+   * - ``CORE_IDLE`` read as 1
+     - no start in the last 85 cycles plus 24 ns
+   * - outputs not judged after ``rst_n`` falls
+     - 8 cycles
+
+A reset of the core drops every region whose window has not ended, and makes
+the status events still in flight uncertain until the next clear.
+
+Runs
+----
+
+Each run takes well under a second of simulation except ``reset_crossing``,
+which takes about four, and all eleven take about 12 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - checks
+     - review finding
+   * - ``workload``
+     - Twenty consecutive crossings of sparse regions on all tiles, with
+       status reads. Prints the interval between pass-0 words of one tile,
+       the distinct passes per region, the latency and the mismatch count as
+       ``FIGURE`` lines, and fails above 30 cycles, at other than five
+       passes, above 52 cycles or at any mismatch.
+     - R3 (latency)
+   * - ``directed``
+     - The directed case files, read with ``$readmemh``. The bench model must
+       give the expected words of every region, and the design must give them
+       on the tile that the region ran on, with that region's own threshold
+       and factor.
+     -
+   * - ``edges``
+     - All-zero, plateau and all-saturated regions, seeds in corners and at
+       every edge, ties within one window, along a whole row for every row,
+       and across rows, the strip rule at exact equality, sums of 4,095 and
+       4,096 and beyond, thresholds 0, 1, 512, 1022 and 1023, and factors 0
+       to 7. Every case runs on all twelve tiles.
+     -
+   * - ``row_reuse``
+     - A pass-4 seed at eta 0 (tiles 0 to 7) or eta 1 (tiles 8 to 11) in ten
+       consecutive regions, each with a different row 0 two regions later.
+       The bench confirms that a late row read would change most pass-4
+       words.
+     - R3
+   * - ``reset_release``
+     - Transfers in the first ``hclk`` cycle after ``hresetn`` rises are
+       taken, and writes while it is low are not. Word 0 on the pins two
+       cycles after ``rst_n`` rises starts a region, one cycle earlier it
+       does not. With ``test_mode`` at 1, word 0 in the cycle in which
+       ``rst_n`` rises starts a region. While ``rst_n`` is low nothing leaves
+       the lanes.
+     - R4
+   * - ``config_order``
+     - CONFIG right behind RUN set (ERROR, CONFIG kept), RUN cleared then
+       CONFIG, CONFIG then RUN set, RUN set and cleared then CONFIG, and a
+       read behind a refused write. The core must use the CONFIG that was
+       accepted.
+     - R5
+   * - ``reconfigure``
+     - RUN cleared, CONFIG rewritten and RUN set so that the new capture falls
+       in each of the five passes of a region in flight, and once during its
+       arrival so that the capture is forwarded at the start where that
+       region begins its passes. The region in flight keeps its settings.
+     - R6
+   * - ``reset_alone``
+     - Each reset alone at its minimum length in mid-traffic, after one and
+       after two errors of tile 7, with the bit cleared before the reset.
+       TILE_ERROR and LOCK_LOST must stay 0, LOCKED must stay set after a
+       fabric reset, and a later error must still be reported.
+     - R7
+   * - ``stream_faults``
+     - A spurious marker, a lost marker and a lost word on single streams,
+       one stream slipped, stream 0 silent, five streams of either half
+       slipped, a six to six split, and all streams slipped one word late
+       and back. Only the affected tiles may report errors, and the phase
+       moves only on the third crossing with a majority.
+     - R8
+   * - ``reset_crossing``
+     - Both resets together at their minimum lengths after random traffic,
+       faults and AHB activity, then reset values and correct regions.
+       ``rst_n`` in each of eight cycles around a rise of ``RUN``, ``hresetn``
+       one to four ``hclk`` cycles after it, and both resets across the
+       passage of a tile error toggle into the ``hclk`` domain.
+     - R4, R7
+   * - ``registers``
+     - Reset values, read-only bits, unmapped addresses, address bits 1:0,
+       ``ahb_hsize``, IDLE, BUSY and SEQ transfers, a transfer held behind
+       another slave's wait states, W1C of single bits, LOCK_LOST after a
+       crossing without markers, ``CORE_IDLE`` and LOCKED, and W1C writes
+       that meet the set of their bit.
+     - R5
+
+The W1C case cannot be timed from the ports, because the set edge of a
+TILE_ERROR bit follows the crossing of asynchronous clocks. The run therefore
+measures the set edge first with back-to-back reads of two tiles in error
+together, and then places the W1C of one bit so that it takes effect either
+at that edge or one edge later, with reads all around it. The other bit
+brackets the set edge. The run fails unless at least one write that took
+effect at the set edge left its bit at 1.
+
+Findings R1, R2 and R9 concern scan, the elimination loop and the floorplan,
+and are covered outside this testbench.
+
+Limits
+------
+
+The mutant check leaves survivors that no port can show. A register whose
+stored value is inverted changes only its reset value, and the edge
+detectors' hold hides that for the error and lock-lost toggles and their
+synchronizers. ``cluster_valid`` has no reset at all. A tile that keeps
+running passes after its last region sends words that the merge never
+reads. The bounds in the table above leave the exact lag of each status bit
+unchecked, and the bench does not drive scan shift.
