@@ -42,6 +42,7 @@
   "bench": {
     "top": "ecf_tb",
     "files": [
+      "tb/ecf_tb_pkg.sv",
       "tb/ecf_tb.sv"
     ],
     "inc": [],
@@ -50,12 +51,24 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=edges",
+      "+test=row_reuse",
+      "+test=reset_release",
+      "+test=config_order",
+      "+test=reconfigure",
+      "+test=reset_alone",
+      "+test=stream_faults",
+      "+test=reset_crossing",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ecf_model.py",
-  "macros": ["ecf_tile"],
+  "macros": [
+    "ecf_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

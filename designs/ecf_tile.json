@@ -11,8 +11,18 @@
     "rtl/ecf_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.83167, "target_ns": 0.83167}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.83167,
+      "target_ns": 0.83167
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ecf_tb",
     "files": [
@@ -31,16 +41,41 @@
       "tb/ecf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=edges",
+      "+test=row_reuse",
+      "+test=reset_release",
+      "+test=config_order",
+      "+test=reconfigure",
+      "+test=reset_alone",
+      "+test=stream_faults",
+      "+test=reset_crossing",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ecf_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ecf_tile_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_region", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ecf_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_region",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
