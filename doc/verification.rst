@@ -118,9 +118,10 @@ which takes about four, and all eleven take about 12 s together.
    * - ``edges``
      - All-zero, plateau and all-saturated regions, seeds in corners and at
        every edge, ties within one window, along a whole row for every row,
-       and across rows, the strip rule at exact equality, sums of 4,095 and
-       4,096 and beyond, thresholds 0, 1, 512, 1022 and 1023, and factors 0
-       to 7. Every case runs on all twelve tiles.
+       and one tie in every row with each row's crystal in every column in
+       turn, the strip rule at exact equality, sums of 4,095 and 4,096 and
+       beyond, thresholds 0, 1, 512, 1022 and 1023, and factors 0 to 7.
+       Every case runs on all twelve tiles.
      -
    * - ``row_reuse``
      - A pass-4 seed at eta 0 (tiles 0 to 7) or eta 1 (tiles 8 to 11) in ten

@@ -219,7 +219,7 @@ module ecf_tb;
     return status_value[bit_index];
   endfunction
 
-  // hresetn rises: events that arrived during the reset or its hold are absorbed
+  // events that arrive during hresetn or the hold after it are absorbed
   function automatic void status_fabric_release(realtime release_time);
     realtime blind;
     blind = release_time + STATUS_HOLD;
@@ -239,7 +239,7 @@ module ecf_tb;
     end
   endfunction
 
-  // rst_n falls: toggles still in flight may be lost, later ones never happen
+  // toggles in flight when rst_n falls may be lost, and later ones never happen
   function automatic void status_core_reset(realtime reset_time);
     for (int bit_index = 0; bit_index < STATUS_BITS; bit_index++) begin
       pending_t kept [$];
@@ -312,8 +312,8 @@ module ecf_tb;
   int gen_crossing = 0;
   region_t gen_current [NUM_TILES];
   int gen_current_tag [NUM_TILES];
-  // arrays of queues are sized to a power of two: with a bounds check on the
-  // index, Verilator pushes into a stale temporary copy of the queue
+  // arrays of queues are sized to a power of two, because with a bounds check on
+  // the index Verilator pushes into a stale temporary copy of the queue
   region_t tile_queue [16][$];
   int tag_queue [16][$];
   int chunk_queue [$];
@@ -1316,7 +1316,7 @@ module ecf_tb;
   endtask
 
   // regions grouped by configuration, up to twelve to a crossing, each group
-  // rotated across the tiles; the tile of region r is returned in placed[r]
+  // rotated across the tiles, and placed[r] returns the tile of region r
   task automatic run_regions(region_t regions [$], config_t settings [$], output int placed [$]);
     config_t chunk_config [$];
     int order [$];
@@ -1601,7 +1601,7 @@ module ecf_tb;
     corner_eta = '{0, 0, 14, 14};
     corner_phi = '{0, 19, 0, 19};
 
-    // threshold 0, factor 0: every strip joins
+    // threshold 0 and factor 0, so every strip joins
     add_case(regions, settings, '0, open_config);
     add_case(regions, settings, fill_region(ET_MAX), open_config);
     add_case(regions, settings, fill_region(500), open_config);
@@ -1612,13 +1612,14 @@ module ecf_tb;
     add_case(regions, settings, peak_region(7, 1, 700, 60), open_config);
     add_case(regions, settings, peak_region(7, 18, 700, 60), open_config);
     add_case(regions, settings, tie_region(800, 8), open_config);
-    // four peaks in column 0 mask the low columns of most rows, so the plateau
-    // seed of pass 4 in row 0 has other rows tied with it at column 3
-    for (int first = 2; first <= 4; first += 2) begin
+    // one tied maximum in every row, in a column that moves with the row, so that
+    // over twenty regions every row's first survivor stands in every column
+    // while the seed is in a row above it
+    for (int shift = 0; shift < PHI_COLUMNS; shift++) begin
       region_t region;
-      region = fill_region(500);
-      for (int peak = 0; peak < 4; peak++)
-        region = set_et(region, first + 3 * peak, 0, 900 - peak);
+      region = peak_region(7, 10, 300, 250);
+      for (int row = 0; row < ETA_ROWS; row++)
+        region = set_et(region, row, (row + shift) % PHI_COLUMNS, 700);
       add_case(regions, settings, region, open_config);
     end
     for (int row = 0; row < ETA_ROWS; row++) begin
@@ -1638,12 +1639,12 @@ module ecf_tb;
       add_case(regions, settings, peak_region(corner_eta[corner], corner_phi[corner], ET_MAX, 100), strict_config);
     add_case(regions, settings, block_region(7, 10, ET_MAX, 900, 300, 200, 900, 800), strict_config);
 
-    // threshold 1: zero seeds fail
+    // threshold 1, which zero seeds miss
     add_case(regions, settings, '0, one_config);
     add_case(regions, settings, set_et('0, 7, 10, 1), one_config);
     add_case(regions, settings, set_et(set_et('0, 0, 19, 1), 14, 0, 1), one_config);
 
-    // exact strip rule: 8 * 752 = 4 * 1504 joins, 751 does not
+    // strip rule at equality, 8 x 752 = 4 x 1504 joins and 751 does not
     add_case(regions, settings, block_region(7, 10, 104, 100, 52, 50, 51, 50), half_config);
     add_case(regions, settings, block_region(1, 7, 104, 100, 51, 50, 52, 50), half_config);
     add_case(regions, settings, block_region(13, 12, 104, 100, 52, 50, 52, 50), half_config);
@@ -1846,7 +1847,7 @@ module ecf_tb;
       fail("the crossing after a refused one started no region");
 
     // with test_mode the pin reaches the core registers directly, so word 0 in
-    // the cycle in which rst_n rises is taken; test_mode changes only in reset
+    // the cycle in which rst_n rises is taken. test_mode only changes in reset.
     for (int early = 0; early < 2; early++) begin
       release_cycle = next_word0(cycle + 45) + early;
       rst_from = cycle + 3;
@@ -1951,7 +1952,7 @@ module ecf_tb;
       fail("CONFIG then RUN was refused");
     expect_core_settings(settings[3], "CONFIG then RUN");
 
-    // RUN rewritten as 1, then CONFIG; then RUN set and cleared, then CONFIG
+    // RUN written as 1 again before CONFIG, and RUN set and cleared before CONFIG
     pair(make_request(CTRL, 1, 1), make_request(CONFIG, 1, config_word(settings[4])), first, second);
     if (!second.error)
       fail("CONFIG write behind a second RUN write was not refused");
@@ -2102,9 +2103,30 @@ module ecf_tb;
 
   // stream faults
 
+  // from word 10 of the next crossing, some streams are delayed or silent for a
+  // number of crossings, after which STATUS and TILE_ERROR are read and cleared
+  task automatic stream_fault(logic [NUM_TILES-1:0] streams, int delay, bit silent, int crossings, bit restore,
+                              logic [31:0] status, logic [31:0] errors, string what);
+    int word0;
+    word0 = next_word0(cycle + 4);
+    wait (cycle >= word0 + 10);
+    for (int tile = 0; tile < NUM_TILES; tile++)
+      if (streams[tile]) begin
+        stream_delay[tile] = delay;
+        stream_silent[tile] = silent;
+      end
+    wait (cycle >= word0 + crossings * WORDS + 10);
+    if (restore)
+      clear_injections();
+    wait (cycle > word0 + (crossings + 1) * WORDS + LATENCY + WINDOW);
+    expect_read(STATUS, 32'h5, status, $sformatf("STATUS after %s", what));
+    expect_read(TILE_ERROR, '1, errors, $sformatf("TILE_ERROR after %s", what));
+    ahb_write(TILE_ERROR, '1);
+    ahb_write(STATUS, 32'h4);
+  endtask
+
   task automatic test_stream_faults();
     int word0;
-    logic [31:0] data;
     bring_up(make_config(80, 3));
     wait_windows(2);
 
@@ -2118,83 +2140,29 @@ module ecf_tb;
     expect_read(TILE_ERROR, '1, 32'h0000_0058, "TILE_ERROR after faults on streams 3, 4 and 6");
     ahb_write(TILE_ERROR, '1);
 
-    // stream 5 one word late for three crossings
-    word0 = next_word0(cycle + 4);
-    wait (cycle >= word0 + 10);
-    stream_delay[5] = 1;
-    wait (cycle >= word0 + 3 * WORDS + 10);
-    stream_delay[5] = 0;
-    wait (cycle > word0 + 4 * WORDS + LATENCY + WINDOW);
-    expect_read(STATUS, 32'h5, 32'h1, "LOCKED without LOCK_LOST after a slipped stream");
-    expect_read(TILE_ERROR, '1, 32'h0000_0020, "TILE_ERROR after stream 5 slipped");
-    ahb_write(TILE_ERROR, '1);
-
-    // stream 0 silent for two crossings
-    word0 = next_word0(cycle + 4);
-    wait (cycle >= word0 + 10);
-    stream_silent[0] = 1;
-    wait (cycle >= word0 + 2 * WORDS + 10);
-    stream_silent[0] = 0;
-    wait (cycle > word0 + 3 * WORDS + LATENCY + WINDOW);
-    expect_read(STATUS, 32'h5, 32'h1, "LOCKED without LOCK_LOST after stream 0 fell silent");
-    expect_read(TILE_ERROR, '1, 32'h0000_0001, "TILE_ERROR after stream 0 fell silent");
-    ahb_write(TILE_ERROR, '1);
+    stream_fault(12'h020, 1, 0, 3, 1, 32'h1, 32'h020, "stream 5 slipped");
+    stream_fault(12'h001, 0, 1, 2, 1, 32'h1, 32'h001, "stream 0 fell silent");
     if (lock_lost_events != 0 || phase_moves != 0)
       fail("the bench's phase model moved on a single stream");
 
-    // five streams of either half one word late for four crossings: seven
-    // markers still agree at phase 0, five at phase 1 are no majority
-    for (int half = 0; half < 2; half++) begin
-      word0 = next_word0(cycle + 4);
-      wait (cycle >= word0 + 10);
-      for (int tile = 0; tile < 5; tile++)
-        stream_delay[half * 7 + tile] = 1;
-      wait (cycle >= word0 + 4 * WORDS + 10);
-      clear_injections();
-      wait (cycle > word0 + 5 * WORDS + LATENCY + WINDOW);
-      expect_read(STATUS, 32'h5, 32'h1, "LOCKED without LOCK_LOST after five streams slipped");
-      expect_read(TILE_ERROR, '1, half ? 32'h0000_0f80 : 32'h0000_001f, "TILE_ERROR after five streams slipped");
-      ahb_write(TILE_ERROR, '1);
-    end
+    // five slipped streams of either half leave seven markers at phase 0 and no
+    // majority at phase 1
+    stream_fault(12'h01f, 1, 0, 4, 1, 32'h1, 32'h01f, "streams 0 to 4 slipped");
+    stream_fault(12'hf80, 1, 0, 4, 1, 32'h1, 32'hf80, "streams 7 to 11 slipped");
 
-    // six against six is no majority at either phase: lock lost, no move
-    word0 = next_word0(cycle + 4);
-    wait (cycle >= word0 + 10);
-    for (int tile = 0; tile < 6; tile++)
-      stream_delay[tile] = 1;
-    wait (cycle >= word0 + 4 * WORDS + 10);
-    clear_injections();
-    wait (cycle > word0 + 5 * WORDS + LATENCY + WINDOW);
+    // six against six is no majority at either phase
+    stream_fault(12'h03f, 1, 0, 4, 1, 32'h5, 32'h03f, "a six to six split");
     if (lock_lost_events == 0 || phase_moves != 0)
       fail($sformatf("the bench's phase model saw %0d lost locks and %0d moves on a six to six split",
                      lock_lost_events, phase_moves));
-    expect_read(STATUS, 32'h5, 32'h5, "LOCK_LOST after a six to six split");
-    expect_read(TILE_ERROR, '1, 32'h0000_003f, "TILE_ERROR after six streams slipped");
-    ahb_write(TILE_ERROR, '1);
-    ahb_write(STATUS, 32'h4);
 
-    // every stream one word late: lock lost, then the phase moves on the third crossing
-    word0 = next_word0(cycle + 4);
-    wait (cycle >= word0 + 10);
-    for (int tile = 0; tile < NUM_TILES; tile++)
-      stream_delay[tile] = 1;
-    wait (cycle > word0 + 5 * WORDS + LATENCY + WINDOW);
+    // every stream late and then back, with a phase move on the third crossing each time
+    stream_fault(12'hfff, 1, 0, 5, 0, 32'h5, 32'hfff, "every stream slipped");
     if (phase_moves != 1)
       fail($sformatf("the bench's phase model made %0d moves", phase_moves));
-    expect_read(STATUS, 32'h5, 32'h5, "LOCK_LOST after every stream slipped");
-    ahb_write(STATUS, 32'h4);
-    expect_read(STATUS, 32'h4, 0, "LOCK_LOST cleared");
-
-    // and back one word early
-    word0 = next_word0(cycle + 4);
-    wait (cycle >= word0 + 10);
-    for (int tile = 0; tile < NUM_TILES; tile++)
-      stream_delay[tile] = 0;
-    wait (cycle > word0 + 5 * WORDS + LATENCY + WINDOW);
+    stream_fault(12'hfff, 0, 0, 5, 0, 32'h5, 32'hfff, "every stream moved back");
     if (phase_moves != 2)
       fail($sformatf("the bench's phase model made %0d moves", phase_moves));
-    expect_read(STATUS, 32'h5, 32'h5, "LOCK_LOST after every stream moved back");
-    ahb_read(TILE_ERROR, data);
     wait_windows(2);
     drain();
   endtask
@@ -2458,7 +2426,7 @@ module ecf_tb;
     wait_clk(170);
     expect_read(STATUS, 32'h7, 32'h3, "STATUS idle and locked");
 
-    // LOCK_LOST: set by a crossing without markers, W1C, write of 0 leaves it
+    // LOCK_LOST set by a crossing without markers, kept by a write of 0, cleared by W1C
     for (int tile = 0; tile < NUM_TILES; tile++)
       stream_silent[tile] = 1;
     wait_clk(WINDOW + 10);
@@ -2490,8 +2458,8 @@ module ecf_tb;
     ahb_write(TILE_ERROR, 32'h0000_0200);
     expect_read(TILE_ERROR, '1, 0, "TILE_ERROR after clearing bit 9");
 
-    // W1C meeting the set: measure the set cycle, then write into it; a read
-    // right after the write sees the bit only if the set won
+    // W1C writes that meet the set of their bit. The set edge is measured first,
+    // and a read right after a write into that edge sees the bit only if the set won.
     wins = 0;
     losses = 0;
     for (int trial = 0; trial < 8; trial++) begin
