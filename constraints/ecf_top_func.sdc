@@ -48,8 +48,8 @@ set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # scan ports
-# The chains carry no data while scan_en is 0. Their ports are still timed
-# against their own clock, with no outside delay, so that no end is left
+# The chains carry no data while scan_en is 0. Their ports still get the
+# budgets of the functional ports of their clock, so that no end is left
 # unconstrained. The last chain is the fabric one.
 set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_inputs {}
@@ -62,10 +62,21 @@ foreach port [get_ports {scan_in* scan_out*}] {
     set direction [expr {$kind eq "scan_in" ? "inputs" : "outputs"}]
     lappend ${side}_scan_$direction $port
 }
-set_input_delay {*}$core_outside 0 $core_scan_inputs
-set_output_delay {*}$core_outside 0 $core_scan_outputs
-set_input_delay {*}$fabric_outside 0 $fabric_scan_inputs
-set_output_delay {*}$fabric_outside 0 $fabric_scan_outputs
+set_input_delay {*}$core_outside -max 330 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 375 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max 2000 $fabric_scan_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_outside -max 2000 $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
+
+# chain ports in functional mode
+# scan_en is held at 0 in this mode, so no scan flop takes its SI input and
+# no chain carries data to a scan_out port. The chain ports are timed in the
+# shift mode, at its own clock.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # synchronizer first stages
 proc data_pins {pattern} {
@@ -80,10 +91,11 @@ set status_first [data_pins {u_status_sync.u_error_sync.stage1* u_status_sync.u_
 # core reset pin
 # rst_n is asserted and released without regard to either clock and is
 # sampled only by the first stages of the two reset synchronizers. It is timed
-# into the core like a pin with no outside delay. Into the fabric copy it is a
+# into the core like a crystal pin. Into the fabric copy it is a
 # crossing, bounded by one core period for the wire from the south edge, and
 # hold is meaningless there.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -max 330 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $fabric_reset_first $period
 set_false_path -hold -from [get_ports rst_n] -to $fabric_reset_first
 

@@ -22,6 +22,37 @@ gds = "build/ecf_tile/6_final.gds"
 lib = { slow = "build/ecf_tile/ecf_tile_slow.lib", typical = "build/ecf_tile/ecf_tile_typical.lib", fast = "build/ecf_tile/ecf_tile_fast.lib" }
 report = "build/signoff/ecf_tile/report.json"
 
+# test ports and the core reset, at the budgets of the crystal and cluster pins
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# shift keeps the functional budgets at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
