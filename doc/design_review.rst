@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each row gives a case that failed on the
 plan, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R1 to R9 come from the first review of the plan,
-and S1 from a second reading of the plan.
+S1 from a second reading of the plan, and F1 from the first top
+placement, which changed the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +114,18 @@ and S1 from a second reading of the plan.
        before the next start can overwrite the arrival copy.
      - testbench reconfiguration run, with the new capture forwarded at the
        start that coincides with the first pass of the region in flight
+   * - F1
+     - high
+     - The first top placement sized each strip for 62% of the synthesized
+       cells. Repair then had no room for the repeaters of the nets that
+       cross the die, the strips ended 81% full, and the worst path missed
+       the clock by 3,277 ps with up to 4,000 ps of wire per mm.
+     - Each strip is sized for the synthesized cells plus a repeater
+       allowance from its bundles, the west strip keeps its rows, and the
+       north-west streams are staged under the east columns and run west
+       along the spine. The top's strips then end 39% full, below the 62%
+       target, which stands open in the pending list.
+     - top placement run (WNS +6.0 ps), and the floorplan check in CI
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random
