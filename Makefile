@@ -189,6 +189,9 @@ tile-route: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-image: $(TILE_BUILD)/$(TILE).png
 tile-views: $(TILE_BUILD)/views.source
+
+# the views are written together with their source stamp
+$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB): $(TILE_BUILD)/views.source
 tile-views-placed:
 	@$(MAKE) --no-print-directory tile-views TILE_VIEW_SOURCE=4_place
 tile-equiv: $(TILE_BUILD)/6_final_equiv.pass
