@@ -33,7 +33,8 @@ prove = eqcheck --config $(1)
 # Proves the checkpoint's netlist equal to the RTL, with scan held off. The
 # named outputs are taken off the reference and off a copy of the netlist.
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
-# so it runs in the real build folder with its inputs one level down.
+# so it runs in the real build folder (cd -P, resolved when the recipe runs)
+# with its inputs one level down.
 EQUIV_JOB := tools/equiv.yaml
 comma := ,
 
@@ -51,7 +52,7 @@ $(2)/$(3)_equiv.pass: $(2)/$(3)_equiv.md5
 	@cp -r $(2)/1_synth_stages $(2)/equiv/in/stages
 	@{ cat $(EQUIV_JOB); echo "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$(SLOW_LIBS))]"; \
 		echo "threads: $(THREADS)"; } > $(2)/equiv/job.yaml
-	@cd $$(realpath $(2)/equiv) && $$(call logged,$$(call prove,job.yaml),prove.log)
+	@cd $(2)/equiv && cd -P . && $$(call logged,$$(call prove,job.yaml),prove.log)
 	@tail -1 $(2)/equiv/prove.log
 	@touch $$@
 endef
