@@ -82,22 +82,22 @@ set_false_path -to [get_ports scan_out*]
 proc data_pins {pattern} {
     get_pins -of_objects [get_cells $pattern] -filter "name == D"
 }
-set fabric_reset_first [data_pins u_status_sync.u_reset_sync.stage1*]
+set core_reset_first [data_pins u_core_reset_sync.stage1*]
 set run_first [data_pins u_config.u_run_sync.stage1*]
 set capture [data_pins {u_config.threshold* u_config.factor*}]
 set status_first [data_pins {u_status_sync.u_error_sync.stage1* u_status_sync.u_lock_lost_sync.stage1*
     u_status_sync.u_locked_sync.stage1* u_status_sync.u_idle_sync.stage1*}]
 
 # core reset pin
-# rst_n is asserted and released without regard to either clock and is
-# sampled only by the first stages of the two reset synchronizers. It is timed
-# into the core like a crystal pin. Into the fabric copy it is a
-# crossing, bounded by one core period for the wire from the south edge, and
-# hold is meaningless there.
-set_input_delay {*}$core_outside -max 330 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $fabric_reset_first $period
-set_false_path -hold -from [get_ports rst_n] -to $fabric_reset_first
+# rst_n is asserted and released without regard to either clock. Its budget
+# counts from the fabric clock, whose tree is short, so that the same budget
+# can bound it into the core: there it is sampled only by the first stage of
+# the core reset synchronizer, bounded by one core period for the wire from
+# the south edge, and hold is meaningless.
+set_input_delay {*}$fabric_outside -max 330 [get_ports rst_n]
+set_input_delay {*}$fabric_outside -min 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first $period
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_first
 
 # RUN into the core
 # RUN enters the core only through its two-flop synchronizer. The bound of one

@@ -50,10 +50,9 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# With the synchronizers bypassed, rst_n also resets the fabric-side hold
-# logic directly, so it is timed against both clocks.
-set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports rst_n]
-set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports rst_n]
+# With the synchronizers bypassed, rst_n also resets the fabric side
+# directly. Both clocks run on one 10 ns waveform in shift, so its core budget
+# times those paths too.
 
 # synchronizer first stages
 proc data_pins {pattern} {

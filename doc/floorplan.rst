@@ -58,12 +58,12 @@ exist in the strips alone.
      - place
    * - south
      - pin registers of all streams, the pipeline stage of the south-east
-       tiles, crossing phase and the run bit that gates its start
+       tiles, crossing phase and its start register
      - strip along the south edge under slots 0 and 1, channel between it and
        row 0
    * - spine
      - pipeline stage of the eight upper streams, first word register of the
-       east tiles, captured configuration, run bit synchronizer, core reset
+       east tiles, captured configuration, run bit and its synchronizer, core reset
        synchronizer
      - channel along the notch's north edge across the whole width, strip
        above it, under row 2
@@ -87,8 +87,10 @@ room.
 The second word register of every tile sits beside the merge, so that the
 merge's phase selects stay inside the west strip. The core reset synchronizer
 and the configuration sit in the spine, which meets the south band, the
-upper streams and the fabric side at about equal distances. The run bit stays
-with the crossing phase, because together they form the start of a region.
+upper streams and the fabric side at about equal distances. The crossing
+phase counts the stream markers straight from the pins and registers its
+start from the next state, so the start net leaves a register in the south
+band and reaches the twelve stream stages without logic.
 
 Tile and grids
 --------------

@@ -240,6 +240,12 @@ the tiles only while the core's synchronized copy of ``RUN`` is 1 in the start
 cycle, and then every tile starts a region with it. Each tile checks its own stream's valid
 and marker against the start.
 
+The marker count is taken from the pins in the cycle in which the pin
+registers load, and the majority is registered beside them, so it holds the
+same value as a count of the pin registers. The start itself is a register,
+loaded from the next cycle's state, so the start net crosses the die to the
+twelve stream stages from a register with no logic behind it.
+
 Configuration capture
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -121,9 +121,9 @@ set x_grid [microns $x_grid_dbu]
 
 # band contents
 # Registers are assigned by name, following the data flow. Every stream's pin
-# registers, the crossing phase and the run bit that gates its start lie in
-# the south band. The captured configuration, the run bit's synchronizer and
-# the core reset synchronizer lie in the spine, which meets the south band,
+# registers and the crossing phase with its start register lie in the south
+# band. The captured configuration with the run bit and its synchronizer, and
+# the core reset synchronizer, lie in the spine, which meets the south band,
 # the fabric side and the upper streams at about equal distances. The pipeline
 # stage of a stream lies in the south band for the south-east tiles and in the
 # spine for the upper ones. A tile's first word register lies in the spine for
@@ -144,10 +144,10 @@ proc register_band {name} {
     if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe1\.} $name]} {
         return west
     }
-    if {[regexp {^u_config\.(threshold|factor|u_run_sync)} $name]} {
+    if {[regexp {^u_config\.} $name]} {
         return spine
     }
-    if {[regexp {^u_(crossing|config)\.} $name]} {
+    if {[regexp {^u_crossing\.} $name]} {
         return south
     }
     if {[regexp {^u_core_reset_sync\.} $name]} {
@@ -435,13 +435,17 @@ set south_channel $minimum_channel
 # every north-west stream runs west along the spine to its tile, as does every
 # east tile's word to the merge, with the configuration and the start. The
 # channel takes these up to its limit, and the strip the rest on its own M4
-# and M6 tracks.
+# and M6 tracks. The bundles get only half of the strip's tracks, because
+# the spine's own cells and their repeaters wire on the same layers. Sized
+# for the bundles alone, the strip left 930 wires across the spine at the
+# notch's corner against 730 tracks on global routes.
+set strip_share 0.5
 set spine_stacked [expr {([slots_in $tiles 4 11] + 1) / 2}]
 set spine_strip [stacked_strip spine $spine_stacked $die_width]
 set spine_demand [expr {$north_west * $stream_pins + $east_tiles * $word_pins + $config_pins}]
 set spine_channel [expr {$channel_limit - fmod($channel_limit, $row_height)}]
 set spine_channel [expr {min($spine_channel, [snap_up [expr {$spine_demand / $channel_density}] $row_height])}]
-set spine_routes [expr {($spine_demand - $spine_channel * $channel_density) / $strip_density}]
+set spine_routes [expr {($spine_demand - $spine_channel * $channel_density) / ($strip_share * $strip_density)}]
 set spine_strip [expr {max($spine_strip, [snap_up $spine_routes $row_height])}]
 
 # rows of slots

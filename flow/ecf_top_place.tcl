@@ -41,28 +41,32 @@ proc strip_rows {prefix order} {
 }
 
 # The register that a port or tile pin meets first, through at most two
-# gates, forward from an input port and backward from a tile input.
+# gates, forward from an input port and backward from a tile input. The
+# search goes level by level, because a pin may also feed deeper logic.
 proc register_behind {net forward} {
+    set nets [list $net]
     for {set depth 0} {$depth < 3} {incr depth} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst isBlock] || [$iterm isOutputSignal] == $forward} {
-                continue
-            }
-            if {[$inst findITerm CLK] ne "NULL"} {
-                return $inst
-            }
-            foreach other [$inst getITerms] {
-                if {[$other getNet] ne "NULL" && [expr {$forward ? [$other isOutputSignal] : [$other isInputSignal]}]} {
-                    set next [$other getNet]
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst isBlock] || [$iterm isOutputSignal] == $forward} {
+                    continue
+                }
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    return $inst
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] ne "NULL" && [expr {$forward ? [$other isOutputSignal] : [$other isInputSignal]}]} {
+                        lappend next [$other getNet]
+                    }
                 }
             }
         }
-        if {$next eq ""} {
+        if {![llength $next]} {
             break
         }
-        set net $next
+        set nets $next
     }
     return ""
 }

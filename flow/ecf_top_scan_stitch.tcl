@@ -128,20 +128,11 @@ foreach members $runs {
     incr index
 }
 
-# tie cells left without loads
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1
-                && ![llength [$net getBTerms]]} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            break
-        }
-    }
-}
+# tie cells and buffers left without loads
+# The RTL tied the top's chain outputs low through buffers, which now drive
+# nets that nothing reads.
+source flow/scan_stitch.tcl
+remove_unloaded_drivers
+
 puts "scan stitch: $core_total core flops in $chains chains of at most $per_chain,\
     [llength $fabric_flops] fabric flops in one chain"

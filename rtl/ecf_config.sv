@@ -5,7 +5,7 @@ module ecf_config (
   input  logic [9:0] threshold_register,
   input  logic [2:0] factor_register,
   input  logic       start,
-  output logic       run,
+  output logic       run_next,
   output logic [9:0] threshold,
   output logic [2:0] factor,
   output logic       core_idle
@@ -14,6 +14,7 @@ module ecf_config (
   localparam logic [6:0] IDLE_CYCLES = 7'd80;
 
   logic       run_sync;
+  logic       run;
   logic       capture;
   logic [6:0] busy_count;
 
@@ -32,6 +33,8 @@ module ecf_config (
       run <= run_sync;
     end
   end
+
+  assign run_next = run_sync;
 
   // configuration capture
   assign capture = run_sync && !run;

@@ -3,9 +3,9 @@ module ecf_crossing #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic [NUM_TILES-1:0] stream_valid,
-  input  logic [NUM_TILES-1:0] stream_bx0,
-  input  logic                 run,
+  input  logic [NUM_TILES-1:0] pin_valid,
+  input  logic [NUM_TILES-1:0] pin_bx0,
+  input  logic                 run_next,
   output logic                 start,
   output logic                 locked,
   output logic                 lock_lost_toggle
@@ -20,6 +20,7 @@ module ecf_crossing #(
   logic [2:0]             lower_count;
   logic [2:0]             upper_count;
   logic [3:0]             marker_count;
+  logic                   pin_majority;
   logic                   majority;
   logic [4:0]             phase;
   logic                   phase_zero;
@@ -27,9 +28,13 @@ module ecf_crossing #(
   logic [1:0]             candidate_count;
   logic                   at_candidate;
   logic                   move;
+  logic                   next_locked;
+  logic                   next_phase_zero;
 
   // marker majority
-  assign marker = MAX_STREAMS'(stream_valid & stream_bx0);
+  // Counted from the pins and registered beside the input stages, so that the
+  // count and the start that follows it each get a cycle of their own.
+  assign marker = MAX_STREAMS'(pin_valid & pin_bx0);
 
   // count in groups of three and add as a balanced tree to keep the start path shallow
   for (genvar group = 0; group < GROUPS; group++) begin : count
@@ -39,7 +44,15 @@ module ecf_crossing #(
   assign lower_count = 3'(group_count[0]) + 3'(group_count[1]);
   assign upper_count = 3'(group_count[2]) + 3'(group_count[3]);
   assign marker_count = 4'(lower_count) + 4'(upper_count);
-  assign majority = marker_count > 4'(NUM_TILES / 2);
+  assign pin_majority = marker_count > 4'(NUM_TILES / 2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      majority <= 1'b0;
+    end else begin
+      majority <= pin_majority;
+    end
+  end
 
   // phase counter
   assign phase_zero = phase == 5'd0;
@@ -93,7 +106,20 @@ module ecf_crossing #(
     end
   end
 
-  // a move never starts a region itself, because the last start at the old phase 0 is always fewer than 30 cycles old
-  assign start = run && (locked ? phase_zero : majority);
+  // start
+  // Registered from the next state, so the start net leaves a register and
+  // crosses the die to the stream stages with no logic. A move never starts
+  // a region itself, because the last start at the old phase 0 is always
+  // fewer than 30 cycles old.
+  assign next_locked = locked || majority;
+  assign next_phase_zero = locked && !move && phase == LAST_PHASE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= run_next && (next_locked ? next_phase_zero : pin_majority);
+    end
+  end
 
 endmodule

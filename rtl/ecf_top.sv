@@ -36,7 +36,7 @@ module ecf_top #(
   logic [NUM_TILES-1:0]     stream_valid;
   logic [NUM_TILES-1:0]     stream_bx0;
   logic                     start;
-  logic                     run;
+  logic                     run_next;
   logic                     locked;
   logic                     lock_lost_toggle;
   logic                     core_idle;
@@ -156,9 +156,9 @@ module ecf_top #(
   ) u_crossing (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .stream_valid     (stream_valid),
-    .stream_bx0       (stream_bx0),
-    .run              (run),
+    .pin_valid        (xtal_valid),
+    .pin_bx0          (xtal_bx0),
+    .run_next         (run_next),
     .start            (start),
     .locked           (locked),
     .lock_lost_toggle (lock_lost_toggle)
@@ -171,7 +171,7 @@ module ecf_top #(
     .threshold_register (threshold_register),
     .factor_register    (factor_register),
     .start              (start),
-    .run                (run),
+    .run_next           (run_next),
     .threshold          (threshold),
     .factor             (factor),
     .core_idle          (core_idle)
