@@ -11,7 +11,7 @@ define run_check
 	@grep -E "^(pass|open|FAIL|note|TARGETS)" $(2)
 endef
 
-.PHONY: ci ci-function ci-mutants ci-flow ci-early check-targets check-flow
+.PHONY: ci ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 
 # floorplan and scan targets
 check-targets: $(TILE_BUILD)/4_place.odb $(TOP_BUILD)/4_place.odb
@@ -30,8 +30,8 @@ check-flow:
 
 # signoff's function checks
 ci-function:
-	$(SIGNOFF) signoff/ecf_top.toml --only lock,design,bench --out $(CI_BUILD)/top_function
-	$(SIGNOFF) signoff/ecf_tile.toml --only lock,design --out $(CI_BUILD)/tile_function
+	$(SIGNOFF) signoff/ecf_top.toml --only lock,design,bench,coverage --out $(CI_BUILD)/top_function
+	$(SIGNOFF) signoff/ecf_tile.toml --only lock,design,coverage --out $(CI_BUILD)/tile_function
 
 ci-mutants:
 	$(SIGNOFF) signoff/ecf_top.toml --only mutants --out $(CI_BUILD)/top_mutants
@@ -44,4 +44,9 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/ecf_tile.toml --early $(TILE_BUILD)/4_place.def --out $(CI_BUILD)/tile_early
 	$(SIGNOFF) signoff/ecf_top.toml --early $(TOP_BUILD)/4_place.def --out $(CI_BUILD)/top_early
 
-ci: ci-function ci-mutants ci-flow ci-early check-targets check-flow
+# scan shift through every chain and the four-state run from reset, each
+# with the broken input that it must fail on
+ci-sim: ci-flow
+	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check
+
+ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow

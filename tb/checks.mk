@@ -1,0 +1,139 @@
+SCAN_SIM_BUILD := build/scan_sim
+XPROP_BUILD := build/xprop
+CHECK_TIMEOUT := 600
+
+# cell models
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+	OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+SEQUENTIAL_MODELS := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Runs a check and judges it by its log. With pass it must exit 0 and print
+# its PASS line. With fail it must exit non-zero and print its FAIL line, so a
+# crash or a time-out of a broken input is not taken for the failure.
+# $(call judged,command,log,name,pass or fail)
+define judged
+	@if [ $(4) = pass ]; then \
+		timeout $(CHECK_TIMEOUT) $(1) > $(2) 2>&1 && grep -q '^$(3): PASS' $(2) \
+			|| { tail -20 $(2); echo "$(3): FAIL, log in $(2)"; exit 1; }; \
+		grep '^$(3): PASS' $(2); \
+	else \
+		if timeout $(CHECK_TIMEOUT) $(1) > $(2) 2>&1; then \
+			tail -5 $(2); echo "$(3): FAIL, the broken input passed, log in $(2)"; exit 1; \
+		fi; \
+		grep -q '$(3): FAIL' $(2) \
+			|| { tail -20 $(2); echo "$(3): FAIL, the broken input gave no verdict, log in $(2)"; exit 1; }; \
+		grep '$(3): ' $(2) | tail -12; \
+		echo "$(3): the broken input failed as it must"; \
+	fi
+endef
+
+# netlists under test
+# The top is checked on its routed netlist once the flow has written one, and
+# before that on a netlist written from the database of SCAN_TOP_STAGE.
+SCAN_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
+SCAN_TOP_STAGE ?= 4_place
+SCAN_WRITTEN_NETLIST := $(SCAN_SIM_BUILD)/top/$(SCAN_TOP_STAGE).v
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP_BUILD)/6_final.v),$(TOP_BUILD)/6_final.v,$(SCAN_WRITTEN_NETLIST))
+SCAN_SEED ?= 1
+
+SCAN_TILE_CHAINS := $(SCAN_SIM_BUILD)/tile/chains.txt
+SCAN_TOP_CHAINS := $(SCAN_SIM_BUILD)/top/chains.txt
+
+# $(call scan_shift,run folder,testbench,netlists,chain table,pass or fail)
+define scan_shift
+	@mkdir -p $(SCAN_SIM_BUILD)/$(1)
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_SIM_BUILD)/flavors.v $(3) tb/scan/scan_shift.sv \
+		tb/scan/$(2).sv > $(SCAN_SIM_BUILD)/$(1)/files.f
+	@echo "scan shift: $(2) on $(3)"
+	$(call judged,$(call simulate_cells,$(SCAN_SIM_BUILD)/$(1)/files.f,$(2),$(SCAN_SEED)) \
+		+chains=$(4),$(SCAN_SIM_BUILD)/$(1)/shift.log,scan shift,$(5))
+endef
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top scan-sim-broken scan-sim-broken-tile scan-sim-broken-top \
+	scan-sim-broken-check scan-models scan-chains-tile scan-chains-top scan-broken-netlists \
+	xprop xprop-broken xprop-broken-check xprop-models
+
+# The recipes test for the flow's outputs instead of naming them as
+# prerequisites, because a check must not start the flow.
+scan-models:
+	@mkdir -p $(SCAN_SIM_BUILD)
+	@tclsh tb/scan/flavors.tcl $(SCAN_SIM_BUILD)/flavors.v $(CELL_MODELS)
+
+scan-chains-tile:
+	@mkdir -p $(SCAN_SIM_BUILD)/tile
+	@tclsh tb/scan/chains.tcl $(SCAN_TILE_NETLIST) $(TILE) $(TILE_CHAIN_LENGTH) $(SCAN_TILE_CHAINS)
+
+scan-chains-top: scan-chains-tile
+ifeq ($(SCAN_TOP_NETLIST),$(SCAN_WRITTEN_NETLIST))
+	@test -f $(TOP_BUILD)/$(SCAN_TOP_STAGE).odb || { echo "scan chains: FAIL, no $(TOP_BUILD)/$(SCAN_TOP_STAGE).odb"; exit 1; }
+	@mkdir -p $(SCAN_SIM_BUILD)/top
+	@DB=$(TOP_BUILD)/$(SCAN_TOP_STAGE).odb NETLIST=$(SCAN_WRITTEN_NETLIST) \
+	$(call logged,$(NETLIST_WRITER) flow/scan_sim_netlist.tcl,$(SCAN_SIM_BUILD)/top/netlist.log)
+endif
+	@mkdir -p $(SCAN_SIM_BUILD)/top
+	@tclsh tb/scan/chains.tcl $(SCAN_TOP_NETLIST) $(TOP) $(TOP_CHAIN_LENGTH) $(SCAN_TOP_CHAINS) \
+		$(TILE) $(SCAN_TILE_CHAINS)
+
+scan-sim-tile: scan-models scan-chains-tile
+	$(call scan_shift,tile,ecf_tile_scan_tb,$(SCAN_TILE_NETLIST),$(SCAN_TILE_CHAINS),pass)
+
+scan-sim-top: scan-models scan-chains-top
+	$(call scan_shift,top,ecf_top_scan_tb,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAINS),pass)
+
+scan-sim: scan-sim-tile scan-sim-top
+
+# broken chains
+# The tile copy has two hops swapped between chains and the top copy one hop
+# of its own chains cut. Both run against the chain tables of the intact
+# netlists. scan-sim-broken must fail, and scan-sim-broken-check passes only
+# when it does.
+SCAN_BROKEN_TILE := $(SCAN_SIM_BUILD)/broken/tile.v
+SCAN_BROKEN_TOP := $(SCAN_SIM_BUILD)/broken/top.v
+
+scan-broken-netlists: scan-chains-top
+	@mkdir -p $(SCAN_SIM_BUILD)/broken
+	@tclsh tb/scan/break.tcl swap $(SCAN_TILE_NETLIST) $(SCAN_BROKEN_TILE)
+	@tclsh tb/scan/break.tcl cut $(SCAN_TOP_NETLIST) $(SCAN_BROKEN_TOP)
+
+scan-sim-broken-tile: scan-models scan-broken-netlists
+	$(call scan_shift,broken/tile,ecf_tile_scan_tb,$(SCAN_BROKEN_TILE),$(SCAN_TILE_CHAINS),pass)
+
+scan-sim-broken-top: scan-models scan-broken-netlists
+	$(call scan_shift,broken/top,ecf_top_scan_tb,$(SCAN_TILE_NETLIST) $(SCAN_BROKEN_TOP),$(SCAN_TOP_CHAINS),pass)
+
+scan-sim-broken: scan-sim-broken-tile scan-sim-broken-top
+
+scan-sim-broken-check: scan-models scan-broken-netlists
+	$(call scan_shift,broken/tile_check,ecf_tile_scan_tb,$(SCAN_BROKEN_TILE),$(SCAN_TILE_CHAINS),fail)
+	$(call scan_shift,broken/top_check,ecf_top_scan_tb,$(SCAN_TILE_NETLIST) $(SCAN_BROKEN_TOP),$(SCAN_TOP_CHAINS),fail)
+
+# four-state run of the top from reset
+# The RTL instantiates the kit's clock gate, whose model comes with the
+# sequential cells.
+XPROP_RTL = $(TILE_RTL) $(TOP_RTL)
+
+# $(call xprop_run,run folder,plusargs,pass or fail)
+define xprop_run
+	@mkdir -p $(XPROP_BUILD)/$(1)
+	@printf '%s\n' $(SEQUENTIAL_MODELS) $(XPROP_BUILD)/flavors.v $(XPROP_RTL) tb/xprop/ecf_xprop_tb.sv \
+		> $(XPROP_BUILD)/$(1)/files.f
+	$(call judged,$(call simulate_cells,$(XPROP_BUILD)/$(1)/files.f,ecf_xprop_tb,1) $(2),$(XPROP_BUILD)/$(1)/xprop.log,xprop,$(3))
+endef
+
+xprop-models:
+	@mkdir -p $(XPROP_BUILD)
+	@tclsh tb/scan/flavors.tcl $(XPROP_BUILD)/flavors.v $(SEQUENTIAL_MODELS)
+
+xprop: xprop-models
+	$(call xprop_run,reset,,pass)
+
+# The core reset is released before the first clk edge, so the core's
+# registers never leave their power-up state.
+XPROP_EARLY_RELEASE := +rst_cycles=0
+
+xprop-broken: xprop-models
+	$(call xprop_run,early_release,$(XPROP_EARLY_RELEASE),pass)
+
+xprop-broken-check: xprop-models
+	$(call xprop_run,early_release_check,$(XPROP_EARLY_RELEASE),fail)
