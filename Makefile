@@ -1,10 +1,13 @@
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
 # kit
+# the flow scripts are installed here on the build machines
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
@@ -202,4 +205,6 @@ clean-tile:
 FORCE:
 
 -include flow/ecf_top.mk
+-include flow/flat.mk
+-include tb/checks.mk
 -include flow/checks.mk
