@@ -188,6 +188,52 @@ effect at the set edge left its bit at 1.
 Findings R1, R2 and R9 concern scan, the elimination loop and the floorplan,
 and are covered outside this testbench.
 
+Scan shift
+----------
+
+``make scan-sim`` checks every chain of both levels on netlists. A script
+traces each chain from ``scan_in[k]`` to ``scan_out[k]`` in the netlist,
+through buffers and inverters, and fails on a chain of more than 400 flops,
+on a scan flop on no chain or on two, on a register that is not a scan flop,
+and on an SE pin (scan flop, clock gate or tile) that ``scan_en`` reaches
+through anything but buffers and inverters. The simulator then runs the
+netlist with the kit's cell models at zero delay, with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 100 MHz, and shifts a random pattern
+into every chain. Each ``scan_out`` must stay unknown until the chain's traced
+length has passed and then give the pattern, inverted where the chain
+inverts an odd number of times. The tile runs on its routed netlist and the
+top on its routed netlist (or on one written from its placed database before
+the top is routed), with the tile's netlist in each slot.
+
+On the routed tile all 20 chains pass (389 flops each), and ``scan_en``
+reaches all 7,780 scan flops and the 60 bank clock gates through buffers
+alone, which covers finding R1. ``make scan-sim-broken-check`` passes only if
+a copy of the tile with two hops swapped between chains and a copy of the top
+with one hop cut both fail. Hold on the shift paths is left to timing
+analysis, since the cell models run without delays.
+
+Four-state run from reset
+-------------------------
+
+``make xprop`` runs the top's RTL in four states from power-up, with
+``rst_n`` low for 32 ``clk`` cycles and ``hresetn`` for 8 ``hclk`` cycles, the
+minimum lengths, then ten crossings with quiet inputs. ``clu_valid``,
+``clu_bx0``, ``ahb_hreadyout``, ``ahb_hresp`` and ``scan_out`` are sampled on
+every falling edge of either clock after both resets end, and an unknown or
+floating value fails the run. ``make xprop-broken-check`` passes only if a run
+that releases the core reset before the first ``clk`` edge fails. Shorter
+resets that still see one edge pass, because the reset passes down the
+pipeline and the AHB-Lite slave settles with quiet inputs, so the run does not
+show the minimum length itself.
+
+Coverage
+--------
+
+Sign-off's coverage check runs the bench on the RTL at each level. The top
+reads 99.5% of lines and 99.2% of branches and the tile 100% of both, against
+90% (runs ``ecf_top_coverage_1`` and ``ecf_tile_coverage_1``). CI runs it on
+every landing.
+
 Limits
 ------
 

@@ -33,7 +33,10 @@ proc figure {report pattern} {
     set stream [open $report]
     set text [read $stream]
     close $stream
-    if {[regexp -line "^$pattern (-?\[0-9.\]+) ps" $text -> value]} {
+    # the words of the key may stand apart on one line, as in
+    # "func fast wns 178.0 ps tns 0.0 ps hold 7.7 ps"
+    set words [join [split $pattern " "] " (?:.* )?"]
+    if {[regexp -line "^$words (-?\[0-9.\]+) ps" $text -> value]} {
         return $value
     }
     return ""

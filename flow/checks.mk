@@ -26,7 +26,14 @@ check-flow:
 		flow_tile_fast_hold $(TILE_BUILD)/6_final.rpt \
 		flow_tile_slow_hold $(TILE_BUILD)/6_final.rpt \
 		flow_tile_route_drc $(TILE_BUILD)/6_final_drc.rpt \
-		flow_top_placement_wns $(TOP_BUILD)/4_place.rpt
+		flow_top_placement_wns $(TOP_BUILD)/4_place.rpt \
+		flow_top_func_slow_wns $(TOP_BUILD)/6_final.rpt \
+		flow_top_func_fast_wns $(TOP_BUILD)/6_final.rpt \
+		flow_top_func_slow_hold $(TOP_BUILD)/6_final.rpt \
+		flow_top_func_fast_hold $(TOP_BUILD)/6_final.rpt \
+		flow_top_shift_slow_hold $(TOP_BUILD)/6_final.rpt \
+		flow_top_shift_fast_hold $(TOP_BUILD)/6_final.rpt \
+		flow_top_route_drc $(TOP_BUILD)/6_final_drc.rpt
 
 # signoff's function checks
 ci-function:
@@ -36,8 +43,9 @@ ci-function:
 ci-mutants:
 	$(SIGNOFF) signoff/ecf_top.toml --only mutants --out $(CI_BUILD)/top_mutants
 
-# the flow at full size, as far as it goes
-ci-flow: tile top tile-equiv
+# the flow at full size through detailed routing, and the equivalence of the
+# last netlist of each level
+ci-flow: tile top tile-equiv top-equiv
 
 # constraints and taps on the placed databases
 ci-early: ci-flow

@@ -21,12 +21,24 @@ TOP_MAX_WIRE_LENGTH := 300
 # The tile enters the top as a macro, through its abstract and timing view.
 TOP_SYNTH_LIBS = $(SYNTH_LIBS) $(TILE_SLOW_LIB)
 TOP_SLOW_LIBS = $(SLOW_LIBS) $(TILE_SLOW_LIB)
+TOP_FAST_LIBS = $(FAST_LIBS) $(TILE_FAST_LIB)
 TOP_LEFS = $(LEF_FILES) $(TILE_LEF)
+
+TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+# clock tree and repair margins, in ps
+# Registers on port paths must stay within 30 ps of the mean clock arrival,
+# so the tree's skew is bounded below that.
+TOP_MAX_SKEW := 25
+TOP_MAX_CLOCK_SLEW := 50
+TOP_SETUP_MARGIN := 5
+TOP_HOLD_MARGIN := 5
 
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-image clean-top
-top: top-place top-image
+.PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-cts top-route top-gds top-image \
+	top-placed-image clean-top
+top: top-route top-gds top-image
 
 # top synthesis
 $(TOP_BUILD)/1_synth.md5: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TILE_SLOW_LIB) $(TILE_LEF) FORCE
@@ -45,7 +57,10 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
 	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
 	UTILIZATION=$(TOP_UTILIZATION) CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
-	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH)
+	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) \
+	LIB_FAST_FILES="$(TOP_FAST_LIBS)" SDC_FUNC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT_SDC) \
+	CTS_BOUNDS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_CLOCK_SLEW))" \
+	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 define top_stage
 $(TOP_BUILD)/$(1).md5: $(TOP_BUILD)/$(2) flow/$(3) $(4) $(PNR_HOOK) FORCE
@@ -68,11 +83,49 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb flow/ecf_top_image.tcl
 	DEF_FILE=$(TOP_BUILD)/4_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
 	$(call logged,$(IMAGE) flow/ecf_top_image.tcl,$(TOP_BUILD)/4_place_image.log)
 
+top_repair = $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_FAST_LIB) flow/ecf_top_stage.tcl
+top_margins = $(TOP_FAST_LIBS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_WIRE_LENGTH)
+
+$(eval $(call top_stage,5_cts,4_place.odb,ecf_top_cts.tcl,$(top_repair),$(top_margins) \
+	$(TOP_MAX_SKEW) $(TOP_MAX_CLOCK_SLEW)))
+$(eval $(call top_stage,6_route,5_cts.odb,ecf_top_route.tcl,$(top_repair),$(top_margins)))
+
+# The last misses on extracted wires are repaired on the routed database, and
+# only the nets that the repair touched are routed again.
+$(eval $(call top_stage,6_final,6_route.odb,ecf_top_eco.tcl,$(top_repair),$(top_margins)))
+
+# top GDS
+# The tiles' own layouts are merged with the cell layouts.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds flow/gds_merge.py
+	@$(call logged,klayout -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd def_file=$(TOP_BUILD)/6_final.def -rd lef_files="$(TOP_LEFS)" \
+		-rd cell_gds="$(CELL_GDS) $(TILE_BUILD)/6_final.gds" -rd top=$(TOP) -rd out=$@ \
+		-r flow/gds_merge.py,$(TOP_BUILD)/6_final_gds.log)
+	@tail -1 $(TOP_BUILD)/6_final_gds.log
+
+$(TOP_BUILD)/$(TOP).png: $(TOP_BUILD)/6_final.odb flow/ecf_top_image.tcl
+	DEF_FILE=$(TOP_BUILD)/6_final.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
+	$(call logged,$(IMAGE) flow/ecf_top_image.tcl,$(TOP_BUILD)/image.log)
+
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-pins: $(TOP_BUILD)/2_2_pins.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
-top-image: $(TOP_BUILD)/4_place.png
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-route: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-image: $(TOP_BUILD)/$(TOP).png
+top-placed-image: $(TOP_BUILD)/4_place.png
 
 clean-top:
 	rm -rf $(TOP_BUILD)/[0-9]_*
+
+# top equivalence
+# The tiles are compared at their pins, as cells of their timing view. Two
+# clocks need the job of their own.
+$(eval $(call equivalence,$(TOP),$(TOP_BUILD),6_final,$(TOP_RTL),scan_out,tools/equiv_top.yaml,$(TOP_SLOW_LIBS)))
+top-equiv: $(TOP_BUILD)/6_final_equiv.pass
+
+# small layout picture for the documents
+doc/ecf_top.png: $(TOP_BUILD)/$(TOP).png
+	convert $< -resize x400 -colors 64 $@

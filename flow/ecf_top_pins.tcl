@@ -63,6 +63,10 @@ lassign [$grid getGridPatternX 0] offset - track
 set offset [microns $offset]
 set track [microns $track]
 set pin_step [expr {2 * $track}]
+
+# The pins stop 0.144 um into the die, because the M5 supply pairs start at
+# the first rail above the edge, 0.247 um in, and longer pins broke their
+# spacing.
 foreach column {0 1} {
     lassign [tile_span $column] origin
     set streams {}
@@ -89,7 +93,7 @@ foreach column {0 1} {
             set index [expr {$port eq "xtal_data" ? 100 * $slot + $bit : $slot}]
             set x [expr {$center + ($rank - ([llength $streams] - 1) / 2.0) * $pin_step}]
             set x [expr {$offset + round(($x - $offset) / $track) * $track}]
-            place_pin -pin_name "$port\[$index\]" -layer M5 -location [list $x 0] -pin_size {0.024 0.192} \
+            place_pin -pin_name "$port\[$index\]" -layer M5 -location [list $x 0] -pin_size {0.024 0.144} \
                 -force_to_die_boundary
             incr rank
         }

@@ -272,6 +272,110 @@ foreach net [$block getNets] {
 puts "tile chain ports: $kept kept, $passed with a buffer in the spine"
 detailed_placement
 
+# core reset by band
+# Left to repair, the synchronized core reset reached registers beside its
+# synchronizer over 700 um of buffer tree, through the other bands. Its net
+# gets one buffer for each band's loads, at their centre, so that repair
+# buffers each band on its own.
+proc functional_loads {net} {
+    lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" ? $iterm : [continue]}
+    }
+}
+set reset_net [[[$block findInst "u_core_reset_sync.stage2\$_DFF_P_"] findITerm QN] getNet]
+for {set depth 0} {$depth < 4 && [llength [functional_loads $reset_net]] == 1} {incr depth} {
+    set through [[lindex [functional_loads $reset_net] 0] getInst]
+    foreach iterm [$through getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set reset_net [$iterm getNet]
+        }
+    }
+}
+set band_boxes {}
+foreach band {south spine west} {
+    set rows [strip_rows $band -increasing]
+    lappend band_boxes $band [list [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]] \
+        [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]] \
+        [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]] \
+        [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]]
+}
+# start gate by band
+# Synthesis shares one gate of start and reset among the twelve stream
+# stages' start registers, and the start net then went from the south band
+# to that gate and back up to the spine. Each band gets its own copy.
+proc band_of_inst {inst} {
+    upvar band_boxes band_boxes
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 0
+    foreach {band box} $band_boxes {
+        lassign $box x0 y0 x1 y1
+        set gap [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $band
+            set best $gap
+        }
+    }
+    return $nearest
+}
+set start_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^tile\\?\[[0-9]+\\?\]\.u_stream_pipe\.tile_start} [$inst getName]]} {
+        set driver [[[$inst findITerm D] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [lsearch -exact $start_gates [$driver getInst]] < 0} {
+            lappend start_gates [$driver getInst]
+        }
+    }
+}
+foreach gate $start_gates {
+    set output [lindex [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set by_band [dict create]
+    foreach iterm [functional_loads [$output getNet]] {
+        dict lappend by_band [band_of_inst [$iterm getInst]] $iterm
+    }
+    set copies 0
+    foreach band [lrange [dict keys $by_band] 1 end] {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$band"]
+        foreach iterm [$gate getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$iterm isOutputSignal] && [$iterm getSigType] eq "SIGNAL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+        }
+        set net [odb::dbNet_create $block "[$gate getName]_${band}_net"]
+        [$copy findITerm [[$output getMTerm] getName]] connect $net
+        set loads [dict get $by_band $band]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    puts "start gate [$gate getName]: $copies copies"
+}
+global_connect
+
+set band_loads [dict create]
+foreach iterm [functional_loads $reset_net] {
+    dict lappend band_loads [band_of_inst [$iterm getInst]] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {band iterms} $band_loads {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set centre [list [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}] \
+        [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]]
+    set pins [get_pins [lmap iterm $iterms {
+        string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $centre \
+        -buffer_name core_reset_$band -net_name core_reset_$band
+    puts "core reset: [llength $iterms] loads in the $band band"
+}
+detailed_placement
+
 # repair
 # The strips are sized for the stacked streams and the spine's tracks rather
 # than for cell area, so area is cheap here and repair may spend it on slack.

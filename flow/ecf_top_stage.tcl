@@ -1,0 +1,120 @@
+# Opens a top checkpoint with the slow and the fast corner loaded, the tile
+# by its timing views. Behind the clock tree (::clock_tree_built set) the
+# port budgets count from the tree.
+proc open_checkpoint {checkpoint} {
+    define_corners slow fast
+    foreach library $::env(LIB_SLOW_FILES) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(LIB_FAST_FILES) {
+        read_liberty -corner fast $library
+    }
+    read_db $::env(RESULTS)/$checkpoint.odb
+    read_mode func
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE)
+
+    # The kit's delay cells fall under the xp bar. Hold repair may use them,
+    # because they are smaller than the buffers that it takes otherwise.
+    unset_dont_use {HB*xp67_ASAP7_75t_R}
+
+    set_routing_layers -signal M2-M7 -clock M2-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+proc read_mode {mode} {
+    read_sdc $::env(SDC_[string toupper $mode])
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $::env(PNR_HOOK)
+}
+
+# Setup, then hold at both corners. Every crystal pin needs hold delay
+# against its pin register, so the buffer allowance is twice the default.
+# The scan inputs' hold checks hold only with scan_en high, so hold repair
+# lifts its case analysis to pad the chains too. Shift mode is only
+# reported: buffers on the reset pin's bypass, behind it, delayed the
+# functional reset by 1 ns.
+proc repair_setup_and_hold {} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Stage figures in STAGE.rpt: slack at every corner in both modes, cells,
+# utilization of the strips and, behind the tree, clock arrival and skew.
+proc top_report {stage} {
+    set results $::env(RESULTS)
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $results/${stage}_paths.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $results/${stage}_hold.rpt
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set strip_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set strip_area [expr {$strip_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+    }
+
+    set lines {}
+    lappend lines [format "cells %d without taps and fillers, %.1f um2 in %.1f um2 of strips, %.1f%%" \
+        $cells $cell_area $strip_area [expr {100.0 * $cell_area / $strip_area}]]
+    foreach corner {slow fast} {
+        lappend lines [mode_slack func $corner]
+    }
+
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        lappend lines "clock buffers [llength [get_cells clkbuf_*]]"
+        set latency [open $results/${stage}_clock.rpt w]
+        foreach corner {slow fast} {
+            foreach clock {clk hclk} {
+                lappend lines [format "%s %s mean clock arrival %.1f ps" $corner $clock \
+                    [mean_clock_arrival $clock $corner]]
+            }
+            with_output_to_variable text {
+                report_clock_latency -corner $corner -digits 1
+            }
+            puts $latency "$corner\n$text"
+            with_output_to_variable text {
+                report_clock_skew -corner $corner -digits 1
+            }
+            puts $latency "$text"
+        }
+        close $latency
+    }
+
+    # Shift mode replaces the functional constraints, so it comes last and the
+    # stage's checkpoint must be written before.
+    set_mode shift
+    read_mode shift
+    foreach corner {slow fast} {
+        lappend lines [mode_slack shift $corner]
+    }
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $results/${stage}_shift_hold.rpt
+
+    set report [open $results/$stage.rpt w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+}
+
+proc mode_slack {mode corner} {
+    format "%s %s wns %.1f ps tns %.1f ps hold %.1f ps" $mode $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]
+}
