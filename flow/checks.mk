@@ -52,9 +52,10 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/ecf_tile.toml --early $(TILE_BUILD)/4_place.def --out $(CI_BUILD)/tile_early
 	$(SIGNOFF) signoff/ecf_top.toml --early $(TOP_BUILD)/4_place.def --out $(CI_BUILD)/top_early
 
-# scan shift through every chain and the four-state run from reset, each
-# with the broken input that it must fail on
+# scan shift through every chain, the four-state run from reset and flat
+# timing with the loop report, each with the broken input that it must fail
+# on
 ci-sim: ci-flow
-	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check
+	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault
 
 ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow

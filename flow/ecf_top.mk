@@ -129,3 +129,9 @@ top-equiv: $(TOP_BUILD)/6_final_equiv.pass
 # small layout picture for the documents
 doc/ecf_top.png: $(TOP_BUILD)/$(TOP).png
 	convert $< -resize x400 -colors 64 $@
+
+# hand-off netlist and parasitics of the routed top
+$(TOP_BUILD)/$(TOP).v $(TOP_BUILD)/$(TOP).spef &: $(TOP_BUILD)/6_final.odb flow/ecf_top_views.tcl
+	@$(top_env) $(call logged,$(PNR) flow/ecf_top_views.tcl,$(TOP_BUILD)/views.log)
+	@grep "^views:" $(TOP_BUILD)/views.log
+top-views: $(TOP_BUILD)/$(TOP).v

@@ -1,8 +1,8 @@
 # flat timing of the top through every tile instance
 
 FLAT_BUILD ?= build/flat
-FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/$(TOP).v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/$(TOP).spef
 FLAT_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
 FLAT_TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
 FLAT_TILE_COUNT ?= 12
