@@ -318,12 +318,11 @@ if {$level eq "top"} {
     set outline [[$block getDieAreaPolygon] getPoints]
     set corner_x [$die xMax]
     set corner_y [$die yMax]
-    for {set index 0} {$index < [$outline size]} {incr index} {
-        set point [$outline get $index]
-        if {[$point getX] != [$die xMin] && [$point getX] != [$die xMax] &&
-            [$point getY] != [$die yMin] && [$point getY] != [$die yMax]} {
-            set corner_x [$point getX]
-            set corner_y [$point getY]
+    foreach point $outline {
+        lassign $point x y
+        if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+            set corner_x $x
+            set corner_y $y
         }
     }
     set notch [odb::Rect x [$die xMin] [$die yMin] $corner_x $corner_y]

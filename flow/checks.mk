@@ -11,7 +11,7 @@ define run_check
 	@grep -E "^(pass|open|FAIL|note|TARGETS)" $(2)
 endef
 
-.PHONY: ci ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
+.PHONY: ci ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow signoff
 
 # floorplan and scan targets
 check-targets: $(TILE_BUILD)/4_place.odb $(TOP_BUILD)/4_place.odb
@@ -59,3 +59,10 @@ ci-sim: ci-flow
 	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault
 
 ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
+
+# full sign-off of every level, the tile first because the top reads its
+# report, and the project's own checks
+signoff: tile top top-views
+	$(SIGNOFF) signoff/ecf_tile.toml
+	$(SIGNOFF) signoff/ecf_top.toml
+	$(MAKE) --no-print-directory scan-sim xprop flat-timing check-targets check-flow

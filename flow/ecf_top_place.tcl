@@ -257,11 +257,18 @@ foreach net [$block getNets] {
     if {$spine_low > $low + $slot_height / 2 && $spine_high < $high - $slot_height / 2} {
         set buffer [odb::dbInst_create $block $pass_master "spine_pass_$passed"]
         set half [odb::dbNet_create $block "spine_pass_${passed}_net"]
-        set load [expr {[$tile_pin isOutputSignal] ? $far : $tile_pin}]
-        $load disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $half
-        $load connect $half
+
+        # The port stays on its own net, so that the net keeps the port's
+        # name and the buffer takes the tile's side.
+        $tile_pin disconnect
+        $tile_pin connect $half
+        if {[$tile_pin isOutputSignal]} {
+            [$buffer findITerm A] connect $half
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $half
+        }
         $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $spine_y
         $buffer setPlacementStatus PLACED
         $half setDoNotTouch 1
@@ -373,6 +380,24 @@ dict for {band iterms} $band_loads {
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $centre \
         -buffer_name core_reset_$band -net_name core_reset_$band
     puts "core reset: [llength $iterms] loads in the $band band"
+}
+detailed_placement
+
+# port buffers
+# Every functional port gets a buffer beside it. The chain ports are left
+# out, because the north edge above them has no rows; the top's own chain
+# ports stay open to hold repair.
+set held_chain_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[string match scan_* [$bterm getName]] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_chain_nets $net
+    }
+}
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+foreach net $held_chain_nets {
+    $net setDoNotTouch 0
 }
 detailed_placement
 

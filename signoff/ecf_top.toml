@@ -67,9 +67,10 @@ reason = "core reset pin, sampled by the reset synchronizers of both clock domai
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the reset pin around both synchronizers so that scan controls it"
+from = ["scan_in"]
+to = ["tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "the tiles' chain inputs carry no data in functional mode, where scan_en holds every scan flop on its functional input; they are timed in shift mode"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,3 +86,13 @@ reason = "threshold and factor are written only while RUN is 0 and are loaded in
 scheme = "synchroniser"
 from = ["tile*u_word_pipe1.error", "u_crossing.lock_lost_toggle", "u_crossing.locked", "u_config.core_idle"]
 reason = "error and lock-lost toggles and the locked and idle levels enter the fabric domain each through its own two-flop synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "bits that no register of the map holds read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are whole words, so address bits 1:0 and the size are not decoded; htrans[1] alone tells a transfer from IDLE and BUSY; write data bits that no register holds are dropped"
