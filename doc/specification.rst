@@ -368,3 +368,42 @@ least three ``hclk`` cycles (12 ns, 15 ``clk`` cycles) to be seen by the
 slave needs one ``hclk`` edge, and the edge detectors' hold of three cycles
 follows the release, so 8 cycles leave margin for a fabric that releases
 ``hresetn`` late.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 29c3cdb, which registers the crossing start and
+counts the stream markers at the pins. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in
+``runs/`` with it. The outline measured on the frozen RTL (run
+``ecf_top_route_6``) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - die bounding box
+     - 371.520 x 397.980 um
+   * - notch (south-west, outside the macro)
+     - 187.704 x 189.540 um
+   * - L-shaped core area
+     - 112,280.1 um2
+   * - tile
+     - 87.480 x 87.480 um, twelve instances in R0
+   * - slot pitch
+     - 89.856 um in x, 89.100 um in y
+   * - plain channels
+     - 1.620 um between rows 0 and 1, 3.240 um between rows 2 and 3 and
+       along the north edge, 2.376 um between columns, 4.104 um beside the
+       notch, 9.990 um under the spine strip, 7.074 um beside the west strip
+       and 1.620 um above the south strip
+   * - placeable strips
+     - south 11.340 um, spine 16.470 um, west 3.294 um wide, 8,802.8 um2
+       in all
+
+The tile's core is placed at 61.9% at the floorplan. The top's strips are
+sized for the repeaters and the horizontal tracks of the bundles that cross
+the die, not for 62%, and hold 27.1% of cell area at placement and 36.6%
+after routing; at 62% placement repair had no room.

@@ -244,3 +244,13 @@ synchronizers. ``cluster_valid`` has no reset at all. A tile that keeps
 running passes after its last region sends words that the merge never
 reads. The bounds in the table above leave the exact lag of each status bit
 unchecked, and the bench does not drive scan shift.
+
+Two survivors of the current runs are of this kind. In the tile, an inverted
+``u_sum.cluster_error`` flips on every cycle without a pick, and a pass loads
+the formatter exactly six cycles, five flips, after its pick, so bit 31 of
+every cluster word comes out right. At the top, an inverted
+``u_word_pipe1.error`` of one tile inverts that tile's error toggle in every
+cycle, reset included, and the edge detector behind the synchronizer sees
+the same edges. Both were also checked with a formal equivalence check of
+the original against the mutant, run outside the repository, which proved
+each mutant equal at the ports and failed on a real inversion.

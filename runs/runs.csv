@@ -8,3 +8,17 @@ ecf_tile_place_1,2026-12-23,tile,4_place,33.1,0.0,,,,3937.0,"first full-size pla
 ecf_top_place_1,2026-12-23,top,4_place,-3276.8,-281061.6,,9.8% of die,,2032.1,"strips at 62% of synthesized cells: repair had no room; global route -3,959 ps"
 ecf_top_place_2,2026-12-23,top,4_place,6.0,0.0,,0.7% of die,,2248.0,"strips sized with a repeater allowance; global route -258.5 ps; utilization 38.8%"
 ecf_top_place_3,2026-12-23,top,4_place,-237.4,-522.7,,,,2230.3,"chain ports and rst_n at the pin budgets, chain ports false in func; global route -217.0 ps; utilization 38.5%"
+ecf_tile_mutants_2,2026-12-23,tile,sign-off mutants,,,,,,,"tile mutants with the full bench: pass, one survivor (u_sum.cluster_error inverted)"
+ecf_tile_signoff_2,2026-12-23,tile,sign-off,44.5,0.0,9.3,0,0,5142.5,"SIGNOFF PASS, 28 checks passed, 6 not applicable; 17.5 minutes"
+ecf_top_place_4,2026-12-23,top,4_place,4.3,0.0,,,,2238.2,"majority and start registered, spine strip 16.47 um; global route -238.0 ps; utilization 25.4%"
+ecf_top_route_1,2026-12-23,top,6_route,-316.7,-20608.2,-106.6,,50,2498.1,"previous RTL, wider spine strip; figures after the tree; 50 M5 spacing faults at crystal pins"
+ecf_top_route_2,2026-12-23,top,6_final,-52.9,-292.7,-37.6,,50,3209.7,"start and majority registered, config in the spine; placed -94.0 ps"
+ecf_top_route_3,2026-12-23,top,6_final,-204.1,-5598.8,7.3,,0,3508.8,"crystal pins 0.144 um deep; placed -197.1 ps on the core reset tree"
+ecf_top_route_4,2026-12-23,top,6_final,-58.4,-117.3,7.7,,0,3007.7,"core reset buffered by band; placed -220.0 ps on the shared start gate"
+ecf_top_route_5,2026-12-23,top,6_final,-239.5,-585.4,7.5,,0,2996.0,"start gate copied by band; placed -33.2 ps; hold cells on the crystal valid pins; first full top sign-off"
+flat_top_1,2026-12-23,top,flat timing,-141.5,-265.1,8.6,,,,"ecf_top_route_5 with the tile's routed netlist in twelve instances; loop +186.2 ps in every instance"
+ecf_top_coverage_1,2026-12-23,top,sign-off coverage,,,,,,,"lines 99.5%, branches 99.2%"
+ecf_tile_coverage_1,2026-12-23,tile,sign-off coverage,,,,,,,"lines 100%, branches 100%"
+ecf_top_route_6,2026-12-23,top,6_final,-44.1,-250.7,6.5,,0,3225.3,"chain buffers on the tile's side, port buffers; placed +13.1 ps; shift hold -43.0 and -31.3 ps"
+ecf_top_route_7,2026-12-23,top,6_route,,,,1402 nets over 947 tracks,,,"via stacks to the mesh limited to 2 x 2 cuts: global route overflow beside the west strip; taken back"
+ecf_top_route_8,2026-12-23,top,6_final,-235.7,-633.8,5.2,,0,3002.5,"run 6 without port buffers; placed -33.2 ps"
