@@ -22,3 +22,6 @@ ecf_tile_coverage_1,2026-12-23,tile,sign-off coverage,,,,,,,"lines 100%, branche
 ecf_top_route_6,2026-12-23,top,6_final,-44.1,-250.7,6.5,,0,3225.3,"chain buffers on the tile's side, port buffers; placed +13.1 ps; shift hold -43.0 and -31.3 ps"
 ecf_top_route_7,2026-12-23,top,6_route,,,,1402 nets over 947 tracks,,,"via stacks to the mesh limited to 2 x 2 cuts: global route overflow beside the west strip; taken back"
 ecf_top_route_8,2026-12-23,top,6_final,-235.7,-633.8,5.2,,0,3002.5,"run 6 without port buffers; placed -33.2 ps"
+ecf_top_signoff_1,2026-12-23,top,sign-off,-140.7,,-49.8,,,2996.0,"on ecf_top_route_5: FAIL, 19 checks passed; loops and fighting drivers at the spine chain buffers, port buffers, grid DRC, unlisted chain crossings"
+ecf_top_signoff_2,2026-12-23,top,sign-off,-11.6,,-61.3,,,3225.3,"on ecf_top_route_6: structure, equiv, crossings, gatesim and power pass; slack, electrical, IR drop open"
+flat_top_2,2026-12-23,top,flat timing,20.3,0.0,9.5,,,,"ecf_top_route_6 through twelve tiles; shift hold -66.6 ps SS, -32.0 ps FF; loop +186.2 ps in every instance"

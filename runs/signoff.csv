@@ -15,3 +15,20 @@ ecf_tile,setup_slack_ns,0.044546
 ecf_tile,synth_cells,21677
 ecf_tile,timed_endpoints,39182
 ecf_tile,wire_length_um,196998
+ecf_top,bench_cycles_per_region,30
+ecf_top,bench_latency_cycles,48
+ecf_top,bench_mismatches,0
+ecf_top,bench_passes_per_region,5
+ecf_top,cell_area_um2,3225.31
+ecf_top,core_area_um2,147858
+ecf_top,die_area_um2,147858
+ecf_top,excepted_endpoints,624
+ecf_top,exceptions,20
+ecf_top,hold_slack_ns,-0.061323
+ecf_top,max_delays_ns,14.8317
+ecf_top,period_ns,0.83167
+ecf_top,power_mw,130.981
+ecf_top,setup_slack_ns,-0.011554
+ecf_top,synth_cells,7312
+ecf_top,timed_endpoints,17928
+ecf_top,wire_length_um,687340

@@ -1,0 +1,67 @@
+Top sign-off
+============
+
+``signoff run signoff/ecf_top.toml`` ran twice on the routed top, against the
+tile's views and the tile's own sign-off report (SIGNOFF PASS, run
+``ecf_tile_signoff_2``).
+
+First run, on ecf_top_route_5
+-----------------------------
+
+SIGNOFF FAIL, 19 checks passed. The faults that decided the next runs::
+
+  FAIL  structure  fail loop: 40 combinational loops not listed ...:
+        (spine_pass_40), (spine_pass_41), ...
+        fail drivers: 40 nets with drivers that can fight ...: scan_out[0], ...
+  ERROR power      the bench does not build: ... Wire inputs its own output,
+        creating circular logic (wire x=x)
+  FAIL  electrical fail port_buffers: 453 ports meet logic with no buffer
+  FAIL  drc        fail rule/V6.S.1-2-3: 1725 of 'Min. spacing between V6 : 45nm'
+        fail rule/M4.W.2: 33 of 'Max. vertical width of M4 : 480nm'
+  FAIL  crossings  fail unlisted/func: 240 crossings with no [[crossing]]
+        entry: scan_in[199] (asynchronous) to tile[9].u_tile.scan_in[19]
+
+The loops and fighting drivers came from the spine buffers of the tile chain
+outputs, which had moved the port onto a new net while the old net kept the
+port's name; ``runs/top_route.rst`` gives the fix. The unlisted crossings are
+the tiles' chain inputs in func mode, now listed with their reason, and the
+reserved AHB-Lite bits were allowed with theirs.
+
+Second run, on ecf_top_route_6
+------------------------------
+
+Structure, equivalence, the RTL check, crossings, the bench, the netlist
+simulation, coverage, mutants, power, clocks, constraints, routing and LVS
+pass::
+
+  PASS  structure    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  power        4 of 4 items passed
+  FAIL  slack        fail setup/func/SS: -0.011554 ns, xtal_bx0[1] to
+        u_crossing.start$_SDFF_PP0_/D; 1 of 8627 endpoints miss
+        fail hold/shift/FF: -0.03707 ns, scan_in[251] to
+        tile[8].u_word_pipe1.word[12]$_DFF_P_/SI; 114 of 8864 endpoints miss
+  FAIL  electrical   fail slew/func/SS: 6 pins over; worst
+        tile[2].u_tile/scan_in[9] 0.3259 ns (at most 0.2632)
+        fail port_buffers: 402 ports meet logic with no buffer
+  FAIL  ir           fail drop/VDD: 156.39 % (at most 2), 1.09e+03 mV at
+        clkbuf_leaf_83_clk (360.369, 213.57)
+
+Every remaining miss stands in ``signoff/pending`` with its figure. The setup
+miss is the pin marker count into the start register, 11.6 ps short. The
+shift hold misses and the slews lie on the chain ports, which the flow keeps
+out of repair and which have no rows beside them on the north edge. The IR
+drop of 156% marks cells at the east end of the spine strip that the supply
+straps do not reach, a fault of the power grid script; the drop elsewhere is
+hidden behind it and is not yet known. DRC, on 304 of the die's 1,520
+windows, finds the grid's via stacks of the first run again::
+
+  FAIL  drc   fail rule/V6.S.1-2-3: 1725 of 'Min. spacing between V6 : 45nm'
+              fail rule/M7.W.2: 32 of 'Max. horizontal width of M7 : 640nm'
+              fail rule/M4.W.2: 33 of 'Max. vertical width of M4 : 480nm'
+
+The run ends SIGNOFF FAIL with 25 checks passed and ir, drc, slack and
+electrical failed, all of them now listed as open. Its figures are recorded
+in ``runs/signoff.csv``.
