@@ -18,6 +18,7 @@ SYNTH = EDA_NO_STAMP=1 gatesyn $(SYNTH_SCRIPT)
 PNR = EDA_NO_STAMP=1 laypnr -threads $(THREADS) -no_splash -no_init -exit
 PNR_HOOK := tools/pnr_hook.tcl
 export PNR_HOOK
+TOP_PNR_HOOK := tools/pnr_hook_top.tcl
 
 # clock tree bounds: $(call tree_bounds,skew,slew at the registers)
 # The tree builder spends skew on timing unless a limit bounds it.
