@@ -71,8 +71,13 @@ exist in the strips alone.
      - first word register of the north-west tiles, second word register of
        every tile, merge, output registers, AHB-Lite slave, status
        synchronizers
-     - strip along the west edge from the spine's strip to the north edge,
-       channel between it and column 0
+     - strip along the west edge from the spine's strip to the north
+       strip, channel between it and column 0
+   * - north
+     - the buffer of every chain port and the delay cells of the chain
+       inputs, nothing else at global placement
+     - strip of four rows along the north edge, two rows short of it, with
+       the north channel between it and row 3
 
 The other plain channels lie between rows 0 and 1, between rows 2 and 3,
 along the north edge above row 3, and between the columns, the notch's east
@@ -291,7 +296,7 @@ Die and core
 
 The core is the die. Both are the L with these corners, in um, counter-clockwise
 from the south-east corner of the notch: (187.704, 0), (371.520, 0),
-(371.520, 389.880), (0, 389.880), (0, 189.540), (187.704, 189.540).
+(371.520, 399.600), (0, 399.600), (0, 189.540), (187.704, 189.540).
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +311,14 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
    * - die width, 371.520 um
      - west band 10.368 um, four slot pitches and one more step of 1.728 um
        at the notch
-   * - die height, 389.880 um
-     - south band 12.96, two rows of slots, spine 18.36 and halo 0.54, row 2,
-       channel 3.24, row 3, north channel 3.24
+   * - die height, 399.600 um
+     - south band 12.96, two rows of slots, spine 26.46 and halo 0.54, row 2,
+       channel 3.24, row 3, north channel 3.24, north strip 1.08 and two
+       rows of 0.27 to the edge
    * - notch, 187.704 x 189.540 um
      - west band and two slot pitches less the notch channel, by the south
        band and rows 0 and 1
-   * - core area, 109,270.8 um2
+   * - core area, 112,882.0 um2
      - of which 91,834 um2 are tiles
 
 Pins
@@ -359,11 +365,23 @@ top's core chains are spread along the whole north edge, and the stitch pairs
 the chains with the ports in order of x, each chain by the middle of its two
 ends. The fabric chain lies above the west band and column 0.
 
-A tile's chain pins meet their ports only over other tiles, where no buffer
-can stand. These nets keep their one driver, and those of the tiles in rows 0
-and 1 get one buffer in the spine where their route crosses it. Left to
-repair, their buffers went to the nearest strip, for a tile of row 0 the
-south strip below it, and the wire went there and back.
+Every chain port has its buffer in the north strip right under it, the
+input ports a BUFx6f, which drives the climb to a tile of the lower rows,
+and the output ports a BUFx4. A tile's chain pins meet these buffers only
+over other tiles, where no buffer can stand. These nets keep their one
+driver, and those of the tiles in rows 0 and 1 get one more buffer in the
+spine where their route crosses it. Left to repair, their buffers went to
+the nearest strip, for a tile of row 0 the south strip below it, and the
+wire went there and back.
+
+The chain inputs are false paths in func and are timed in shift, where the
+tiles' chain pins missed hold by up to 61 ps at sign-off. Their budgets are
+the same in both modes, so each stage that repairs hold also lifts the false
+path for a step of its own, takes the core chain inputs 20 ps early, and puts
+delay cells in front of each port buffer that still misses, one at a time,
+until hold is met. The delay cells stand in the north strip, which is sized
+for four repeaters a port. At two, legalizing moved some delay cells 84 um
+from their port buffers, and their edges broke the slew limit.
 
 Power grid
 ----------
@@ -384,19 +402,20 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
    * - M3
      - one pair, 0.09 um
      - along the west strip's east edge, stacked up to every M8 strap above
-       it
+       it with two cuts a side
    * - M5
      - pairs of 0.12 um, 5.4 um pitch
      - across the horizontal strips, tying rails to M6
    * - M6
      - one pair, 0.288 um
-     - along the middle of the south strip and of the spine's strip, stacked
-       up to every M9 strap that crosses it
+     - along the middle of the south, spine and north strips
    * - M7
      - pairs of 0.288 um, one under each M9 pair
-     - over each tile only, joining its M6 supply pins to M8
+     - over each tile, joining its M6 supply pins to M8, and across the
+       strips, joining their M6 pairs to M8
    * - M8
-     - pairs of 1.6 um, pitch 11.07 um
+     - pairs of 1.6 um, pitch 11.137 um, and one pair above the north
+       channel
      - over the whole L, a slot's height over eight
    * - M9
      - pairs of 1.6 um, pitch 11.232 um
@@ -409,3 +428,13 @@ them. It runs along the strip's east edge over the endcaps, because a pair
 down the middle cuts every row into two pieces too short for a register.
 Straps that meet no rail are trimmed, so the plain channels keep no band
 straps.
+
+Each layer joins the next, with the V6 cuts spread to 0.34 by 0.08 um,
+because the arrays that pdngen generates stand 34 nm apart where the kit asks
+for 45, and the V8 cuts to 0.114 um. An earlier grid stacked the strips' M6
+pairs straight up to M9. Those stacks left M7 pads 1.6 um wide, where the kit
+allows 0.64, and pdngen built none along the spine strip, whose cells then
+drew their supply over the rails from the west strip: sign-off read a drop of
+156% at the spine's east end. The mesh's last M8 straps lie over the north
+row of tiles, out of reach of the north strip's M7 pairs, so one more M8 pair
+runs above the north channel, clear of the mesh and of the die edge.

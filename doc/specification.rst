@@ -376,7 +376,8 @@ The RTL is frozen at commit 29c3cdb, which registers the crossing start and
 counts the stream markers at the pins. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded in
 ``runs/`` with it. The outline measured on the frozen RTL (run
-``ecf_top_route_6``) is:
+``ecf_top_route_28``, with the north strip that holds the chain port
+buffers) is:
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +386,11 @@ reason from a report, a review finding or a failing test, and is recorded in
    * - figure
      - value
    * - die bounding box
-     - 371.520 x 397.980 um
+     - 371.520 x 399.600 um
    * - notch (south-west, outside the macro)
      - 187.704 x 189.540 um
    * - L-shaped core area
-     - 112,280.1 um2
+     - 112,882.0 um2
    * - tile
      - 87.480 x 87.480 um, twelve instances in R0
    * - slot pitch
@@ -400,10 +401,10 @@ reason from a report, a review finding or a failing test, and is recorded in
        notch, 9.990 um under the spine strip, 7.074 um beside the west strip
        and 1.620 um above the south strip
    * - placeable strips
-     - south 11.340 um, spine 16.470 um, west 3.294 um wide, 8,802.8 um2
-       in all
+     - south 11.340 um, spine 16.470 um, west 3.294 um wide, north
+       1.080 um, 9,204.1 um2 in all
 
 The tile's core is placed at 61.9% at the floorplan. The top's strips are
 sized for the repeaters and the horizontal tracks of the bundles that cross
-the die, not for 62%, and hold 27.1% of cell area at placement and 36.6%
+the die, not for 62%, and hold 31.4% of cell area at placement and 41.5%
 after routing; at 62% placement repair had no room.

@@ -28,11 +28,14 @@ TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
 # clock tree and repair margins, in ps
 # Registers on port paths must stay within 30 ps of the mean clock arrival,
-# so the tree's skew is bounded below that.
+# so the tree's skew is bounded below that. With late data at the share that
+# sign-off reads (tools), sign-off read the crystal pins' hold at FF 28 ps
+# worse than the flow, so hold is repaired to 20 ps; at 30 the hold cells
+# on the words of the north row broke the slew limit.
 TOP_MAX_SKEW := 25
 TOP_MAX_CLOCK_SLEW := 50
 TOP_SETUP_MARGIN := 5
-TOP_HOLD_MARGIN := 5
+TOP_HOLD_MARGIN := 20
 
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -54,7 +57,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 
 # top layout stages
 # Arguments: stage, checkpoint read, script, further inputs, settings.
-top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
+top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) PNR_HOOK=$(TOP_PNR_HOOK) \
 	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
 	UTILIZATION=$(TOP_UTILIZATION) CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
 	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) \
@@ -63,7 +66,7 @@ top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 define top_stage
-$(TOP_BUILD)/$(1).md5: $(TOP_BUILD)/$(2) flow/$(3) $(4) $(PNR_HOOK) FORCE
+$(TOP_BUILD)/$(1).md5: $(TOP_BUILD)/$(2) flow/$(3) $(4) $(TOP_PNR_HOOK) FORCE
 	$$(call stamp,$(PNR_VERSION) $(TOP_SLOW_LIBS) $(DONT_USE) $(5))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5

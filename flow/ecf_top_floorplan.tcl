@@ -461,8 +461,28 @@ set y [expr {$spine_top + $halo}]
 lappend row_y $y
 set y [snap_up [expr {$y + $tile_height + $upper_channel}] $row_height]
 lappend row_y $y
-set die_height [snap_up [expr {$y + $tile_height + $north_channel}] $row_height]
-set west_strip_top $die_height
+set north_y [snap_up [expr {$y + $tile_height + $north_channel}] $row_height]
+
+# north strip
+# Every chain port on the north edge gets its buffer in a strip along the
+# edge, and a chain input takes up to six delay cells there too. Sized for
+# two repeaters a port, the strip was so full that legalizing moved delay
+# cells 84 um from their port buffers, and their edges broke the slew limit,
+# so it is sized for four. It keeps at least three
+# rows, enough for an M6 supply pair, and stops two rows short of the edge,
+# because the M5 supply pairs that reached the edge broke their spacing to
+# the chain pins.
+set chain_ports 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+        incr chain_ports
+    }
+}
+set north_area [expr {4 * $chain_ports * $repeater_area / $utilization}]
+set north_rows [expr {max(3, int(ceil($north_area / $die_width / $row_height)))}]
+set north_strip [expr {$north_rows * $row_height}]
+set die_height [expr {$north_y + $north_strip + $halo}]
+set west_strip_top $north_y
 
 # outline
 # The south-west notch belongs to another block, so the die is an L and
@@ -494,13 +514,15 @@ proc strip_rows {name x_low y_low x_high y_high} {
 strip_rows south $notch_width 0 $die_width $south_strip
 strip_rows spine 0 $spine_strip_y $die_width $spine_top
 strip_rows west 0 $spine_top $west_strip $west_strip_top
+strip_rows north 0 $north_y $die_width [expr {$north_y + $north_strip}]
 
 # band regions
 # Each band's cells are held to its strip for global placement, so that the
 # placer follows the data flow instead of pulling registers into whichever
 # strip is nearest. Tie cells go with the south band.
 foreach {band x_low y_low x_high y_high} [list south $notch_width 0 $die_width $south_strip \
-        spine 0 $spine_strip_y $die_width $spine_top west 0 $spine_top $west_strip $west_strip_top] {
+        spine 0 $spine_strip_y $die_width $spine_top west 0 $spine_top $west_strip $west_strip_top \
+        north 0 $north_y $die_width [expr {$north_y + $north_strip}]] {
     set region [odb::dbRegion_create $block ${band}_band]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
@@ -543,12 +565,12 @@ keep_out $notch_width [expr {[lindex $row_y 0] + $tile_height}] $die_width [lind
 keep_out 0 $notch_height $die_width $spine_strip_y
 keep_out $west_strip $spine_top $die_width [lindex $row_y 2]
 keep_out $west_strip [expr {[lindex $row_y 2] + $tile_height}] $die_width [lindex $row_y 3]
-keep_out $west_strip [expr {[lindex $row_y 3] + $tile_height}] $die_width $die_height
-keep_out $west_strip $spine_top [lindex $column_x 0] $die_height
+keep_out $west_strip [expr {[lindex $row_y 3] + $tile_height}] $die_width $north_y
+keep_out $west_strip $spine_top [lindex $column_x 0] $north_y
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {[lindex $column_x $column] + $tile_width}]
     set next [expr {$column < 3 ? [lindex $column_x [expr {$column + 1}]] : $die_width}]
-    keep_out $x $spine_top $next $die_height
+    keep_out $x $spine_top $next $north_y
     if {$column >= 2} {
         keep_out $x $south_strip $next $notch_height
     }
@@ -564,7 +586,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # report
 set strip_area [expr {$south_strip * $south_length + $spine_strip * $die_width \
-    + $west_strip * ($west_strip_top - $spine_top)}]
+    + $west_strip * ($west_strip_top - $spine_top) + $north_strip * $die_width}]
 set report [open $::env(RESULTS)/2_1_floorplan.rpt w]
 puts $report [format "tile %.3f x %.3f um, %d tiles" $tile_width $tile_height $tile_count]
 puts $report [format "tile pins stream %d config %d word %d" $stream_pins $config_pins $word_pins]
@@ -583,7 +605,8 @@ foreach {band strip channel demand} [list south $south_strip $south_channel 0 \
 puts $report [format "channel rows 0 to 1 %.3f um, rows 2 to 3 %.3f um wires %d, north %.3f um wires %d" \
     [expr {[lindex $row_y 1] - [lindex $row_y 0] - $tile_height}] \
     [expr {[lindex $row_y 3] - [lindex $row_y 2] - $tile_height}] $upper_demand \
-    [expr {$die_height - [lindex $row_y 3] - $tile_height}] $north_demand]
+    [expr {$north_y - [lindex $row_y 3] - $tile_height}] $north_demand]
+puts $report [format "north strip %.3f um, %d rows for %d chain ports" $north_strip $north_rows $chain_ports]
 puts $report [format "column channel %.3f um, notch channel %.3f um, minimum channel %.3f um, halo %.3f um" \
     $column_channel $notch_channel $minimum_channel $halo]
 puts $report [format "repeater pitch %.1f um, %.4f um2 a repeater, %d rows a stream of %.3f um registers" \

@@ -48,43 +48,84 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # band straps
 # M5 pairs every 5.4 um tie the rails to one M6 pair along the middle of each
-# horizontal strip, and the M6 pairs reach M9 through stacked vias. Straps that
-# meet no rail are trimmed away, so only the strips keep them. The west strip
-# is too narrow for that pitch and gets one M3 pair, tied to the rails and
-# stacked up to every M8 strap above it, because M5 there would also reach the
-# M8 straps over the channels and stay in them. The pair runs along the
-# strip's east edge, over the endcaps. Down the middle it cut every row into
-# two pieces too short for a register, and legalizing then moved the west
-# band's registers into the spine.
+# horizontal strip. Straps that meet no rail are trimmed away, so only the
+# strips keep them. The west strip is too narrow for that pitch and gets one
+# M3 pair, tied to the rails and stacked up to every M8 strap above it,
+# because M5 there would also reach the M8 straps over the channels and stay
+# in them. The pair runs along the strip's east edge, over the endcaps. Down
+# the middle it cut every row into two pieces too short for a register, and
+# legalizing then moved the west band's registers into the spine.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-foreach band {south spine} {
+foreach band {south spine north} {
     set middle [expr {([lindex $strip($band) 1] + [lindex $strip($band) 3]) / 2}]
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $slot_pitch_y \
         -offset [expr {$middle - (2 * 0.288 + 0.096) / 2}] -number_of_straps 1
 }
 add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.09 -pitch $slot_pitch_x \
     -offset [expr {[lindex $strip(west) 2] - 3 * 0.09}] -number_of_straps 1
+
+# M7 pairs lie under the M9 pairs, where the tiles' landings lie too, and
+# join the strips' M6 pairs to the M8 straps. A stack straight from M6 to M9
+# left the M7 pad wider than the kit allows, and pdngen built none along the
+# spine strip, whose cells then drew their supply over its rails from the west
+# strip.
+set landing_width 0.288
+set landing_spacing [expr {$mesh_x / 2 - $landing_width}]
+set landing_offset [expr {$mesh_offset_x + ($mesh_width - $landing_width) / 2}]
+add_pdn_stripe -grid top -layer M7 -width $landing_width -spacing $landing_spacing \
+    -pitch $mesh_x -offset $landing_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing_y -pitch $mesh_y \
     -offset $mesh_offset_y
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing_x -pitch $mesh_x \
     -offset $mesh_offset_x
 
+# The mesh's last M8 straps lie over the tiles of the north row, out of reach
+# of the north strip's M7 pairs, so one more M8 pair runs above the north
+# channel, clear of the mesh and the die edge.
+set tile_top 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master} {
+        set tile_top [expr {max($tile_top, [microns [[$inst getBBox] yMax]])}]
+    }
+}
+set die_top [lindex $strip(north) 3]
+set mesh_top $mesh_offset_y
+while {$mesh_top + $mesh_y / 2 + $mesh_width < $die_top} {
+    set mesh_top [expr {$mesh_top + $mesh_y / 2}]
+}
+set mesh_top [expr {$mesh_top + $mesh_width}]
+set edge_pair_spacing 0.4
+set edge_pair_low [expr {max($tile_top, $mesh_top) + 0.5}]
+set edge_pair_width [expr {min($mesh_width, ($die_top - 0.1 - $edge_pair_low - $edge_pair_spacing) / 2)}]
+set edge_pair_width [expr {0.004 * floor($edge_pair_width / 0.004)}]
+add_pdn_stripe -grid top -layer M8 -width $edge_pair_width -spacing $edge_pair_spacing -pitch $slot_pitch_y \
+    -offset $edge_pair_low -number_of_straps 1
+
+# The V6 cuts are spread to 0.34 by 0.08 um, because the generated arrays
+# stand 34 nm apart where the kit asks for 45. The stacks from the west
+# strip's M3 pair keep one cut a layer, so that their M4 to M7 pads stay
+# within the kit's widest shape of each layer; with two, their V6 cuts stood
+# 66 nm apart on centre, again too close. Where an M7 pair lies over the
+# west strip, pdngen builds no stack from the M3 strap beneath it, and that
+# rail's cells drew their supply from the spine over 100 um of M3 (28% drop
+# on VSS). The M5 pairs that cross the west strip's rails are stacked up to
+# the M8 straps the same way.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M3 M8}
-add_pdn_connect -grid top -layers {M6 M9}
+add_pdn_connect -grid top -layers {M3 M8} -max_rows 1 -max_columns 1
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 1 -max_columns 1
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tile landings
 # M7 straps over each tile join its M6 supply pins to the M8 straps above,
-# one pair under every M9 pair. The V6 cuts are spread to 0.34 by 0.08 um,
-# because the generated arrays stand 34 nm apart where the kit's rules ask
-# for 45.
+# in the places of the M7 pairs outside.
 define_pdn_grid -macro -name tiles -cells [list [$tile_master getName]] -voltage_domains CORE
-add_pdn_stripe -grid tiles -layer M7 -width 0.288 -spacing [expr {$mesh_x / 2 - 0.288}] \
-    -pitch $mesh_x -offset [expr {$mesh_x / 8 + ($mesh_width - 0.288) / 2}]
+add_pdn_stripe -grid tiles -layer M7 -width $landing_width -spacing $landing_spacing \
+    -pitch $mesh_x -offset [expr {$mesh_x / 8 + ($mesh_width - $landing_width) / 2}]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 

@@ -139,6 +139,36 @@ foreach slot [lsort -integer [dict keys $stream_pins]] {
     hold_under $pins [set ${band}_rows] [expr {$stream_rows * ([dict get $stacked $band$column] - 1)}]
 }
 
+# crossing registers
+# The marker count runs from the valid and marker pins of all twelve streams
+# into the majority and start registers, behind the pins' 330 ps budget.
+# Left free, the start register went toward the twelve stream stages that it
+# drives, and the count's last wire took up to 140 ps. Both are held in the
+# first row above the stacked registers, midway between the two groups of
+# marker pins. The start net leaves its register with the whole cycle.
+set marker_x {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^xtal_(valid|bx0)\[} [$bterm getName]]} {
+        lappend marker_x [box_middle [$bterm getBBox]]
+    }
+}
+set marker_x [expr {([tcl::mathfunc::min {*}$marker_x] + [tcl::mathfunc::max {*}$marker_x]) / 2}]
+set south_stacks [tcl::mathfunc::max {*}[lmap {key count} $stacked {expr {[string match south* $key] ? $count : 0}}]]
+set crossing_row [lindex $south_rows [expr {$stream_rows * $south_stacks}]]
+set crossing_x $marker_x
+foreach inst [$block getInsts] {
+    if {[regexp {^u_crossing\.(start|majority)\$} [$inst getName]]} {
+        set site [[$crossing_row getSite] getWidth]
+        set origin [[$crossing_row getBBox] xMin]
+        $inst setOrient [$crossing_row getOrient]
+        $inst setLocation [expr {$origin + $site * round(($crossing_x - $origin) / double($site))}] \
+            [[$crossing_row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set crossing_x [expr {$crossing_x + [[$inst getMaster] getWidth]}]
+    }
+}
+
 # core reset root
 # The synchronous core reset reaches registers in every band within one
 # cycle, so its synchronizer, the test bypass behind it and the inverter that
@@ -195,9 +225,11 @@ foreach inst [concat $bypass $inverters] {
 global_placement -density 0.70
 
 # The band regions have done their work. Repair buffers join no region, and a
-# region closes its rows to all other cells, so they are dropped here. The
-# stream registers were set without regard to the taps, so they are legalized
-# with the rest and then fixed where they landed.
+# region closes its rows to all other cells, so they are dropped here. Kept
+# for the chain cells alone, the north strip's region pushed the repeaters of
+# the north row's words to the spine, and placed slack fell by 500 ps. The
+# stream registers were set without regard to the taps, so they are
+# legalized with the rest and then fixed where they landed.
 foreach region [$block getRegions] {
     foreach inst [$region getRegionInsts] {
         $region removeInst $inst
@@ -214,23 +246,55 @@ foreach inst $held {
 
 source flow/ecf_top_scan_stitch.tcl
 
-# tile chain ports
-# A tile's chain pins meet their ports on the north edge only over other
-# tiles, where no buffer can stand. Repair put such a net's buffers in the
-# nearest strip, for a tile of row 0 the south strip below it, and for one of
-# row 2 the west strip, and the wire went there and back. So each of these
-# nets keeps its one driver, and one that passes the spine on its way gets a
-# buffer there, where its route crosses it.
+# chain port buffers
+# Every chain port gets a buffer in the north strip right under it. The port
+# stays on its own net, so that the net keeps the port's name, and the
+# buffer takes the inner side. An input's buffer drives the long climb to a
+# tile of the lower rows, so it is the stronger one.
+set north_rows [strip_rows north -increasing]
+set north_row [lindex $north_rows [expr {[llength $north_rows] / 2}]]
+set north_y [[$north_row getBBox] yMin]
+set input_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]] || $net eq "NULL"} {
+        continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set buffer [odb::dbInst_create $block [expr {$input ? $input_master : $output_master}] "chain_port_$port_buffers"]
+    set inner [odb::dbNet_create $block "chain_port_${port_buffers}_net"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect [expr {$input ? $net : $inner}]
+    [$buffer findITerm Y] connect [expr {$input ? $inner : $net}]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $north_y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr port_buffers
+}
+puts "chain ports: $port_buffers buffers in the north strip"
+
+# tile chain nets
+# A tile's chain pins meet their port buffers only over other tiles, where
+# no buffer can stand. Repair put such a net's buffers in the nearest strip,
+# for a tile of row 0 the south strip below it, and for one of row 2 the west
+# strip, and the wire went there and back. So each of these nets keeps its
+# one driver, and one whose route crosses the spine's strip, from a tile of
+# row 0 or 1, gets a buffer there. Hold repair in shift reaches them alone.
 set spine_low [lindex [lsort -integer [lmap row $spine_rows {[$row getBBox] yMin}]] 0]
 set spine_high [lindex [lsort -integer -decreasing [lmap row $spine_rows {[$row getBBox] yMax}]] 0]
 set row_height [[[lindex $spine_rows 0] getSite] getHeight]
 set spine_y [expr {($spine_low + $spine_high) / 2 / $row_height * $row_height}]
 set pass_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set slot_height [[[$block findInst "tile\\\[0\\\].u_tile"] getMaster] getHeight]
 set kept 0
 set passed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
         continue
     }
     set tile_pin ""
@@ -238,28 +302,20 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[[$iterm getInst] isBlock]} {
             set tile_pin $iterm
+        } elseif {[string match chain_port_* [[$iterm getInst] getName]]} {
+            set far $iterm
         }
-    }
-    foreach bterm [$net getBTerms] {
-        set far $bterm
     }
     if {$tile_pin eq "" || $far eq ""} {
         continue
     }
     set pin_box [$tile_pin getBBox]
-    set far_box [$far getBBox]
-    set low [expr {min([$pin_box yMin], [$far_box yMin])}]
-    set high [expr {max([$pin_box yMax], [$far_box yMax])}]
-    if {$high - $low < $slot_height} {
-        continue
-    }
+    set low [expr {min([$pin_box yMin], $north_y)}]
+    set high [expr {max([$pin_box yMax], $north_y)}]
     incr kept
-    if {$spine_low > $low + $slot_height / 2 && $spine_high < $high - $slot_height / 2} {
+    if {$spine_low > $low && $spine_high < $high} {
         set buffer [odb::dbInst_create $block $pass_master "spine_pass_$passed"]
         set half [odb::dbNet_create $block "spine_pass_${passed}_net"]
-
-        # The port stays on its own net, so that the net keeps the port's
-        # name and the buffer takes the tile's side.
         $tile_pin disconnect
         $tile_pin connect $half
         if {[$tile_pin isOutputSignal]} {
@@ -276,7 +332,16 @@ foreach net [$block getNets] {
     }
     $net setDoNotTouch 1
 }
-puts "tile chain ports: $kept kept, $passed with a buffer in the spine"
+puts "tile chain nets: $kept kept, $passed with a buffer in the spine"
+
+# Repair resized and moved the chain buffers like its own, and one spine
+# buffer ended in the south strip, 390 um from the port buffer that it
+# drove, so they are kept as they are.
+foreach inst [$block getInsts] {
+    if {[regexp {^(chain_port|spine_pass)_[0-9]+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # core reset by band
@@ -364,9 +429,12 @@ foreach gate $start_gates {
 }
 global_connect
 
+# The held bypass gates keep their own connection.
 set band_loads [dict create]
 foreach iterm [functional_loads $reset_net] {
-    dict lappend band_loads [band_of_inst [$iterm getInst]] $iterm
+    if {![[$iterm getInst] isDoNotTouch]} {
+        dict lappend band_loads [band_of_inst [$iterm getInst]] $iterm
+    }
 }
 set dbu [$block getDbUnitsPerMicron]
 dict for {band iterms} $band_loads {
@@ -384,21 +452,9 @@ dict for {band iterms} $band_loads {
 detailed_placement
 
 # port buffers
-# Every functional port gets a buffer beside it. The chain ports are left
-# out, because the north edge above them has no rows; the top's own chain
-# ports stay open to hold repair.
-set held_chain_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[string match scan_* [$bterm getName]] && $net ne "NULL" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_chain_nets $net
-    }
-}
+# Every functional port gets a buffer beside it. The chain ports have theirs
+# in the north strip already.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-foreach net $held_chain_nets {
-    $net setDoNotTouch 0
-}
 detailed_placement
 
 # repair
@@ -408,7 +464,11 @@ detailed_placement
 # first left on the long climbs.
 estimate_parasitics -placement
 set_opt_config -area_per_period 20
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+# scan_en and test_mode are under case analysis in both modes, and repair
+# leaves such nets alone unless told: scan_en then reached the scan flops
+# with edges of up to 376 ps. Even so, extracted wires left it 18 ps over the
+# limit, so repair keeps 10% of each slew limit in hand.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -case_ports -slew_margin 10
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement

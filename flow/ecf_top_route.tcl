@@ -13,7 +13,7 @@ puts $global_line
 
 # repair on global routes
 global_route -start_incremental
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -case_ports -slew_margin 10
 repair_setup_and_hold
 detailed_placement
 check_placement

@@ -40,7 +40,70 @@ proc repair_setup_and_hold {} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    repair_chain_hold
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# The chain inputs are false paths in func and timed in shift, where the
+# tile chain pins missed hold by up to 61 ps. Their budgets are the same in
+# both modes, so with scan_en lifted the false path is taken off for this
+# step alone. Hold repair added nothing on these nets, which run into the
+# tiles' pins with slews that it would not worsen, so each input that misses
+# gets delay cells in front of its port buffer in the north strip, one at a
+# time, until its hold is met. Delay there costs nothing at the shift clock,
+# so the core chain inputs are taken 20 ps early, which the sign-off timer
+# read worse than this one.
+proc repair_chain_hold {} {
+    set chain_inputs [get_ports scan_in*]
+    set fabric_chain [expr {[llength $chain_inputs] - 1}]
+    set core_chain_inputs {}
+    foreach port $chain_inputs {
+        regexp {\[([0-9]+)\]$} [get_full_name $port] -> chain
+        if {$chain != $fabric_chain} {
+            lappend core_chain_inputs $port
+        }
+    }
+    unset_path_exceptions -from $chain_inputs
+    set reference [at_mean_arrival clk]
+    set_input_delay {*}$reference -min -20 $core_chain_inputs
+
+    set block [ord::get_db_block]
+    set chain_nets {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^scan_in\\?\[} [$bterm getName]]} {
+            lappend chain_nets [$bterm getNet]
+        }
+    }
+    set added 0
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set short 0
+        foreach net $chain_nets {
+            set load [lindex [$net getITerms] 0]
+            set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {[get_property $pin slack_min] >= $::env(HOLD_MARGIN)} {
+                continue
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            set location [lmap value [[$load getInst] getLocation] {expr {$value / double($dbu)}}]
+            $net setDoNotTouch 0
+            [$load getInst] setDoNotTouch 0
+            insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin -location $location \
+                -buffer_name chain_delay_$added -net_name chain_delay_${added}_net
+            $net setDoNotTouch 1
+            [$load getInst] setDoNotTouch 1
+            [$load getNet] setDoNotTouch 1
+            [[[$load getNet] getFirstOutput] getInst] setDoNotTouch 1
+            incr added
+            incr short
+        }
+        if {!$short} {
+            break
+        }
+    }
+    puts "chain hold: $added delay cells"
+
+    set_input_delay {*}$reference -min 0 $core_chain_inputs
+    set_false_path -from $chain_inputs
 }
 
 # Stage figures in STAGE.rpt: slack at every corner in both modes, cells,

@@ -2,10 +2,14 @@ include = "signoff/ecf_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# the top's build folder, which a trial layout may replace with -D top=FOLDER
+[vars]
+top = "build/ecf_top"
+
 [files]
-synth = "build/ecf_top/1_synth.v"
-def = "build/ecf_top/6_final.def"
-gds = "build/ecf_top/6_final.gds"
+synth = "$top/1_synth.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
