@@ -15,6 +15,14 @@ puts [format "routed: wns %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::w
 # touch are routed again.
 global_route -start_incremental
 repair_setup_and_hold
+
+# scan_en is a constant in both modes, so the timer gives its tree no edges,
+# and setup repair left it with an INVx1 driving 16 scan enables, which
+# sign-off read at 462 ps. Its slews are repaired here with the constant
+# lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_route -end_incremental

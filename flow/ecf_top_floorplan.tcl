@@ -511,7 +511,11 @@ proc strip_rows {name x_low y_low x_high y_high} {
             $orient HORIZONTAL $sites [$site getWidth]
     }
 }
-strip_rows south $notch_width 0 $die_width $south_strip
+# The south strip's rows start one row up, so that its lowest rail is VDD at
+# 0.27 um, which the M5 pairs reach. They stop short of the crystal pins at
+# the edge, and a VSS rail at the edge itself was fed only from far along
+# the strip (5.8% drop at sign-off).
+strip_rows south $notch_width $row_height $die_width $south_strip
 strip_rows spine 0 $spine_strip_y $die_width $spine_top
 strip_rows west 0 $spine_top $west_strip $west_strip_top
 strip_rows north 0 $north_y $die_width [expr {$north_y + $north_strip}]
@@ -585,7 +589,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x 0 -halo_width_y 0
 
 # report
-set strip_area [expr {$south_strip * $south_length + $spine_strip * $die_width \
+set strip_area [expr {($south_strip - $row_height) * $south_length + $spine_strip * $die_width \
     + $west_strip * ($west_strip_top - $spine_top) + $north_strip * $die_width}]
 set report [open $::env(RESULTS)/2_1_floorplan.rpt w]
 puts $report [format "tile %.3f x %.3f um, %d tiles" $tile_width $tile_height $tile_count]
