@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each row gives a case that failed on the
 plan, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R1 to R9 come from the first review of the plan,
-S1 from a second reading of the plan, and F1 from the first top
-placement, which changed the floorplan.
+S1 from a second reading of the plan, F1 from the first top placement
+and F2 from the top's second sign-off, both of which changed the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,16 @@ placement, which changed the floorplan.
        along the spine. The top's strips then end 39% full, below the 62%
        target, which stands open in the pending list.
      - top placement run (WNS +6.0 ps), and the floorplan check in CI
+   * - F2
+     - high
+     - The 506 chain ports on the north edge had no rows beside them, so no
+       port had a buffer, the tile chain inputs missed hold in shift by up
+       to 61 ps, and their 200 um nets broke the slew limit at the tiles of
+       row 1.
+     - A north strip of four rows, two rows short of the edge, holds a
+       buffer for every chain port and the delay cells of the chain inputs.
+       The die grows by 1.62 um in height.
+     - top sign-off (port buffers, shift hold), run ``ecf_top_signoff_3``
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random

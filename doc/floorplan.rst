@@ -429,6 +429,11 @@ down the middle cuts every row into two pieces too short for a register.
 Straps that meet no rail are trimmed, so the plain channels keep no band
 straps.
 
+The M5 pairs stop short of the crystal pins at the south edge, so the south
+strip's rows start one row up, and its lowest rail is VDD at 0.27 um, which
+the pairs reach. With a VSS rail at the edge itself, fed only from far along
+the strip, sign-off read a drop of 5.8%.
+
 Each layer joins the next, with the V6 cuts spread to 0.34 by 0.08 um,
 because the arrays that pdngen generates stand 34 nm apart where the kit asks
 for 45, and the V8 cuts to 0.114 um. An earlier grid stacked the strips' M6

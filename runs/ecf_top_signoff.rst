@@ -65,3 +65,33 @@ windows, finds the grid's via stacks of the first run again::
 The run ends SIGNOFF FAIL with 25 checks passed and ir, drc, slack and
 electrical failed, all of them now listed as open. Its figures are recorded
 in ``runs/signoff.csv``.
+
+Third run, on ecf_top_route_30
+------------------------------
+
+The grid, the north strip with the chain port buffers, the chain hold step,
+the repair aim without the crosstalk model and the scan enable's slew repair
+(``runs/top_closure.rst``) were in. Everything but setup passed, DRC on the
+304 windows that the deck sampled of the die's 1,520::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  FAIL  drc          3 of 4 items passed
+        fail pending/*: nothing fails under the pending row ecf_top:drc:*:
+        remove the row
+        note: the deck ran on 304 of the die's 1520 windows
+  OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.044434 ns (at least 0),
+        tile[0].u_tile/out_word[23] to tile[0].u_word_pipe0.word[23]$_DFF_P_/D;
+        216 of 8627 endpoints miss, by 2.265 ns in all
+  figures: ... power_mw=133.52 period_ns=0.83167 setup_slack_ns=-0.044434
+           hold_slack_ns=0.017584
+  SIGNOFF FAIL ecf_top (not signed off): 27 passed; failed: drc; open: slack
+
+The DRC row was then removed, so the same layout now stands open on setup
+alone. The other 1,216 windows were not checked. The figures are recorded in
+``runs/signoff.csv`` (run with ``--record``); the layout was built in a
+build folder of its own, from the committed flow at 8 threads, and the run
+read it with ``-D top=``.

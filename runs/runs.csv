@@ -25,3 +25,27 @@ ecf_top_route_8,2026-12-23,top,6_final,-235.7,-633.8,5.2,,0,3002.5,"run 6 withou
 ecf_top_signoff_1,2026-12-23,top,sign-off,-140.7,,-49.8,,,2996.0,"on ecf_top_route_5: FAIL, 19 checks passed; loops and fighting drivers at the spine chain buffers, port buffers, grid DRC, unlisted chain crossings"
 ecf_top_signoff_2,2026-12-23,top,sign-off,-11.6,,-61.3,,,3225.3,"on ecf_top_route_6: structure, equiv, crossings, gatesim and power pass; slack, electrical, IR drop open"
 flat_top_2,2026-12-23,top,flat timing,20.3,0.0,9.5,,,,"ecf_top_route_6 through twelve tiles; shift hold -66.6 ps SS, -32.0 ps FF; loop +186.2 ps in every instance"
+ecf_top_route_9,2026-12-24,top,6_final,-203.4,-16767.9,28.3,,0,3057.9,"grid joined layer by layer with M7 pairs in the strips; placed -252.8 ps"
+ecf_top_route_10,2026-12-24,top,6_route,-467.6,,,,20,,"north strip to the die edge, chain hold by repair, clock wires estimated on M5; M5 straps broke spacing to the chain pins, extraction refused the layout"
+ecf_top_route_11,2026-12-24,top,6_route,-1126.7,,,,20,,"run 10 with no full adders in synthesis; the same 20 router violations"
+ecf_top_route_12,2026-12-24,top,6_final,-283.1,-7660.7,16.7,,0,3876.1,"north strip two rows short of the edge, delay cells on chain inputs, no full adders; placed -422.5 ps"
+ecf_top_route_13,2026-12-24,top,6_final,-166.1,-2634.4,7.2,,0,4151.8,"run 12 with full adders; placed -16.1 ps; sign-off grid passes, 15 V6 markers in the west strip's stacks, port buffers pass"
+ecf_top_route_14,2026-12-24,top,5_cts,-2055.9,-646875.8,15.9,,,,"north strip closed to other cells, crossing registers held, no full adders; placed -457.0 ps; global route overflowed"
+ecf_top_route_15,2026-12-24,top,5_cts,-1703.2,-618554.9,21.7,,,,"run 14 with full adders; placed -750.3 ps, a stream bit with 22 buffers; global route overflowed"
+ecf_top_route_16,2026-12-24,top,5_cts,-1790.7,-581122.1,14.1,,,,"run 15 without the crossing registers held; placed -506.1 ps; global route overflowed"
+ecf_top_route_17,2026-12-24,top,5_cts,-911.5,-145988.6,19.3,,,,"crosstalk model off, north strip closed; placed -493.6 ps; global route overflowed"
+ecf_top_route_18,2026-12-24,top,6_final,-78.7,-783.7,31.0,,0,3694.2,"crosstalk model off, north strip open; placed +62.2 ps; sign-off setup -127.3 ps, shift hold passes"
+ecf_top_route_19,2026-12-24,top,6_final,-290.0,-235812.9,19.3,,0,3887.1,"scan_en buffered, north strip of four rows, crosstalk model in the last repair only (figures under that model)"
+ecf_top_route_20,2026-12-24,top,6_final,-59.0,-414.8,24.6,,0,3791.6,"late data 6% heavier; sign-off setup -16.5 ps, crystal pin hold -22.6 ps at FF"
+ecf_top_route_21,2026-12-24,top,6_final,-48.7,-253.6,32.1,,0,3850.9,"run 20 at the default late share; sign-off setup -65.2 ps, hold passes"
+ecf_top_route_22,2026-12-24,top,6_final,-114.8,-863.4,45.4,,0,4043.4,"chain buffers kept from repair, hold margin 30 ps; sign-off setup -113.1 ps, hold cells broke slew and capacitance"
+ecf_top_route_23,2026-12-24,top,6_final,-45.6,-707.4,39.9,,0,3901.8,"hold margin 20 ps; sign-off setup -44.9 ps, hold passes, VSS drop 28% in the west strip"
+ecf_top_route_24,2026-12-24,top,6_route,,,,overflow,,,"a driver and a turn buffer for each north-west stream bit; global route overflowed along the spine"
+ecf_top_route_25,2026-12-24,top,6_final,11.7,0.0,50.2,,0,3755.8,"slew margin 10%; sign-off setup +25.0 ps, hold +20.5 ps, 6 slew pins"
+ecf_top_route_26,2026-12-24,top,6_final,-52.9,-198.4,37.1,,0,3804.9,"run 25 with the west strip's one-cut stacks; sign-off setup -19.0 ps on the crossing start, electrical passes"
+ecf_top_route_27,2026-12-24,top,5_cts,-19.8,-157.0,-17.5,,,,"two clock buffers at the crossing registers; their hold could not be repaired, stopped"
+ecf_top_route_28,2026-12-24,top,6_final,-22.4,-76.6,37.4,,0,3820.6,"one clock buffer at the crossing registers; sign-off setup -10.6 ps at 3 endpoints, 8 slew pins, VSS drop 5.8% at the south edge"
+flat_top_3,2026-12-24,top,flat timing,-28.1,-237.0,15.2,,,,"ecf_top_route_28 through twelve tiles; shift hold +15.2 ps SS, +9.5 ps FF; loop +186.2 ps in every instance"
+ecf_top_route_29,2026-12-24,top,6_final,-2.3,-13.2,26.8,,0,,"south strip's rows start one row up; sign-off IR passes on both rails, setup -34.0 ps at 201 endpoints, 35 slew pins on the scan_en tree"
+ecf_top_route_30,2026-12-24,top,6_final,-61.8,-300.8,26.6,,0,4318.5,"run 29 with the scan_en tree's slews repaired in the last stage with the constant lifted; committed flow; placed +29.0 ps"
+flat_top_4,2026-12-24,top,flat timing,-48.4,-185.5,23.6,,,,"ecf_top_route_30 through twelve tiles; 21 endpoints; shift hold +23.6 ps SS, +9.5 ps FF; loop +186.2 ps in every instance"
