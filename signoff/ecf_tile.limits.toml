@@ -29,3 +29,8 @@ max = 30
 figure = "bench_passes_per_region"
 min = 5
 max = 5
+
+# outline at RTL freeze: 87.48 x 87.48 um at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7653

@@ -78,3 +78,8 @@ max = 52
 [[goal]]
 figure = "bench_mismatches"
 max = 0
+
+# outline at RTL freeze: 371.520 x 399.600 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 148460
