@@ -2,18 +2,52 @@
 
 FLAT_BUILD ?= build/flat
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/$(TOP).v
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/$(TOP).spef
+FLAT_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 FLAT_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
-FLAT_TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
+FLAT_TILE_DEF ?= $(TILE_BUILD)/6_final.def
 FLAT_TILE_COUNT ?= 12
 
-flat_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(FLAT_BUILD) TILE_COUNT=$(FLAT_TILE_COUNT) \
-	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF)
+# RC corners
+# Each timing corner reads parasitics of its own RC corner. The kit's rules
+# file holds one model (index 0), so both take it, as sign-off does.
+FLAT_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FLAT_RC_MODEL_slow := 0
+FLAT_RC_MODEL_fast := 0
 
-.PHONY: flat-timing flat-timing-fault
+# parasitics: $(call flat_spef,level,corner)
+flat_spef = $(FLAT_BUILD)/$(1)_$(2).spef
+flat_spefs = $(foreach corner,slow fast,$(call flat_spef,$(TOP),$(corner)) $(call flat_spef,$(TILE),$(corner)))
 
-$(FLAT_BUILD)/flat.md5: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) \
+# Each level is extracted from its final DEF with OpenROAD's extractor, as
+# sign-off extracts it. The router's own extractor leaves out the via
+# resistance, and gave the tile 10% more capacitance than sign-off's.
+EXTRACT = openroad -threads $(THREADS) -no_splash -no_init -exit
+
+# The top's hand-off netlist renames any net that bears a port's name without
+# being that port's net, and the DEF keeps the old name. Such a net would
+# reach the timing sessions without parasitics, which they refuse.
+# Arguments: level, corner, DEF, LEF files.
+define flat_extraction
+$(call flat_spef,$(1),$(2)): $(3) $(FLAT_RC_RULES) flow/extract_corner.tcl
+	@echo "parasitics of $(1) at the $(2) RC corner"
+	@mkdir -p $(FLAT_BUILD)
+	@LEF_FILES="$(4)" DEF_FILE=$(3) RC_CORNER=$(2) RC_MODEL=$(FLAT_RC_MODEL_$(2)) \
+	RC_RULES=$(FLAT_RC_RULES) SPEF=$$@ $$(call logged,$$(EXTRACT) flow/extract_corner.tcl,$(FLAT_BUILD)/$(1)_$(2)_extract.log)
+endef
+
+$(foreach corner,slow fast,$(eval $(call flat_extraction,$(TOP),$(corner),$(FLAT_TOP_DEF),$(TOP_LEFS))))
+$(foreach corner,slow fast,$(eval $(call flat_extraction,$(TILE),$(corner),$(FLAT_TILE_DEF),$(LEF_FILES))))
+
+# settings of a session at one corner: $(call flat_env,corner)
+flat_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(FLAT_BUILD) TILE_COUNT=$(FLAT_TILE_COUNT) CORNER=$(1) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_spef,$(TOP),$(1)) \
+	TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(call flat_spef,$(TILE),$(1))
+
+.PHONY: flat-timing flat-timing-fault flat-parasitics loop-report
+
+flat-parasitics: $(flat_spefs)
+
+$(FLAT_BUILD)/flat.md5: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(flat_spefs) \
 		$(TOP_SDC) $(TOP_SHIFT_SDC) flow/flat_timing.tcl flow/loop_report.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(FLAT_TILE_COUNT))
 
@@ -23,7 +57,7 @@ $(FLAT_BUILD)/flat.md5: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST
 define flat_session
 $(FLAT_BUILD)/$(1)_$(2).rpt: $(FLAT_BUILD)/flat.md5
 	@echo "flat timing of $(TOP), $(1) $(2)"
-	@$$(flat_env) CORNER=$(1) MODE=$(2) CORNER_LIB_FILES="$(3)" SDC_FILE=$(4) \
+	@$$(call flat_env,$(1)) MODE=$(2) CORNER_LIB_FILES="$(3)" SDC_FILE=$(4) \
 	$$(call logged,$$(PNR) flow/flat_timing.tcl,$(FLAT_BUILD)/$(1)_$(2).log)
 endef
 
@@ -34,13 +68,16 @@ $(eval $(call flat_session,fast,shift,$(FAST_LIBS),$(TOP_SHIFT_SDC)))
 
 # elimination loop at SS in functional mode
 # Negative slack in any instance fails the target. The table stays in
-# loop.rpt either way.
+# loop.rpt either way, under the line that names its parasitics.
 $(FLAT_BUILD)/loop.pass: $(FLAT_BUILD)/flat.md5
 	@echo "loop report of $(TOP)"
 	@rm -f $(FLAT_BUILD)/loop.rpt
-	@$(flat_env) CORNER=slow MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(TOP_SDC) \
+	@$(call flat_env,slow) MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(TOP_SDC) \
 	LOOP_REPORT=$(FLAT_BUILD)/loop.rpt $(call logged,$(PNR) flow/flat_timing.tcl,$(FLAT_BUILD)/loop.log)
 	@touch $@
+
+loop-report: $(FLAT_BUILD)/loop.pass
+	@cat $(FLAT_BUILD)/loop.rpt
 
 flat_sessions = $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT_BUILD)/$(corner)_$(mode).rpt))
 
@@ -49,8 +86,9 @@ flat-timing: $(flat_sessions) $(FLAT_BUILD)/loop.pass
 	@cat $(FLAT_BUILD)/loop.rpt
 
 # bad inputs
-# A loop prefix that names no instance, and a tile SPEF cut after its first
-# net, must both stop the run with their own message.
+# A loop prefix that names no instance, a tile SPEF cut after its first net,
+# and a tile SPEF of the fast corner in a slow session must each stop the
+# run with its own message.
 FLAT_FAULT := $(FLAT_BUILD)/fault
 
 flat_expect_failure = if $(1) > $(2) 2>&1; then echo "$(2): passed on a bad input"; exit 1; fi; \
@@ -59,10 +97,14 @@ flat_expect_failure = if $(1) > $(2) 2>&1; then echo "$(2): passed on a bad inpu
 
 flat-timing-fault: $(FLAT_BUILD)/flat.md5
 	@mkdir -p $(FLAT_FAULT)
-	@$(call flat_expect_failure,$(flat_env) CORNER=slow MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" \
+	@$(call flat_expect_failure,$(call flat_env,slow) MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" \
 		SDC_FILE=$(TOP_SDC) LOOP_REPORT=$(FLAT_FAULT)/loop.rpt LOOP_PREFIXES="tile[0].u_tile/ tile[12].u_tile/" \
 		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/prefix.log,tile\[12\].u_tile has no loop path)
-	@awk '/^\*D_NET/ { nets++ } nets < 2' $(FLAT_TILE_SPEF) > $(FLAT_FAULT)/tile_cut.spef
-	@$(call flat_expect_failure,$(flat_env) TILE_SPEF=$(FLAT_FAULT)/tile_cut.spef CORNER=slow \
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(call flat_spef,$(TILE),slow) > $(FLAT_FAULT)/tile_cut.spef
+	@cp $(call flat_spef,$(TILE),slow).source $(FLAT_FAULT)/tile_cut.spef.source
+	@$(call flat_expect_failure,$(call flat_env,slow) TILE_SPEF=$(FLAT_FAULT)/tile_cut.spef \
 		MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(TOP_SDC) RESULTS=$(FLAT_FAULT) \
 		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/spef.log,drivers with loads but no parasitics: tile\[0\].u_tile)
+	@$(call flat_expect_failure,$(call flat_env,slow) TILE_SPEF=$(call flat_spef,$(TILE),fast) \
+		MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(TOP_SDC) RESULTS=$(FLAT_FAULT) \
+		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/corner.log,was extracted for the fast RC corner)

@@ -2,6 +2,43 @@ source flow/loop_report.tcl
 set results $::env(RESULTS)
 set session $::env(CORNER)_$::env(MODE)
 
+# parasitics source
+# Each SPEF has a note from its extraction beside it. A file of another RC
+# corner, or two levels extracted with different rules, stop the run.
+set notes {}
+foreach level {TOP TILE} {
+    set spef $::env(${level}_SPEF)
+    if {[catch {open $spef.source} channel]} {
+        error "flat: ${level}_SPEF $spef has no note of its extraction"
+    }
+    set note {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key value]} {
+            dict set note $key $value
+        }
+    }
+    close $channel
+    foreach key {corner model rules} {
+        if {![dict exists $note $key]} {
+            error "flat: the note of $spef gives no $key"
+        }
+    }
+    if {[dict get $note corner] ne $::env(CORNER)} {
+        error "flat: ${level}_SPEF $spef was extracted for the [dict get $note corner] RC corner,\
+            and this session is at $::env(CORNER)"
+    }
+    dict set notes $level $note
+}
+foreach key {model rules} {
+    if {[dict get $notes TOP $key] ne [dict get $notes TILE $key]} {
+        error "flat: the top and the tile were extracted with different $key"
+    }
+}
+set parasitics [format "parasitics %s (top) and %s (each %s), RC corner %s, model %s of %s" \
+    $::env(TOP_SPEF) $::env(TILE_SPEF) $::env(TILE) $::env(CORNER) [dict get $notes TOP model] \
+    [dict get $notes TOP rules]]
+puts $parasitics
+
 # one corner per session
 foreach library $::env(CORNER_LIB_FILES) {
     read_liberty $library
@@ -44,7 +81,8 @@ foreach tile $tiles {
 
 # A net that a file lacks keeps no wire at all and times fast, so a driver
 # without parasitics fails the run unless its net has nothing to drive.
-# These are the spare outputs of adders and buffers left without loads.
+# These are the spare outputs of adders and buffers left without loads, and
+# unused input ports, for which the extractor writes no net at all.
 with_output_to_variable text {
     report_parasitic_annotation -report_unannotated
 }
@@ -62,6 +100,9 @@ foreach line [split $text \n] {
         continue
     }
     set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
     if {![llength $pin]} {
         error "flat: unexpected line in the annotation report: $line"
     }
@@ -116,6 +157,7 @@ if {[info exists ::env(LOOP_REPORT)]} {
             lappend faults [format "%s %.1f ps" $instance $slack]
         }
     }
+    set lines [linsert $lines 0 $parasitics]
     set report [open $::env(LOOP_REPORT) w]
     puts $report [join $lines \n]
     close $report
@@ -156,6 +198,7 @@ if {[info exists ::env(LOOP_REPORT)]} {
         [sta::endpoint_violation_count min]]
     lappend lines "unconstrained endpoints $count"
     lappend lines "drivers without parasitics $unannotated, none with a load"
+    lappend lines $parasitics
     set report [open $results/$session.rpt w]
     puts $report [join $lines \n]
     close $report
