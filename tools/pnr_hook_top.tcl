@@ -9,3 +9,8 @@
 # the worst path 48 ps worse than this model, about 6% of its data path, so
 # late data count 6% more than the model's default share.
 set_signoff_aim -coupling 1 -share 1.0
+
+# Setup repair goes on past the worst end to every end within reach, with
+# more rounds, because the top's last misses are a few long one-cycle paths
+# that the default pricing of area against period left 15 ps short.
+set_opt_config -effort high -close_reachable 1
