@@ -86,7 +86,8 @@ $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb flow/ecf_top_image.tcl
 	DEF_FILE=$(TOP_BUILD)/4_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
 	$(call logged,$(IMAGE) flow/ecf_top_image.tcl,$(TOP_BUILD)/4_place_image.log)
 
-top_repair = $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_FAST_LIB) flow/ecf_top_stage.tcl
+top_repair = $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_FAST_LIB) flow/ecf_top_stage.tcl flow/strips.tcl \
+	flow/extract_corner.tcl
 top_margins = $(TOP_FAST_LIBS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_WIRE_LENGTH)
 
 $(eval $(call top_stage,5_cts,4_place.odb,ecf_top_cts.tcl,$(top_repair),$(top_margins) \

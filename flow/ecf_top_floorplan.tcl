@@ -127,9 +127,13 @@ set x_grid [microns $x_grid_dbu]
 # the fabric side and the upper streams at about equal distances. The pipeline
 # stage of a stream lies in the south band for the south-east tiles and in the
 # spine for the upper ones. A tile's first word register lies in the spine for
-# the east tiles and in the west band for the north-west ones, and every
-# second word register beside the merge in the west band, so that the merge's
-# select lines stay short. The merge and the fabric side lie in the west band.
+# the east tiles and for the north-west tiles of row 2, whose words climb
+# down over their own tile to it, and in the west band for those of row 3.
+# Run west to the west band along the channel between rows 2 and 3, where no
+# repeater can stand, the words of slot 9 took up to 20 buffers legalized in
+# other strips and missed setup by 20 to 130 ps. Every second word register
+# lies beside the merge in the west band, so that the merge's select lines
+# stay short. The merge and the fabric side lie in the west band.
 proc register_band {name} {
     set name [string map {\\ ""} $name]
     if {[regexp {^tile\[([0-9]+)\]\.u_input_stage\.} $name]} {
@@ -139,7 +143,7 @@ proc register_band {name} {
         return [expr {$slot / 4 == 0 ? "south" : "spine"}]
     }
     if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe0\.} $name -> slot]} {
-        return [expr {$slot / 4 < 2 ? "spine" : "west"}]
+        return [expr {$slot / 4 < 2 || $slot % 4 < 2 ? "spine" : "west"}]
     }
     if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe1\.} $name]} {
         return west
@@ -312,8 +316,13 @@ proc channel_width {name demand capacity density} {
 set column_channel [expr {[snap_up [expr {$tile_width + $minimum_channel}] $x_grid] - $tile_width}]
 set slot_pitch_x [expr {$tile_width + $column_channel}]
 
-# The words of the north-west tiles leave along the channels above them to
-# the west band, beside the pins' jogs.
+# The words of the north-west tiles of row 3 leave along the north channel
+# to the west band, beside the pins' jogs. Those of row 2 climb down to the
+# spine, where they join the bundle west of the notch's corner, so the
+# spine's widest crossing, at that corner, does not grow. The channel between
+# rows 2 and 3 keeps the width that those words once took along it: at the
+# minimum width, the streams of slots 10 and 11 overflowed it where they turn
+# into their pins.
 set rows_channel_east $minimum_channel
 set upper_demand [expr {$north_west_low * $word_pins}]
 set upper_channel [channel_width "row 2 to 3" $upper_demand [expr {-$minimum_channel * $channel_density}] \
@@ -369,7 +378,7 @@ foreach name $tiles {
         add_bundle spine $stream_bundle [expr {($row - 2) * $slot_pitch_y + 2 * $slot_pitch_x}]
     }
     set across [expr {($column + 0.5) * $slot_pitch_x}]
-    if {$quadrant < 2} {
+    if {$quadrant < 2 || $row == 2} {
         add_bundle spine $word_pins [expr {abs($row - 1) * $slot_pitch_y + $across}]
     } else {
         add_bundle west $word_pins [expr {($row - 1) * $slot_pitch_y + $across}]

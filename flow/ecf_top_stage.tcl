@@ -14,10 +14,6 @@ proc open_checkpoint {checkpoint} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)
 
-    # The kit's delay cells fall under the xp bar. Hold repair may use them,
-    # because they are smaller than the buffers that it takes otherwise.
-    unset_dont_use {HB*xp67_ASAP7_75t_R}
-
     set_routing_layers -signal M2-M7 -clock M2-M7
     set_global_routing_layer_adjustment M2-M7 0.25
 }
@@ -36,11 +32,18 @@ proc read_mode {mode} {
 # lifts its case analysis to pad the chains too. Shift mode is only
 # reported: buffers on the reset pin's bypass, behind it, delayed the
 # functional reset by 1 ns.
+#
+# The kit's delay cells fall under the xp bar. Hold repair may use them,
+# because they are smaller than the buffers that it takes otherwise. They are
+# barred again at once, because slew repair also took them as buffers, and
+# five of them in one tile word cost 250 ps at SS.
 proc repair_setup_and_hold {} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     unset_case_analysis [get_ports scan_en]
+    unset_dont_use {HB*xp67_ASAP7_75t_R}
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
     repair_chain_hold
+    set_dont_use {HB*xp67_ASAP7_75t_R}
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -104,6 +107,185 @@ proc repair_chain_hold {} {
 
     set_input_delay {*}$reference -min 0 $core_chain_inputs
     set_false_path -from $chain_inputs
+}
+
+# Clock branches
+# The trunk ends in a tap buffer for each leaf group of the top's registers
+# and a driver for each tile's clk pin. A group is measured at SS by the
+# mean arrival at its registers, a tile by the arrival at its pin plus the
+# tile's own insertion delay, midway between the early and late values of its
+# view. Arrivals are midway between early and late, as the port budgets take
+# them.
+proc clock_branches {} {
+    set block [ord::get_db_block]
+    set branches [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_(tap|tile)_(.+)$} [$inst getName] -> kind name]} {
+            continue
+        }
+        set sinks {}
+        set nets [list [[$inst findITerm Y] getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set load [$iterm getInst]
+                    if {[[$load getMaster] isBlock] || [$load findITerm CLK] ne "NULL"} {
+                        lappend sinks $load
+                    } elseif {[$load findITerm Y] ne "NULL"} {
+                        lappend next [[$load findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+        dict set branches [expr {$kind eq "tile" ? "tile_$name" : $name}] [list $inst $sinks]
+    }
+    return $branches
+}
+
+proc arrival_at {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no clock arrival at [get_full_name $pin] at $corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+# The view gives the insertion delay by input slew. The third entry, for
+# about the slew that the drivers give, is taken.
+proc tile_insertion {} {
+    set view [lsearch -inline $::env(LIB_SLOW_FILES) *$::env(TILE)_slow.lib]
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set tree {}
+    foreach side {min max} {
+        set pattern [string cat "timing_type : ${side}_clock_tree_path;" {\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"}]
+        if {![regexp $pattern $text -> values]} {
+            error "no ${side}_clock_tree_path in $view"
+        }
+        lappend tree [lindex [split $values ,] 2]
+    }
+    expr {([lindex $tree 0] + [lindex $tree 1]) / 2}
+}
+
+proc branch_arrivals {branches} {
+    set insertion [tile_insertion]
+    set by_inst [dict create]
+    dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+        dict set by_inst [string map {\\ ""} [get_full_name [$pin instance]]] $time
+    }
+    set arrivals [dict create]
+    dict for {branch entry} $branches {
+        lassign $entry driver sinks
+        if {[string match tile_* $branch]} {
+            set tile [lindex $sinks 0]
+            set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} [$tile getName]]]/clk]
+            dict set arrivals $branch [expr {[arrival_at $pin slow] + $insertion}]
+        } else {
+            set times [lmap inst $sinks {dict get $by_inst [string map {\\ ""} [$inst getName]]}]
+            dict set arrivals $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    return $arrivals
+}
+
+# The delay buffers of a branch, from its tap or driver up the trunk.
+proc branch_delays {driver} {
+    set delays {}
+    set net [[$driver findITerm A] getNet]
+    while {1} {
+        set source [$net getFirstOutput]
+        if {$source eq "NULL" || ![string match clock_delay_* [[$source getInst] getName]]} {
+            break
+        }
+        lappend delays [$source getInst]
+        set net [[[$source getInst] findITerm A] getNet]
+    }
+    return $delays
+}
+
+# Balances the branches with delay buffers of the slowest threshold voltage
+# ahead of their taps and drivers. With 'latest', the latest branch sets the
+# target and branches only gain delay. With 'mean', the branches' mean sets
+# it, and a late branch is sped up by taking its delay buffers, one a pass, to
+# the low threshold voltage, which keeps their footprint and wires. A branch
+# is changed only when that brings it nearer the target, so no overshoot
+# moves the target. The command in 'update' brings the parasitics up to date
+# after buffers are added.
+proc balance_clock_branches {aim update} {
+    set slow BUFx4_ASAP7_75t_R
+    set fast BUFx4_ASAP7_75t_L
+    set delay 33.0
+    set step 8.0
+    set branches [clock_branches]
+    set arrivals [branch_arrivals $branches]
+    set times [dict values $arrivals]
+    set target [expr {$aim eq "latest" ? [tcl::mathfunc::max {*}$times] : [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set added 0
+    set swapped 0
+    for {set pass 0} {$pass < 30} {incr pass} {
+        set changed 0
+        set inserted 0
+        dict for {branch time} $arrivals {
+            set driver [lindex [dict get $branches $branch] 0]
+            if {$target - $time >= $delay / 2} {
+                set location [lmap value [$driver getLocation] {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}]
+                insert_buffer -buffer_cell $slow -load_pins [get_pins [$driver getName]/A] -location $location \
+                    -buffer_name clock_delay_$::clock_delays -net_name clock_delay_${::clock_delays}_net
+                incr ::clock_delays
+                incr added
+                incr changed
+                incr inserted
+            } elseif {$aim eq "mean" && $time - $target >= $step / 2} {
+                foreach buffer [branch_delays $driver] {
+                    if {[[$buffer getMaster] getName] eq $slow} {
+                        replace_cell [get_cells [$buffer getName]] $fast
+                        incr swapped
+                        incr changed
+                        break
+                    }
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        if {$inserted} {
+            eval $update
+        }
+        set arrivals [branch_arrivals $branches]
+    }
+    puts [format "clock branches: target %.1f ps, %d delay buffers added, %d sped up" $target $added $swapped]
+}
+set ::clock_delays 0
+
+proc report_clock_branches {file} {
+    set report [open $file w]
+    dict for {branch time} [branch_arrivals [clock_branches]] {
+        puts $report [format "%-14s %7.1f ps" $branch $time]
+    }
+    close $report
+}
+
+# Routed wires are extracted from the stage's DEF by the open extractor,
+# which counts every via at the kit's resistance, as sign-off does. The
+# router's own extraction leaves the cuts out, and read a 190 um stream climb
+# with over a thousand vias at a slew under the limit where sign-off read
+# 0.69 ns.
+proc extract_wires {stage} {
+    set results $::env(RESULTS)
+    exec env DEF_FILE=$results/$stage.def SPEF=$results/$stage.spef RC_CORNER=slow RC_MODEL=0 \
+        RC_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules LEF_FILES=$::env(LEF_FILES) \
+        openroad -threads $::env(THREADS) -no_splash -no_init -exit flow/extract_corner.tcl \
+        > $results/${stage}_extract.log 2>@1
+    read_spef $results/$stage.spef
 }
 
 # Stage figures in STAGE.rpt: slack at every corner in both modes, cells,
