@@ -69,6 +69,10 @@ TILE_CHAIN_LENGTH := 400
 # 4 to 6 ps worse than the tile alone.
 TILE_MAX_SKEW := 25
 TILE_MAX_CLOCK_SLEW := 50
+
+# The skew target over all of the tile's registers keeps every register on a
+# port path within 5% of the period of the mean arrival.
+TILE_CLOCK_SKEW := 40
 TILE_SETUP_MARGIN := 5
 TILE_HOLD_MARGIN := 8
 
@@ -208,3 +212,6 @@ FORCE:
 -include flow/flat.mk
 -include tb/checks.mk
 -include flow/checks.mk
+-include flow/figures.mk
+-include flow/handoff.mk
+-include tb/mutants.mk

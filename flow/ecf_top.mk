@@ -34,6 +34,10 @@ TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 # on the words of the north row broke the slew limit.
 TOP_MAX_SKEW := 25
 TOP_MAX_CLOCK_SLEW := 50
+
+# The skew target over all of the top's registers is the leaf trees' bound
+# plus one delay buffer of the branch balance at SS (33 ps).
+TOP_CLOCK_SKEW := 60
 TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 20
 
