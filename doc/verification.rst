@@ -185,6 +185,13 @@ at that edge or one edge later, with reads all around it. The other bit
 brackets the set edge. The run fails unless at least one write that took
 effect at the set edge left its bit at 1.
 
+``make workload`` runs the workload run on the RTL inside a module that also
+times every pass of every tile from inside the design, and writes the core's
+switching activity as SAIF in ``build/workload/run``. It fails unless the
+bench passes and every region takes five passes of exactly six cycles, and
+``make workload-broken-check`` passes only if a copy whose tiles stop after
+four passes fails it.
+
 Findings R1, R2 and R9 concern scan, the elimination loop and the floorplan,
 and are covered outside this testbench.
 
@@ -245,12 +252,80 @@ running passes after its last region sends words that the merge never
 reads. The bounds in the table above leave the exact lag of each status bit
 unchecked, and the bench does not drive scan shift.
 
-Two survivors of the current runs are of this kind. In the tile, an inverted
-``u_sum.cluster_error`` flips on every cycle without a pick, and a pass loads
-the formatter exactly six cycles, five flips, after its pick, so bit 31 of
-every cluster word comes out right. At the top, an inverted
-``u_word_pipe1.error`` of one tile inverts that tile's error toggle in every
-cycle, reset included, and the edge detector behind the synchronizer sees
-the same edges. Both were also checked with a formal equivalence check of
-the original against the mutant, run outside the repository, which proved
-each mutant equal at the ports and failed on a real inversion.
+Mutant proof
+~~~~~~~~~~~~
+
+``make mutant-proof`` proves that four survivors of the last sign-off runs
+cannot be told from the design at the ports. Each is written as a patch in
+``tests/cases/mutants`` that inverts the register as the mutant check does:
+every reader, the register's own hold path included, sees the complement of
+the stored bit. The patch is applied to a copy of the RTL in
+``build/mutant_proof``, and Yosys builds a miter of the original and the copy
+in which both start with every register at 0. ABC then merges the registers
+that the two copies share by signal correspondence and proves by
+property-directed reachability that the outputs never differ.
+
+Modules that a mutant does not touch are cut out of both copies alike. Their
+outputs become free inputs shared by the copies, and their inputs are
+compared like ports, so a proof holds for any behaviour of theirs. The tile
+keeps its control, window summer and formatter, and the top keeps its word
+pipes, reset synchronizers, status synchronizer and AHB-Lite slave. At the
+top both clocks are free inputs, which covers every phase between them, and
+both resets are held from power-up for their minimum lengths (32 ``clk`` and
+8 ``hclk`` cycles). The tile proof holds with ``rst_n`` free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 12 28
+
+   * - mutant
+     - patch
+     - level
+     - result
+   * - ``u_sum.cluster_error`` inverted (tile)
+     - ``tile_sum_cluster_error``
+     - tile
+     - equal
+   * - ``tile[4].u_tile.u_sum.cluster_valid`` inverted (top)
+     - ``tile_sum_cluster_valid``
+     - tile
+     - equal
+   * - ``tile[6].u_word_pipe1.error`` inverted (top)
+     - ``top_word_pipe1_error``
+     - top
+     - equal
+   * - ``u_status_sync.u_lock_lost_sync.stage2`` inverted (top)
+     - ``top_lock_lost_sync``
+     - top
+     - equal
+   * - ``cluster_error`` inverted at the formatter input
+     - ``tile_format_cluster_error``
+     - tile
+     - differs from step 43
+   * - bit 6 of ``u_status_sync.error_reference`` inverted
+     - ``top_error_reference``
+     - top
+     - differs from step 74
+
+An inverted ``u_sum.cluster_error`` flips on every cycle without a pick, and a
+pass loads the formatter exactly six cycles, five flips, after its pick, so
+bit 31 of every cluster word comes out right. ``cluster_valid`` is held the
+same way and reaches bit 23. Both are proven on the tile, so the tile
+instance that carries the top's mutant is equal at its own ports. An inverted
+``u_word_pipe1.error`` inverts its tile's error toggle in every cycle, reset
+included, and an inverted lock-lost synchronizer stage does the same to the
+lock-lost toggle, so the edge detectors see the same edges once the hold
+after reset has passed.
+
+The last two rows are real inversions that show at the ports: the first
+after a region and a pass, the second as a TILE_ERROR bit read after reset.
+The job fails unless every survivor is proven and both inversions are found,
+and an undecided or stopped proof fails as well. It takes about 20 s.
+
+The proof starts from all-zero registers and does not cover other power-up
+states. Two control survivors of the top's run are not proven: ``processing``
+of ``tile[8]`` and of ``tile[3]`` left set after the fifth pass (the last word
+inverted in its set, and the pick stuck at 0 in its clear). The tile then runs
+further passes, which its own ports show, so a proof would need the whole tile
+inside the top's model. They stand as survivors that call for a better bench
+test.

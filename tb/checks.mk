@@ -137,3 +137,43 @@ xprop-broken: xprop-models
 
 xprop-broken-check: xprop-models
 	$(call xprop_run,early_release_check,$(XPROP_EARLY_RELEASE),fail)
+
+# sustained workload
+# The bench's workload run on the RTL, inside a module that also times every
+# pass of every tile, with the core's switching activity written as SAIF.
+# The whole run is recorded, reset and bring-up included, as in sign-off's
+# power run.
+WORKLOAD_BUILD := build/workload
+WORKLOAD_SEED ?= 1
+WORKLOAD_PERIOD := 0.83167
+WORKLOAD_SCOPE := ecf_workload_tb.bench.dut
+WORKLOAD_BROKEN := tests/cases/workload/four_passes.patch
+
+# $(call workload_run,run folder,RTL,pass or fail)
+define workload_run
+	@mkdir -p $(WORKLOAD_BUILD)/$(1)
+	@printf '%s\n' $(SEQUENTIAL_MODELS) $(WORKLOAD_BUILD)/flavors.v $(2) tb/ecf_tb_pkg.sv tb/ecf_tb.sv \
+		tb/workload/ecf_workload_tb.sv > $(WORKLOAD_BUILD)/$(1)/files.f
+	$(call judged,$(call simulate_activity,$(WORKLOAD_BUILD)/$(1)/files.f,ecf_workload_tb,$(WORKLOAD_SEED),$(WORKLOAD_BUILD)/$(1)/activity.saif,$(WORKLOAD_SCOPE)) \
+		+test=workload +period_ns=$(WORKLOAD_PERIOD),$(WORKLOAD_BUILD)/$(1)/workload.log,workload,$(3))
+endef
+
+.PHONY: workload workload-models workload-broken-check
+
+workload-models:
+	@mkdir -p $(WORKLOAD_BUILD)
+	@tclsh tb/scan/flavors.tcl $(WORKLOAD_BUILD)/flavors.v $(SEQUENTIAL_MODELS)
+
+workload: workload-models
+	$(call workload_run,run,$(TILE_RTL) $(TOP_RTL),pass)
+	@tclsh tb/workload/activity.tcl $(WORKLOAD_BUILD)/run/activity.saif $(subst .,/,$(WORKLOAD_SCOPE)) \
+		$(WORKLOAD_PERIOD) > $(WORKLOAD_BUILD)/run/activity.log || { cat $(WORKLOAD_BUILD)/run/activity.log; exit 1; }
+	@grep -h '^FIGURE' $(WORKLOAD_BUILD)/run/workload.log $(WORKLOAD_BUILD)/run/activity.log \
+		| tee $(WORKLOAD_BUILD)/run/figures.txt
+
+# A copy of the RTL whose tiles stop after four passes must fail the run.
+workload-broken-check: workload-models
+	@rm -rf $(WORKLOAD_BUILD)/four_passes && mkdir -p $(WORKLOAD_BUILD)/four_passes
+	@cp -r rtl $(WORKLOAD_BUILD)/four_passes/
+	@patch -s -p1 -d $(WORKLOAD_BUILD)/four_passes < $(WORKLOAD_BROKEN)
+	$(call workload_run,four_passes,$(addprefix $(WORKLOAD_BUILD)/four_passes/,$(TILE_RTL) $(TOP_RTL)),fail)
