@@ -63,12 +63,12 @@ exist in the strips alone.
        row 0
    * - spine
      - pipeline stage of the eight upper streams, first word register of the
-       east tiles, captured configuration, run bit and its synchronizer, core reset
-       synchronizer
+       east tiles and of slots 8 and 9, captured configuration, run bit and
+       its synchronizer, core reset synchronizer
      - channel along the notch's north edge across the whole width, strip
        above it, under row 2
    * - west
-     - first word register of the north-west tiles, second word register of
+     - first word register of slots 10 and 11, second word register of
        every tile, merge, output registers, AHB-Lite slave, status
        synchronizers
      - strip along the west edge from the spine's strip to the north
@@ -90,7 +90,13 @@ only during global placement, so that repair buffers can go wherever there is
 room.
 
 The second word register of every tile sits beside the merge, so that the
-merge's phase selects stay inside the west strip. The core reset synchronizer
+merge's phase selects stay inside the west strip. The words of slots 8 and 9
+climb down over their own tile to their first register in the spine, and
+join the spine's bundle west of the notch's corner, so the spine's widest
+crossing does not grow. Run west along the channel between rows 2 and 3,
+where no repeater can stand, they took up to 20 buffers legalized in other
+strips and missed setup by 20 to 130 ps (runs ``ecf_top_route_31`` and
+earlier). The core reset synchronizer
 and the configuration sit in the spine, which meets the south band, the
 upper streams and the fabric side at about equal distances. The crossing
 phase counts the stream markers straight from the pins and registers its
@@ -219,9 +225,10 @@ of both edges' pins jog along it at once, which gives a minimum of
      - 703
      - the limit, 9.99 um on the row grid, for 481 wires
    * - rows 2 to 3
-     - words of slots 8 and 9
+     - the jogs of the streams of slots 10 and 11 into their pins
      - 68
-     - 1.62 + 68 / 48.2, so 3.24 um
+     - kept at 1.62 + 68 / 48.2, so 3.24 um, which the words of slots 8
+       and 9 took when they ran along it
    * - north edge
      - words of slots 10 and 11
      - 68
@@ -244,13 +251,26 @@ of both edges' pins jog along it at once, which gives a minimum of
      - tile width plus the minimum on the tile grid, 2.376 um
 
 The spine's bundles exceed what a 10 um channel holds, so its strip carries
-the rest on M4 and M6: (703 - 481) / 27.3 = 8.1 um, so 8.37 um. With the
+the rest on M4 and M6. The bundles get half of the strip's tracks, because
+the spine's own cells and their repeaters wire on the same layers:
+(703 - 481) / (0.5 x 27.3) = 16.2 um, so 16.47 um. Sized for the bundles
+alone, the strip left 930 wires across the spine at the notch's corner
+against 730 tracks on global routes. At the minimum width of 1.62 um, the
+channel between rows 2 and 3 overflowed where the streams of slots 10 and 11
+turn into their pins. With the
 stages of slots 9 to 11 under their own tiles, the router took the south strip
 and the channel along the notch as often as the climb over the tiles, because
 that route is no longer, and both overflowed. Split between the spine and the
 channel between rows 2 and 3, the streams of slots 10 and 11 also took the
 spine as often as not, for the same reason. So every north-west stream runs
 along the spine.
+
+The channel along the notch's east edge carries the reset, start,
+configuration and chain bundles up from the south strip's west end. Streams
+whose pin registers lie at that end climbed in it on M3 for up to 80 um, and
+one such climb of 190 um reached its end with a slew of 0.69 ns, which no
+driver mends. The layout stage takes 90% of the channel's M3 capacity away
+at global routing, so that these climbs take M5 and M7.
 
 Strips
 ------
@@ -382,6 +402,78 @@ delay cells in front of each port buffer that still misses, one at a time,
 until hold is met. The delay cells stand in the north strip, which is sized
 for four repeaters a port. At two, legalizing moved some delay cells 84 um
 from their port buffers, and their edges broke the slew limit.
+
+Clock tree
+----------
+
+The clock enters at the ``clk`` pin on the south edge between slots 0 and 1.
+A root buffer beside the pin drives a trunk of placed buffers: a junction in
+the spine straight above the pin, one in the spine at 140 um and one at the
+spine's west end, and one in the north strip above the channel between
+columns 2 and 3 with another at 100 um. The trunk climbs over the channel
+between columns 2 and 3 on M7, the only layer free over the tiles. Each leaf
+group of the top's registers has a tap buffer at its centre: the south strip
+in two halves, the spine in four quarters and the west strip in two halves.
+The tree builder builds a tree under each tap and nowhere else. Each tile's
+``clk`` pin, in the middle of its north edge, has a driver of its own in the
+strip nearest to the pin: the south strip for row 0, the spine for rows 1
+and 2, and the north strip for row 3. ``hclk`` has its own small tree in the
+west strip.
+
+The target insertion delay is set by the farthest tile. The route from the
+root to the drivers of slots 10 and 11 runs 200 um up, 190 um up again and
+180 um west, and reaches their pins about 300 ps after the pin at SS. A
+tile's registers follow its pin by its own insertion delay, which its view
+gives as 134 ps early and 173 ps late at SS, 154 ps midway. Every other
+branch is delayed to match, so the target is about 460 ps at SS. The
+branches are balanced with delay buffers (BUFx4 of the slowest threshold
+voltage, 33 ps at SS) ahead of each tap and driver: on global routes behind
+the tree builder, each branch is raised to the latest, and on extracted wires
+after detailed routing, each is brought to the branches' mean, early ones by
+another buffer and late ones by taking buffers to the low threshold voltage,
+which keeps their footprint and wires. A branch measures the mean arrival at
+its registers, midway between early and late, or for a tile the arrival at
+its pin plus the view's midway insertion delay. The placement estimate gives
+clock wires four times the resistance of the M6 and M7 tracks that the trunk
+takes, and a tree balanced on it reached the far tiles 90 ps early once
+routed, so the first balance waits for global routes.
+
+The skew target over the top's registers is the leaf trees' bound of 25 ps
+plus one delay buffer, 60 ps. The registers of the majority count and the
+crossing start take one more buffer (30 ps) on purpose, because the marker
+count from the crystal pins takes about half the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run ``ecf_top_route_31``
+     - SS
+     - FF
+   * - top's registers, mean arrival
+     - 445.2 ps
+     - 262.0 ps
+   * - top's registers, skew
+     - 39.3 ps
+     - 68.3 ps (open)
+   * - tiles' registers through their views
+     - 430.5 to 485.9 ps
+     - 249.0 to 320.6 ps
+   * - branches on extracted wires before the last balance
+     - 437.2 to 471.2 ps
+     -
+   * - trunk and tap buffers, delay buffers, leaf buffers
+     - 26, 68, 135
+     -
+
+The branches are balanced at SS. At FF the delay buffers of the south
+strip's branches speed up by half while the trunk wires of the spine's and
+the west strip's branches do not, so the south strip's registers lead the
+west strip's by 56 ps and the skew misses its target. Hold repair covers it:
+the last stage added 1,345 hold cells, against 3,382 with the tree builder's
+own tree (run ``ecf_top_route_30``), whose mean arrival at SS was 689 ps. The
+figures come from ``make clock-report``, which gives them by band and by tile
+at SS and FF in both modes.
 
 Power grid
 ----------
