@@ -10,7 +10,7 @@ set results $::env(RESULTS)
 # 80 um beside them. Such a climb of 190 um had a slew of 0.69 ns at its end,
 # which no driver mends, where the climb over the tile beside it on M7 is
 # within the limit. The channel's M3 is cut, so that the climbs take M5 and
-# M7. With M5 cut too, the streams overflowed at the pins of tile 1.
+# M7.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set south_top 0

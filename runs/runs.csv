@@ -49,3 +49,15 @@ flat_top_3,2026-12-24,top,flat timing,-28.1,-237.0,15.2,,,,"ecf_top_route_28 thr
 ecf_top_route_29,2026-12-24,top,6_final,-2.3,-13.2,26.8,,0,,"south strip's rows start one row up; sign-off IR passes on both rails, setup -34.0 ps at 201 endpoints, 35 slew pins on the scan_en tree"
 ecf_top_route_30,2026-12-24,top,6_final,-61.8,-300.8,26.6,,0,4318.5,"run 29 with the scan_en tree's slews repaired in the last stage with the constant lifted; committed flow; placed +29.0 ps"
 flat_top_4,2026-12-24,top,flat timing,-48.4,-185.5,23.6,,,,"ecf_top_route_30 through twelve tiles; 21 endpoints; shift hold +23.6 ps SS, +9.5 ps FF; loop +186.2 ps in every instance"
+ecf_top_route_31a,2026-12-24,top,6_final,-32.6,-77.6,42.5,,0,3637.1,"placed clock trunk, branches balanced on the placement estimate; far tiles 90 ps early once routed; sign-off setup -13.4 ps at 6 endpoints"
+ecf_top_route_31b,2026-12-24,top,6_final,-23.4,-23.4,33.9,,0,3655.0,"branches balanced on global routes; sign-off setup -11.1 ps at a word of tile 9 (five delay cells from slew repair), 1 slew pin"
+ecf_top_route_31c,2026-12-24,top,6_final,-257.7,-265.4,33.2,,0,4099.3,"delay cells barred but for hold; slew repair on every net in the last stage buffered a north-west stream round the west and north strips"
+ecf_top_route_31d,2026-12-24,top,6_final,37.2,0.0,33.2,,0,4084.4,"last stage's slew repair on the scan enable's tree alone; sign-off setup -40.3 ps on the reset, 6 slew pins on notch-channel climbs"
+ecf_top_route_31e,2026-12-24,top,6_final,19.8,0.0,33.2,,0,4101.3,"slew repair with the nets into the tiles held; sign-off setup -55.0 ps, 8 slew pins; the flow's extraction left out via resistance"
+ecf_top_route_31f,2026-12-24,top,6_final,-238.3,-242.8,47.9,,0,4095.0,"last stage extracted by the open extractor with via resistance; flow and sign-off agree (-238.4 ps)"
+ecf_top_route_31g,2026-12-24,top,6_final,-15.0,-15.0,36.1,,0,3872.8,"notch channel's M3 and M5 cut at global routing (-29.7 ps on the crossing start alone), then branches trimmed on extracted wires; run 31 cuts M3 alone"
+ecf_top_route_31h,2026-12-24,top,6_final,-20.5,-20.5,44.0,,0,3682.5,"setup repair at high effort to every end within reach"
+ecf_top_route_31i,2026-12-24,top,6_final,8.8,0.0,43.9,,0,3689.7,"last stage repairs in rounds on extracted wires; sign-off setup +8.6 ps, 10 slew pins at hold cells"
+ecf_top_route_31j,2026-12-24,top,6_final,-114.6,-458.9,44.7,,0,3725.0,"slew repair in every round; the words of tile 9 lost 115 ps along the channel between rows 2 and 3"
+ecf_top_route_31,2026-12-24,top,6_final,31.9,0.0,42.6,,0,3749.2,"words of slots 8 and 9 staged in the spine; committed flow, rebuilt from empty in the same figures; sign-off slack +48.8 ps, hold +20.0 ps, electrical passes"
+flat_top_5,2026-12-24,top,flat timing,35.1,0.0,28.0,,,,"ecf_top_route_31 through twelve tiles on sign-off's parasitics; FF func +184.9 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
