@@ -52,11 +52,13 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/ecf_tile.toml --early $(TILE_BUILD)/4_place.def --out $(CI_BUILD)/tile_early
 	$(SIGNOFF) signoff/ecf_top.toml --early $(TOP_BUILD)/4_place.def --out $(CI_BUILD)/top_early
 
-# scan shift through every chain, the four-state run from reset and flat
-# timing with the loop report, each with the broken input that it must fail
-# on
+# scan shift through every chain, the four-state run from reset, flat
+# timing with the loop report, the sustained workload and the proofs of the
+# mutant survivors, each with the broken input that it must fail on, and the
+# own target figures
 ci-sim: ci-flow
-	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault
+	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault \
+		workload workload-broken-check mutant-proof target-figures
 
 ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 
@@ -65,4 +67,5 @@ ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 signoff: tile top top-views
 	$(SIGNOFF) signoff/ecf_tile.toml
 	$(SIGNOFF) signoff/ecf_top.toml
-	$(MAKE) --no-print-directory scan-sim xprop flat-timing check-targets check-flow
+	$(MAKE) --no-print-directory scan-sim xprop flat-timing workload mutant-proof target-figures check-targets \
+		check-flow
