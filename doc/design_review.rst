@@ -7,6 +7,10 @@ plan, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows R1 to R9 come from the first review of the plan,
 S1 from a second reading of the plan, F1 from the first top placement
 and F2 from the top's second sign-off, both of which changed the floorplan.
+Rows C1 to C12 come from a review of the re-plan of the top's clock and
+bands (Mirepoix-ECF top floorplan, Clock tree and Bands and channels),
+worked from the requirements and the re-plan alone. That review came after
+run ``ecf_top_route_31`` was built, not before.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +140,84 @@ and F2 from the top's second sign-off, both of which changed the floorplan.
        buffer for every chain port and the delay cells of the chain inputs.
        The die grows by 1.62 um in height.
      - top sign-off (port buffers, shift hold), run ``ecf_top_signoff_3``
+   * - C1
+     - high, not a fault
+     - The output registers are balanced to about 460 ps at SS, and a
+       cluster output would need its data 375 ps before the next edge at
+       the pin, which leaves it 46 to 96 ps short.
+     - None needed: every port budget counts from the mean clock arrival at
+       the top's registers (``-reference_pin``), not from the clk pin, so
+       the insertion delay stands on both sides of the budget.
+     - top sign-off slack, ``ecf_top_signoff_4``
+   * - C2
+     - high
+     - The top fills 30.8% of its strips at placement and 41.0% after
+       routing, against 62%. The spine's strip is 16.47 um high for routing
+       and 26% full.
+     - Open in the pending list. A re-plan that moves bundles out of the
+       spine and sizes each strip for the cells it holds after repair is
+       recorded in ``runs/``.
+     - floorplan check in CI, ``targets_top_utilization``
+   * - C3
+     - medium
+     - At the notch's corner the spine's capacity by the plan's count is
+       706 tracks against 703 wires, with the clock trunk, the status and
+       reset nets and the scan wiring left out of the count.
+     - None in the plan. Global routing of run 31 has no overflowing edge
+       after repair, and detailed routing ends with no violation.
+     - global and detailed route of ``ecf_top_route_31``
+   * - C4
+     - medium
+     - The climbs of about 200 um between the strips, which no repeater can
+       break, reach the slew limit of 320 ps at SS unless their drivers are
+       strong, whatever layer they take.
+     - The last stage extracts with the kit's via resistance and repairs
+       slews in rounds until none remains, with drivers sized by repair.
+     - sign-off electrical checks, ``ecf_top_signoff_4``
+   * - C5
+     - medium
+     - Balanced at SS, the south strip's buffered branches lead the wire
+       branches by 56 ps at FF, so pin-register to stage paths need hold
+       cells.
+     - Hold is repaired at FF with a margin of 20 ps (1,345 cells after
+       routing). The FF skew target is missed and stands open; balancing
+       both corners is not done.
+     - sign-off hold (+20.0 ps), ``figures_top_clock_skew_fast``
+   * - C6
+     - low
+     - The west strip's tracks are all counted for the words, while the
+       spine's count half.
+     - None: the west strip carries no bundle of its own along it; routed
+       without overflow in run 31.
+     - global route of ``ecf_top_route_31``
+   * - C7
+     - low
+     - The channel between rows 0 and 1 stays at the minimum, where the
+       same jogs overflowed between rows 2 and 3.
+     - None in the plan: run 31 routes the channel between rows 0 and 1 at
+       the minimum without overflow, while the one between rows 2 and 3
+       overflowed at the minimum in a trial of run 31, for a cause not
+       traced. The rows 2 to 3 entry now names the jogs it holds.
+     - global route of ``ecf_top_route_31``
+   * - C8, C11, C12
+     - low
+     - The strips section, the north strip's contents, the notch's width
+       and the west edge's length were out of date.
+     - Corrected in the floorplan.
+     -
+   * - C9
+     - low
+     - The crossing registers' extra clock buffer widens the skew beyond
+       the target.
+     - Kept: without it sign-off read the crossing start 19 ps short
+       (``ecf_top_route_26``). The skew figure includes it.
+     - ``make target-figures``
+   * - C10
+     - low
+     - The mesh does not repeat over every tile, because the spine and the
+       grid step at the notch shift rows 2 and 3 and columns 2 and 3.
+     - The claim is corrected; the drop stays within the top's share.
+     - sign-off IR check, ``ecf_top_signoff_4``
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random
@@ -145,3 +227,11 @@ tile area at 62%, 1,226 south pins against about 3,500 M5 tracks, M7 wiring
 over tiles 0 and 1, the pick-and-mask path (about 565 ps in LVT), the IR-drop
 split, 20 chains of at most 400 flops per tile, and the sign-off capacity per
 level.
+
+The review of the re-plan found these sound: the die and core areas, every
+plain channel at most 10 um, the pin counts and sides, the layers, the notch
+channel's M5 and M7 against its bundles after the M3 cut, the channels
+between rows 2 and 3 and along the north edge, the words of slots 8 and 9
+over their own tile, the tile clock drivers' wires, the target insertion
+delay (about 454 ps), the skew target's sum, the setup cost of OCV on the
+cross-band paths, the IR-drop split and the latency.

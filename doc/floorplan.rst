@@ -75,7 +75,8 @@ exist in the strips alone.
        strip, channel between it and column 0
    * - north
      - the buffer of every chain port and the delay cells of the chain
-       inputs, nothing else at global placement
+       inputs, and the clock trunk's north junctions and the drivers of
+       the clk pins of row 3, nothing else at global placement
      - strip of four rows along the north edge, two rows short of it, with
        the north channel between it and row 3
 
@@ -288,28 +289,35 @@ over the area of the strips.
      - of them stream registers
      - strip
    * - south
-     - 677.8 + 225.3
+     - 673.6 + 225.3
      - 616.7
-     - 32 rows and (903.1 - 616.7) / 0.62 / 183.8 = 2.51, so 11.34 um
+     - 32 rows and (898.9 - 616.7) / 0.62 / 183.8 = 2.48, so 11.34 um
    * - spine
-     - 525.3 + 201.8
+     - 555.3 + 216.1
      - 341.2
-     - the spine's routes, 8.37 um
+     - the spine's routes, 16.47 um
    * - west
-     - 313.2 + 32.1
+     - 288.9 + 17.9
      - 0
      - 3.294 um wide, 181.98 um high
+   * - north
+     - chain port buffers
+     - 0
+     - four rows, 1.08 um
 
 Over the whole height of the west band (181.98 um) the west strip would be
-557 / 181.98 = 3.06 um wide. A row must hold two of the widest registers
+495 / 181.98 = 2.72 um wide. A row must hold two of the widest registers
 between the endcaps and the supply strap pair along the strip
 (2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which rules. The strips give
-5,793.5 um2 for 1,516.3 um2 of synthesized cells, and 1,975.6 um2 with the
-allowance. Placed and repaired, the cells fill 2,248.2 um2, 38.8% of the
-strips: the south strip 51%, the spine's 28% and the west strip 62%, taps
-included. The spine's strip is sized for its tracks rather than for its
-cells, so the top stays well under 62% as long as the spine's channel is held
-to 10 um.
+9,154.5 um2 for 1,517.9 um2 of synthesized cells, and 1,977.1 um2 with the
+allowance. In run ``ecf_top_route_31`` the cells fill 2,822 um2 (30.8%) at
+placement and 3,749 um2 (41.0%) after routing: per strip after routing, the
+south strip 73%, the spine's 26%, the west strip 79% and the north strip 52%,
+taps included. Repair and hold cells grow the south strip's cells to 1.7 times
+their planned area and the spine's to 2.1 times. The spine's strip is sized
+for its tracks rather than for its cells, so the top stays well under 62% as
+long as the spine's channel is held to 10 um. This stands open in the pending
+list.
 
 Die and core
 ------------
@@ -336,7 +344,8 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
        channel 3.24, row 3, north channel 3.24, north strip 1.08 and two
        rows of 0.27 to the edge
    * - notch, 187.704 x 189.540 um
-     - west band and two slot pitches less the notch channel, by the south
+     - west band, two slot pitches and one grid step of 1.728 um, less the
+       notch channel, by the south
        band and rows 0 and 1
    * - core area, 112,882.0 um2
      - of which 91,834 um2 are tiles
@@ -364,8 +373,8 @@ Pins
      - ``clu_*``, ``hclk``, ``hresetn``, ``ahb_*``
      - 155
      - M4
-     - 200.3
-     - 4,173, 4%
+     - 210.1
+     - 4,376, 3.5%
    * - north
      - ``scan_*``, ``test_mode``, ``scan_en``
      - 508
@@ -513,8 +522,11 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
      - pairs of 1.6 um, pitch 11.232 um
      - over the whole L, a slot's width over eight
 
-The mesh repeats eight times over a slot, so every tile sees the same straps
-and its M7 landings fall in the same places. The west strip's pair is on M3
+The mesh repeats eight times over a slot pitch of rows 0 and 1 and of
+columns 0 and 1. The spine and the tile grid step at the notch shift the
+other rows and columns against it, so a tile crosses seven or eight M8
+straps and its M7 landings move by up to 1.728 um from one column to the
+next. The west strip's pair is on M3
 because M5 there would also reach the M8 straps over the channels and stay in
 them. It runs along the strip's east edge over the endcaps, because a pair
 down the middle cuts every row into two pieces too short for a register.
