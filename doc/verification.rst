@@ -323,9 +323,20 @@ The job fails unless every survivor is proven and both inversions are found,
 and an undecided or stopped proof fails as well. It takes about 20 s.
 
 The proof starts from all-zero registers and does not cover other power-up
-states. Two control survivors of the top's run are not proven: ``processing``
-of ``tile[8]`` and of ``tile[3]`` left set after the fifth pass (the last word
-inverted in its set, and the pick stuck at 0 in its clear). The tile then runs
-further passes, which its own ports show, so a proof would need the whole tile
-inside the top's model. They stand as survivors that call for a better bench
-test.
+states. Two control survivors of the top's run are not proven either:
+``processing`` of ``tile[8]`` and of ``tile[3]`` left set after the fifth pass
+(the last word inverted in its set, and the pick stuck at 0 in its clear). The
+tile then sends a word every six cycles until its next region starts. The
+merge reads tile words only in the phases that the valid of tile 0 opens, and
+every tile starts its regions with tile 0 and sets up each region afresh at
+its last word, so the top's ports do not change and no run of the bench can
+catch them. ``make tile-passes`` runs the bench inside a module that holds the
+output port of each tile to the tile pipeline timing (the word of pass ``p``
+in cycle ``A+42+6p``, and none between regions), in every run but
+``reset_crossing``. That run reaches its 30 us watchdog in the team's
+simulator on the RTL itself, while Verilator ends it at 9 us; the cause is
+not found, and the run is listed here as a miss of the simulator setup.
+``make tile-passes-broken-check`` passes only if both mutants fail it with
+words after the fifth pass, and if a merge that holds its output register
+between windows fails the bench's check that a lane that is not valid carries
+0.

@@ -177,3 +177,55 @@ workload-broken-check: workload-models
 	@cp -r rtl $(WORKLOAD_BUILD)/four_passes/
 	@patch -s -p1 -d $(WORKLOAD_BUILD)/four_passes < $(WORKLOAD_BROKEN)
 	$(call workload_run,four_passes,$(addprefix $(WORKLOAD_BUILD)/four_passes/,$(TILE_RTL) $(TOP_RTL)),fail)
+
+# words at the tile ports
+# The bench runs inside a module that holds the output port of every tile to
+# the crossing starts at its input port: the word of each pass in its own
+# cycle, and none between regions. A tile that runs passes beyond the fifth
+# shows only there, because the merge takes its phases from tile 0 alone.
+# reset_crossing is left out because in this simulator it reaches the bench's
+# watchdog at 30 us, while it ends at 9 us in Verilator.
+PASSES_BUILD := build/passes
+PASSES_SEED ?= 1
+PASSES_RUNS := workload directed edges row_reuse reset_release config_order reconfigure reset_alone \
+	stream_faults registers
+
+# $(call passes_run,run folder,RTL,bench run,pass or fail)
+define passes_run
+	@mkdir -p $(PASSES_BUILD)/$(1)
+	@printf '%s\n' $(SEQUENTIAL_MODELS) $(WORKLOAD_BUILD)/flavors.v $(2) tb/ecf_tb_pkg.sv tb/ecf_tb.sv \
+		tb/passes/ecf_passes_tb.sv > $(PASSES_BUILD)/$(1)/files.f
+	$(call judged,$(call simulate_cells,$(PASSES_BUILD)/$(1)/files.f,ecf_passes_tb,$(PASSES_SEED)) \
+		+test=$(3) +period_ns=$(WORKLOAD_PERIOD),$(PASSES_BUILD)/$(1)/$(3).log,tile passes,$(4))
+endef
+
+define passes_target
+tile-passes-$(1): workload-models
+	$$(call passes_run,rtl/$(1),$$(TILE_RTL) $$(TOP_RTL),$(1),pass)
+endef
+
+$(foreach run,$(PASSES_RUNS),$(eval $(call passes_target,$(run))))
+
+# broken copies
+# The workload run must fail on each copy, and for the reason given: words
+# after the fifth pass at the tile ports, or data on a lane that is not valid.
+# $(call passes_broken,run folder,patch,line of the log)
+define passes_broken
+	@rm -rf $(PASSES_BUILD)/$(1) && mkdir -p $(PASSES_BUILD)/$(1)
+	@cp -r rtl $(PASSES_BUILD)/$(1)/
+	@patch -s -p1 -d $(PASSES_BUILD)/$(1) < $(2)
+	$(call passes_run,$(1),$(addprefix $(PASSES_BUILD)/$(1)/,$(TILE_RTL) $(TOP_RTL)),workload,fail)
+	@grep -q '$(3)' $(PASSES_BUILD)/$(1)/workload.log \
+		|| { echo "tile passes: FAIL, $(1) failed for another reason, log in $(PASSES_BUILD)/$(1)/workload.log"; exit 1; }
+endef
+
+.PHONY: tile-passes tile-passes-broken-check $(addprefix tile-passes-,$(PASSES_RUNS))
+
+tile-passes: $(addprefix tile-passes-,$(PASSES_RUNS))
+
+# The first two copies are sign-off's top mutants that leave processing set
+# in tile 8 and tile 3, and the third holds the lanes' data between windows.
+tile-passes-broken-check: workload-models
+	$(call passes_broken,processing_last_word,tests/cases/mutants/top_processing_last_word.patch,^FIGURE tile_words_extra [1-9])
+	$(call passes_broken,processing_pick,tests/cases/mutants/top_processing_pick.patch,^FIGURE tile_words_extra [1-9])
+	$(call passes_broken,idle_lane_data,tests/cases/bench/idle_lane_data.patch,lane [01] carries .* while not valid)

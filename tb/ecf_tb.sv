@@ -827,6 +827,11 @@ module ecf_tb;
       return;
     end
 
+    // idle lanes
+    for (int lane = 0; lane < 2; lane++)
+      if (!clu_valid[lane] && clu_data[32*lane +: 32] !== '0)
+        fail($sformatf("lane %0d carries %h while not valid", lane, clu_data[32*lane +: 32]));
+
     if (clu_bx0) begin
       if (window_open) begin
         fail($sformatf("clu_bx0 in cycle %0d of the window opened in cycle %0d", window_offset, window_cycle));
