@@ -58,7 +58,7 @@ ci-early: ci-flow
 # own target figures
 ci-sim: ci-flow
 	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault \
-		workload workload-broken-check mutant-proof target-figures
+		workload workload-broken-check mutant-proof tile-passes tile-passes-broken-check target-figures
 
 ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 
@@ -67,5 +67,5 @@ ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 signoff: tile top top-views
 	$(SIGNOFF) signoff/ecf_tile.toml
 	$(SIGNOFF) signoff/ecf_top.toml
-	$(MAKE) --no-print-directory scan-sim xprop flat-timing workload mutant-proof target-figures check-targets \
+	$(MAKE) --no-print-directory scan-sim xprop flat-timing workload mutant-proof tile-passes target-figures check-targets \
 		check-flow
