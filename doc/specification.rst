@@ -406,5 +406,29 @@ buffers) is:
 
 The tile's core is placed at 61.9% at the floorplan. The top's strips are
 sized for the repeaters and the horizontal tracks of the bundles that cross
-the die, not for 62%, and hold 31.4% of cell area at placement and 41.5%
-after routing; at 62% placement repair had no room.
+the die, not for 62%, and hold 30.8% of cell area at placement and 41.0%
+after routing in run ``ecf_top_route_31``; at 62% placement repair had no
+room.
+
+The planned sizes are those of synthesis. The first estimate of about
+25,000 cells of the top's own was far above what its logic needs: the
+stream stages, word stages, merge, crossing phase and AHB-Lite slave
+synthesize to 7,312 cells, 3,618 of them registers. No logic is added to
+reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - synthesized cells
+     - placed and routed cells
+   * - ``ecf_tile``
+     - 21,656 (7,780 registers)
+     - 29,946 (run ``ecf_tile_route_3``)
+   * - ``ecf_top``, own cells
+     - 7,312 (3,618 registers)
+     - 31,171 (run ``ecf_top_route_31``)
+   * - flat, twelve tiles and the top
+     - 267,184
+     - 390,523
