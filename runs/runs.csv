@@ -61,3 +61,6 @@ ecf_top_route_31i,2026-12-24,top,6_final,8.8,0.0,43.9,,0,3689.7,"last stage repa
 ecf_top_route_31j,2026-12-24,top,6_final,-114.6,-458.9,44.7,,0,3725.0,"slew repair in every round; the words of tile 9 lost 115 ps along the channel between rows 2 and 3"
 ecf_top_route_31,2026-12-24,top,6_final,31.9,0.0,42.6,,0,3749.2,"words of slots 8 and 9 staged in the spine; committed flow, rebuilt from empty in the same figures; sign-off slack +48.8 ps, hold +20.0 ps, electrical passes"
 flat_top_5,2026-12-24,top,flat timing,35.1,0.0,28.0,,,,"ecf_top_route_31 through twelve tiles on sign-off's parasitics; FF func +184.9 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
+ecf_top_strips_1,2026-12-24,top,6_final,-1154.7,,,9,0,,"utilization attempt 1: strips sized for the cells after repair of run 31, streams of slots 10 and 11 in a new upper strip; 59.6% routed; the last stage diverged (not adopted)"
+ecf_top_strips_2,2026-12-24,top,6_final,-1361.1,,,,0,,"attempt 1's last stage with the nets into the upper strip's buffers held in slew repair; 58.8% routed"
+ecf_top_strips_3,2026-12-24,top,6_final,-515.0,-1069.2,,67,0,,"attempt 1 with a fourth upper row; 56.4% routed; repair on global routes left 67 tracks of overflow and -159.3 ps"
