@@ -96,8 +96,8 @@ climb down over their own tile to their first register in the spine, and
 join the spine's bundle west of the notch's corner, so the spine's widest
 crossing does not grow. Run west along the channel between rows 2 and 3,
 where no repeater can stand, they took up to 20 buffers legalized in other
-strips and missed setup by 20 to 130 ps (runs ``ecf_top_route_31`` and
-earlier). The core reset synchronizer
+strips and missed setup by 20 to 130 ps (runs ``ecf_top_route_31b`` to
+``ecf_top_route_31j``). The core reset synchronizer
 and the configuration sit in the spine, which meets the south band, the
 upper streams and the fabric side at about equal distances. The crossing
 phase counts the stream markers straight from the pins and registers its
@@ -487,7 +487,8 @@ at SS and FF in both modes.
 Power grid
 ----------
 
-The top is fed at bump positions on its M9 straps, which are its supply pins.
+The top's M9 straps are its supply pins, and sign-off feeds them along their
+length.
 Its share of the static IR drop is 2% of the supply, the tile's 1%.
 
 .. list-table::
@@ -515,8 +516,8 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
      - over each tile, joining its M6 supply pins to M8, and across the
        strips, joining their M6 pairs to M8
    * - M8
-     - pairs of 1.6 um, pitch 11.137 um, and one pair above the north
-       channel
+     - pairs of 1.6 um, pitch 11.137 um, and one VSS strap of 0.8 um above
+       the north channel
      - over the whole L, a slot's height over eight
    * - M9
      - pairs of 1.6 um, pitch 11.232 um
@@ -544,6 +545,7 @@ for 45, and the V8 cuts to 0.114 um. An earlier grid stacked the strips' M6
 pairs straight up to M9. Those stacks left M7 pads 1.6 um wide, where the kit
 allows 0.64, and pdngen built none along the spine strip, whose cells then
 drew their supply over the rails from the west strip: sign-off read a drop of
-156% at the spine's east end. The mesh's last M8 straps lie over the north
-row of tiles, out of reach of the north strip's M7 pairs, so one more M8 pair
-runs above the north channel, clear of the mesh and of the die edge.
+156% at the spine's east end. The mesh's last VSS strap on M8 lies over the north
+row of tiles, out of reach of the north strip's M7 pairs, so one more VSS
+strap of 0.8 um runs above the north channel, clear of the mesh and of the
+die edge. The last VDD strap of the mesh already lies there.

@@ -1,0 +1,643 @@
+Mirepoix-ECF integration notes
+==============================
+
+``ecf_top`` is the hard macro that chip integration places. It holds twelve
+instances of ``ecf_tile``, whose views are handed over as well, for timing
+and checks that look inside the top. ``make handoff`` writes every view
+under ``build/handoff`` from the routed database of each level, together
+with ``MANIFEST.rst``, which lists each file with its size, md5, level,
+source database and the commit that made it, followed by these notes.
+
+Unless another run is named, the figures below come from the routed
+top of run ``ecf_top_route_31`` and the tile of run ``ecf_tile_route_3``,
+whose sign-off ``ecf_tile_signoff_2`` gives SIGNOFF PASS. The top is not
+signed off. What is still open is listed at the end.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - files
+     - contents
+   * - ``ecf_top.gds``, ``ecf_tile.gds``
+     - merged layout; the top's holds the tile's layout, so it stands alone
+   * - ``ecf_top.lef``, ``ecf_tile.lef``
+     - abstract: pins on their routing layers, supply pins on the straps of
+       the level's grid, and every layer that the level uses blocked over its
+       die (the top's blocks Pad as well)
+   * - ``*.v``
+     - netlist without taps and fillers, for timing and simulation
+   * - ``*.pg.v``
+     - netlist of every instance, with supply connections
+   * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
+     - timing view of the functional mode at SS, TT and FF
+   * - ``*_slow.spef``, ``*_typical.spef``, ``*_fast.spef``
+     - parasitics of the routed level
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - constraints of the functional and scan shift modes
+
+Outline
+-------
+
+The die of ``ecf_top`` is an L, with these corners in um: (187.704, 0),
+(187.704, 189.54), (0, 189.54), (0, 399.6), (371.52, 399.6), (371.52, 0).
+Its bounding box is 371.52 x 399.6 um, the notch 187.704 x 189.54 um and the
+L itself 112,882.0 um2. The notch at the south-west corner belongs to the
+slow-control controller. A LEF macro has only a rectangular SIZE (371.52 by
+399.6), and the kit's technology LEF defines no OVERLAP layer, so the
+corners are given in a comment under SIZE. The router's abstract blocked the
+notch on every layer, as if it were part of the macro. ``make handoff`` cuts
+every obstruction back to the die, after checking that no instance, pin,
+wire or strap of the top lies in the notch, and fails if a pin would reach
+into it. The notch is therefore free on every layer in the delivered LEF.
+
+The layout keeps out of the notch on every layer: in run
+``ecf_top_route_31`` the DEF has no instance, pin, wire or strap in it, and
+the GDS no shape. The top does use the die up to the notch's edges. The
+implant layers of the south strip's rows reach its east edge, and M7 wires
+come within 0.2 um of it, so the block in the notch must keep the kit's
+spacing to its own boundary.
+
+Layers over the macro
+---------------------
+
+The top routes its signals on M1 to M7 and its supply grid on M1 to M9.
+Nearly half of its signal wire length is on M7, the only layer that its
+wires take over the tiles, and its M8 and M9 mesh covers the whole L. No
+layer over the macro is free for the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - layers
+     - over the L
+     - in the notch
+   * - M1 to M7
+     - cells, rails and signal wiring of the top and its tiles, blocked
+     - free
+   * - M8
+     - horizontal supply mesh of the top, blocked
+     - free
+   * - M9
+     - vertical supply straps of the top, which are its supply pins, and
+       blocked between them
+     - free
+   * - Pad
+     - unused by the macro, but blocked with the rest
+     - free
+
+The chip meets the macro only at its signal pins on the outer edges and at
+its M9 straps.
+
+Pins
+----
+
+Pins lie on three outer edges of the L, and none on the east edge. No port
+may use the notch's two edges (x = 187.704 um and y = 189.54 um), where the
+slow-control controller abuts. The crystal streams, ``clk`` and ``rst_n``
+therefore take the part of the south edge east of the notch, and the cluster
+lanes, the AHB-Lite port, ``hclk`` and ``hresetn`` the part of the west edge
+above it. The pin stage of the flow fails on any pin off the outer edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 10 46
+
+   * - edge
+     - span (um)
+     - layer
+     - pins
+     - ports
+   * - south
+     - x 187.704 to 371.52
+     - M5
+     - 1,226
+     - ``xtal_data`` (1,200), ``xtal_valid`` (12), ``xtal_bx0`` (12),
+       ``clk``, ``rst_n``
+   * - west
+     - y 189.54 to 399.6
+     - M4
+     - 155
+     - ``clu_data`` (64), ``clu_valid`` (2), ``clu_bx0``, ``hclk``,
+       ``hresetn``, ``ahb_*`` (86)
+   * - north
+     - x 0 to 371.52
+     - M5
+     - 508
+     - ``scan_in`` (253), ``scan_out`` (253), ``scan_en``, ``test_mode``
+   * - east, notch
+     -
+     -
+     - 0
+     -
+
+The places below are those of run ``ecf_top_route_31``. A stream bit sits
+under the tile pin that it feeds, two M5 tracks (0.096 um) from the same bit
+of the other streams of its column, so the stream pins keep their places
+from run to run. The other pins are placed by the flow within their part of
+the edge and can move, so the chip takes them from the delivered LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 28 30
+
+   * - port
+     - edge
+     - pins
+     - place along the edge (um)
+     - pin size (um)
+   * - ``xtal_data``
+     - south
+     - 1,200
+     - x 195.516 to 366.636
+     - 0.024 x 0.144
+   * - ``xtal_valid``
+     - south
+     - 12
+     - x 194.700 to 285.036
+     - 0.024 x 0.144
+   * - ``xtal_bx0``
+     - south
+     - 12
+     - x 193.884 to 284.220
+     - 0.024 x 0.144
+   * - ``clk``
+     - south
+     - 1
+     - x 279.468
+     - 0.024 x 0.084
+   * - ``rst_n``
+     - south
+     - 1
+     - x 279.372
+     - 0.024 x 0.084
+   * - ``clu_data``
+     - west
+     - 64
+     - y 246.060 to 306.924
+     - 0.084 x 0.024
+   * - ``clu_valid``
+     - west
+     - 2
+     - y 305.292 to 305.388
+     - 0.084 x 0.024
+   * - ``clu_bx0``
+     - west
+     - 1
+     - y 281.868
+     - 0.084 x 0.024
+   * - ``ahb_*``
+     - west
+     - 86
+     - y 307.020 to 397.932
+     - 0.084 x 0.024
+   * - ``hclk``
+     - west
+     - 1
+     - y 347.628
+     - 0.084 x 0.024
+   * - ``hresetn``
+     - west
+     - 1
+     - y 351.180
+     - 0.084 x 0.024
+   * - ``scan_in``
+     - north
+     - 253
+     - x 0.780 to 370.668
+     - 0.024 x 0.084
+   * - ``scan_out``
+     - north
+     - 253
+     - x 81.516 to 367.596
+     - 0.024 x 0.084
+   * - ``test_mode``
+     - north
+     - 1
+     - x 187.788
+     - 0.024 x 0.084
+   * - ``scan_en``
+     - north
+     - 1
+     - x 191.724
+     - 0.024 x 0.084
+
+Supply
+------
+
+``VDD`` and ``VSS`` have 33 pins each, all on M9. They are the vertical
+straps of the top's mesh, 1.6 um wide and repeated every 11.232 um (an
+eighth of the slot pitch of 89.856 um), with each ``VDD`` strap 5.616 um
+east of a ``VSS`` strap. The 16 straps of each net east of the notch run the
+full height of the die. The 17 over the notch start 1 um above its north
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - net
+     - strap centres (um)
+     - extent in y (um)
+   * - ``VSS``
+     - x = 2.268 + 11.232 k, k = 0 to 32
+     - 190.540 to 399.609 for k = 0 to 16, -0.009 to 399.609 for k = 17
+       to 32
+   * - ``VDD``
+     - x = 7.884 + 11.232 k, k = 0 to 32
+     - the same
+
+Under them the top has its own M8 mesh of horizontal pairs, 1.6 um wide
+every 11.1375 um, the highest of which ends 0.19 um inside the north edge,
+so the chip's M8 stops short of the macro's edges. The chip's
+grid reaches the macro on M9, with straps of its own laid onto the macro's
+straps at the same x and width. Every strap can be met at the north edge,
+and the 16 of each net east of the notch at the south edge as well. The
+straps over the notch can be met only from the north, because M9 is
+blocked in the 1 um between their ends and the notch. Sign-off feeds each
+net at all 33 of its straps at once, so every strap must be connected.
+
+The M9 straps end 9 nm beyond the die edge, at the north edge for all 66 of
+them and at the south edge for the 32 east of the notch, and their pins in
+the LEF do too. This still holds in run ``ecf_top_route_31``, whose GDS
+spans y = -0.009 to 399.609 um. A chip strap that meets them at the edge
+covers the 9 nm, and any other chip shape near those ends must keep the M9
+spacing from them.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% of the supply on each rail.
+Because the drops of the two levels add, the limit is shared: 1% in the
+tile, measured with the tile's own supply pins (16 a net, on M6) held at the
+supply, and 2% in the top, measured with its M9 straps held at the supply
+and the tiles' power included. Sign-off takes the drop at 0.7 V with the
+power of the sustained workload in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 40
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - tile
+     - 1%
+     - 0.348% (2.44 mV)
+     - 0.321% (2.25 mV)
+     - ``ecf_tile_signoff_2`` on ``ecf_tile_route_3``
+   * - top
+     - 2%
+     - 1.551% (10.9 mV)
+     - 1.200% (8.4 mV)
+     - ``ecf_top_signoff_3`` on ``ecf_top_route_30``
+   * - top
+     - 2%
+     - 1.314% (9.20 mV), tiles' power left out
+     - 1.298% (9.09 mV), tiles' power left out
+     - sign-off of ``ecf_top_route_31``
+
+The sign-off of ``ecf_top_route_31`` counted no power for the tiles (20.8 mW
+in all, against 133.5 mW in ``ecf_top_signoff_3``), because the tile's GDS
+in the build is not the one that ``ecf_tile_signoff_2`` judged, so its drops
+are low. The last figures with the tiles' power are those of
+``ecf_top_signoff_3``, by which a cell in a tile sees at most
+0.348% + 1.551% = 1.9% on ``VDD``. Neither level's figure includes any drop
+in the chip's grid up to the M9 straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 19 19
+
+   * - clock
+     - pin
+     - place (um)
+     - period, ``func``
+     - period, ``shift``
+   * - ``clk``
+     - south edge, M5
+     - x 279.468, in the channel between slots 0 and 1
+     - 831.67 ps
+     - 10 ns
+   * - ``hclk``
+     - west edge, M4
+     - y 347.628
+     - 4.0 ns
+     - 10 ns
+
+Both clocks are used on the rising edge only and are asynchronous to each
+other. A root buffer beside the ``clk`` pin drives a placed trunk to the
+top's registers and a driver of its own at every tile's ``clk`` pin
+(Mirepoix-ECF top floorplan, Clock tree). ``hclk`` has a small tree of its
+own in the west strip.
+
+The insertion delays below are the arrival of the rising edge after the
+pin, midway between early and late arrival, on extracted parasitics with
+propagated clocks. A tile's registers are reached at its pin's arrival plus
+the insertion delay of the tile's timing view. The tree is the same in both
+modes, and so are the figures (``make clock-report`` on run
+``ecf_top_route_31``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - arrival (ps)
+     - SS
+     - FF
+   * - ``clk``, top's registers, mean
+     - 445.2
+     - 262.0
+   * - ``clk``, top's registers, range
+     - 435.3 to 474.6
+     - 238.8 to 307.0
+   * - ``clk``, crystal pin registers (south strip), mean
+     - 442.8
+     - 241.2
+   * - ``clk``, cluster output registers (west strip), mean
+     - 441.1
+     - 296.9
+   * - ``clk``, tiles' registers, range
+     - 430.5 to 485.9
+     - 249.0 to 320.6
+   * - ``hclk``, top's registers, mean and range
+     - 59.8 (58.9 to 60.4)
+     - 34.1 (33.0 to 34.6)
+
+For chip-level balancing, ``clk`` is a sink with an insertion delay of
+445.2 ps at SS and 262.0 ps at FF, the mean at the top's registers, and
+``hclk`` one of 59.8 ps and 34.1 ps. The port budgets count from the
+register nearest that mean. The tree is balanced at SS. At FF the south
+strip's branches, which take their delay from buffers, speed up by about
+half, while the other branches take theirs from trunk wires, which do not.
+The crystal pin registers then lead the west strip's by 56 ps, and the skew
+over the top's registers is 68.3 ps against a target of 60 ps (open). Hold
+is repaired at FF. Sign-off of run ``ecf_top_route_31`` finds every port
+register of ``clk`` within 29.4 ps of the mean at SS and 32.9 ps at FF
+(limit 41.6 ps), and those of ``hclk`` within 1 ps.
+
+Constraints
+-----------
+
+The SDC files stand alone: they read no other file. Every port budget counts
+from the clock pin of the register nearest the mean clock arrival of its
+clock, named by ``-reference_pin`` and resolved on the routed tree. Values
+are in ps and fF. Each file is read back on the plain netlist with the slow
+libraries in a fresh session, and any warning fails ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 18 18 18
+
+   * - clock
+     - period, ``func``
+     - period, ``shift``
+     - setup uncertainty
+     - hold uncertainty
+     - derate
+   * - ``clk``
+     - 831.67
+     - 10,000
+     - 25
+     - 8
+     - 0.95 early, 1.05 late
+   * - ``hclk``
+     - 4,000
+     - 10,000
+     - 120
+     - 8
+     - 0.95 early, 1.05 late
+
+The derates apply to cell and net delays. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The port budgets are
+these, with a minimum of 0 on every port that has one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``xtal_data``, ``xtal_valid``, ``xtal_bx0``
+     - ``clk``
+     - input 330
+     - input 330
+   * - ``clu_data``, ``clu_valid``, ``clu_bx0``
+     - ``clk``
+     - output 375
+     - output 375
+   * - AHB-Lite inputs, ``hresetn``
+     - ``hclk``
+     - input 2,000
+     - input 2,000
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``hclk``
+     - output 2,000
+     - output 2,000
+   * - ``rst_n``
+     - ``hclk`` in ``func``, ``clk`` in ``shift``
+     - input 330, and at most 831.67 to the first stage of the core reset
+       synchronizer, clock latency ignored, with no hold check
+     - input 330
+   * - ``scan_in[0]`` to ``scan_in[251]``
+     - ``clk``
+     - false path
+     - input 330
+   * - ``scan_out[0]`` to ``scan_out[251]``
+     - ``clk``
+     - false path
+     - output 375
+   * - ``scan_in[252]``, ``scan_out[252]``
+     - ``hclk``
+     - false path
+     - input and output 2,000
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     - held at 1
+
+The scan ports also carry the budgets of their clock in ``func``, so that no
+end is left unconstrained, but their false paths rule there. The other
+exceptions bound the three internal crossings between the clocks (``RUN``,
+the captured configuration and the status bits) and concern no port.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 18 28
+
+   * - reset
+     - timing at the pin
+     - minimum
+     - reaches
+   * - ``rst_n``
+     - asserted and released without regard to either clock, and taken
+       through a two-flop synchronizer on each clock
+     - 32 ``clk`` cycles (26.6 ns)
+     - every core register within 4 ``clk`` cycles
+   * - ``hresetn``
+     - released on an ``hclk`` edge, taken synchronously by the AHB-Lite
+       slave under the 2.0 ns budget
+     - 8 ``hclk`` cycles (32 ns)
+     - the AHB-Lite slave
+
+Both clocks must run during a reset, because the synchronizers sample the
+pin as data, so assertion also takes two edges of each clock. The
+specification sets no order between the two resets, and each may be asserted
+alone (Mirepoix-ECF interface, Resets, gives what each does then). In normal
+start-up both are released, the fabric writes CONFIG while ``RUN`` is 0 and
+then sets ``RUN``, and the core captures the configuration in the cycle after
+its synchronized copy of ``RUN`` rises. The crossing phase locks in the first cycle with a marker
+majority of the streams. Stream words on the pins while the core reset is
+asserted are not taken. In ``shift`` ``test_mode`` bypasses both reset
+synchronizers, and ``rst_n`` then resets the fabric side directly too.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 18 10 20
+
+   * - chains
+     - ports
+     - flops a chain
+     - clock
+     - run
+   * - chain ``k`` of tile ``i``
+     - ``scan_in[20i+k]``, ``scan_out[20i+k]``
+     - 389
+     - ``clk``
+     - ``ecf_tile_route_3``
+   * - the top's 12 core chains
+     - ``[240]`` to ``[251]``
+     - 295 at most, 3,536 in all
+     - ``clk``
+     - ``ecf_top_route_31``
+   * - the top's fabric chain
+     - ``[252]``
+     - 82
+     - ``hclk``
+     - ``ecf_top_route_31``
+
+There are 253 chains of at most 400 flops each. The scan flops have only an
+inverting output, so a chain returns its input inverted once for each of its
+flops. A tile's chain ports lie on the north edge above the tile itself. The
+top's chains are stitched anew in every run, so their lengths and flop order
+are taken from the delivered netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - port
+     - ``func``
+     - ``shift``
+     - function
+   * - ``scan_en``
+     - 0
+     - 1
+     - shift enable, static, buffered to every scan flop
+   * - ``test_mode``
+     - 0
+     - 1
+     - bypasses the reset synchronizers, static
+
+In ``shift`` both clocks run at 100 MHz (10 ns). The constraints define no
+capture mode. A shift through every chain was simulated on run
+``ecf_top_route_30`` (Mirepoix-ECF, Targets and results). No such run on
+``ecf_top_route_31`` is recorded.
+
+Timing views
+------------
+
+Each view was written in a session of its own with one corner loaded, from
+the functional constraints without driving cells, on the extracted
+parasitics with propagated clocks. The top's view reads the tile's view of
+the same corner for its tiles. ``make model-check`` compares every view with
+its database, as the run record Timing model check of the hand-off views
+describes. The figures in this section come from the views of
+``ecf_top_route_28`` and ``ecf_tile_route_3``. The views of
+``ecf_top_route_31`` have not been checked.
+
+The top's clock-to-output arcs are nominal, while its setup and hold checks
+hold the 5% OCV derates of the constraints. It must therefore be timed with
+those derates on its cell delays, as every other cell is: clock-to-output
+then matches the plain timing of the top's own netlist and parasitics within
+2 ps early and 16 ps late at SS. The clock tree tables
+(``min_clock_tree_path``, ``max_clock_tree_path``) of both levels are
+nominal and are not derated by the timer, so they give a narrower insertion
+range than the derated tree (at SS, 690 to 783 ps for ``clk`` of the top
+against 662 to 822 ps in run ``ecf_top_route_28``).
+
+The tile's view was written with the flow's sign-off aim, which adds a
+crosstalk model that plain timing leaves out. Against the plain timing of
+the tile's netlist and parasitics at SS, its hold checks are up to 56 ps
+larger, and its setup checks and clock-to-output arcs are pessimistic by up
+to 33 ps and 28 ps. At 40 inputs of the top (AHB-Lite and the crystal
+streams' ``valid`` and ``bx0``), the top's view asks up to 85 ps more setup
+than the plain timing of its netlist at SS, for a cause not yet found.
+
+In the functional mode the scan inputs of the top carry no arcs, because
+the constraints make them false paths. The scan outputs do have arcs: the
+view leaves out exceptions that name their end point, as the false paths to
+``scan_out`` do.
+
+Parasitics
+----------
+
+The kit's extraction rules hold one RC model, which sign-off reads at every
+corner, so the three SPEF files of a level are copies of one extraction.
+They name the nets as the netlists do.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - item
+     - figure and run
+     - listed in
+   * - top not signed off, setup at SS
+     - -44.4 ps at 216 endpoints in ``ecf_top_signoff_3`` on
+       ``ecf_top_route_30``. The sign-off of ``ecf_top_route_31`` reads
+       +48.8 ps (hold +20.0 ps) and fails only two checks. The tile's GDS in
+       the build has no sign-off of its own (levels), and the figures differ
+       from the recorded ones (record).
+     - Mirepoix-ECF, introduction and Targets and results
+   * - DRC on part of the die only
+     - 304 of 1,520 windows checked in ``ecf_top_signoff_3`` and in the
+       sign-off of ``ecf_top_route_31``, the rest not run
+     - Mirepoix-ECF, introduction
+   * - utilization of the top's strips
+     - 31.6% placed and 47.2% routed in ``ecf_top_route_30``, 41.0% routed
+       in ``ecf_top_route_31``, against 62%
+     - sign-off pending list, ``targets_top_utilization``, and Mirepoix-ECF,
+       Targets and results
+   * - flat timing at SS in ``func``
+     - -48.4 ps at 21 endpoints in ``flat_top_4`` on ``ecf_top_route_30``,
+       +35.1 ps in flat timing of ``ecf_top_route_31``
+     - sign-off pending list, ``flat_top_slow_func_wns``, and Mirepoix-ECF,
+       Targets and results
+   * - clock skew at FF over the top's registers
+     - 68.3 ps against 60 ps in ``ecf_top_route_31``
+     - sign-off pending list, ``figures_top_clock_skew_fast``
+   * - the top's view asks more setup than its netlist at 40 inputs
+     - up to 85.2 ps at SS in the views of ``ecf_top_route_28``, cause not
+       found
+     - Timing model check of the hand-off views, Causes
