@@ -187,14 +187,16 @@ if {$own_flops != $scan_flops} {
 # scan enable tree
 # Every SE pin of a scan flop and a clock gate, and a macro's scan_en, must
 # hang on the port through buffers and pairs of inverters alone. A register
-# in the tree would stop flops in shift whenever it holds a 0.
+# in the tree would stop flops in shift whenever it holds a 0. The walk stops
+# at 64 levels, which only a loop reaches: the top's repairs left branches
+# 35 levels deep.
 set tree_pins 0
 set tree_cells 0
 set queue [list [list scan_en 0 0]]
 while {[llength $queue]} {
     set queue [lassign $queue head]
     lassign $head net inversions depth
-    if {$depth > 32 || ![info exists loads($net)]} {
+    if {$depth > 64 || ![info exists loads($net)]} {
         continue
     }
     foreach load $loads($net) {
