@@ -64,3 +64,5 @@ flat_top_5,2026-12-24,top,flat timing,35.1,0.0,28.0,,,,"ecf_top_route_31 through
 ecf_top_strips_1,2026-12-24,top,6_final,-1154.7,,,9,0,,"utilization attempt 1: strips sized for the cells after repair of run 31, streams of slots 10 and 11 in a new upper strip; 59.6% routed; the last stage diverged (not adopted)"
 ecf_top_strips_2,2026-12-24,top,6_final,-1361.1,,,,0,,"attempt 1's last stage with the nets into the upper strip's buffers held in slew repair; 58.8% routed"
 ecf_top_strips_3,2026-12-24,top,6_final,-515.0,-1069.2,,67,0,,"attempt 1 with a fourth upper row; 56.4% routed; repair on global routes left 67 tracks of overflow and -159.3 ps"
+ecf_top_strips_5,2026-12-24,top,6_final,6.2,,49.5,67,0,,"utilization attempt 2: attempt 1's route stage with the last stage's slew repair holding nets that cross a tile row; 56.1% routed; 2 slew pins"
+ecf_top_strips_7,2026-12-24,top,6_final,5.8,0.0,47.2,199,0,,"attempt 2 from the floorplan; 57.2% routed; sign-off slack (+6.1 ps) and electrical pass, full sign-off not run; not adopted"
