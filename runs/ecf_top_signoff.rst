@@ -95,3 +95,31 @@ alone. The other 1,216 windows were not checked. The figures are recorded in
 ``runs/signoff.csv`` (run with ``--record``); the layout was built in a
 build folder of its own, from the committed flow at 8 threads, and the run
 read it with ``-D top=``.
+
+Fourth run, on ecf_top_route_31
+-------------------------------
+
+The placed clock trunk and the last stage's repair on sign-off's parasitics
+(``runs/top_clock_tree.rst``) were in. The layout is that of a clean
+rebuild of the committed flow, which equals run 31 in every DEF line, with
+the tile's views and report from the same rebuild. Every check passed::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+        drop/VDD 1.3141 % (at most 2), 9.2 mV at clkbuf_0_clock_tap_spine_2_net
+        drop/VSS 1.2983 % (at most 2), 9.09 mV at clkbuf_leaf_3_clock_tap_west_low_net
+  PASS  clocks       16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+  figures: ... cell_area_um2=3749.2 wire_length_um=7.3738e+05 power_mw=131.73
+           setup_slack_ns=0.048775 hold_slack_ns=0.020025
+  SIGNOFF PASS ecf_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+The run (``ecf_top_signoff_4``) wrote its figures to ``runs/signoff.csv``
+with ``--record``, so its own record check was not compared. The deck's other
+1,216 windows were not checked. Coverage reads 99.5% of lines and 99.2% of
+branches, and the mutants 90% caught at both bars, with survivors 12, 15,
+19, 100 and 107, which ``make mutant-proof`` and ``make tile-passes`` cover.
