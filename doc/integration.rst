@@ -294,22 +294,15 @@ power of the sustained workload in the functional mode.
      - ``ecf_tile_signoff_2`` on ``ecf_tile_route_3``
    * - top
      - 2%
-     - 1.551% (10.9 mV)
-     - 1.200% (8.4 mV)
-     - ``ecf_top_signoff_3`` on ``ecf_top_route_30``
-   * - top
-     - 2%
-     - 1.314% (9.20 mV), tiles' power left out
-     - 1.298% (9.09 mV), tiles' power left out
-     - sign-off of ``ecf_top_route_31``
+     - 1.314% (9.20 mV)
+     - 1.298% (9.09 mV)
+     - ``ecf_top_signoff_4`` on ``ecf_top_route_31``
 
-The sign-off of ``ecf_top_route_31`` counted no power for the tiles (20.8 mW
-in all, against 133.5 mW in ``ecf_top_signoff_3``), because the tile's GDS
-in the build is not the one that ``ecf_tile_signoff_2`` judged, so its drops
-are low. The last figures with the tiles' power are those of
-``ecf_top_signoff_3``, by which a cell in a tile sees at most
-0.348% + 1.551% = 1.9% on ``VDD``. Neither level's figure includes any drop
-in the chip's grid up to the M9 straps.
+A cell in a tile therefore sees at most 0.348% + 1.314% = 1.7% on ``VDD``.
+Neither level's figure includes any drop in the chip's grid up to the M9
+straps. The top's sign-off counted the tiles' power (131.7 mW in all), and
+read the same drop as a run that left it out, so the top's figure is the drop
+in its own grid.
 
 Clocks
 ------
@@ -558,8 +551,8 @@ are taken from the delivered netlist.
 
 In ``shift`` both clocks run at 100 MHz (10 ns). The constraints define no
 capture mode. A shift through every chain was simulated on run
-``ecf_top_route_30`` (Mirepoix-ECF, Targets and results). No such run on
-``ecf_top_route_31`` is recorded.
+``ecf_top_route_31`` (``make scan-sim``): the 253 chains of the top and the
+20 of the tile shift.
 
 Timing views
 ------------
@@ -570,8 +563,8 @@ parasitics with propagated clocks. The top's view reads the tile's view of
 the same corner for its tiles. ``make model-check`` compares every view with
 its database, as the run record Timing model check of the hand-off views
 describes. The figures in this section come from the views of
-``ecf_top_route_28`` and ``ecf_tile_route_3``. The views of
-``ecf_top_route_31`` have not been checked.
+``ecf_top_route_28`` and ``ecf_tile_route_3``; on the views of
+``ecf_top_route_31`` the check finds the same kinds of difference.
 
 The top's clock-to-output arcs are nominal, while its setup and hold checks
 hold the 5% OCV derates of the constraints. It must therefore be timed with
@@ -588,8 +581,9 @@ crosstalk model that plain timing leaves out. Against the plain timing of
 the tile's netlist and parasitics at SS, its hold checks are up to 56 ps
 larger, and its setup checks and clock-to-output arcs are pessimistic by up
 to 33 ps and 28 ps. At 40 inputs of the top (AHB-Lite and the crystal
-streams' ``valid`` and ``bx0``), the top's view asks up to 85 ps more setup
-than the plain timing of its netlist at SS, for a cause not yet found.
+streams' ``valid`` and ``bx0``), the top's view asks up to 79.8 ps more
+setup than the plain timing of its netlist at SS in run ``ecf_top_route_31``,
+for a cause not yet found.
 
 In the functional mode the scan inputs of the top carry no arcs, because
 the constraints make them false paths. The scan outputs do have arcs: the
@@ -599,9 +593,12 @@ view leaves out exceptions that name their end point, as the false paths to
 Parasitics
 ----------
 
-The kit's extraction rules hold one RC model, which sign-off reads at every
-corner, so the three SPEF files of a level are copies of one extraction.
-They name the nets as the netlists do.
+Each level is extracted as sign-off extracts it: by OpenROAD's extractor
+with the kit's rules and the kit's via resistance on every cut. The rules
+hold one RC model, which sign-off reads at every corner, so the three SPEF
+files of a level are copies of one extraction; below their header the top's
+equals the file that flat timing reads. They name the nets as the netlists
+do.
 
 Open items
 ----------
@@ -613,31 +610,20 @@ Open items
    * - item
      - figure and run
      - listed in
-   * - top not signed off, setup at SS
-     - -44.4 ps at 216 endpoints in ``ecf_top_signoff_3`` on
-       ``ecf_top_route_30``. The sign-off of ``ecf_top_route_31`` reads
-       +48.8 ps (hold +20.0 ps) and fails only two checks. The tile's GDS in
-       the build has no sign-off of its own (levels), and the figures differ
-       from the recorded ones (record).
-     - Mirepoix-ECF, introduction and Targets and results
    * - DRC on part of the die only
-     - 304 of 1,520 windows checked in ``ecf_top_signoff_3`` and in the
-       sign-off of ``ecf_top_route_31``, the rest not run
-     - Mirepoix-ECF, introduction
+     - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
+       81 in ``ecf_top_signoff_4`` and ``ecf_tile_signoff_2``, the rest not
+       run
+     - Mirepoix-ECF top sign-off runs
    * - utilization of the top's strips
-     - 31.6% placed and 47.2% routed in ``ecf_top_route_30``, 41.0% routed
-       in ``ecf_top_route_31``, against 62%
-     - sign-off pending list, ``targets_top_utilization``, and Mirepoix-ECF,
-       Targets and results
-   * - flat timing at SS in ``func``
-     - -48.4 ps at 21 endpoints in ``flat_top_4`` on ``ecf_top_route_30``,
-       +35.1 ps in flat timing of ``ecf_top_route_31``
-     - sign-off pending list, ``flat_top_slow_func_wns``, and Mirepoix-ECF,
-       Targets and results
+     - 30.8% placed and 41.0% routed in ``ecf_top_route_31``, against 62%;
+       two re-plans reached 56 to 60% and were not adopted
+     - sign-off pending list, ``targets_top_utilization``
    * - clock skew at FF over the top's registers
      - 68.3 ps against 60 ps in ``ecf_top_route_31``
      - sign-off pending list, ``figures_top_clock_skew_fast``
    * - the top's view asks more setup than its netlist at 40 inputs
-     - up to 85.2 ps at SS in the views of ``ecf_top_route_28``, cause not
+     - up to 79.8 ps at SS in the views of ``ecf_top_route_31``, cause not
        found
-     - Timing model check of the hand-off views, Causes
+     - sign-off pending list, ``model_check_top_setup``, and Timing model
+       check of the hand-off views, Causes

@@ -14,15 +14,17 @@ tile_view = $(TILE_BUILD)/$(TILE)_$(1).lib
 .PHONY: handoff model-check model-check-fault
 
 # netlists, parasitics and the top's abstract
-# Arguments: design, build folder, libraries, abstract options (top only).
+# Arguments: design, build folder, libraries, abstract options (top only),
+# LEF files.
 define handoff_views
-$(HANDOFF_DIR)/$(1)_views.md5: $(2)/6_final.odb flow/handoff_views.tcl flow/handoff_abstract.tcl flow/port_net_names.tcl FORCE
-	$$(call stamp,$(PNR_VERSION) $(3) $(4) $(HANDOFF_CORNERS))
+$(HANDOFF_DIR)/$(1)_views.md5: $(2)/6_final.odb flow/handoff_views.tcl flow/handoff_abstract.tcl flow/port_net_names.tcl \
+		flow/extract_corner.tcl FORCE
+	$$(call stamp,$(PNR_VERSION) $(3) $(4) $(5) $(HANDOFF_CORNERS))
 
 $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).spef) \
 		$(if $(4),$(HANDOFF_DIR)/$(1).lef) &: $(HANDOFF_DIR)/$(1)_views.md5
 	@echo "hand-off netlists and parasitics of $(1)"
-	@DESIGN=$(1) DATABASE=$(2)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) LIB_FILES="$(3)" \
+	@DESIGN=$(1) DATABASE=$(2)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) LIB_FILES="$(3)" LEF_FILES="$(5)" \
 	SPEF_CORNERS="$(HANDOFF_CORNERS)" $(if $(4),ABSTRACT="$(4)") \
 	$$(call logged,$$(PNR) flow/handoff_views.tcl,$(HANDOFF_DIR)/$(1)_views.log)
 	@grep "^handoff:" $(HANDOFF_DIR)/$(1)_views.log
@@ -48,8 +50,8 @@ $(HANDOFF_DIR)/$(1)_$(4).sdc: $(HANDOFF_DIR)/$(1)_$(4)_sdc.md5
 	@grep -h "^handoff:" $(HANDOFF_DIR)/$(1)_$(4)_sdc.log $(HANDOFF_DIR)/$(1)_$(4)_sdc_check.log
 endef
 
-$(eval $(call handoff_views,$(TILE),$(TILE_BUILD),$(SLOW_LIBS),))
-$(eval $(call handoff_views,$(TOP),$(TOP_BUILD),$(TOP_SLOW_LIBS),$(TOP_ABSTRACT)))
+$(eval $(call handoff_views,$(TILE),$(TILE_BUILD),$(SLOW_LIBS),,$(LEF_FILES)))
+$(eval $(call handoff_views,$(TOP),$(TOP_BUILD),$(TOP_SLOW_LIBS),$(TOP_ABSTRACT),$(TOP_LEFS)))
 $(eval $(call handoff_sdc,$(TILE),$(TILE_BUILD),$(SLOW_LIBS),func,$(TILE_SDC)))
 $(eval $(call handoff_sdc,$(TILE),$(TILE_BUILD),$(SLOW_LIBS),shift,constraints/$(TILE)_shift.sdc))
 $(eval $(call handoff_sdc,$(TOP),$(TOP_BUILD),$(TOP_SLOW_LIBS),func,$(TOP_SDC)))

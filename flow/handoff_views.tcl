@@ -17,14 +17,21 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $prefix.v
 write_verilog -include_pwr_gnd $prefix.pg.v
 
 # parasitics
-# The kit's rules hold one RC model, which sign-off reads at every corner,
-# so each corner gets a copy of one extraction.
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The level is extracted from a DEF of this session, whose net names are
+# the netlist's, by the open extractor with the kit's via resistance, as
+# sign-off extracts it; the router's own extractor leaves the vias out. The
+# kit's rules hold one RC model, which sign-off reads at every corner, so
+# each corner gets a copy of one extraction.
+write_def $prefix.def
 set corners $::env(SPEF_CORNERS)
-write_spef ${prefix}_[lindex $corners 0].spef
+set spef ${prefix}_[lindex $corners 0].spef
+exec env DEF_FILE=$prefix.def SPEF=$spef RC_CORNER=[lindex $corners 0] RC_MODEL=0 \
+    RC_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules LEF_FILES=$::env(LEF_FILES) \
+    openroad -threads $::env(THREADS) -no_splash -no_init -exit flow/extract_corner.tcl \
+    > ${prefix}_extract.log 2>@1
+file delete $prefix.def ${spef}.source
 foreach corner [lrange $corners 1 end] {
-    file copy -force ${prefix}_[lindex $corners 0].spef ${prefix}_$corner.spef
+    file copy -force $spef ${prefix}_$corner.spef
 }
 
 if {[info exists ::env(ABSTRACT)]} {
