@@ -581,7 +581,7 @@ crosstalk model that plain timing leaves out. Against the plain timing of
 the tile's netlist and parasitics at SS, its hold checks are up to 56 ps
 larger, and its setup checks and clock-to-output arcs are pessimistic by up
 to 33 ps and 28 ps. At 40 inputs of the top (AHB-Lite and the crystal
-streams' ``valid`` and ``bx0``), the top's view asks up to 79.8 ps more
+streams' ``valid`` and ``bx0``), the top's view asks up to 78.5 ps more
 setup than the plain timing of its netlist at SS in run ``ecf_top_route_31``,
 for a cause not yet found.
 
@@ -623,7 +623,7 @@ Open items
      - 68.3 ps against 60 ps in ``ecf_top_route_31``
      - sign-off pending list, ``figures_top_clock_skew_fast``
    * - the top's view asks more setup than its netlist at 40 inputs
-     - up to 79.8 ps at SS in the views of ``ecf_top_route_31``, cause not
+     - up to 78.5 ps at SS in the views of ``ecf_top_route_31``, cause not
        found
      - sign-off pending list, ``model_check_top_setup``, and Timing model
        check of the hand-off views, Causes

@@ -166,7 +166,8 @@ it stands, and ``make model-check`` gives 43, 40 and 38 unexplained figures
 at SS, TT and FF, all of them setup at the AHB-Lite inputs, ``hresetn`` and
 the crystal ``valid`` and ``bx0`` inputs, where the view asks up to 79.8 ps
 more at SS (``ahb_haddr[10]``, 295.6 ps against 375.4 ps) than the netlist
-timed plainly. The cause is not found; the view errs on the safe side. The
+timed plainly. With the hand-off parasitics extracted as sign-off extracts
+them, the counts stay the same and the worst is 78.5 ps. The cause is not found; the view errs on the safe side. The
 miss stands in the pending list as ``model_check_top_setup``. The check covers the
 functional mode only, one clock per input (the first that the view names),
 and the worst of the rising and falling edges. Pulse width and minimum
