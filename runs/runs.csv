@@ -66,3 +66,5 @@ ecf_top_strips_2,2026-12-24,top,6_final,-1361.1,,,,0,,"attempt 1's last stage wi
 ecf_top_strips_3,2026-12-24,top,6_final,-515.0,-1069.2,,67,0,,"attempt 1 with a fourth upper row; 56.4% routed; repair on global routes left 67 tracks of overflow and -159.3 ps"
 ecf_top_strips_5,2026-12-24,top,6_final,6.2,,49.5,67,0,,"utilization attempt 2: attempt 1's route stage with the last stage's slew repair holding nets that cross a tile row; 56.1% routed; 2 slew pins"
 ecf_top_strips_7,2026-12-24,top,6_final,5.8,0.0,47.2,199,0,,"attempt 2 from the floorplan; 57.2% routed; sign-off slack (+6.1 ps) and electrical pass, full sign-off not run; not adopted"
+ecf_top_signoff_4,2026-12-24,top,sign-off,48.8,0.0,20.0,,0,3749.2,"on ecf_top_route_31 rebuilt clean: SIGNOFF PASS, 29 checks passed; IR 1.31%; figures written with --record"
+release_1,2026-12-24,both,make signoff,48.8,0.0,20.0,,0,3749.2,"clean clone of d282b75, empty build: SIGNOFF PASS ecf_tile (28) and ecf_top (30), own checks pass, make exit 0; tile --release PASS"
