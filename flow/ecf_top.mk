@@ -41,6 +41,22 @@ TOP_CLOCK_SKEW := 60
 TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 20
 
+# growth of each band's cells after repair
+# Cell area after routing and the last repair (taps included) over the
+# synthesized cells and the repeater allowance that the floorplan counts for
+# the band, as measured in run ecf_top_route_31: south 1,518 over 898.9 um2,
+# spine 1,613 over 771.4, west 475 over 306.8 and north 208 over 206.6. The
+# floorplan sizes each strip for its grown cells at the target utilization.
+# The upper strip is newer than that run: after the route stage of run
+# ecf_top_strips_1 it held 207.5 um2 for an allowance of 43.2 um2.
+TOP_SOUTH_GROWTH := 1.69
+TOP_SPINE_GROWTH := 2.09
+TOP_WEST_GROWTH := 1.55
+TOP_UPPER_GROWTH := 4.80
+TOP_NORTH_GROWTH := 1.01
+TOP_BAND_GROWTH = south $(TOP_SOUTH_GROWTH) spine $(TOP_SPINE_GROWTH) west $(TOP_WEST_GROWTH) \
+	upper $(TOP_UPPER_GROWTH) north $(TOP_NORTH_GROWTH)
+
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-cts top-route top-gds top-image \
@@ -63,7 +79,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # Arguments: stage, checkpoint read, script, further inputs, settings.
 top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) PNR_HOOK=$(TOP_PNR_HOOK) \
 	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
-	UTILIZATION=$(TOP_UTILIZATION) CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
+	UTILIZATION=$(TOP_UTILIZATION) BAND_GROWTH="$(TOP_BAND_GROWTH)" CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
 	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) \
 	LIB_FAST_FILES="$(TOP_FAST_LIBS)" SDC_FUNC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT_SDC) \
 	CTS_BOUNDS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_CLOCK_SLEW))" \
@@ -79,7 +95,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
 endef
 
 $(eval $(call top_stage,2_1_floorplan,1_synth.v,ecf_top_floorplan.tcl,$(TOP_SDC) $(TILE_LEF) \
-	flow/scan_swap.tcl,$(TOP_UTILIZATION) $(TOP_REPEATER_PITCH) $(TOP_REPEATER)))
+	flow/scan_swap.tcl,$(TOP_UTILIZATION) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_BAND_GROWTH)))
 $(eval $(call top_stage,2_2_pins,2_1_floorplan.odb,ecf_top_pins.tcl,,))
 $(eval $(call top_stage,3_pdn,2_2_pins.odb,ecf_top_pdn.tcl,,))
 $(eval $(call top_stage,4_place,3_pdn.odb,ecf_top_place.tcl,$(TOP_SDC) \

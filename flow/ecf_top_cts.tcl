@@ -38,9 +38,11 @@ foreach iterm [$clock_net getITerms] {
     set x [microns $x]
     set y [microns $y]
     if {$y < [strip_edge south north]} {
-        set group south_[expr {$x < 279.5 ? "west" : "east"}]
+        set middle [expr {([strip_edge south west] + [strip_edge south east]) / 2}]
+        set group south_[expr {$x < $middle ? "west" : "east"}]
     } elseif {$x < [strip_edge west east] + 2.0 && $y >= [strip_edge spine north]} {
-        set group west_[expr {$y < 307.0 ? "low" : "high"}]
+        set middle [expr {([strip_edge west south] + [strip_edge west north]) / 2}]
+        set group west_[expr {$y < $middle ? "low" : "high"}]
     } else {
         set group spine_[expr {min(3, int($x / ([strip_edge spine east] / 4.0)))}]
     }
@@ -88,9 +90,10 @@ dict for {name junction} $junctions {
 }
 
 # taps and tile drivers
-# A tile in row 0 takes its driver from the south strip and climbs over
-# itself to its pin, rows 1 and 2 from the spine, row 3 from the north strip
-# right above its pin.
+# A tile takes its driver from the horizontal strip nearest to its pin among
+# those that reach over it: a tile of row 0 from the south strip, climbing
+# over itself to its pin, row 1 from the spine, row 2 from the upper strip
+# right above its pins, and row 3 from the north strip.
 dict for {group iterms} $groups {
     set xs [lmap iterm $iterms {microns [lindex [[$iterm getInst] getLocation] 0]}]
     set ys [lmap iterm $iterms {microns [lindex [[$iterm getInst] getLocation] 1]}]
@@ -115,15 +118,29 @@ foreach iterm $tiles {
     set box [$iterm getBBox]
     set x [microns [$box xCenter]]
     set y [microns [$box yCenter]]
-    if {$y < [strip_edge spine south] - 95.0} {
-        lassign [list root [expr {[strip_edge south north] - 0.6}]] parent y
-    } elseif {$y < [strip_edge spine north]} {
-        lassign [list spine [expr {[strip_edge spine south] + 0.3}]] parent y
-    } elseif {$y < [strip_edge north south] - 10.0} {
-        lassign [list [expr {$x < [strip_edge spine east] / 2 ? "spine_west" : "spine"}] \
-            [expr {[strip_edge spine north] - 0.6}]] parent y
-    } else {
-        lassign [list [expr {$x < [strip_edge north east] / 2 ? "north_west" : "north"}] $north_y] parent y
+    set nearest ""
+    foreach strip [dict keys $strips] {
+        if {$strip eq "west" || $x < [strip_edge $strip west] || $x > [strip_edge $strip east]} {
+            continue
+        }
+        set gap [expr {min(abs($y - [strip_edge $strip south]), abs($y - [strip_edge $strip north]))}]
+        if {$nearest eq "" || $gap < $best} {
+            lassign [list $strip $gap] nearest best
+        }
+    }
+    set west_half [expr {$x < [strip_edge spine east] / 2}]
+    switch $nearest {
+        south {
+            lassign [list root [expr {[strip_edge south north] - 0.6}]] parent y
+        }
+        north {
+            lassign [list [expr {$west_half ? "north_west" : "north"}] $north_y] parent y
+        }
+        default {
+            set edge [expr {$y < [strip_edge $nearest south] ? "south" : "north"}]
+            set y [expr {$edge eq "south" ? [strip_edge $nearest south] + 0.3 : [strip_edge $nearest north] - 0.6}]
+            set parent [expr {$west_half ? "spine_west" : "spine"}]
+        }
     }
     set driver [place_buffer clock_tile_$slot BUFx8_ASAP7_75t_L $x $y]
     [$driver findITerm A] connect [$block findNet clock_${parent}_net]

@@ -25,22 +25,138 @@ balance_clock_branches mean {}
 # again after each hold repair, whose delay cells drove long word wires at
 # 0.67 ns. Nets into the tiles are held: a buffer on such a net can only
 # stand in a strip away from its wire, and one north-west stream so buffered
-# ran round the west and north strips and lost 290 ps.
+# ran round the west and north strips and lost 290 ps. So are the nets into
+# the stream buffers of the upper strip. Their runs of 180 um along the
+# channel between the tiles took chains of up to 32 buffers, each round more,
+# and the streams of slots 10 and 11 missed setup by up to 1.15 ns.
+#
+# Nets that cross a row of tiles are held too. Their wire runs over the tile
+# and meets a strip only at its ends, so their buffers went wherever a strip
+# had room. One word of slot 5, from its buffer in the upper strip down to
+# its register in the spine, took 33 buffers, 27 of them in the upper strip
+# at x 134 to 181 um, and the last stage ended at -515 ps (run
+# ecf_top_strips_3). These nets are repaired on global routes by the route
+# stage, and the last stage repairs them only where they break the slew or
+# load limit itself, as a hold buffer of the route stage did that drove a
+# stream's climb of 190 um at 0.65 ns. A pin's gap counts the rows of tiles
+# whose middle lies below it. Pins west of the tile columns have none,
+# because the west strip runs beside every gap above the spine.
+set block [ord::get_db_block]
+set tile_west [[$block getDieArea] xMax]
+set tile_middles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set tile_west [expr {min($tile_west, [$box xMin])}]
+        lappend tile_middles [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+set tile_middles [lsort -integer -unique $tile_middles]
+
+proc gap_of {x y} {
+    if {$x < $::tile_west} {
+        return ""
+    }
+    set gap 0
+    foreach middle $::tile_middles {
+        if {$y > $middle} {
+            incr gap
+        }
+    }
+    return $gap
+}
+
+proc crosses_tiles {net} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set gap [gap_of [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+            set gap [gap_of {*}[$inst getLocation]]
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver $gap
+        } else {
+            lappend loads $gap
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set gap [gap_of [$box xMin] [$box yMin]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set driver $gap
+        } else {
+            lappend loads $gap
+        }
+    }
+    if {$driver eq ""} {
+        return 0
+    }
+    foreach gap $loads {
+        if {$gap ne "" && $gap != $driver} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc nets_over_limits {} {
+    set block [ord::get_db_block]
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        set net NULL
+        if {[regexp {^(.+)/([^/]+)$} $pin -> name term]} {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+                set net [[$inst findITerm $term] getNet]
+            }
+        } elseif {[$block findBTerm $pin] ne "NULL"} {
+            set net [[$block findBTerm $pin] getNet]
+        }
+        if {$net eq "NULL"} {
+            error "slew repair: no net at $pin"
+        }
+        dict set nets [$net getName] 1
+    }
+    return $nets
+}
+
 proc repair_slews {} {
+    unset_case_analysis [get_ports scan_en]
+    set over [nets_over_limits]
     set held {}
+    set crossing 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
             continue
         }
+        set hold 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-                $net setDoNotTouch 1
-                lappend held $net
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || [string match upper_relay_* [$inst getName]])} {
+                set hold 1
                 break
             }
         }
+        if {!$hold && ![dict exists $over [$net getName]] && [crosses_tiles $net]} {
+            set hold 1
+            incr crossing
+        }
+        if {$hold} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
     }
-    unset_case_analysis [get_ports scan_en]
+    puts "slew repair: [dict size $over] nets over their limits, [llength $held] held, $crossing of them across tile rows"
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
     foreach net $held {

@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 set utilization $::env(UTILIZATION)
+set growth $::env(BAND_GROWTH)
 
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
@@ -295,7 +296,6 @@ proc slots_in {tiles low high} {
     return $count
 }
 set east_tiles [slots_in $tiles 0 7]
-set north_west [slots_in $tiles 8 11]
 set north_west_low [slots_in $tiles 8 9]
 set north_west_high [slots_in $tiles 10 11]
 set stream_bundle [expr {$stream_pins + $config_pins}]
@@ -319,12 +319,12 @@ set slot_pitch_x [expr {$tile_width + $column_channel}]
 # The words of the north-west tiles of row 3 leave along the north channel
 # to the west band, beside the pins' jogs. Those of row 2 climb down to the
 # spine, where they join the bundle west of the notch's corner, so the
-# spine's widest crossing, at that corner, does not grow. The channel between
-# rows 2 and 3 keeps the width that those words once took along it: at the
-# minimum width, the streams of slots 10 and 11 overflowed it where they turn
-# into their pins.
+# spine's widest crossing, at that corner, does not grow. The streams of
+# slots 10 and 11 climb from their stage over the east tiles of row 2 and
+# run west along the channel between rows 2 and 3, straight under their own
+# pins, so that channel takes their bundle beside the jogs into the pins.
 set rows_channel_east $minimum_channel
-set upper_demand [expr {$north_west_low * $word_pins}]
+set upper_demand [expr {$north_west_high * $stream_pins}]
 set upper_channel [channel_width "row 2 to 3" $upper_demand [expr {-$minimum_channel * $channel_density}] \
     $channel_density]
 set north_demand [expr {$north_west_high * $word_pins}]
@@ -357,13 +357,15 @@ odb::dbIntProperty_create $block stream_rows $stream_rows
 # only in the strips. A bundle takes one repeater a wire where it leaves its
 # strip and one more every repeater pitch along its route, counted in the band
 # that it runs along, and for a climb over the tiles in the band that drives
-# it. A stream climbs from its pin register to its pipeline stage, and the
-# north-west streams then run two slot pitches west along the spine, those of
-# row 3 also over a tile of row 2. A word runs from its tile's north edge to
-# the spine or the west strip, and then to the merge at the west edge.
+# it. A stream climbs from its pin register to its pipeline stage. The
+# streams of slots 8 and 9 then run two slot pitches west along the spine,
+# and those of slots 10 and 11 two slot pitches west along the upper strip,
+# while their configuration still runs along the spine. A word runs from its
+# tile's north edge to the spine or the west strip, and then to the merge at
+# the west edge.
 set repeater_pitch $::env(REPEATER_PITCH)
 set slot_pitch_y [expr {$tile_height + $minimum_channel}]
-set allowance [dict create south 0.0 spine 0.0 west 0.0]
+set allowance [dict create south 0.0 spine 0.0 west 0.0 upper 0.0]
 proc add_bundle {band wires length} {
     upvar allowance allowance repeater_pitch pitch repeater_area area
     dict set allowance $band [expr {[dict get $allowance $band] + $wires * (1 + $length / $pitch) * $area}]
@@ -374,8 +376,11 @@ foreach name $tiles {
     set column [expr {($quadrant == 2 ? 0 : 2) + $slot % 2}]
     set row [expr {($quadrant == 0 ? 0 : 2) + ($slot % 4) / 2}]
     add_bundle south $stream_pins [expr {min($row, 2) * $slot_pitch_y}]
-    if {$slot >= 8} {
-        add_bundle spine $stream_bundle [expr {($row - 2) * $slot_pitch_y + 2 * $slot_pitch_x}]
+    if {$slot >= 8 && $row == 2} {
+        add_bundle spine $stream_bundle [expr {2 * $slot_pitch_x}]
+    } elseif {$slot >= 8} {
+        add_bundle spine $config_pins [expr {$slot_pitch_y + 2 * $slot_pitch_x}]
+        add_bundle upper $stream_pins [expr {2 * $slot_pitch_x}]
     }
     set across [expr {($column + 0.5) * $slot_pitch_x}]
     if {$quadrant < 2 || $row == 2} {
@@ -384,10 +389,32 @@ foreach name $tiles {
         add_bundle west $word_pins [expr {($row - 1) * $slot_pitch_y + $across}]
     }
 }
-set placed_area [dict create]
+set placed_area [dict create upper [dict get $allowance upper]]
 foreach band {south spine west} {
     dict set placed_area $band [expr {[dict get $band_area $band] + [dict get $allowance $band]}]
 }
+
+# growth after repair
+# Clock tree, hold cells and repair buffers grow each band's cells well past
+# the synthesized cells and the repeater allowance, by a factor that differs
+# from band to band. Each strip is sized for its cells after that growth.
+proc grown_area {band planned} {
+    upvar #0 growth growth utilization utilization
+    expr {[dict get $growth $band] * $planned / $utilization}
+}
+
+# upper strip
+# The streams of slots 10 and 11 run 270 um from their stage to their pins,
+# which breaks the slew limit unbuffered. Their buffers stand in a strip
+# above row 2, under the channel that the bundle runs along, across all four
+# columns. Over the east columns alone, the buffers that repair added along
+# the run went down to the spine, and the wires went there and back. Repair
+# also buffers the words of the east tiles and the streams of slots 6 and 7
+# there, so the strip grows well past its allowance. Like the north strip, it
+# keeps at least three rows for its M6 supply pair.
+set upper_rows [expr {max(3, int(ceil([grown_area upper [dict get $placed_area upper]] \
+    / (4 * $slot_pitch_x) / $row_height - 1e-9)))}]
+set upper_strip [expr {$upper_rows * $row_height}]
 
 # west band
 # The strip runs along the west edge from the spine's strip to the north
@@ -398,8 +425,8 @@ foreach band {south spine west} {
 # the strip, or it cannot be legalized.
 set tap_width [microns [[$db findMaster TAPCELL_ASAP7_75t_L] getWidth]]
 set strap_width 0.27
-set west_height [expr {$halo + 2 * $tile_height + $upper_channel + $north_channel}]
-set west_area [expr {[dict get $placed_area west] / $utilization}]
+set west_height [expr {2 * $halo + 2 * $tile_height + $upper_strip + $upper_channel + $north_channel}]
+set west_area [grown_area west [dict get $placed_area west]]
 set west_minimum [expr {2 * $register_width + 2 * $tap_width + $strap_width}]
 set west_strip [snap_up [expr {max($west_area / $west_height, $west_minimum)}] $site_width]
 set west_demand [expr {$tile_count * $word_pins}]
@@ -419,15 +446,18 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set die_width [expr {[lindex $column_x 3] + $slot_pitch_x}]
 set notch_width [expr {[lindex $column_x 2] - $notch_channel}]
+set upper_x [lindex $column_x 0]
+set upper_length [expr {$die_width - $upper_x}]
 
 # strips with stacked streams
 # Under each tile whose pins it serves, a strip holds the stream registers in
 # rows of their own, and its other cells and repeaters take further rows at
-# the target utilization.
+# the target utilization. It is never less than its cells after growth need.
 proc stacked_strip {band streams length} {
     upvar placed_area placed stream_area stream utilization utilization stream_rows rows row_height row
     set rest [expr {[dict get $placed $band] - [dict get $stream $band]}]
-    snap_up [expr {$streams * $rows * $row + $rest / $utilization / $length}] $row
+    set grown [expr {[grown_area $band [dict get $placed $band]] / $length}]
+    snap_up [expr {max($streams * $rows * $row + $rest / $utilization / $length, $grown)}] $row
 }
 
 # south band
@@ -435,14 +465,15 @@ proc stacked_strip {band streams length} {
 # the pipeline stages of its own two slots.
 set south_length [expr {$die_width - $notch_width}]
 set south_stacked [expr {([slots_in $tiles 0 $tile_count] + 1) / 2 + 2}]
-set south_strip [stacked_strip south $south_stacked $south_length]
+set south_strip [expr {$row_height + [stacked_strip south $south_stacked $south_length]}]
 set south_channel $minimum_channel
 
 # spine
 # Under each east column lie the pipeline stages of the upper streams whose
 # pin registers lie under it, four to a column with twelve tiles. From there
-# every north-west stream runs west along the spine to its tile, as does every
-# east tile's word to the merge, with the configuration and the start. The
+# the streams of slots 8 and 9 run west along the spine to their tiles, as
+# does every east tile's word to the merge, with the configuration and the
+# start. The
 # channel takes these up to its limit, and the strip the rest on its own M4
 # and M6 tracks. The bundles get only half of the strip's tracks, because
 # the spine's own cells and their repeaters wire on the same layers. Sized
@@ -451,7 +482,7 @@ set south_channel $minimum_channel
 set strip_share 0.5
 set spine_stacked [expr {([slots_in $tiles 4 11] + 1) / 2}]
 set spine_strip [stacked_strip spine $spine_stacked $die_width]
-set spine_demand [expr {$north_west * $stream_pins + $east_tiles * $word_pins + $config_pins}]
+set spine_demand [expr {$north_west_low * $stream_pins + $east_tiles * $word_pins + $config_pins}]
 set spine_channel [expr {$channel_limit - fmod($channel_limit, $row_height)}]
 set spine_channel [expr {min($spine_channel, [snap_up [expr {$spine_demand / $channel_density}] $row_height])}]
 set spine_routes [expr {($spine_demand - $spine_channel * $channel_density) / ($strip_share * $strip_density)}]
@@ -468,7 +499,9 @@ set spine_strip_y [expr {$notch_height + $spine_channel}]
 set spine_top [expr {$spine_strip_y + $spine_strip}]
 set y [expr {$spine_top + $halo}]
 lappend row_y $y
-set y [snap_up [expr {$y + $tile_height + $upper_channel}] $row_height]
+set upper_strip_y [snap_up [expr {$y + $tile_height + $halo}] $row_height]
+set upper_top [expr {$upper_strip_y + $upper_strip}]
+set y [snap_up [expr {$upper_top + $upper_channel}] $row_height]
 lappend row_y $y
 set north_y [snap_up [expr {$y + $tile_height + $north_channel}] $row_height]
 
@@ -487,7 +520,7 @@ foreach bterm [$block getBTerms] {
         incr chain_ports
     }
 }
-set north_area [expr {4 * $chain_ports * $repeater_area / $utilization}]
+set north_area [grown_area north [expr {4 * $chain_ports * $repeater_area}]]
 set north_rows [expr {max(3, int(ceil($north_area / $die_width / $row_height)))}]
 set north_strip [expr {$north_rows * $row_height}]
 set die_height [expr {$north_y + $north_strip + $halo}]
@@ -527,12 +560,14 @@ proc strip_rows {name x_low y_low x_high y_high} {
 strip_rows south $notch_width $row_height $die_width $south_strip
 strip_rows spine 0 $spine_strip_y $die_width $spine_top
 strip_rows west 0 $spine_top $west_strip $west_strip_top
+strip_rows upper $upper_x $upper_strip_y $die_width $upper_top
 strip_rows north 0 $north_y $die_width [expr {$north_y + $north_strip}]
 
 # band regions
 # Each band's cells are held to its strip for global placement, so that the
 # placer follows the data flow instead of pulling registers into whichever
-# strip is nearest. Tie cells go with the south band.
+# strip is nearest. Tie cells go with the south band. The upper strip holds
+# only the stream buffers that placement sets there, so it has no region.
 foreach {band x_low y_low x_high y_high} [list south $notch_width 0 $die_width $south_strip \
         spine 0 $spine_strip_y $die_width $spine_top west 0 $spine_top $west_strip $west_strip_top \
         north 0 $north_y $die_width [expr {$north_y + $north_strip}]] {
@@ -577,13 +612,16 @@ keep_out $notch_width $south_strip $die_width [lindex $row_y 0]
 keep_out $notch_width [expr {[lindex $row_y 0] + $tile_height}] $die_width [lindex $row_y 1]
 keep_out 0 $notch_height $die_width $spine_strip_y
 keep_out $west_strip $spine_top $die_width [lindex $row_y 2]
-keep_out $west_strip [expr {[lindex $row_y 2] + $tile_height}] $die_width [lindex $row_y 3]
+keep_out $west_strip [expr {[lindex $row_y 2] + $tile_height}] $upper_x [lindex $row_y 3]
+keep_out $upper_x [expr {[lindex $row_y 2] + $tile_height}] $die_width $upper_strip_y
+keep_out $upper_x $upper_top $die_width [lindex $row_y 3]
 keep_out $west_strip [expr {[lindex $row_y 3] + $tile_height}] $die_width $north_y
 keep_out $west_strip $spine_top [lindex $column_x 0] $north_y
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {[lindex $column_x $column] + $tile_width}]
     set next [expr {$column < 3 ? [lindex $column_x [expr {$column + 1}]] : $die_width}]
-    keep_out $x $spine_top $next $north_y
+    keep_out $x $spine_top $next $upper_strip_y
+    keep_out $x $upper_top $next $north_y
     if {$column >= 2} {
         keep_out $x $south_strip $next $notch_height
     }
@@ -599,7 +637,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # report
 set strip_area [expr {($south_strip - $row_height) * $south_length + $spine_strip * $die_width \
-    + $west_strip * ($west_strip_top - $spine_top) + $north_strip * $die_width}]
+    + $west_strip * ($west_strip_top - $spine_top) + $upper_strip * $upper_length + $north_strip * $die_width}]
 set report [open $::env(RESULTS)/2_1_floorplan.rpt w]
 puts $report [format "tile %.3f x %.3f um, %d tiles" $tile_width $tile_height $tile_count]
 puts $report [format "tile pins stream %d config %d word %d" $stream_pins $config_pins $word_pins]
@@ -615,10 +653,17 @@ foreach {band strip channel demand} [list south $south_strip $south_channel 0 \
     puts $report [format "%s band cells %.1f um2 repeaters %.1f um2 strip %.3f um channel %.3f um wires %d" \
         $band [dict get $band_area $band] [dict get $allowance $band] $strip $channel $demand]
 }
+puts $report [format "upper band repeaters %.1f um2 strip %.3f um over %.1f um" \
+    [dict get $allowance upper] $upper_strip $upper_length]
 puts $report [format "channel rows 0 to 1 %.3f um, rows 2 to 3 %.3f um wires %d, north %.3f um wires %d" \
     [expr {[lindex $row_y 1] - [lindex $row_y 0] - $tile_height}] \
-    [expr {[lindex $row_y 3] - [lindex $row_y 2] - $tile_height}] $upper_demand \
+    [expr {[lindex $row_y 3] - $upper_top}] $upper_demand \
     [expr {$north_y - [lindex $row_y 3] - $tile_height}] $north_demand]
+puts $report [format "growth south %.2f spine %.2f west %.2f upper %.2f north %.2f, cells after growth %.1f um2" \
+    {*}[lmap band {south spine west upper north} {dict get $growth $band}] \
+    [expr {$utilization * ([grown_area south [dict get $placed_area south]] \
+    + [grown_area spine [dict get $placed_area spine]] + [grown_area west [dict get $placed_area west]] \
+    + [grown_area upper [dict get $placed_area upper]] + $north_area)}]]
 puts $report [format "north strip %.3f um, %d rows for %d chain ports" $north_strip $north_rows $chain_ports]
 puts $report [format "column channel %.3f um, notch channel %.3f um, minimum channel %.3f um, halo %.3f um" \
     $column_channel $notch_channel $minimum_channel $halo]

@@ -15,7 +15,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# slot pitch and strips, from the placed tiles and the band regions
+# slot pitch and strips, from the placed tiles and the strip rows
 set tile_origin {}
 foreach slot {0 1 2} {
     set inst [$block findInst "tile\\\[$slot\\\].u_tile"]
@@ -25,10 +25,9 @@ set slot_pitch_x [expr {[lindex $tile_origin 1 0] - [lindex $tile_origin 0 0]}]
 set slot_pitch_y [expr {[lindex $tile_origin 2 1] - [lindex $tile_origin 0 1]}]
 set tile_master [[$block findInst "tile\\\[0\\\].u_tile"] getMaster]
 
-foreach region [$block getRegions] {
-    regexp {^([a-z]+)_band$} [$region getName] -> band
-    set box [lindex [$region getBoundaries] 0]
-    set strip($band) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+source flow/strips.tcl
+dict for {band box} [strip_boxes] {
+    set strip($band) [lmap value $box {microns $value}]
 }
 
 # mesh
@@ -56,7 +55,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # the middle it cut every row into two pieces too short for a register, and
 # legalizing then moved the west band's registers into the spine.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-foreach band {south spine north} {
+foreach band [array names strip] {
+    if {$band eq "west"} {
+        continue
+    }
     set middle [expr {([lindex $strip($band) 1] + [lindex $strip($band) 3]) / 2}]
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $slot_pitch_y \
         -offset [expr {$middle - (2 * 0.288 + 0.096) / 2}] -number_of_straps 1

@@ -109,9 +109,10 @@ set_io_pin_constraint -pin_names {clk rst_n} -region [format "bottom:%.3f-%.3f" 
 # Both sit beside the west strip that holds the merge and the AHB slave, the
 # lanes in its lower half, nearest the words that arrive from the spine, and
 # the fabric port in its upper half.
-set west_box [lindex [[$block findRegion west_band] getBoundaries] 0]
-set west_low [microns [$west_box yMin]]
-set west_high [microns [$west_box yMax]]
+source flow/strips.tcl
+lassign [dict get [strip_boxes] west] - west_low - west_high
+set west_low [microns $west_low]
+set west_high [microns $west_high]
 set middle [expr {($west_low + $west_high) / 2}]
 set_io_pin_constraint -pin_names [ports clu_*] -region [format "left:%.3f-%.3f" $west_low $middle]
 set_io_pin_constraint -pin_names [concat hclk hresetn [ports ahb_*]] \

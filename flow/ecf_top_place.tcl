@@ -72,12 +72,15 @@ proc register_behind {net forward} {
 }
 
 set held {}
-proc hold_under {pins rows first} {
+proc hold_under {pins rows first {depth 0}} {
     upvar held held stream_rows stream_rows
+    if {$depth == 0} {
+        set depth $stream_rows
+    }
     set order 0
     foreach pin [lsort -integer -index 0 $pins] {
         lassign $pin x inst
-        set row [lindex $rows [expr {$first + $order % $stream_rows}]]
+        set row [lindex $rows [expr {$first + $order % $depth}]]
         set site [[$row getSite] getWidth]
         set origin [[$row getBBox] xMin]
         set left [expr {$origin + $site * round(($x - [[$inst getMaster] getWidth] / 2 - $origin) / double($site))}]
@@ -138,6 +141,56 @@ foreach slot [lsort -integer [dict keys $stream_pins]] {
     dict incr stacked $band$column
     hold_under $pins [set ${band}_rows] [expr {$stream_rows * ([dict get $stacked $band$column] - 1)}]
 }
+
+# stream buffers
+# The streams of slots 10 and 11 climb from their stage over the east tile of
+# row 2 and run west along the channel under their own pins. Each wire gets a
+# buffer at that corner, in the upper strip straight above its stage, and
+# one in the strip under its pin, which the pin's edge rate needs. Without
+# the corner buffer the router took the spine as often as the channel,
+# because both routes are equally long. The corner buffer drives 180 um, and
+# as a BUFx4 repair set a buffer beside nearly every one of them, which
+# crowded the strip where both bundles pass the west end of column 2.
+set upper_rows [strip_rows upper -increasing]
+set relays {}
+proc relay {net iterm master} {
+    upvar block block relays relays
+    set index [llength $relays]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "upper_relay_$index"]
+    set far [odb::dbNet_create $block "upper_relay_${index}_net"]
+    $iterm disconnect
+    $iterm connect $far
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far
+    lappend relays $buffer
+    return $buffer
+}
+foreach slot [lsort -integer [dict keys $stream_pins]] {
+    set tile [$block findInst "tile\\\[$slot\\\].u_tile"]
+    if {$slot < 8 || [lindex [$tile getLocation] 1] < [[[lindex $upper_rows 0] getBBox] yMax]} {
+        continue
+    }
+    set under [$block findInst "tile\\\[[expr {4 + $slot % 2}]\\\].u_tile"]
+    set shift [expr {[lindex [$under getLocation] 0] - [lindex [$tile getLocation] 0]}]
+    set corners {}
+    set unders {}
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {![string match in_* [[$iterm getMTerm] getName]] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set x [box_middle [$iterm getBBox]]
+        set under [relay $net $iterm $::env(REPEATER)]
+        lappend unders [list $x $under]
+        lappend corners [list [expr {$x + $shift}] [relay $net [$under findITerm A] BUFx6f_ASAP7_75t_R]]
+    }
+    hold_under $corners $upper_rows 0 [llength $upper_rows]
+    hold_under $unders $upper_rows 0 [llength $upper_rows]
+}
+foreach buffer $relays {
+    $buffer setDoNotTouch 1
+}
+puts "stream buffers: [llength $relays] in the upper strip"
 
 # crossing registers
 # The marker count runs from the valid and marker pins of all twelve streams
@@ -286,10 +339,11 @@ puts "chain ports: $port_buffers buffers in the north strip"
 # strip, and the wire went there and back. So each of these nets keeps its
 # one driver, and one whose route crosses the spine's strip, from a tile of
 # row 0 or 1, gets a buffer there. Hold repair in shift reaches them alone.
+# The buffer stands in the spine's lowest row, below the stacked streams,
+# which fill the middle of the strip under the east columns.
 set spine_low [lindex [lsort -integer [lmap row $spine_rows {[$row getBBox] yMin}]] 0]
 set spine_high [lindex [lsort -integer -decreasing [lmap row $spine_rows {[$row getBBox] yMax}]] 0]
-set row_height [[[lindex $spine_rows 0] getSite] getHeight]
-set spine_y [expr {($spine_low + $spine_high) / 2 / $row_height * $row_height}]
+set spine_y $spine_low
 set pass_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set kept 0
 set passed 0
@@ -336,13 +390,21 @@ puts "tile chain nets: $kept kept, $passed with a buffer in the spine"
 
 # Repair resized and moved the chain buffers like its own, and one spine
 # buffer ended in the south strip, 390 um from the port buffer that it
-# drove, so they are kept as they are.
+# drove, so they are kept as they are. Legalizing after the port buffers
+# still moved two spine buffers of tile 1 into the south strip, and their
+# climbs of 383 um reached the north strip at 0.55 ns, so once legalized
+# they are also fixed in place.
+set chain_buffers {}
 foreach inst [$block getInsts] {
     if {[regexp {^(chain_port|spine_pass)_[0-9]+$} [$inst getName]]} {
         $inst setDoNotTouch 1
+        lappend chain_buffers $inst
     }
 }
 detailed_placement
+foreach inst $chain_buffers {
+    $inst setPlacementStatus FIRM
+}
 
 # core reset by band
 # Left to repair, the synchronized core reset reached registers beside its
