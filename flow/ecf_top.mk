@@ -44,16 +44,19 @@ TOP_HOLD_MARGIN := 20
 # growth of each band's cells after repair
 # Cell area after routing and the last repair (taps included) over the
 # synthesized cells and the repeater allowance that the floorplan counts for
-# the band, as measured in run ecf_top_route_31: south 1,518 over 898.9 um2,
-# spine 1,613 over 771.4, west 475 over 306.8 and north 208 over 206.6. The
-# floorplan sizes each strip for its grown cells at the target utilization.
-# The upper strip is newer than that run: after the route stage of run
-# ecf_top_strips_1 it held 207.5 um2 for an allowance of 43.2 um2.
+# the band, as measured in run ecf_top_strips_7: spine 1,271.0 over 717.1
+# um2, west 408.4 over 306.8 and north 145.8 over 206.6. The south band grew
+# by 1.87 there (1,677 over 898.9 um2) and held its cells at 67.6% while
+# routing clean and meeting timing, so it keeps the factor of run
+# ecf_top_route_31 and stays at its size. The upper strip held 243.4 um2 for
+# an allowance of 43.2 um2 (5.63), and its factor of 4.80 already fills its
+# four rows to 62%. The floorplan sizes each strip for its grown cells at
+# the target utilization.
 TOP_SOUTH_GROWTH := 1.69
-TOP_SPINE_GROWTH := 2.09
-TOP_WEST_GROWTH := 1.55
+TOP_SPINE_GROWTH := 1.77
+TOP_WEST_GROWTH := 1.33
 TOP_UPPER_GROWTH := 4.80
-TOP_NORTH_GROWTH := 1.01
+TOP_NORTH_GROWTH := 0.71
 TOP_BAND_GROWTH = south $(TOP_SOUTH_GROWTH) spine $(TOP_SPINE_GROWTH) west $(TOP_WEST_GROWTH) \
 	upper $(TOP_UPPER_GROWTH) north $(TOP_NORTH_GROWTH)
 

@@ -128,8 +128,11 @@ set x_grid [microns $x_grid_dbu]
 # the fabric side and the upper streams at about equal distances. The pipeline
 # stage of a stream lies in the south band for the south-east tiles and in the
 # spine for the upper ones. A tile's first word register lies in the spine for
-# the east tiles and for the north-west tiles of row 2, whose words climb
-# down over their own tile to it, and in the west band for those of row 3.
+# the tiles of rows 0 to 2, whose words climb down over their own tile to it,
+# and in the west band for those of row 3, whose words run west along the
+# north channel. Climbing down to the spine, the words of the east tiles of
+# row 3 crossed the notch's corner with the spine's other bundles, where
+# global routing overflowed in run ecf_top_strips_7.
 # Run west to the west band along the channel between rows 2 and 3, where no
 # repeater can stand, the words of slot 9 took up to 20 buffers legalized in
 # other strips and missed setup by 20 to 130 ps. Every second word register
@@ -144,7 +147,7 @@ proc register_band {name} {
         return [expr {$slot / 4 == 0 ? "south" : "spine"}]
     }
     if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe0\.} $name -> slot]} {
-        return [expr {$slot / 4 < 2 || $slot % 4 < 2 ? "spine" : "west"}]
+        return [expr {$slot / 4 > 0 && $slot % 4 >= 2 ? "west" : "spine"}]
     }
     if {[regexp {^tile\[([0-9]+)\]\.u_word_pipe1\.} $name]} {
         return west
@@ -316,9 +319,9 @@ proc channel_width {name demand capacity density} {
 set column_channel [expr {[snap_up [expr {$tile_width + $minimum_channel}] $x_grid] - $tile_width}]
 set slot_pitch_x [expr {$tile_width + $column_channel}]
 
-# The words of the north-west tiles of row 3 leave along the north channel
-# to the west band, beside the pins' jogs. Those of row 2 climb down to the
-# spine, where they join the bundle west of the notch's corner, so the
+# The words of the tiles of row 3 leave along the north channel to the west
+# band, beside the pins' jogs, and the north strip above it holds their
+# repeaters. Those of row 2 climb down to the spine, where they join the bundle west of the notch's corner, so the
 # spine's widest crossing, at that corner, does not grow. The streams of
 # slots 10 and 11 climb from their stage over the east tiles of row 2 and
 # run west along the channel between rows 2 and 3, straight under their own
@@ -327,7 +330,8 @@ set rows_channel_east $minimum_channel
 set upper_demand [expr {$north_west_high * $stream_pins}]
 set upper_channel [channel_width "row 2 to 3" $upper_demand [expr {-$minimum_channel * $channel_density}] \
     $channel_density]
-set north_demand [expr {$north_west_high * $word_pins}]
+set east_high [slots_in $tiles 6 7]
+set north_demand [expr {($north_west_high + $east_high) * $word_pins}]
 set north_channel [channel_width north $north_demand [expr {-$minimum_channel * $channel_density}] \
     $channel_density]
 
@@ -383,7 +387,7 @@ foreach name $tiles {
         add_bundle upper $stream_pins [expr {2 * $slot_pitch_x}]
     }
     set across [expr {($column + 0.5) * $slot_pitch_x}]
-    if {$quadrant < 2 || $row == 2} {
+    if {$row < 3} {
         add_bundle spine $word_pins [expr {abs($row - 1) * $slot_pitch_y + $across}]
     } else {
         add_bundle west $word_pins [expr {($row - 1) * $slot_pitch_y + $across}]
@@ -451,13 +455,18 @@ set upper_length [expr {$die_width - $upper_x}]
 
 # strips with stacked streams
 # Under each tile whose pins it serves, a strip holds the stream registers in
-# rows of their own, and its other cells and repeaters take further rows at
-# the target utilization. It is never less than its cells after growth need.
-proc stacked_strip {band streams length} {
+# rows of their own. Its other cells and repeaters fill those rows where no
+# stream lies beneath them, and take further rows at the target utilization.
+# It is never less than its cells after growth need. Counting the stacked
+# rows as full along the whole strip left the spine at 51% in run
+# ecf_top_strips_7, because its streams lie under the east columns alone.
+proc stacked_strip {band streams length stack_length} {
     upvar placed_area placed stream_area stream utilization utilization stream_rows rows row_height row
+    set stack [expr {$streams * $rows * $row}]
     set rest [expr {[dict get $placed $band] - [dict get $stream $band]}]
+    set rest [expr {max(0.0, $rest / $utilization - ($length - $stack_length) * $stack)}]
     set grown [expr {[grown_area $band [dict get $placed $band]] / $length}]
-    snap_up [expr {max($streams * $rows * $row + $rest / $utilization / $length, $grown)}] $row
+    snap_up [expr {max($stack + $rest / $length, $grown)}] $row
 }
 
 # south band
@@ -465,26 +474,27 @@ proc stacked_strip {band streams length} {
 # the pipeline stages of its own two slots.
 set south_length [expr {$die_width - $notch_width}]
 set south_stacked [expr {([slots_in $tiles 0 $tile_count] + 1) / 2 + 2}]
-set south_strip [expr {$row_height + [stacked_strip south $south_stacked $south_length]}]
+set south_strip [expr {$row_height + [stacked_strip south $south_stacked $south_length $south_length]}]
 set south_channel $minimum_channel
 
 # spine
 # Under each east column lie the pipeline stages of the upper streams whose
 # pin registers lie under it, four to a column with twelve tiles. From there
 # the streams of slots 8 and 9 run west along the spine to their tiles, as
-# does every east tile's word to the merge, with the configuration and the
-# start. The
-# channel takes these up to its limit, and the strip the rest on its own M4
+# does the word of every east tile below row 3 to the merge, with the
+# configuration and the start. The channel takes these up to its limit, and the strip the rest on its own M4
 # and M6 tracks. The bundles get only half of the strip's tracks, because
 # the spine's own cells and their repeaters wire on the same layers. Sized
 # for the bundles alone, the strip left 930 wires across the spine at the
 # notch's corner against 730 tracks on global routes.
 set strip_share 0.5
 set spine_stacked [expr {([slots_in $tiles 4 11] + 1) / 2}]
-set spine_strip [stacked_strip spine $spine_stacked $die_width]
-set spine_demand [expr {$north_west_low * $stream_pins + $east_tiles * $word_pins + $config_pins}]
+set spine_strip [stacked_strip spine $spine_stacked $die_width [expr {2 * $slot_pitch_x}]]
+set spine_demand [expr {$north_west_low * $stream_pins + ($east_tiles - $east_high) * $word_pins + $config_pins}]
 set spine_channel [expr {$channel_limit - fmod($channel_limit, $row_height)}]
-set spine_channel [expr {min($spine_channel, [snap_up [expr {$spine_demand / $channel_density}] $row_height])}]
+# The channel stays at its limit even where the bundles alone would fit in
+# less: global routing overflowed in the spine in run ecf_top_strips_7, where
+# the strip's own cells and their repair buffers wire on the same layers.
 set spine_routes [expr {($spine_demand - $spine_channel * $channel_density) / ($strip_share * $strip_density)}]
 set spine_strip [expr {max($spine_strip, [snap_up $spine_routes $row_height])}]
 

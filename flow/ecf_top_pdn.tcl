@@ -133,6 +133,106 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
 
+# M5 straps in the channels
+# pdngen runs an M5 pair on from its strip's rails to the next M8 strap, and
+# where that strap lies over a tile's edge, the pair ends in a via stack
+# about 0.1 um from the tile's pins. In run ecf_top_strips_9 the north
+# strip's pairs so ended 0.096 um above the pins of row 3, and the router
+# left 12 shorts on M6 at those pins, where no wire could leave them. Every
+# M5 strap is cut back to the strips, and the via stacks that it left
+# outside them are removed.
+proc inside_box {box x y} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+set strip_boxes [dict values [strip_boxes]]
+proc in_strip {x y} {
+    foreach box $::strip_boxes {
+        if {[inside_box $box $x $y]} {
+            return 1
+        }
+    }
+    return 0
+}
+set cut_straps 0
+set cut_stacks 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        set stack_points {}
+        set straps {}
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] eq "M5"} {
+                    set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                    set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                    if {![in_strip $x $y]} {
+                        lappend stack_points [list $x $y]
+                    }
+                }
+            } elseif {[[$sbox getTechLayer] getName] eq "M5" && [$sbox getWireShapeType] eq "STRIPE"} {
+                lappend straps $sbox
+            }
+        }
+        # straps: keep the part of each inside the strips that it crosses
+        foreach sbox $straps {
+            set x0 [$sbox xMin]
+            set x1 [$sbox xMax]
+            set y0 [$sbox yMin]
+            set y1 [$sbox yMax]
+            set x [expr {($x0 + $x1) / 2}]
+            set pieces {}
+            foreach box $::strip_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x < $bx0 || $x > $bx1} {
+                    continue
+                }
+                set low [expr {max($y0, $by0)}]
+                set high [expr {min($y1, $by1)}]
+                if {$high > $low} {
+                    lappend pieces [list $low $high]
+                }
+            }
+            if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list $y0 $y1]} {
+                continue
+            }
+            set layer [$sbox getTechLayer]
+            set shape [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            foreach piece $pieces {
+                lassign $piece low high
+                odb::dbSBox_create $swire $layer $x0 $low $x1 $high $shape
+            }
+            incr cut_straps
+        }
+        # stacks: every via and fill pad at a point where an M5 via stood
+        # outside the strips
+        if {[llength $stack_points]} {
+            foreach sbox [$swire getWires] {
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} {
+                    continue
+                }
+                foreach point $stack_points {
+                    lassign $point px py
+                    if {abs($x - $px) <= 60 && abs($y - $py) <= 200} {
+                        odb::dbSBox_destroy $sbox
+                        incr cut_stacks
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+puts [format "M5 straps cut back to the strips: %d, via stack shapes removed outside them: %d" \
+    $cut_straps $cut_stacks]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
