@@ -44,6 +44,28 @@ proc box_area {box} {
     expr {[microns [$box dx]] * [microns [$box dy]]}
 }
 
+# The routing layers and the points of a net's wire, from its encoding.
+proc wire_layers_points {wire} {
+    set layers {}
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+            lappend layers $layer
+        }
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lappend points [lrange [$decoder getPoint] 0 1]
+        }
+    }
+    return [list [lsort -unique $layers] $points]
+}
+
 proc overlap_area {a b} {
     set dx [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
     set dy [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
@@ -83,18 +105,55 @@ foreach blockage [$block getBlockages] {
         lappend blocked [$blockage getBBox]
     }
 }
-foreach box $blocked {
-    set placeable [expr {$placeable - [overlap_area $box $core]}]
+# Blockages overlap at the corners of the channels, so their union is taken:
+# summed one by one, the overlaps (238.6 um2 in the top of run
+# ecf_top_route_32) were taken away twice.
+proc union_area {boxes clip} {
+    set xs [list [$clip xMin] [$clip xMax]]
+    set ys [list [$clip yMin] [$clip yMax]]
+    set clipped {}
+    foreach box $boxes {
+        set x0 [expr {max([$box xMin], [$clip xMin])}]
+        set y0 [expr {max([$box yMin], [$clip yMin])}]
+        set x1 [expr {min([$box xMax], [$clip xMax])}]
+        set y1 [expr {min([$box yMax], [$clip yMax])}]
+        if {$x1 > $x0 && $y1 > $y0} {
+            lappend clipped [list $x0 $y0 $x1 $y1]
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set ya [lindex $ys $j]
+            set yb [lindex $ys [expr {$j + 1}]]
+            foreach box $clipped {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $xa && $x1 >= $xb && $y0 <= $ya && $y1 >= $yb} {
+                    set area [expr {$area + [microns [expr {$xb - $xa}]] * [microns [expr {$yb - $ya}]]}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
 }
+set placeable [expr {$placeable - [union_area $blocked $core]}]
 
 # utilization
 # The floorplan is sized for the cells after the scan swap, so it is judged at
 # that stage. Placement adds buffers, and its figure is only reported.
 set target $::env(UTILIZATION)
 set utilization [expr {$cell_area / $placeable}]
-# The top's strips are sized for its cells after repair, so the top is judged
-# once placed.
-set judged_stage [expr {$level eq "tile" ? "floorplan" : "placed"}]
+# The top's strips are sized for its cells after the clock tree, hold and
+# repair buffers, which come after placement, so the top is judged on its
+# routed database after the last repair.
+set judged_stage [expr {$level eq "tile" ? "floorplan" : "routed"}]
 if {$stage eq $judged_stage} {
     verdict utilization [expr {abs($utilization - $target) <= 0.01}] [format "utilization %.1f%% of %.0f um2 placeable, target %.0f%%" \
         [expr {100 * $utilization}] $placeable [expr {100 * $target}]]
@@ -287,8 +346,16 @@ if {$level eq "top"} {
         "tile orientations [lsort -unique $orientations]"
 
     # plain channels
-    # The gap between neighbouring tiles of a quadrant holds no cell, and it
-    # and every hard placement blockage beside a band are at most 10 um wide.
+    # The gap between neighbouring tiles of a quadrant holds no cell outside
+    # the strips that the floorplan lays in it (the upper strip, between rows
+    # 2 and 3), and it and every hard placement blockage beside a band are at
+    # most 10 um wide.
+    set in_gap_strips {}
+    foreach row [$block getRows] {
+        if {[regexp {^upper_row_} [$row getName]]} {
+            lappend in_gap_strips [$row getBBox]
+        }
+    }
     set widest 0.0
     set filled {}
     foreach {first second} {0 1 2 3 4 5 6 7 8 9 10 11 0 2 1 3 4 6 5 7 8 10 9 11} {
@@ -305,7 +372,19 @@ if {$level eq "top"} {
         }
         set widest [expr {max($widest, $width)}]
         foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock] && [overlap_area [$inst getBBox] $gap] > 0} {
+            if {[[$inst getMaster] isBlock] || [overlap_area [$inst getBBox] $gap] == 0} {
+                continue
+            }
+            set box [$inst getBBox]
+            set in_strip 0
+            foreach row $in_gap_strips {
+                set area [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+                if {[overlap_area $box $row] >= $area - 1e-9} {
+                    set in_strip 1
+                    break
+                }
+            }
+            if {!$in_strip} {
                 lappend filled "$first-$second"
                 break
             }
@@ -352,9 +431,12 @@ if {$level eq "top"} {
             }
         }
         set wire [$net getWire]
+        # An axis-parallel segment that enters the notch, a corner of the
+        # die, ends inside it.
         if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {[overlap_area [$shape getBox] $notch] > 0} {
+            foreach point [lindex [wire_layers_points $wire] 1] {
+                lassign $point x y
+                if {$x < $corner_x && $y < $corner_y} {
                     lappend intruders "[$net getName] wire"
                     break
                 }
@@ -388,8 +470,7 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    foreach layer [lindex [wire_layers_points $wire] 0] {
         if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
             lappend high [$net getName]
             break
