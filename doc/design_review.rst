@@ -154,9 +154,12 @@ run ``ecf_top_route_31`` was built, not before.
      - The top fills 30.8% of its strips at placement and 41.0% after
        routing, against 62%. The spine's strip is 16.47 um high for routing
        and 26% full.
-     - Open in the pending list. A re-plan that moves bundles out of the
-       spine and sizes each strip for the cells it holds after repair is
-       recorded in ``runs/``.
+     - Three re-plans (``runs/top_utilization_attempt_1.rst`` to ``_3``):
+       the streams of slots 10 and 11 and the words of row 3 leave the
+       spine for the channel between rows 2 and 3 and the north channel,
+       and each strip is sized for its cells after repair. Run
+       ``ecf_top_route_32`` fills 62.3% after routing; the spine's strip is
+       5.40 um high and 61.2% full.
      - floorplan check in CI, ``targets_top_utilization``
    * - C3
      - medium

@@ -63,26 +63,31 @@ exist in the strips alone.
        row 0
    * - spine
      - pipeline stage of the eight upper streams, first word register of the
-       east tiles and of slots 8 and 9, captured configuration, run bit and
-       its synchronizer, core reset synchronizer
+       tiles of rows 0 to 2 (slots 0 to 5, 8 and 9), captured configuration,
+       run bit and its synchronizer, core reset synchronizer
      - channel along the notch's north edge across the whole width, strip
        above it, under row 2
    * - west
-     - first word register of slots 10 and 11, second word register of
-       every tile, merge, output registers, AHB-Lite slave, status
-       synchronizers
+     - first word register of the tiles of row 3 (slots 6, 7, 10 and 11),
+       second word register of every tile, merge, output registers,
+       AHB-Lite slave, status synchronizers
      - strip along the west edge from the spine's strip to the north
        strip, channel between it and column 0
+   * - upper
+     - two buffers on every stream of slots 10 and 11, nothing else at
+       global placement
+     - strip of four rows above row 2 across the four columns, with the
+       channel between rows 2 and 3 above it
    * - north
      - the buffer of every chain port and the delay cells of the chain
-       inputs, and the clock trunk's north junctions and the drivers of
-       the clk pins of row 3, nothing else at global placement
-     - strip of four rows along the north edge, two rows short of it, with
-       the north channel between it and row 3
+       inputs, nothing else at global placement
+     - strip of three rows along the north edge, two rows short of it, with
+       the north channel between it and row 3; it also holds the repeaters
+       of the words that run along that channel
 
-The other plain channels lie between rows 0 and 1, between rows 2 and 3,
-along the north edge above row 3, and between the columns, the notch's east
-edge and the east edge. Every register is assigned to its band by name, and
+The other plain channels lie between rows 0 and 1, along the north edge
+above row 3, and between the columns, the notch's east edge and the east
+edge. Every register is assigned to its band by name, and
 each gate follows the band of its nearest registers, those that it drives
 counting twice. Nets of more than 8 pins (resets, start, configuration, scan
 enable) and the first stages of synchronizers do not vote. A gate that meets
@@ -94,10 +99,14 @@ The second word register of every tile sits beside the merge, so that the
 merge's phase selects stay inside the west strip. The words of slots 8 and 9
 climb down over their own tile to their first register in the spine, and
 join the spine's bundle west of the notch's corner, so the spine's widest
-crossing does not grow. Run west along the channel between rows 2 and 3,
+crossing does not grow. The words of the four tiles of row 3 run west along
+the north channel to their first register in the west band. Those of slots
+6 and 7 climbed down over two tiles to the spine until run
+``ecf_top_strips_8``, and were 68 of the 497 wires across the notch's
+corner, where global routing overflowed (``runs/top_utilization_attempt_3.rst``). Run west along the channel between rows 2 and 3,
 where no repeater can stand, they took up to 20 buffers legalized in other
-strips and missed setup by 20 to 130 ps (runs ``ecf_top_route_31b`` to
-``ecf_top_route_31j``). The core reset synchronizer
+strips and missed setup by 20 to 130 ps (runs ``ecf_top_route_31`` and
+earlier). The core reset synchronizer
 and the configuration sit in the spine, which meets the south band, the
 upper streams and the fabric side at about equal distances. The crossing
 phase counts the stream markers straight from the pins and registers its
@@ -159,8 +168,16 @@ streams of its column and the pipeline stages of its own two slots, 32 rows
 in all. The upper streams are staged in the spine under the east column of
 their pin registers, four to a column (16 rows), so that they climb straight
 up from their pin registers over the east tiles on M7 and run west only after
-the stage. The north-west streams then run two slot pitches west along the
-spine to their tiles, and those of slots 10 and 11 climb over slots 8 and 9.
+the stage. The streams of slots 8 and 9 then run two slot pitches west
+along the spine to their tiles. Those of slots 10 and 11 climb on over slots
+4 and 5 and run two slot pitches west along the channel between rows 2 and
+3, straight under their own pins. Each of these wires has a BUFx6f in the
+upper strip at the corner, above its stage, and a BUFx4 in the strip under
+its pin, which the pin's edge rate needs. Both are placed by the placement
+stage and kept. Without the corner buffer, the router took the spine as
+often as the channel, because both routes are equally long. With a BUFx4
+there, repair set a buffer beside nearly every one, and the strip overflowed
+where both bundles pass the west end of column 2.
 
 The core reset synchronizer, the test bypass behind it and the inverter that
 the bypass drives are held in the spine straight above the notch's east edge.
@@ -192,12 +209,17 @@ tiles in the band that drives it.
        slots 0 and 1, one slot pitch for slots 2 and 3, two for the others
      - 225.3
    * - spine
-     - the north-west streams two slot pitches west, the east tiles' words to
+     - the streams of slots 8 and 9 and the configuration of slots 8 to 11
+       two slot pitches west, the words of the east tiles of rows 0 to 2 to
        the merge
-     - 201.8
+     - 136.6
+   * - upper
+     - the streams of slots 10 and 11 two slot pitches west
+     - 43.2
    * - west
-     - the north-west tiles' words down to the merge
-     - 32.1
+     - the words of the tiles of row 3 along the north channel and down to
+       the merge
+     - 43.1
 
 Repair leaves wires up to 300 um unbuffered, the longest stretch without rows
 on any route (from the north edge to a tile of row 0), because a buffer placed
@@ -222,22 +244,21 @@ of both edges' pins jog along it at once, which gives a minimum of
      - wires
      - width
    * - spine
-     - streams of slots 8 to 11, words of slots 0 to 7, configuration
-     - 703
+     - streams of slots 8 and 9, words of slots 0 to 5, configuration
+     - 429
      - the limit, 9.99 um on the row grid, for 481 wires
    * - rows 2 to 3
-     - the jogs of the streams of slots 10 and 11 into their pins
-     - 68
-     - kept at 1.62 + 68 / 48.2, so 3.24 um, which the words of slots 8
-       and 9 took when they ran along it
+     - streams of slots 10 and 11
+     - 206
+     - 1.62 + 206 / 48.2, so 5.94 um, above the upper strip and its halo
    * - north edge
-     - words of slots 10 and 11
-     - 68
-     - 3.24 um
+     - words of slots 6, 7, 10 and 11
+     - 136
+     - 1.62 + 136 / 48.2, so 4.59 um
    * - west (vertical)
      - every tile's word, on its way to the merge
      - 408
-     - (408 - 27.3 x 3.294) / 48.2 = 6.60 um, 7.074 um on the tile grid
+     - (408 - 27.3 x 4.104) / 48.2 = 6.14 um, 6.264 um on the tile grid
    * - south, rows 0 to 1
      - none
      - 0
@@ -251,20 +272,17 @@ of both edges' pins jog along it at once, which gives a minimum of
      - 0
      - tile width plus the minimum on the tile grid, 2.376 um
 
-The spine's bundles exceed what a 10 um channel holds, so its strip carries
-the rest on M4 and M6. The bundles get half of the strip's tracks, because
-the spine's own cells and their repeaters wire on the same layers:
-(703 - 481) / (0.5 x 27.3) = 16.2 um, so 16.47 um. Sized for the bundles
-alone, the strip left 930 wires across the spine at the notch's corner
-against 730 tracks on global routes. At the minimum width of 1.62 um, the
-channel between rows 2 and 3 overflowed where the streams of slots 10 and 11
-turn into their pins. With the
-stages of slots 9 to 11 under their own tiles, the router took the south strip
-and the channel along the notch as often as the climb over the tiles, because
-that route is no longer, and both overflowed. Split between the spine and the
-channel between rows 2 and 3, the streams of slots 10 and 11 also took the
-spine as often as not, for the same reason. So every north-west stream runs
-along the spine.
+The spine's 429 wires fit its 10 um channel (481 tracks), and the channel
+stays at that limit rather than at the 8.9 um that the bundles alone need,
+because the spine's own cells and their repair buffers wire on the same
+layers and global routing overflowed there in run ``ecf_top_strips_7``. A
+strip would carry any excess on M4 and M6, at half of its tracks. While all
+four north-west streams ran along the spine (703 wires), the strip was
+16.47 um high for its tracks alone, and the top's cells filled 41% of the
+strips after routing (run ``ecf_top_route_31``). With the stages of
+slots 9 to 11 under their own tiles, the router took the south strip and the
+channel along the notch as often as the climb over the tiles, because that
+route is no longer, and both overflowed.
 
 The channel along the notch's east edge carries the reset, start,
 configuration and chain bundles up from the south strip's west end. Streams
@@ -276,55 +294,64 @@ at global routing, so that these climbs take M5 and M7.
 Strips
 ------
 
-A strip with stacked streams gets their rows and, above them, rows for its
-other cells and repeaters at 62%. Utilization of the top is its cell area
-over the area of the strips.
+Clock tree, hold cells and repair grow each band's cells well past the
+synthesized cells and the repeater allowance, so each strip is sized for its
+cells after that growth at 62%. The growth of a band is its cell area after
+the last repair (taps included) over its synthesized cells and allowance, as
+measured in run ``ecf_top_strips_7``. A strip with stacked streams gets at
+least their rows; its other cells first fill the stream rows where no stream
+lies beneath them, and then further rows at 62%. Utilization of the top is
+its cell area over the area of the strips, judged after the last repair.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 20 20 46
 
    * - band
-     - cells (um2)
-     - of them stream registers
+     - cells and allowance (um2)
+     - growth
      - strip
    * - south
      - 673.6 + 225.3
-     - 616.7
-     - 32 rows and (898.9 - 616.7) / 0.62 / 183.8 = 2.48, so 11.34 um
+     - 1.69, kept from run ``ecf_top_route_31``
+     - 1.69 x 898.9 / 0.62 / 183.8 = 13.33, so 50 rows above the empty
+       lowest row, 13.77 um (32 of them for streams)
    * - spine
-     - 555.3 + 216.1
-     - 341.2
-     - the spine's routes, 16.47 um
+     - 531.1 + 136.6
+     - 1,271.0 / 717.1 = 1.77
+     - 1.77 x 667.7 / 0.62 / 371.5 = 5.13, over the 16 stream rows
+       (4.32 um) under the east columns, so 5.40 um
    * - west
-     - 288.9 + 17.9
-     - 0
-     - 3.294 um wide, 181.98 um high
+     - 313.1 + 43.1
+     - 408.4 / 306.8 = 1.33
+     - 1.33 x 356.2 / 0.62 / 187.65 = 4.07, so 4.104 um wide
+   * - upper
+     - 43.2
+     - 4.80, from run ``ecf_top_strips_1``
+     - 4.80 x 43.2 / 0.62 / 361.2 = 0.93, so four rows, 1.08 um
    * - north
-     - chain port buffers
-     - 0
-     - four rows, 1.08 um
+     - 4 x 506 x 0.1021 = 206.6
+     - 145.8 / 206.6 = 0.71
+     - 0.71 x 206.6 / 0.62 / 371.5 = 0.64, so three rows, 0.81 um, the
+       least that holds its M6 supply pair
 
-Over the whole height of the west band (181.98 um) the west strip would be
-495 / 181.98 = 2.72 um wide. A row must hold two of the widest registers
+The south strip grew by 1.87 in run ``ecf_top_strips_7`` and held its cells
+at 67.6% there while routing clean and meeting timing, so it keeps the
+smaller factor and its size. The upper strip's factor already fills its four
+rows at 62%. A row of the west strip must hold two of the widest registers
 between the endcaps and the supply strap pair along the strip
-(2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which rules. The strips give
-9,154.5 um2 for 1,517.9 um2 of synthesized cells, and 1,977.1 um2 with the
-allowance. In run ``ecf_top_route_31`` the cells fill 2,822 um2 (30.8%) at
-placement and 3,749 um2 (41.0%) after routing: per strip after routing, the
-south strip 73%, the spine's 26%, the west strip 79% and the north strip 52%,
-taps included. Repair and hold cells grow the south strip's cells to 1.7 times
-their planned area and the spine's to 2.1 times. The spine's strip is sized
-for its tracks rather than for its cells, so the top stays well under 62% as
-long as the spine's channel is held to 10 um. This stands open in the pending
-list.
+(2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which the grown cells exceed.
+The strips give 5,948.8 um2 for 3,529.1 um2 of grown cells (59.3%). In run
+``ecf_top_route_32`` the cells fill 2,757 um2 (46.3%) at placement and
+3,709 um2 (62.3%) after the last repair. The fill of each strip after
+routing is in ``runs/top_utilization_attempt_3.rst``.
 
 Die and core
 ------------
 
 The core is the die. Both are the L with these corners, in um, counter-clockwise
 from the south-east corner of the notch: (187.704, 0), (371.520, 0),
-(371.520, 399.600), (0, 399.600), (0, 189.540), (187.704, 189.540).
+(371.520, 396.360), (0, 396.360), (0, 191.970), (187.704, 191.970).
 
 .. list-table::
    :header-rows: 1
@@ -339,15 +366,14 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
    * - die width, 371.520 um
      - west band 10.368 um, four slot pitches and one more step of 1.728 um
        at the notch
-   * - die height, 399.600 um
-     - south band 12.96, two rows of slots, spine 26.46 and halo 0.54, row 2,
-       channel 3.24, row 3, north channel 3.24, north strip 1.08 and two
-       rows of 0.27 to the edge
-   * - notch, 187.704 x 189.540 um
-     - west band, two slot pitches and one grid step of 1.728 um, less the
-       notch channel, by the south
+   * - die height, 396.360 um
+     - south band 15.39, two rows of slots, spine 15.39 and halo 0.54, row 2,
+       halo 0.54, upper strip 1.08, channel 5.94, row 3, north channel 4.59,
+       north strip 0.81 and two rows of 0.27 to the edge
+   * - notch, 187.704 x 191.970 um
+     - west band and two slot pitches less the notch channel, by the south
        band and rows 0 and 1
-   * - core area, 112,882.0 um2
+   * - core area, 111,222.1 um2
      - of which 91,834 um2 are tiles
 
 Pins
@@ -373,8 +399,8 @@ Pins
      - ``clu_*``, ``hclk``, ``hresetn``, ``ahb_*``
      - 155
      - M4
-     - 210.1
-     - 4,376, 3.5%
+     - 204.4
+     - 4,258, 4%
    * - north
      - ``scan_*``, ``test_mode``, ``scan_en``
      - 508
@@ -425,8 +451,8 @@ group of the top's registers has a tap buffer at its centre: the south strip
 in two halves, the spine in four quarters and the west strip in two halves.
 The tree builder builds a tree under each tap and nowhere else. Each tile's
 ``clk`` pin, in the middle of its north edge, has a driver of its own in the
-strip nearest to the pin: the south strip for row 0, the spine for rows 1
-and 2, and the north strip for row 3. ``hclk`` has its own small tree in the
+horizontal strip nearest to the pin: the south strip for row 0, the spine
+for row 1, the upper strip for row 2 and the north strip for row 3. ``hclk`` has its own small tree in the
 west strip.
 
 The target insertion delay is set by the farthest tile. The route from the
@@ -456,39 +482,43 @@ count from the crystal pins takes about half the period.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - run ``ecf_top_route_31``
+   * - run ``ecf_top_route_32``
      - SS
      - FF
    * - top's registers, mean arrival
-     - 445.2 ps
-     - 262.0 ps
+     - 535.1 ps
+     - 312.2 ps
    * - top's registers, skew
-     - 39.3 ps
-     - 68.3 ps (open)
+     - 49.7 ps
+     - 71.4 ps (open)
    * - tiles' registers through their views
-     - 430.5 to 485.9 ps
-     - 249.0 to 320.6 ps
+     - 514.3 to 574.1 ps
+     - 302.3 to 386.0 ps
    * - branches on extracted wires before the last balance
-     - 437.2 to 471.2 ps
+     - 512.8 to 553.2 ps
      -
-   * - trunk and tap buffers, delay buffers, leaf buffers
-     - 26, 68, 135
+   * - hold buffers of the last stage
+     - 1,994
      -
 
-The branches are balanced at SS. At FF the delay buffers of the south
-strip's branches speed up by half while the trunk wires of the spine's and
-the west strip's branches do not, so the south strip's registers lead the
-west strip's by 56 ps and the skew misses its target. Hold repair covers it:
-the last stage added 1,345 hold cells, against 3,382 with the tree builder's
-own tree (run ``ecf_top_route_30``), whose mean arrival at SS was 689 ps. The
-figures come from ``make clock-report``, which gives them by band and by tile
-at SS and FF in both modes.
+In run ``ecf_top_route_32`` the balance at the clock tree stage aimed at
+538.7 ps, against 465.4 ps in run ``ecf_top_route_31`` and the derived
+target of about 460 ps; the tiles' pins are reached about 385 ps after the
+clock pin, against about 300 ps in run 31, with tiles 10 and 11 the latest
+branches. Why the floorplan of the third utilization attempt made the trunk
+that much slower was not traced. The branches are balanced at SS. At FF the
+delay buffers of the south strip's branches speed up by half while the trunk
+wires of the spine's and the west strip's branches do not, so the south
+strip's registers lead the west strip's by 57 ps and the skew misses its
+target. Hold repair covers it: the last stage added 1,994 hold buffers
+(1,345 in run 31, and 3,382 with the tree builder's own tree in run
+``ecf_top_route_30``). The figures come from ``make clock-report``, which
+gives them by band and by tile at SS and FF in both modes.
 
 Power grid
 ----------
 
-The top's M9 straps are its supply pins, and sign-off feeds them along their
-length.
+The top is fed at bump positions on its M9 straps, which are its supply pins.
 Its share of the static IR drop is 2% of the supply, the tile's 1%.
 
 .. list-table::
@@ -510,29 +540,32 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
      - across the horizontal strips, tying rails to M6
    * - M6
      - one pair, 0.288 um
-     - along the middle of the south, spine and north strips
+     - along the middle of the south, spine, upper and north strips
    * - M7
      - pairs of 0.288 um, one under each M9 pair
      - over each tile, joining its M6 supply pins to M8, and across the
        strips, joining their M6 pairs to M8
    * - M8
-     - pairs of 1.6 um, pitch 11.137 um, and one VSS strap of 0.8 um above
-       the north channel
+     - pairs of 1.6 um, pitch 11.137 um, and one pair above the north
+       channel
      - over the whole L, a slot's height over eight
    * - M9
      - pairs of 1.6 um, pitch 11.232 um
      - over the whole L, a slot's width over eight
 
-The mesh repeats eight times over a slot pitch of rows 0 and 1 and of
-columns 0 and 1. The spine and the tile grid step at the notch shift the
-other rows and columns against it, so a tile crosses seven or eight M8
-straps and its M7 landings move by up to 1.728 um from one column to the
-next. The west strip's pair is on M3
+The mesh repeats eight times over a slot, so every tile sees the same straps
+and its M7 landings fall in the same places. The west strip's pair is on M3
 because M5 there would also reach the M8 straps over the channels and stay in
 them. It runs along the strip's east edge over the endcaps, because a pair
 down the middle cuts every row into two pieces too short for a register.
-Straps that meet no rail are trimmed, so the plain channels keep no band
-straps.
+pdngen runs an M5 pair on past its strip's rails to the next M8 strap, so
+after pdngen every M5 strap is cut back to the strips that it crosses and
+the via stacks that it left in the channels are removed (412 straps and
+1,981 via and fill shapes in run ``ecf_top_route_32``). Where that M8 strap
+lay over a tile's north edge, the stacks stood 0.096 um above the tile's
+pins, and the router left 12 shorts on M6 at those pins in run
+``ecf_top_strips_9``. The M6 pairs run the whole width of the die, and the south strip's
+pair is cut only by the notch.
 
 The M5 pairs stop short of the crystal pins at the south edge, so the south
 strip's rows start one row up, and its lowest rail is VDD at 0.27 um, which
@@ -545,7 +578,6 @@ for 45, and the V8 cuts to 0.114 um. An earlier grid stacked the strips' M6
 pairs straight up to M9. Those stacks left M7 pads 1.6 um wide, where the kit
 allows 0.64, and pdngen built none along the spine strip, whose cells then
 drew their supply over the rails from the west strip: sign-off read a drop of
-156% at the spine's east end. The mesh's last VSS strap on M8 lies over the north
-row of tiles, out of reach of the north strip's M7 pairs, so one more VSS
-strap of 0.8 um runs above the north channel, clear of the mesh and of the
-die edge. The last VDD strap of the mesh already lies there.
+156% at the spine's east end. The mesh's last M8 straps lie over the north
+row of tiles, out of reach of the north strip's M7 pairs, so one more M8 pair
+runs above the north channel, clear of the mesh and of the die edge.

@@ -13,6 +13,16 @@ top of run ``ecf_top_route_31`` and the tile of run ``ecf_tile_route_3``,
 whose sign-off ``ecf_tile_signoff_2`` gives SIGNOFF PASS. The top is not
 signed off. What is still open is listed at the end.
 
+These notes have not yet been brought to run ``ecf_top_route_32``, the
+committed flow's layout since the third utilization attempt, and the
+hand-off views were not rebuilt for it. Its outline differs: the die is
+371.520 x 396.360 um, the notch 187.704 x 191.970 um and the L
+111,222.1 um2; the west edge's ports span y 244.044 to 394.956 um; the M9
+straps run from y -0.009 (192.97 over the notch) to 396.369 um; the top's
+drop read 1.598% on ``VDD`` (sign-off slack, electrical and IR of run
+``ecf_top_strips_12``) and the mean clock arrival at the top's registers is
+535.1 ps at SS and 312.2 ps at FF (``make clock-report``).
+
 Views
 -----
 

@@ -386,29 +386,28 @@ buffers) is:
    * - figure
      - value
    * - die bounding box
-     - 371.520 x 399.600 um
+     - 371.520 x 396.360 um
    * - notch (south-west, outside the macro)
-     - 187.704 x 189.540 um
+     - 187.704 x 191.970 um
    * - L-shaped core area
-     - 112,882.0 um2
+     - 111,222.1 um2
    * - tile
      - 87.480 x 87.480 um, twelve instances in R0
    * - slot pitch
      - 89.856 um in x, 89.100 um in y
    * - plain channels
-     - 1.620 um between rows 0 and 1, 3.240 um between rows 2 and 3 and
-       along the north edge, 2.376 um between columns, 4.104 um beside the
-       notch, 9.990 um under the spine strip, 7.074 um beside the west strip
-       and 1.620 um above the south strip
+     - 1.620 um between rows 0 and 1, 5.940 um between rows 2 and 3,
+       4.590 um along the north edge, 2.376 um between columns, 4.104 um
+       beside the notch, 9.990 um under the spine strip, 6.264 um beside the
+       west strip and 1.620 um above the south strip
    * - placeable strips
-     - south 11.340 um, spine 16.470 um, west 3.294 um wide, north
-       1.080 um, 9,204.1 um2 in all
+     - south 13.770 um, spine 5.400 um, west 4.104 um wide, upper
+       1.080 um (above row 2), north 0.810 um, 5,948.8 um2 in all
 
 The tile's core is placed at 61.9% at the floorplan. The top's strips are
-sized for the repeaters and the horizontal tracks of the bundles that cross
-the die, not for 62%, and hold 30.8% of cell area at placement and 41.0%
-after routing in run ``ecf_top_route_31``; at 62% placement repair had no
-room.
+sized for their cells after the clock tree, hold and repair buffers, and
+hold 46.3% of cell area at placement and 62.3% after the last repair in run
+``ecf_top_route_32`` (``runs/top_utilization_attempt_3.rst``).
 
 The planned sizes are those of synthesis. The first estimate of about
 25,000 cells of the top's own was far above what its logic needs: the

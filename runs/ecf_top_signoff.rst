@@ -123,3 +123,25 @@ with ``--record``, so its own record check was not compared. The deck's other
 1,216 windows were not checked. Coverage reads 99.5% of lines and 99.2% of
 branches, and the mutants 90% caught at both bars, with survivors 12, 15,
 19, 100 and 107, which ``make mutant-proof`` and ``make tile-passes`` cover.
+
+Fifth run, on ecf_top_route_32
+------------------------------
+
+Run ``ecf_top_route_32`` is the layout of the third utilization attempt
+(``runs/top_utilization_attempt_3.rst``). ``signoff run signoff/ecf_top.toml
+--record`` on it (``ecf_top_signoff_5``) passed 28 checks and failed one::
+
+  FAIL  levels       0 of 1 items passed
+        fail ecf_tile: no run of its own has judged this GDS
+  figures: ... power_mw=19.438 period_ns=0.83167 setup_slack_ns=0.015519 hold_slack_ns=0.020115
+  SIGNOFF FAIL ecf_top (not signed off): 28 passed; failed: levels
+
+The tile's GDS in the build folder had been merged again after the tile's
+sign-off (the merge writes a new file of the same layout), so no tile
+sign-off had judged that file. The tile GDS and the tile sign-off report of
+the release run (``release_1``, the same tile layout: its DEF is identical)
+were put into the build folder, the top's GDS merged again with it, and the
+whole sign-off started again; that run had not finished when the session
+ended, so run 32 has no SIGNOFF PASS on record. Slack, electrical and IR
+also passed on run ``ecf_top_strips_12`` alone. ``runs/signoff.csv`` holds
+the figures that the fifth run wrote.

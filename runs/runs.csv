@@ -68,3 +68,12 @@ ecf_top_strips_5,2026-12-24,top,6_final,6.2,,49.5,67,0,,"utilization attempt 2: 
 ecf_top_strips_7,2026-12-24,top,6_final,5.8,0.0,47.2,199,0,,"attempt 2 from the floorplan; 57.2% routed; sign-off slack (+6.1 ps) and electrical pass, full sign-off not run; not adopted"
 ecf_top_signoff_4,2026-12-24,top,sign-off,48.8,0.0,20.0,,0,3749.2,"on ecf_top_route_31 rebuilt clean: SIGNOFF PASS, 29 checks passed; IR 1.31%; figures written with --record"
 release_1,2026-12-24,both,make signoff,48.8,0.0,20.0,,0,3749.2,"clean clone of d282b75, empty build: SIGNOFF PASS ecf_tile (28) and ecf_top (30), own checks pass, make exit 0; tile --release PASS"
+ecf_top_strips_8,2026-12-24,top,6_final,10.6,0.0,50.3,86,23,3632.1,"utilization attempt 3: strips sized from run strips_7's growth, stream rows counted only under their streams; 61.1% routed; 23 router violations at row 2's north edge (not adopted)"
+ecf_top_strips_9,2026-12-24,top,6_final,26.6,0.0,31.1,17,17,3652.6,"as 8, and the words of row 3 run west along the north channel; 61.4% routed; 17 router violations at row 3's pins, beside M5 supply stacks"
+ecf_top_strips_10,2026-12-24,top,3_pdn,,,,,,,"as 9 with the north channel counted on M4 and M6 (6.75 um); the extra M8 pair over the north channel had no room; stopped"
+ecf_top_strips_11,2026-12-24,top,6_final,47.9,0.0,48.7,1,17,3714.9,"as 9 with the north channel two rows wider; 62.4% routed; the same 17 violations at the same places"
+ecf_top_strips_12,2026-12-24,top,6_final,15.6,0.0,48.9,0,0,3708.6,"as 9 with M5 supply straps cut back to the strips; 62.3% routed; sign-off slack +15.5 ps, electrical and IR (1.60%) pass"
+ecf_top_strips_13,2026-12-24,top,6_final,32.0,0.0,49.8,47,0,3732.3,"as 8 with M5 supply straps cut back; 62.8% routed; 47 edges over capacity after the route stage's repair (not adopted)"
+ecf_top_route_32,2026-12-24,top,6_final,15.6,0.0,48.9,0,0,3708.6,"committed flow of utilization attempt 3, as strips_12 (route stage reproduced bit for bit); 62.3% of the strips after routing"
+flat_top_6,2026-12-24,top,flat timing,13.6,0.0,28.0,,,,"ecf_top_route_32 through twelve tiles on sign-off's parasitics; FF func +164.0 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
+ecf_top_signoff_5,2026-12-24,top,sign-off,15.5,0.0,20.1,,0,3708.6,"on ecf_top_route_32 with --record: 28 checks passed, levels failed (the tile GDS in the build folder was not the one its sign-off judged); rerun after re-merging with the judged tile GDS not finished in the session"
