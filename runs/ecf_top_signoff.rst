@@ -145,3 +145,33 @@ whole sign-off started again; that run had not finished when the session
 ended, so run 32 has no SIGNOFF PASS on record. Slack, electrical and IR
 also passed on run ``ecf_top_strips_12`` alone. ``runs/signoff.csv`` holds
 the figures that the fifth run wrote.
+
+Sixth run, on ecf_top_route_32 with the judged tile GDS
+-------------------------------------------------------
+
+The same layout, with the build folder holding the tile GDS that the tile's
+sign-off judged and the top's GDS merged again with it.
+``signoff run signoff/ecf_top.toml --record`` (``ecf_top_signoff_6``)::
+
+  PASS  slack        36 of 36 items passed
+  PASS  power        4 of 4 items passed
+        note: each ecf_tile counts with the 9.248 mW of its own run
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+  PASS  levels       1 of 1 items passed
+  figures: ... cell_area_um2=3708.6 wire_length_um=6.6138e+05 power_mw=130.42
+           setup_slack_ns=0.015519 hold_slack_ns=0.020115
+  SIGNOFF PASS ecf_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+Setup at SS is +15.5 ps (``tile[11].u_stream_pipe.tile_data[43]`` into
+``tile[11].u_tile/in_data[43]``), hold +20.1 ps. IR drop is 1.598% of VDD
+(11.2 mV at a leaf clock buffer of the south strip's west tap) and 0.999% of
+VSS, against 2%. The clocks check read the worst port register at 37.8 ps
+from the mean at SS (the crossing start, which takes its extra buffer on
+purpose) against 41.6 ps. Power is 130.4 mW at TT on the workload, 111.0 mW
+of it in the tiles. The fifth run's power figure (19.4 mW) left the tiles
+out, because the levels check had found no tile run for the GDS. The deck's
+other 1,216 windows were not checked.

@@ -77,3 +77,4 @@ ecf_top_strips_13,2026-12-24,top,6_final,32.0,0.0,49.8,47,0,3732.3,"as 8 with M5
 ecf_top_route_32,2026-12-24,top,6_final,15.6,0.0,48.9,0,0,3708.6,"committed flow of utilization attempt 3, as strips_12 (route stage reproduced bit for bit); 62.3% of the strips after routing"
 flat_top_6,2026-12-24,top,flat timing,13.6,0.0,28.0,,,,"ecf_top_route_32 through twelve tiles on sign-off's parasitics; FF func +164.0 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
 ecf_top_signoff_5,2026-12-24,top,sign-off,15.5,0.0,20.1,,0,3708.6,"on ecf_top_route_32 with --record: 28 checks passed, levels failed (the tile GDS in the build folder was not the one its sign-off judged); rerun after re-merging with the judged tile GDS not finished in the session"
+ecf_top_signoff_6,2026-12-24,top,sign-off,15.5,0.0,20.1,,0,3708.6,"on ecf_top_route_32 with --record and the tile GDS that the tile sign-off judged: SIGNOFF PASS, 29 checks; IR 1.598% VDD, power 130.4 mW at TT"

@@ -27,7 +27,7 @@ ecf_top,exceptions,20
 ecf_top,hold_slack_ns,0.020115
 ecf_top,max_delays_ns,14.8317
 ecf_top,period_ns,0.83167
-ecf_top,power_mw,19.4382
+ecf_top,power_mw,130.42
 ecf_top,setup_slack_ns,0.015519
 ecf_top,synth_cells,7312
 ecf_top,timed_endpoints,17928
