@@ -159,8 +159,8 @@ proc arrival_at {pin corner} {
 
 # The view gives the insertion delay by input slew. The third entry, for
 # about the slew that the drivers give, is taken.
-proc tile_insertion {} {
-    set view [lsearch -inline $::env(LIB_SLOW_FILES) *$::env(TILE)_slow.lib]
+proc tile_insertion {corner} {
+    set view [lsearch -inline $::env(LIB_[string toupper $corner]_FILES) *$::env(TILE)_${corner}.lib]
     set channel [open $view]
     set text [read $channel]
     close $channel
@@ -175,10 +175,10 @@ proc tile_insertion {} {
     expr {([lindex $tree 0] + [lindex $tree 1]) / 2}
 }
 
-proc branch_arrivals {branches} {
-    set insertion [tile_insertion]
+proc branch_arrivals {branches {corner slow}} {
+    set insertion [tile_insertion $corner]
     set by_inst [dict create]
-    dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+    dict for {pin time} [dict get [::clock_arrival::sinks clk] $corner] {
         dict set by_inst [string map {\\ ""} [get_full_name [$pin instance]]] $time
     }
     set arrivals [dict create]
@@ -187,7 +187,7 @@ proc branch_arrivals {branches} {
         if {[string match tile_* $branch]} {
             set tile [lindex $sinks 0]
             set pin [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} [$tile getName]]]/clk]
-            dict set arrivals $branch [expr {[arrival_at $pin slow] + $insertion}]
+            dict set arrivals $branch [expr {[arrival_at $pin $corner] + $insertion}]
         } else {
             set times [lmap inst $sinks {dict get $by_inst [string map {\\ ""} [$inst getName]]}]
             dict set arrivals $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -211,46 +211,91 @@ proc branch_delays {driver} {
     return $delays
 }
 
-# Balances the branches with delay buffers of the slowest threshold voltage
-# ahead of their taps and drivers. With 'latest', the latest branch sets the
-# target and branches only gain delay. With 'mean', the branches' mean sets
-# it, and a late branch is sped up by taking its delay buffers, one a pass, to
-# the low threshold voltage, which keeps their footprint and wires. A branch
-# is changed only when that brings it nearer the target, so no overshoot
-# moves the target. The command in 'update' brings the parasitics up to date
-# after buffers are added.
+# The latest branch that has taken no delay buffer, and its arrival. Delay
+# buffers load the trunk's nets, and every branch arrives later as they are
+# added: in run ecf_top_skew_2a the latest branch drifted from 538.7 ps to
+# 572.1 ps while the others were raised to 538.7 ps. The target follows the
+# branches that have taken none, whose drift is the load's alone, so a
+# branch that overshoots by up to half a buffer never moves it.
+proc latest_untouched {arrivals touched} {
+    set latest ""
+    dict for {branch time} $arrivals {
+        if {![dict exists $touched $branch] && ($latest eq "" || $time > [lindex $latest 0])} {
+            set latest [list $time $branch]
+        }
+    }
+    return $latest
+}
+
+# Balances the branches with delay buffers ahead of their taps and drivers.
+# With 'latest', the latest branch at SS that has taken no delay buffer sets
+# the target, and branches only gain delay. With 'mean', the branches' mean
+# sets it, and a late branch is sped up by taking its RVT delay buffers, one
+# a pass, to LVT, which keeps their footprint and wires. A late branch that
+# has no RVT delay buffer left loses its first delay buffer instead; the
+# wires of the net that this joins are routed again. A branch is changed
+# only when that brings it nearer the target. The command in 'update' brings
+# the parasitics up to date after buffers are added.
+#
+# Branches are balanced at SS, and each added buffer is chosen so that the
+# branch also nears the target at FF. A branch whose delay lies in trunk
+# wire keeps most of it at FF, while buffers lose about half of theirs: at
+# run ecf_top_route_32 the south band, whose delay was all in RVT delay
+# buffers, led the west band by 57 ps at FF. A branch that would end early at
+# FF takes SLVT delay buffers, which keep 0.60 of their SS delay at FF,
+# against 0.52 for RVT (BUFx4 at 10 ps slew and 11.5 fF in the kit's
+# Liberty); one that would end late takes RVT.
 proc balance_clock_branches {aim update} {
     set slow BUFx4_ASAP7_75t_R
     set fast BUFx4_ASAP7_75t_L
-    set delay 33.0
+    set kept BUFx4_ASAP7_75t_SL
+    set delays [dict create $slow 33.0 $kept 22.0]
     set step 8.0
     set branches [clock_branches]
-    set arrivals [branch_arrivals $branches]
-    set times [dict values $arrivals]
-    set target [expr {$aim eq "latest" ? [tcl::mathfunc::max {*}$times] : [tcl::mathop::+ {*}$times] / [llength $times]}]
-    set added 0
+    set arrivals [branch_arrivals $branches slow]
+    set fast_arrivals [branch_arrivals $branches fast]
+    set touched [dict create]
+    if {$aim eq "latest"} {
+        lassign [latest_untouched $arrivals $touched] target reference
+        set fast_target [dict get $fast_arrivals $reference]
+    } else {
+        set times [dict values $arrivals]
+        set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set times [dict values $fast_arrivals]
+        set fast_target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set added [dict create $slow 0 $kept 0]
     set swapped 0
-    for {set pass 0} {$pass < 30} {incr pass} {
+    set removed 0
+    for {set pass 0} {$pass < 40} {incr pass} {
         set changed 0
         set inserted 0
         dict for {branch time} $arrivals {
             set driver [lindex [dict get $branches $branch] 0]
-            if {$target - $time >= $delay / 2} {
+            set gap [expr {$target - $time}]
+            set fast_gap [expr {$fast_target - [dict get $fast_arrivals $branch]}]
+            set cell [expr {$gap > 0 && $fast_gap / $gap >= 0.56 ? $kept : $slow}]
+            if {$gap >= [dict get $delays $cell] / 2} {
                 set location [lmap value [$driver getLocation] {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}]
-                insert_buffer -buffer_cell $slow -load_pins [get_pins [$driver getName]/A] -location $location \
+                insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] -location $location \
                     -buffer_name clock_delay_$::clock_delays -net_name clock_delay_${::clock_delays}_net
                 incr ::clock_delays
-                incr added
+                dict set touched $branch 1
+                dict incr added $cell
                 incr changed
                 incr inserted
             } elseif {$aim eq "mean" && $time - $target >= $step / 2} {
-                foreach buffer [branch_delays $driver] {
-                    if {[[$buffer getMaster] getName] eq $slow} {
-                        replace_cell [get_cells [$buffer getName]] $fast
-                        incr swapped
-                        incr changed
-                        break
-                    }
+                set chain [branch_delays $driver]
+                set swap [lsearch -inline -all [lmap buffer $chain {
+                    expr {[[$buffer getMaster] getName] eq $slow ? $buffer : ""}}] ?*]
+                if {[llength $swap]} {
+                    replace_cell [get_cells [[lindex $swap 0] getName]] $fast
+                    incr swapped
+                    incr changed
+                } elseif {[llength $chain] && $time - $target >= [dict get $delays $kept] / 2} {
+                    remove_buffers [list [[lindex $chain 0] getName]]
+                    incr removed
+                    incr changed
                 }
             }
         }
@@ -260,16 +305,25 @@ proc balance_clock_branches {aim update} {
         if {$inserted} {
             eval $update
         }
-        set arrivals [branch_arrivals $branches]
+        set arrivals [branch_arrivals $branches slow]
+        set fast_arrivals [branch_arrivals $branches fast]
+        if {$aim eq "latest"} {
+            lassign [latest_untouched $arrivals $touched] target reference
+            set fast_target [dict get $fast_arrivals $reference]
+        }
     }
-    puts [format "clock branches: target %.1f ps, %d delay buffers added, %d sped up" $target $added $swapped]
+    puts [format "clock branches: target %.1f ps at SS, %.1f ps at FF, %d RVT and %d SLVT delay buffers added, %d sped up, %d removed" \
+        $target $fast_target [dict get $added $slow] [dict get $added $kept] $swapped $removed]
 }
 set ::clock_delays 0
 
 proc report_clock_branches {file} {
+    set branches [clock_branches]
+    set fast [branch_arrivals $branches fast]
     set report [open $file w]
-    dict for {branch time} [branch_arrivals [clock_branches]] {
-        puts $report [format "%-14s %7.1f ps" $branch $time]
+    puts $report [format "%-14s %9s %9s" branch SS FF]
+    dict for {branch time} [branch_arrivals $branches slow] {
+        puts $report [format "%-14s %6.1f ps %6.1f ps" $branch $time [dict get $fast $branch]]
     }
     close $report
 }
