@@ -27,6 +27,14 @@ proc snap_up {value grid} {
     expr {$grid * ceil($value / $grid - 1e-9)}
 }
 
+# Strips take the whole number of rows nearest to their grown cells at the
+# target utilization. Rounded up, the spine's 19.003 rows became 20 and the
+# upper strip's 3.45 became 4, and the strips held 60.1% after routing in
+# run ecf_top_skew_2c.
+proc nearest_rows {value row} {
+    expr {$row * max(1, round($value / $row))}
+}
+
 # tile abstract
 set tile_master [$db findMaster $::env(TILE)]
 if {$tile_master eq "NULL"} {
@@ -416,8 +424,8 @@ proc grown_area {band planned} {
 # also buffers the words of the east tiles and the streams of slots 6 and 7
 # there, so the strip grows well past its allowance. Like the north strip, it
 # keeps at least three rows for its M6 supply pair.
-set upper_rows [expr {max(3, int(ceil([grown_area upper [dict get $placed_area upper]] \
-    / (4 * $slot_pitch_x) / $row_height - 1e-9)))}]
+set upper_rows [expr {max(3, round([grown_area upper [dict get $placed_area upper]] \
+    / (4 * $slot_pitch_x) / $row_height))}]
 set upper_strip [expr {$upper_rows * $row_height}]
 
 # west band
@@ -457,7 +465,8 @@ set upper_length [expr {$die_width - $upper_x}]
 # Under each tile whose pins it serves, a strip holds the stream registers in
 # rows of their own. Its other cells and repeaters fill those rows where no
 # stream lies beneath them, and take further rows at the target utilization.
-# It is never less than its cells after growth need. Counting the stacked
+# It takes the rows nearest to its cells after growth, and never fewer than
+# its stacked rows. Counting the stacked
 # rows as full along the whole strip left the spine at 51% in run
 # ecf_top_strips_7, because its streams lie under the east columns alone.
 proc stacked_strip {band streams length stack_length} {
@@ -466,7 +475,7 @@ proc stacked_strip {band streams length stack_length} {
     set rest [expr {[dict get $placed $band] - [dict get $stream $band]}]
     set rest [expr {max(0.0, $rest / $utilization - ($length - $stack_length) * $stack)}]
     set grown [expr {[grown_area $band [dict get $placed $band]] / $length}]
-    snap_up [expr {max($stack + $rest / $length, $grown)}] $row
+    expr {max($stack, [nearest_rows [expr {max($stack + $rest / $length, $grown)}] $row])}
 }
 
 # south band
@@ -531,7 +540,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 set north_area [grown_area north [expr {4 * $chain_ports * $repeater_area}]]
-set north_rows [expr {max(3, int(ceil($north_area / $die_width / $row_height)))}]
+set north_rows [expr {max(3, round($north_area / $die_width / $row_height))}]
 set north_strip [expr {$north_rows * $row_height}]
 set die_height [expr {$north_y + $north_strip + $halo}]
 set west_strip_top $north_y
