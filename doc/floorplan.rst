@@ -76,7 +76,7 @@ exist in the strips alone.
    * - upper
      - two buffers on every stream of slots 10 and 11, nothing else at
        global placement
-     - strip of four rows above row 2 across the four columns, with the
+     - strip of three rows above row 2 across the four columns, with the
        channel between rows 2 and 3 above it
    * - north
      - the buffer of every chain port and the delay cells of the chain
@@ -300,8 +300,12 @@ cells after that growth at 62%. The growth of a band is its cell area after
 the last repair (taps included) over its synthesized cells and allowance, as
 measured in run ``ecf_top_strips_7``. A strip with stacked streams gets at
 least their rows; its other cells first fill the stream rows where no stream
-lies beneath them, and then further rows at 62%. Utilization of the top is
-its cell area over the area of the strips, judged after the last repair.
+lies beneath them, and then further rows at 62%. Each strip takes the whole
+number of rows nearest to what it needs: rounded up, the spine's 19.003 rows
+became 20 and the upper strip's 3.45 became 4, and once the clock tree
+needed fewer hold cells the strips held 60.1% (run ``ecf_top_skew_2c``).
+Utilization of the top is its cell area over the area of the strips, judged
+after the last repair.
 
 .. list-table::
    :header-rows: 1
@@ -314,13 +318,13 @@ its cell area over the area of the strips, judged after the last repair.
    * - south
      - 673.6 + 225.3
      - 1.69, kept from run ``ecf_top_route_31``
-     - 1.69 x 898.9 / 0.62 / 183.8 = 13.33, so 50 rows above the empty
-       lowest row, 13.77 um (32 of them for streams)
+     - 1.69 x 898.9 / 0.62 / 183.8 = 13.33, so 49 rows above the empty
+       lowest row, 13.50 um (32 of them for streams)
    * - spine
      - 531.1 + 136.6
      - 1,271.0 / 717.1 = 1.77
      - 1.77 x 667.7 / 0.62 / 371.5 = 5.13, over the 16 stream rows
-       (4.32 um) under the east columns, so 5.40 um
+       (4.32 um) under the east columns, so 19 rows, 5.13 um
    * - west
      - 313.1 + 43.1
      - 408.4 / 306.8 = 1.33
@@ -328,7 +332,7 @@ its cell area over the area of the strips, judged after the last repair.
    * - upper
      - 43.2
      - 4.80, from run ``ecf_top_strips_1``
-     - 4.80 x 43.2 / 0.62 / 361.2 = 0.93, so four rows, 1.08 um
+     - 4.80 x 43.2 / 0.62 / 361.2 = 0.93, so three rows, 0.81 um
    * - north
      - 4 x 506 x 0.1021 = 206.6
      - 145.8 / 206.6 = 0.71
@@ -337,21 +341,52 @@ its cell area over the area of the strips, judged after the last repair.
 
 The south strip grew by 1.87 in run ``ecf_top_strips_7`` and held its cells
 at 67.6% there while routing clean and meeting timing, so it keeps the
-smaller factor and its size. The upper strip's factor already fills its four
-rows at 62%. A row of the west strip must hold two of the widest registers
-between the endcaps and the supply strap pair along the strip
+smaller factor. A row of the west strip must hold two of the widest
+registers between the endcaps and the supply strap pair along the strip
 (2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which the grown cells exceed.
-The strips give 5,948.8 um2 for 3,529.1 um2 of grown cells (59.3%). In run
-``ecf_top_route_32`` the cells fill 2,757 um2 (46.3%) at placement and
-3,709 um2 (62.3%) after the last repair. The fill of each strip after
-routing is in ``runs/top_utilization_attempt_3.rst``.
+The strips give 5,700.3 um2 for 3,529.1 um2 of grown cells (61.9%). In run
+``ecf_top_route_33`` the cells fill 48.0% of the strips at placement and
+3,574.6 um2 (62.7%) after the last repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - strip, run ``ecf_top_route_33``
+     - area (um2)
+     - cells (um2)
+     - fill
+   * - south
+     - 2,431.9
+     - 1,576.9
+     - 64.8%
+   * - spine
+     - 1,905.9
+     - 1,161.8
+     - 61.0%
+   * - west
+     - 769.0
+     - 455.5
+     - 59.2%
+   * - upper
+     - 292.5
+     - 201.1
+     - 68.8%
+   * - north
+     - 300.9
+     - 179.3
+     - 59.6%
+   * - all
+     - 5,700.3
+     - 3,574.6
+     - 62.7%
 
 Die and core
 ------------
 
 The core is the die. Both are the L with these corners, in um, counter-clockwise
 from the south-east corner of the notch: (187.704, 0), (371.520, 0),
-(371.520, 396.360), (0, 396.360), (0, 191.970), (187.704, 191.970).
+(371.520, 395.550), (0, 395.550), (0, 191.700), (187.704, 191.700).
 
 .. list-table::
    :header-rows: 1
@@ -366,14 +401,14 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
    * - die width, 371.520 um
      - west band 10.368 um, four slot pitches and one more step of 1.728 um
        at the notch
-   * - die height, 396.360 um
-     - south band 15.39, two rows of slots, spine 15.39 and halo 0.54, row 2,
-       halo 0.54, upper strip 1.08, channel 5.94, row 3, north channel 4.59,
+   * - die height, 395.550 um
+     - south band 15.12, two rows of slots, spine 15.12 and halo 0.54, row 2,
+       halo 0.54, upper strip 0.81, channel 5.94, row 3, north channel 4.59,
        north strip 0.81 and two rows of 0.27 to the edge
-   * - notch, 187.704 x 191.970 um
+   * - notch, 187.704 x 191.700 um
      - west band and two slot pitches less the notch channel, by the south
        band and rows 0 and 1
-   * - core area, 111,222.1 um2
+   * - core area, 110,971.9 um2
      - of which 91,834 um2 are tiles
 
 Pins
@@ -461,17 +496,27 @@ root to the drivers of slots 10 and 11 runs 200 um up, 190 um up again and
 tile's registers follow its pin by its own insertion delay, which its view
 gives as 134 ps early and 173 ps late at SS, 154 ps midway. Every other
 branch is delayed to match, so the target is about 460 ps at SS. The
-branches are balanced with delay buffers (BUFx4 of the slowest threshold
-voltage, 33 ps at SS) ahead of each tap and driver: on global routes behind
-the tree builder, each branch is raised to the latest, and on extracted wires
+branches are balanced with delay buffers (BUFx4) ahead of each tap and
+driver: on global routes behind the tree builder, each branch is raised to
+the latest branch that has taken no delay buffer, and on extracted wires
 after detailed routing, each is brought to the branches' mean, early ones by
-another buffer and late ones by taking buffers to the low threshold voltage,
-which keeps their footprint and wires. A branch measures the mean arrival at
-its registers, midway between early and late, or for a tile the arrival at
-its pin plus the view's midway insertion delay. The placement estimate gives
-clock wires four times the resistance of the M6 and M7 tracks that the trunk
-takes, and a tree balanced on it reached the far tiles 90 ps early once
-routed, so the first balance waits for global routes.
+another buffer and late ones by taking an RVT delay buffer to LVT, which
+keeps its footprint and wires, or else by removing one. A branch measures
+the mean arrival at its registers, midway between early and late, or for a
+tile the arrival at its pin plus the view's midway insertion delay. The
+placement estimate gives clock wires four times the resistance of the M6
+and M7 tracks that the trunk takes, and a tree balanced on it reached the
+far tiles 90 ps early once routed, so the first balance waits for global
+routes.
+
+The balance aims at SS, and each delay buffer is chosen for FF as well. A
+branch's trunk wire keeps its delay at FF, while buffers keep about half:
+the BUFx4 cells keep 0.52 (RVT) and 0.60 (SLVT) of their SS delay. With
+RVT delay buffers alone, the south strip's branches, whose delay lies in
+buffers, led the west strip's, whose delay lies in 145 ps of trunk wire, by
+57 ps at FF (run ``ecf_top_route_32``). A branch that would end early at FF
+therefore takes SLVT delay buffers and one that would end late RVT ones
+(``runs/top_clock_skew.rst``).
 
 The skew target over the top's registers is the leaf trees' bound of 25 ps
 plus one delay buffer, 60 ps. The registers of the majority count and the
@@ -482,38 +527,39 @@ count from the crystal pins takes about half the period.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - run ``ecf_top_route_32``
+   * - run ``ecf_top_route_33``
      - SS
      - FF
    * - top's registers, mean arrival
-     - 535.1 ps
-     - 312.2 ps
+     - 521.5 ps
+     - 338.0 ps
    * - top's registers, skew
-     - 49.7 ps
-     - 71.4 ps (open)
+     - 46.0 ps
+     - 27.1 ps
    * - tiles' registers through their views
-     - 514.3 to 574.1 ps
-     - 302.3 to 386.0 ps
+     - 495.7 to 553.4 ps
+     - 320.5 to 369.9 ps
    * - branches on extracted wires before the last balance
-     - 512.8 to 553.2 ps
+     - 475.8 to 538.9 ps
      -
    * - hold buffers of the last stage
-     - 1,994
+     - 1,120
      -
 
-In run ``ecf_top_route_32`` the balance at the clock tree stage aimed at
-538.7 ps, against 465.4 ps in run ``ecf_top_route_31`` and the derived
-target of about 460 ps; the tiles' pins are reached about 385 ps after the
-clock pin, against about 300 ps in run 31, with tiles 10 and 11 the latest
-branches. Why the floorplan of the third utilization attempt made the trunk
-that much slower was not traced. The branches are balanced at SS. At FF the
-delay buffers of the south strip's branches speed up by half while the trunk
-wires of the spine's and the west strip's branches do not, so the south
-strip's registers lead the west strip's by 57 ps and the skew misses its
-target. Hold repair covers it: the last stage added 1,994 hold buffers
-(1,345 in run 31, and 3,382 with the tree builder's own tree in run
-``ecf_top_route_30``). The figures come from ``make clock-report``, which
-gives them by band and by tile at SS and FF in both modes.
+The balance at the clock tree stage aimed at 536.4 ps at SS in run
+``ecf_top_route_33``, against 465.4 ps in run ``ecf_top_route_31`` and the
+derived target of about 460 ps. Run 31's row-2 tiles had their drivers in
+the spine; since run 32 they stand in the upper strip, 92 um above it, and
+still hang on the spine's junctions. With those four climbs on the spine's
+nets, the climb to the north strip took 68.6 ps at SS against 29.1 ps, and
+the junction that feeds tiles 10 and 11, the latest branches, was reached
+57 ps later. Junctions of their own in the upper strip lowered the mean
+arrival by 25 ps in run ``ecf_top_skew_3a``, but left less room to the skew
+target at SS, and were not adopted. The last stage added 1,120 hold buffers
+(1,994 in run 32, 1,345 in run 31, and 3,382 with the tree builder's own
+tree in run ``ecf_top_route_30``). The figures come from
+``make clock-report``, which gives them by band and by tile at SS and FF in
+both modes.
 
 Power grid
 ----------

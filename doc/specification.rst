@@ -376,7 +376,7 @@ The RTL is frozen at commit 29c3cdb, which registers the crossing start and
 counts the stream markers at the pins. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded in
 ``runs/`` with it. The outline measured on the frozen RTL (run
-``ecf_top_route_28``, with the north strip that holds the chain port
+``ecf_top_route_33``, with the north strip that holds the chain port
 buffers) is:
 
 .. list-table::
@@ -386,11 +386,11 @@ buffers) is:
    * - figure
      - value
    * - die bounding box
-     - 371.520 x 396.360 um
+     - 371.520 x 395.550 um
    * - notch (south-west, outside the macro)
-     - 187.704 x 191.970 um
+     - 187.704 x 191.700 um
    * - L-shaped core area
-     - 111,222.1 um2
+     - 110,971.9 um2
    * - tile
      - 87.480 x 87.480 um, twelve instances in R0
    * - slot pitch
@@ -401,13 +401,14 @@ buffers) is:
        beside the notch, 9.990 um under the spine strip, 6.264 um beside the
        west strip and 1.620 um above the south strip
    * - placeable strips
-     - south 13.770 um, spine 5.400 um, west 4.104 um wide, upper
-       1.080 um (above row 2), north 0.810 um, 5,948.8 um2 in all
+     - south 13.500 um, spine 5.130 um, west 4.104 um wide, upper
+       0.810 um (above row 2), north 0.810 um, 5,700.3 um2 in all
 
 The tile's core is placed at 61.9% at the floorplan. The top's strips are
 sized for their cells after the clock tree, hold and repair buffers, and
-hold 46.3% of cell area at placement and 62.3% after the last repair in run
-``ecf_top_route_32`` (``runs/top_utilization_attempt_3.rst``).
+hold 48.0% of cell area at placement and 62.7% after the last repair in run
+``ecf_top_route_33`` (``runs/top_utilization_attempt_3.rst`` and
+``runs/top_clock_skew.rst``).
 
 The planned sizes are those of synthesis. The first estimate of about
 25,000 cells of the top's own was far above what its logic needs: the

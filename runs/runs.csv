@@ -78,3 +78,10 @@ ecf_top_route_32,2026-12-24,top,6_final,15.6,0.0,48.9,0,0,3708.6,"committed flow
 flat_top_6,2026-12-24,top,flat timing,13.6,0.0,28.0,,,,"ecf_top_route_32 through twelve tiles on sign-off's parasitics; FF func +164.0 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
 ecf_top_signoff_5,2026-12-24,top,sign-off,15.5,0.0,20.1,,0,3708.6,"on ecf_top_route_32 with --record: 28 checks passed, levels failed (the tile GDS in the build folder was not the one its sign-off judged); rerun after re-merging with the judged tile GDS not finished in the session"
 ecf_top_signoff_6,2026-12-24,top,sign-off,15.5,0.0,20.1,,0,3708.6,"on ecf_top_route_32 with --record and the tile GDS that the tile sign-off judged: SIGNOFF PASS, 29 checks; IR 1.598% VDD, power 130.4 mW at TT"
+ecf_top_skew_2a,2026-12-24,top,6_final,33.3,0.0,43.8,,0,3614.8,"delay cells of the clock balance chosen at SS and FF (SLVT for branches early at FF); skew 58.2 ps SS, 28.8 ps FF; 60.8% routed, outside 61-63%"
+ecf_top_skew_2b,2026-12-24,top,6_final,3.6,0.0,35.7,2,0,3830.8,"as 2a with the spine at 19 rows and delay buffer removal on the routed database; skew 35.2/41.5 ps; tree target rose to 576.7 ps, 1,663 setup buffers at the route stage; 65.5% routed (not adopted)"
+ecf_top_skew_2c,2026-12-24,top,6_final,33.6,0.0,44.7,,0,3573.9,"as 2b on run 32's floorplan, target following the branches without delay buffers; skew 34.8/40.8 ps; 60.1% routed"
+ecf_top_skew_2d,2026-12-24,top,6_final,32.0,0.0,41.9,0,0,3574.6,"as 2c with every strip the nearest whole number of rows; skew 46.0/27.1 ps; 62.7% routed; sign-off slack, electrical, routing and clocks pass"
+ecf_top_skew_3a,2026-12-24,top,6_final,23.9,0.0,42.5,0,0,3534.8,"as 2d with clock junctions in the upper strip; mean arrival 496.2 ps at SS (521.5 in 2d), skew 55.9/30.4 ps; 62.0% routed (not adopted)"
+ecf_top_route_33,2026-12-24,top,6_final,32.0,0.0,41.9,0,0,3574.6,"committed flow of skew attempt 2, as skew_2d (DEF identical); die 371.520 x 395.550 um; 62.7% of the strips after routing; skew 46.0 ps SS, 27.1 ps FF; 1,120 hold buffers in the last stage"
+flat_top_7,2026-12-24,top,flat timing,37.8,0.0,28.0,,,,"ecf_top_route_33 through twelve tiles on sign-off's parasitics; FF func +209.2 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
