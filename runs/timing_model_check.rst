@@ -24,9 +24,9 @@ that does not lie between them, is counted as unexplained and fails the
 check. A missing figure, a view that cannot be read or a session that stops
 fails the run.
 
-The views and databases are those of the hand-off of the commit that adds
-the check, made from ``build/ecf_tile/6_final.odb`` and
-``build/ecf_top/6_final.odb`` as built (see Known limits).
+The figures below are those of the hand-off of run ``ecf_top_route_33``
+with the tile of ``ecf_tile_route_3`` (``make handoff`` and
+``make model-check`` on commit b99670a).
 
 Results
 -------
@@ -44,65 +44,63 @@ Results
      - unexplained
    * - tile, slow
      - 394
-     - 209
-     - +33.0
-     - +55.7
-     - -28.4
+     - 206
+     - +30.4
+     - +59.1
+     - -26.3
      - 0
    * - tile, typical
      - 394
-     - 197
-     - +23.5
-     - +38.4
-     - -18.2
+     - 198
+     - +20.9
+     - +41.2
+     - -16.8
      - 0
    * - tile, fast
      - 394
-     - 169
-     - +18.7
-     - +28.3
-     - -12.8
+     - 172
+     - +15.5
+     - +31.3
+     - -11.9
      - 0
    * - top, slow
      - 3,192
-     - 729
-     - +85.2
+     - 731
+     - +78.1
      - 0.0
-     - -80.0
-     - 40
+     - -63.9
+     - 44
    * - top, typical
      - 3,192
-     - 723
-     - +57.5
+     - 729
+     - +52.8
      - 0.0
-     - -58.3
+     - -46.3
      - 41
    * - top, fast
      - 3,192
-     - 715
-     - +41.9
+     - 714
+     - +38.7
      - 0.0
-     - -44.3
-     - 38
+     - -35.8
+     - 37
 
-Differences are the view less the reference, in ps. Lines from the reports:
+Differences are the view less the reference, in ps. Lines from the reports
+of run ``ecf_top_route_33``:
 
 .. code-block:: text
 
-   ecf_tile slow
-   hold          scan_in[1]     30.2    85.9   55.7  the view holds the flow's sign-off aim on top of the derates
-   output_early  scan_out[8]   286.6   258.2  -28.4  the view holds the sign-off aim but not the derates
-   insertion_late_rise  clk    184.8   176.0   -8.8  the view holds neither the derates nor the aim
-
    ecf_top slow
-   setup         ahb_haddr[5]  311.9   397.1   85.2  UNEXPLAINED
-   output_late   scan_out[249] 1705.2 1625.2  -80.0  the view holds neither the derates nor the aim
-   insertion_late_rise  clk    822.2   783.0  -39.2  the view holds neither the derates nor the aim
+   setup         ahb_haddr[5]  295.4   373.5   78.1  UNEXPLAINED
+   output_late   scan_out[249] 1356.1 1292.2  -63.9  the view holds neither the derates nor the aim
+   output_early  scan_out[249] 1190.8 1252.8   62.0  the view holds neither the derates nor the aim
 
 Causes
 ------
 
-The top's clock-to-output arcs are nominal. At SS, 664 of its 674
+The causes below were traced on the views of ``ecf_top_route_28``; the
+views of run 33 show the same kinds of difference with the signs and sizes
+of the table above. The top's clock-to-output arcs are nominal. At SS, 664 of its 674
 clock-to-output figures are within 5 ps of the database timed without
 derates (the rest are AHB-Lite read data, up to 15 ps later), so against
 the reference the late arcs are up to 80 ps early and the early arcs up to
@@ -131,13 +129,24 @@ aim with derates or lie between the two. A top that derates them again
 reads them about 16 ps later (late) and 19 ps earlier (early) than the
 reference on average at SS.
 
-The top's view asks more setup than any timing of the database at 40
-inputs at SS (41 at TT, 38 at FF): 16 AHB-Lite inputs and ``hresetn`` on
-the fabric clock (13 to 85 ps) and 23 of the crystal streams' ``valid`` and
-``bx0`` inputs (6 to 44 ps). For ``ahb_haddr[5]`` the excess is in the
-falling-edge table. No cause was found, so the check fails on them. The
-view errs on the safe side there, and ``ahb_haddr[5]`` has 1.5 ns of slack
-on its 2.0 ns budget.
+The top's view asks more setup than any timing of the database at 44
+inputs at SS in run 33 (41 at TT, 37 at FF): 20 AHB-Lite inputs and
+``hresetn`` on the fabric clock (12.3 to 78.1 ps) and 24 of the crystal
+streams' ``valid`` and ``bx0`` inputs (27.3 to 42.7 ps). No cause was found,
+so the check fails on them. The view errs on the safe side there, and
+``ahb_haddr[5]`` has 1.5 ns of slack on its 2.0 ns budget.
+
+For ``ahb_haddr[5]`` the excess is in the falling-data table, which asks
+371.6 ps at zero slews against 248.5 ps for rising data. A session set up
+as the one that writes the view (same constraints, parasitics and hook)
+reports the worst falling-input path into ``u_ahb_regs.ahb_hresp``, with
+330.4 ps of data delay, 42.6 ps of capture clock and 24.6 ps of library
+setup, 312.4 ps in all, and the worst rising-input path 234.9 ps. A view
+written without sourcing the flow's hook came out the same to the hundredth of a
+picosecond. So the excess of the falling table, 59 ps against 14 ps for the
+rising one, lies in how the view is written from that timing, not in the
+hook's sign-off aim. These were scratch sessions on run 33, not part of the
+check.
 
 Bad inputs
 ----------
@@ -159,16 +168,12 @@ with one port renamed, read back on the netlist.
 Known limits
 ------------
 
-The figures above were read on the views of ``ecf_top_route_28``, with
-``make`` kept from rebuilding that older database by ``-o`` on its files. On
-``ecf_top_route_31``, built by the committed flow, ``make handoff`` runs as
-it stands, and ``make model-check`` gives 43, 40 and 38 unexplained figures
-at SS, TT and FF, all of them setup at the AHB-Lite inputs, ``hresetn`` and
-the crystal ``valid`` and ``bx0`` inputs, where the view asks up to 79.8 ps
-more at SS (``ahb_haddr[10]``, 295.6 ps against 375.4 ps) than the netlist
-timed plainly. With the hand-off parasitics extracted as sign-off extracts
-them, the counts stay the same and the worst is 78.5 ps. The cause is not found; the view errs on the safe side. The
-miss stands in the pending list as ``model_check_top_setup``. The check covers the
-functional mode only, one clock per input (the first that the view names),
-and the worst of the rising and falling edges. Pulse width and minimum
-period arcs are not compared.
+The figures above are those of run ``ecf_top_route_33``. The check first
+ran on the views of ``ecf_top_route_28``, with ``make`` kept from
+rebuilding that older database by ``-o`` on its files, and then on
+``ecf_top_route_31`` (43, 40 and 38 unexplained figures, the worst 78.5 ps,
+on the same inputs). The cause is not found; the view errs on the safe
+side. The miss stands in the pending list as ``model_check_top_setup``. The
+check covers the functional mode only, one clock per input (the first that
+the view names), and the worst of the rising and falling edges. Pulse width
+and minimum period arcs are not compared.
