@@ -182,10 +182,12 @@ run ``ecf_top_route_31`` was built, not before.
      - Balanced at SS, the south strip's buffered branches lead the wire
        branches by 56 ps at FF, so pin-register to stage paths need hold
        cells.
-     - Hold is repaired at FF with a margin of 20 ps (1,345 cells after
-       routing). The FF skew target is missed and stands open; balancing
-       both corners is not done.
-     - sign-off hold (+20.0 ps), ``figures_top_clock_skew_fast``
+     - Hold is repaired at FF with a margin of 20 ps. The balance now
+       chooses each delay buffer for both corners, SLVT where a branch
+       would end early at FF: skew 27.1 ps at FF and 46.0 ps at SS, and
+       1,120 hold cells after routing in run ``ecf_top_route_33``
+       (``runs/top_clock_skew.rst``).
+     - ``figures_top_clock_skew_fast``, ``make target-figures``
    * - C6
      - low
      - The west strip's tracks are all counted for the words, while the

@@ -175,3 +175,53 @@ purpose) against 41.6 ps. Power is 130.4 mW at TT on the workload, 111.0 mW
 of it in the tiles. The fifth run's power figure (19.4 mW) left the tiles
 out, because the levels check had found no tile run for the GDS. The deck's
 other 1,216 windows were not checked.
+
+Seventh run, on ecf_top_route_33
+--------------------------------
+
+Run ``ecf_top_route_33`` is the layout of the second skew attempt
+(``runs/top_clock_skew.rst``), built in the build folder by the committed
+flow with the tile that the tile's sign-off judged.
+``signoff run signoff/ecf_top.toml --record`` (``ecf_top_signoff_7``)::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+  PASS  levels       1 of 1 items passed
+  figures: ... die_area_um2=1.4695e+05 cell_area_um2=3574.6 power_mw=130.56
+           setup_slack_ns=0.037878 hold_slack_ns=0.020051
+  SIGNOFF PASS ecf_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``ecf_top_signoff_6`` (run 32)
+     - ``ecf_top_signoff_7`` (run 33)
+   * - setup, SS ``func``
+     - +15.5 ps
+     - +37.9 ps
+   * - hold, worst corner
+     - +20.1 ps (FF)
+     - +20.1 ps (FF)
+   * - port register farthest from the mean clock arrival, SS and FF
+     - 37.8 ps, 31.8 ps
+     - 34.9 ps, 15.8 ps (at most 41.6 ps)
+   * - IR drop, ``VDD`` and ``VSS``
+     - 1.598%, 0.999%
+     - 1.602%, 1.057% (share 2%)
+   * - power on the workload, TT
+     - 130.4 mW
+     - 130.6 mW
+   * - die area (bounding box)
+     - 147,255.7 um2
+     - 146,954.7 um2 (at most 148,460)
+
+The worst setup path is now the core reset's second synchronizer stage into
+the crossing marker register of tile 7's input stage, the worst hold at SS
+``xtal_bx0[10]`` into the majority count. The deck's other 1,216 windows
+were not checked.

@@ -19,16 +19,16 @@ ecf_top,bench_cycles_per_region,30
 ecf_top,bench_latency_cycles,48
 ecf_top,bench_mismatches,0
 ecf_top,bench_passes_per_region,5
-ecf_top,cell_area_um2,3708.6
-ecf_top,core_area_um2,146955
-ecf_top,die_area_um2,147256
+ecf_top,cell_area_um2,3574.59
+ecf_top,core_area_um2,146654
+ecf_top,die_area_um2,146955
 ecf_top,excepted_endpoints,624
 ecf_top,exceptions,20
-ecf_top,hold_slack_ns,0.020115
+ecf_top,hold_slack_ns,0.020051
 ecf_top,max_delays_ns,14.8317
 ecf_top,period_ns,0.83167
-ecf_top,power_mw,130.42
-ecf_top,setup_slack_ns,0.015519
+ecf_top,power_mw,130.556
+ecf_top,setup_slack_ns,0.037878
 ecf_top,synth_cells,7312
 ecf_top,timed_endpoints,17928
-ecf_top,wire_length_um,661377
+ecf_top,wire_length_um,661481
