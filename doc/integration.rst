@@ -9,19 +9,12 @@ with ``MANIFEST.rst``, which lists each file with its size, md5, level,
 source database and the commit that made it, followed by these notes.
 
 Unless another run is named, the figures below come from the routed
-top of run ``ecf_top_route_31`` and the tile of run ``ecf_tile_route_3``,
-whose sign-off ``ecf_tile_signoff_2`` gives SIGNOFF PASS. The top is not
+top of run ``ecf_top_route_33`` and its hand-off views, and from the tile
+of run ``ecf_tile_route_3``, whose sign-off ``ecf_tile_signoff_2`` gives
+SIGNOFF PASS. The top's sign-off on run ``ecf_top_route_33``
+(``ecf_top_signoff_7``) gives SIGNOFF PASS too, but the project's own
+timing model check of the top's views still fails, so the design is not
 signed off. What is still open is listed at the end.
-
-These notes have not yet been brought to run ``ecf_top_route_32``, the
-committed flow's layout since the third utilization attempt, and the
-hand-off views were not rebuilt for it. Its outline differs: the die is
-371.520 x 396.360 um, the notch 187.704 x 191.970 um and the L
-111,222.1 um2; the west edge's ports span y 244.044 to 394.956 um; the M9
-straps run from y -0.009 (192.97 over the notch) to 396.369 um; the top's
-drop read 1.598% on ``VDD`` (sign-off slack, electrical and IR of run
-``ecf_top_strips_12``) and the mean clock arrival at the top's registers is
-535.1 ps at SS and 312.2 ps at FF (``make clock-report``).
 
 Views
 -----
@@ -53,11 +46,11 @@ Outline
 -------
 
 The die of ``ecf_top`` is an L, with these corners in um: (187.704, 0),
-(187.704, 189.54), (0, 189.54), (0, 399.6), (371.52, 399.6), (371.52, 0).
-Its bounding box is 371.52 x 399.6 um, the notch 187.704 x 189.54 um and the
-L itself 112,882.0 um2. The notch at the south-west corner belongs to the
+(187.704, 191.7), (0, 191.7), (0, 395.55), (371.52, 395.55), (371.52, 0).
+Its bounding box is 371.52 x 395.55 um, the notch 187.704 x 191.7 um and the
+L itself 110,971.9 um2. The notch at the south-west corner belongs to the
 slow-control controller. A LEF macro has only a rectangular SIZE (371.52 by
-399.6), and the kit's technology LEF defines no OVERLAP layer, so the
+395.55), and the kit's technology LEF defines no OVERLAP layer, so the
 corners are given in a comment under SIZE. The router's abstract blocked the
 notch on every layer, as if it were part of the macro. ``make handoff`` cuts
 every obstruction back to the die, after checking that no instance, pin,
@@ -65,19 +58,23 @@ wire or strap of the top lies in the notch, and fails if a pin would reach
 into it. The notch is therefore free on every layer in the delivered LEF.
 
 The layout keeps out of the notch on every layer: in run
-``ecf_top_route_31`` the DEF has no instance, pin, wire or strap in it, and
-the GDS no shape. The top does use the die up to the notch's edges. The
-implant layers of the south strip's rows reach its east edge, and M7 wires
-come within 0.2 um of it, so the block in the notch must keep the kit's
-spacing to its own boundary.
+``ecf_top_route_33`` the DEF has no instance, pin, wire or strap in it
+(``make handoff`` checked 565,624 wire and strap shapes), and the hand-off
+GDS no shape. The top does use the die up to the notch's edges. The implant
+layers and M1 rails of the south strip's rows reach its east edge, M2 rails
+come within 0.02 um of it, metal on M3 to M6 within 0.13 to 0.17 um and M7
+within 0.40 um, so the block in the notch must keep the kit's spacing to its
+own boundary. Above the notch's north edge the nearest shapes are the M9
+straps, 1 um away.
 
 Layers over the macro
 ---------------------
 
 The top routes its signals on M1 to M7 and its supply grid on M1 to M9.
-Nearly half of its signal wire length is on M7, the only layer that its
-wires take over the tiles, and its M8 and M9 mesh covers the whole L. No
-layer over the macro is free for the chip.
+Nearly half of its signal wire length is on M7 (49% in run
+``ecf_top_route_33``), the only layer that its wires take over the tiles,
+and its M8 and M9 mesh covers the whole L. No layer over the macro is free
+for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +104,7 @@ Pins
 ----
 
 Pins lie on three outer edges of the L, and none on the east edge. No port
-may use the notch's two edges (x = 187.704 um and y = 189.54 um), where the
+may use the notch's two edges (x = 187.704 um and y = 191.7 um), where the
 slow-control controller abuts. The crystal streams, ``clk`` and ``rst_n``
 therefore take the part of the south edge east of the notch, and the cluster
 lanes, the AHB-Lite port, ``hclk`` and ``hresetn`` the part of the west edge
@@ -129,7 +126,7 @@ above it. The pin stage of the flow fails on any pin off the outer edges.
      - ``xtal_data`` (1,200), ``xtal_valid`` (12), ``xtal_bx0`` (12),
        ``clk``, ``rst_n``
    * - west
-     - y 189.54 to 399.6
+     - y 191.7 to 395.55
      - M4
      - 155
      - ``clu_data`` (64), ``clu_valid`` (2), ``clu_bx0``, ``hclk``,
@@ -145,11 +142,12 @@ above it. The pin stage of the flow fails on any pin off the outer edges.
      - 0
      -
 
-The places below are those of run ``ecf_top_route_31``. A stream bit sits
-under the tile pin that it feeds, two M5 tracks (0.096 um) from the same bit
-of the other streams of its column, so the stream pins keep their places
-from run to run. The other pins are placed by the flow within their part of
-the edge and can move, so the chip takes them from the delivered LEF.
+The places below are those of run ``ecf_top_route_33``, read from the
+delivered LEF. A stream bit sits under the tile pin that it feeds, two M5
+tracks (0.096 um) from the same bit of the other streams of its column, so
+the stream pins keep their places from run to run. The other pins are
+placed by the flow within their part of the edge and can move, so the chip
+takes them from the delivered LEF.
 
 .. list-table::
    :header-rows: 1
@@ -188,32 +186,32 @@ the edge and can move, so the chip takes them from the delivered LEF.
    * - ``clu_data``
      - west
      - 64
-     - y 246.060 to 306.924
+     - y 243.564 to 300.492
      - 0.084 x 0.024
    * - ``clu_valid``
      - west
      - 2
-     - y 305.292 to 305.388
+     - y 258.828 to 258.924
      - 0.084 x 0.024
    * - ``clu_bx0``
      - west
      - 1
-     - y 281.868
+     - y 242.892
      - 0.084 x 0.024
    * - ``ahb_*``
      - west
      - 86
-     - y 307.020 to 397.932
+     - y 300.588 to 312.972
      - 0.084 x 0.024
    * - ``hclk``
      - west
      - 1
-     - y 347.628
+     - y 310.764
      - 0.084 x 0.024
    * - ``hresetn``
      - west
      - 1
-     - y 351.180
+     - y 304.716
      - 0.084 x 0.024
    * - ``scan_in``
      - north
@@ -239,12 +237,14 @@ the edge and can move, so the chip takes them from the delivered LEF.
 Supply
 ------
 
-``VDD`` and ``VSS`` have 33 pins each, all on M9. They are the vertical
+``VDD`` and ``VSS`` are each fed at 33 pins on M9. They are the vertical
 straps of the top's mesh, 1.6 um wide and repeated every 11.232 um (an
 eighth of the slot pitch of 89.856 um), with each ``VDD`` strap 5.616 um
 east of a ``VSS`` strap. The 16 straps of each net east of the notch run the
 full height of the die. The 17 over the notch start 1 um above its north
-edge.
+edge. The LEF pin of each net also holds the ends of its M1 and M2 rails,
+M6 pairs and M8 straps where they meet the west and east edges of the die.
+Those are not feed points: sign-off feeds each net at its M9 straps alone.
 
 .. list-table::
    :header-rows: 1
@@ -255,26 +255,28 @@ edge.
      - extent in y (um)
    * - ``VSS``
      - x = 2.268 + 11.232 k, k = 0 to 32
-     - 190.540 to 399.609 for k = 0 to 16, -0.009 to 399.609 for k = 17
+     - 192.700 to 395.559 for k = 0 to 16, -0.009 to 395.559 for k = 17
        to 32
    * - ``VDD``
      - x = 7.884 + 11.232 k, k = 0 to 32
      - the same
 
 Under them the top has its own M8 mesh of horizontal pairs, 1.6 um wide
-every 11.1375 um, the highest of which ends 0.19 um inside the north edge,
-so the chip's M8 stops short of the macro's edges. The chip's
-grid reaches the macro on M9, with straps of its own laid onto the macro's
-straps at the same x and width. Every strap can be met at the north edge,
-and the 16 of each net east of the notch at the south edge as well. The
-straps over the notch can be met only from the north, because M9 is
-blocked in the 1 um between their ends and the notch. Sign-off feeds each
-net at all 33 of its straps at once, so every strap must be connected.
+every 11.138 um, which runs to the west and east edges of the die, and one
+more pair above the north channel, whose ``VDD`` strap ends 1.344 um inside
+the north edge. M8 is blocked over the whole L, so the chip's M8 must keep
+its spacing from the macro's edges. The chip's grid reaches the macro on
+M9, with straps of its own laid onto the macro's straps at the same x and
+width. Every strap can be met at the north edge, and the 16 of each net east
+of the notch at the south edge as well. The straps over the notch can be met
+only from the north, because M9 is blocked in the 1 um between their ends
+and the notch. Sign-off feeds each net at all 33 of its straps at once, so
+every strap must be connected.
 
 The M9 straps end 9 nm beyond the die edge, at the north edge for all 66 of
 them and at the south edge for the 32 east of the notch, and their pins in
-the LEF do too. This still holds in run ``ecf_top_route_31``, whose GDS
-spans y = -0.009 to 399.609 um. A chip strap that meets them at the edge
+the LEF do too. This still holds in run ``ecf_top_route_33``, whose GDS
+spans y = -0.009 to 395.559 um. A chip strap that meets them at the edge
 covers the 9 nm, and any other chip shape near those ends must keep the M9
 spacing from them.
 
@@ -304,15 +306,20 @@ power of the sustained workload in the functional mode.
      - ``ecf_tile_signoff_2`` on ``ecf_tile_route_3``
    * - top
      - 2%
-     - 1.314% (9.20 mV)
-     - 1.298% (9.09 mV)
-     - ``ecf_top_signoff_4`` on ``ecf_top_route_31``
+     - 1.602% (11.2 mV)
+     - 1.057% (7.4 mV)
+     - ``ecf_top_signoff_7``
 
-A cell in a tile therefore sees at most 0.348% + 1.314% = 1.7% on ``VDD``.
+A cell in a tile therefore sees at most 0.348% + 1.602% = 1.95% on ``VDD``.
 Neither level's figure includes any drop in the chip's grid up to the M9
-straps. The top's sign-off counted the tiles' power (131.7 mW in all), and
-read the same drop as a run that left it out, so the top's figure is the drop
-in its own grid.
+straps. The top's sign-off counted the tiles' power (130.6 mW in all,
+111.0 mW of it in the tiles). On run ``ecf_top_route_31`` a sign-off that
+left the tiles' power out read the same drop, so the top's figure is the
+drop in its own grid. That comparison was not made again on run 33. The
+drop on ``VDD`` rose from 1.314% in run 31 because the M5 via stacks that
+were cut out of the channels had also fed the strips from the M8 straps over
+them (run record Top utilization, attempt 3). Its worst point is a leaf
+clock buffer of the south strip at x 223.776, y 2.97 um.
 
 Clocks
 ------
@@ -333,7 +340,7 @@ Clocks
      - 10 ns
    * - ``hclk``
      - west edge, M4
-     - y 347.628
+     - y 310.764
      - 4.0 ns
      - 10 ns
 
@@ -348,7 +355,7 @@ pin, midway between early and late arrival, on extracted parasitics with
 propagated clocks. A tile's registers are reached at its pin's arrival plus
 the insertion delay of the tile's timing view. The tree is the same in both
 modes, and so are the figures (``make clock-report`` on run
-``ecf_top_route_31``).
+``ecf_top_route_33``).
 
 .. list-table::
    :header-rows: 1
@@ -358,35 +365,41 @@ modes, and so are the figures (``make clock-report`` on run
      - SS
      - FF
    * - ``clk``, top's registers, mean
-     - 445.2
-     - 262.0
+     - 521.5
+     - 338.0
    * - ``clk``, top's registers, range
-     - 435.3 to 474.6
-     - 238.8 to 307.0
-   * - ``clk``, crystal pin registers (south strip), mean
-     - 442.8
-     - 241.2
-   * - ``clk``, cluster output registers (west strip), mean
-     - 441.1
-     - 296.9
+     - 510.3 to 556.4
+     - 327.0 to 354.1
+   * - ``clk``, south strip's registers, with the crystal pin registers,
+       mean
+     - 523.8
+     - 329.6
+   * - ``clk``, west strip's registers, with the cluster output registers,
+       mean
+     - 517.7
+     - 352.7
    * - ``clk``, tiles' registers, range
-     - 430.5 to 485.9
-     - 249.0 to 320.6
+     - 495.7 to 553.4
+     - 320.5 to 369.9
    * - ``hclk``, top's registers, mean and range
-     - 59.8 (58.9 to 60.4)
-     - 34.1 (33.0 to 34.6)
+     - 61.5 (60.9 to 62.0)
+     - 34.7 (33.8 to 35.4)
 
 For chip-level balancing, ``clk`` is a sink with an insertion delay of
-445.2 ps at SS and 262.0 ps at FF, the mean at the top's registers, and
-``hclk`` one of 59.8 ps and 34.1 ps. The port budgets count from the
-register nearest that mean. The tree is balanced at SS. At FF the south
-strip's branches, which take their delay from buffers, speed up by about
-half, while the other branches take theirs from trunk wires, which do not.
-The crystal pin registers then lead the west strip's by 56 ps, and the skew
-over the top's registers is 68.3 ps against a target of 60 ps (open). Hold
-is repaired at FF. Sign-off of run ``ecf_top_route_31`` finds every port
-register of ``clk`` within 29.4 ps of the mean at SS and 32.9 ps at FF
-(limit 41.6 ps), and those of ``hclk`` within 1 ps.
+521.5 ps at SS and 338.0 ps at FF, the mean at the top's registers, and
+``hclk`` one of 61.5 ps and 34.7 ps. The port budgets count from the
+register nearest that mean. The tree is balanced at SS, and each delay
+buffer that the balance adds is chosen for FF as well, because trunk wires
+keep their delay at FF while buffers lose about half of theirs. A branch
+that would end early at FF takes SLVT delay buffers and one that would end
+late RVT ones (Mirepoix-ECF top floorplan, Clock tree). The skew over the
+top's registers is 46.0 ps at SS and 27.1 ps at FF, against a target of
+60 ps at both corners. At FF the south strip's registers lead the west
+strip's by 23.1 ps. Hold is repaired at FF. Sign-off of run
+``ecf_top_route_33`` finds every port register of ``clk`` within 34.9 ps
+of the mean at SS (the crossing start, which takes one more buffer on
+purpose) and 15.8 ps at FF (limit 41.6 ps), and those of ``hclk`` within
+1 ps.
 
 Constraints
 -----------
@@ -529,12 +542,12 @@ Scan and test
      - ``[240]`` to ``[251]``
      - 295 at most, 3,536 in all
      - ``clk``
-     - ``ecf_top_route_31``
+     - ``ecf_top_route_33``
    * - the top's fabric chain
      - ``[252]``
      - 82
      - ``hclk``
-     - ``ecf_top_route_31``
+     - ``ecf_top_route_33``
 
 There are 253 chains of at most 400 flops each. The scan flops have only an
 inverting output, so a chain returns its input inverted once for each of its
@@ -560,9 +573,10 @@ are taken from the delivered netlist.
      - bypasses the reset synchronizers, static
 
 In ``shift`` both clocks run at 100 MHz (10 ns). The constraints define no
-capture mode. A shift through every chain was simulated on run
-``ecf_top_route_31`` (``make scan-sim``): the 253 chains of the top and the
-20 of the tile shift.
+capture mode. A shift through every chain was simulated on the netlists of
+runs ``ecf_top_route_33`` and ``ecf_tile_route_3``, with the steps and
+benches of ``make scan-sim``: the 253 chains of the top and the 20 of the
+tile shift.
 
 Timing views
 ------------
@@ -572,28 +586,31 @@ the functional constraints without driving cells, on the extracted
 parasitics with propagated clocks. The top's view reads the tile's view of
 the same corner for its tiles. ``make model-check`` compares every view with
 its database, as the run record Timing model check of the hand-off views
-describes. The figures in this section come from the views of
-``ecf_top_route_28`` and ``ecf_tile_route_3``; on the views of
-``ecf_top_route_31`` the check finds the same kinds of difference.
+describes. The figures in this section come from ``make model-check`` on
+the views of ``ecf_top_route_33`` and ``ecf_tile_route_3``, unless another
+run is named.
 
 The top's clock-to-output arcs are nominal, while its setup and hold checks
 hold the 5% OCV derates of the constraints. It must therefore be timed with
-those derates on its cell delays, as every other cell is: clock-to-output
-then matches the plain timing of the top's own netlist and parasitics within
-2 ps early and 16 ps late at SS. The clock tree tables
+those derates on its cell delays, as every other cell is. Clock-to-output
+then matched the plain timing of the top's own netlist and parasitics within
+2 ps early and 16 ps late at SS, in a single session on the views of
+``ecf_top_route_28`` that was not repeated on later runs. Without the
+derates the view's clock-to-output differs from that timing by up to 64 ps
+at SS. The clock tree tables
 (``min_clock_tree_path``, ``max_clock_tree_path``) of both levels are
 nominal and are not derated by the timer, so they give a narrower insertion
-range than the derated tree (at SS, 690 to 783 ps for ``clk`` of the top
-against 662 to 822 ps in run ``ecf_top_route_28``).
+range than the derated tree (at SS, 487.8 to 560.1 ps for the rising edge of
+``clk`` of the top against 470.3 to 588.1 ps).
 
 The tile's view was written with the flow's sign-off aim, which adds a
 crosstalk model that plain timing leaves out. Against the plain timing of
-the tile's netlist and parasitics at SS, its hold checks are up to 56 ps
+the tile's netlist and parasitics at SS, its hold checks are up to 59.1 ps
 larger, and its setup checks and clock-to-output arcs are pessimistic by up
-to 33 ps and 28 ps. At 40 inputs of the top (AHB-Lite and the crystal
-streams' ``valid`` and ``bx0``), the top's view asks up to 78.5 ps more
-setup than the plain timing of its netlist at SS in run ``ecf_top_route_31``,
-for a cause not yet found.
+to 30.4 ps and 26.3 ps. At 44 inputs of the top (19 AHB-Lite inputs,
+``hresetn`` and 24 of the crystal streams' ``valid`` and ``bx0``), the top's
+view asks up to 78.1 ps more setup than the plain timing of its netlist at
+SS (``ahb_haddr[5]``, 373.5 against 295.4 ps), for a cause not yet found.
 
 In the functional mode the scan inputs of the top carry no arcs, because
 the constraints make them false paths. The scan outputs do have arcs: the
@@ -613,6 +630,11 @@ do.
 Open items
 ----------
 
+The utilization of the top's strips (62.7% after routing against 62%) and
+its clock skew at FF (27.1 ps against 60 ps), both open in run
+``ecf_top_route_31``, are met in run ``ecf_top_route_33`` and have left the
+sign-off pending list.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 34 36
@@ -622,18 +644,11 @@ Open items
      - listed in
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
-       81 in ``ecf_top_signoff_4`` and ``ecf_tile_signoff_2``, the rest not
-       run
+       81 in ``ecf_top_signoff_7`` and in
+       ``ecf_tile_signoff_2``, the rest not run
      - Mirepoix-ECF top sign-off runs
-   * - utilization of the top's strips
-     - 30.8% placed and 41.0% routed in ``ecf_top_route_31``, against 62%;
-       two re-plans reached 56 to 60% and were not adopted
-     - sign-off pending list, ``targets_top_utilization``
-   * - clock skew at FF over the top's registers
-     - 68.3 ps against 60 ps in ``ecf_top_route_31``
-     - sign-off pending list, ``figures_top_clock_skew_fast``
-   * - the top's view asks more setup than its netlist at 40 inputs
-     - up to 78.5 ps at SS in the views of ``ecf_top_route_31``, cause not
-       found
+   * - the top's view asks more setup than its netlist at 44 inputs
+     - up to 78.1 ps at SS in the views of ``ecf_top_route_33`` (44, 41 and
+       37 figures at SS, TT and FF), cause not found
      - sign-off pending list, ``model_check_top_setup``, and Timing model
        check of the hand-off views, Causes
