@@ -143,10 +143,15 @@ reports the worst falling-input path into ``u_ahb_regs.ahb_hresp``, with
 330.4 ps of data delay, 42.6 ps of capture clock and 24.6 ps of library
 setup, 312.4 ps in all, and the worst rising-input path 234.9 ps. A view
 written without sourcing the flow's hook came out the same to the hundredth of a
-picosecond. So the excess of the falling table, 59 ps against 14 ps for the
-rising one, lies in how the view is written from that timing, not in the
-hook's sign-off aim. These were scratch sessions on run 33, not part of the
-check.
+picosecond. So the excess of the falling table, 59 ps against 14 ps for the rising
+one, lies in how the view is written from that timing, not in the hook's
+sign-off aim. For comparison, OpenROAD's own ``write_timing_model``, run on
+the hand-off netlist, SPEF and constraints of the same corner, gives
+276.4 ps for falling and 211.7 ps for rising ``ahb_haddr[5]``, as single
+values. The netlist timed without derates reads 277.7 ps, so that writer
+leaves the derates out and would err on the unsafe side by about 19 ps
+against the reference; the router's view is kept. These were scratch
+sessions on run 33, not part of the check.
 
 Bad inputs
 ----------
