@@ -626,8 +626,11 @@ allows 0.64, and pdngen built none along the spine strip, whose cells then
 drew their supply over the rails from the west strip: sign-off read a drop of
 156% at the spine's east end. The mesh's last M8 straps lie over the north
 row of tiles, out of reach of the north strip's M7 pairs, so one more M8 pair
-runs above the north channel, clear of the mesh and of the die edge. In
-run ``ecf_top_route_33``, whose die is 0.81 um lower, that pair came out as
-a VDD strap of 1.392 um at y 393.51 um and a VSS strap of only 0.2 um at
-y 391.636 um, from x 2.78 um. Sign-off's IR, LVS and DRC checks pass on it
-(``ecf_top_signoff_7``); why pdngen narrowed the VSS strap was not traced.
+runs above the north channel, clear of the mesh and of the die edge. The
+pair is not built as planned. pdngen warns that its spacing of 0.4 um is
+below the 1.0 um that M8 wires of the die's width need (PDN-9521), and in
+run ``ecf_top_route_33`` the pair came out as a VDD strap of 1.392 um at
+y 393.51 um and a VSS strap of only 0.2 um at y 391.636 um, from x 2.78 um
+(run ``ecf_top_route_32`` had a single VSS strap of 1.6 um there).
+Sign-off's IR, LVS and DRC checks pass on it (``ecf_top_signoff_7``), and
+the spacing was not corrected.
