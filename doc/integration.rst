@@ -652,3 +652,8 @@ sign-off pending list.
        37 figures at SS, TT and FF), cause not found
      - sign-off pending list, ``model_check_top_setup``, and Timing model
        check of the hand-off views, Causes
+   * - the M8 supply pair above the north channel is not as planned
+     - a VDD strap of 1.392 um and a VSS strap of 0.2 um in
+       ``ecf_top_route_33``, after pdngen's spacing warning; IR, LVS and DRC
+       pass
+     - Mirepoix-ECF top floorplan, Power grid
