@@ -86,3 +86,4 @@ ecf_top_skew_3a,2026-12-24,top,6_final,23.9,0.0,42.5,0,0,3534.8,"as 2d with cloc
 ecf_top_route_33,2026-12-24,top,6_final,32.0,0.0,41.9,0,0,3574.6,"committed flow of skew attempt 2, as skew_2d (DEF identical); die 371.520 x 395.550 um; 62.7% of the strips after routing; skew 46.0 ps SS, 27.1 ps FF; 1,120 hold buffers in the last stage"
 flat_top_7,2026-12-24,top,flat timing,37.8,0.0,28.0,,,,"ecf_top_route_33 through twelve tiles on sign-off's parasitics; FF func +209.2 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
 ecf_top_signoff_7,2026-12-24,top,sign-off,37.9,0.0,20.1,,0,3574.6,"on ecf_top_route_33 with --record: SIGNOFF PASS, 29 checks; IR 1.602% VDD, 1.057% VSS; port skew 34.9 ps SS, 15.8 ps FF; power 130.6 mW at TT"
+release_2,2026-12-24,both,sign-off,37.9,0.0,9.3,,0,3574.6,"make signoff on a clean clone of e80686a with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal runs ecf_tile_route_3 and ecf_top_route_33), own checks pass"
