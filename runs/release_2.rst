@@ -57,8 +57,18 @@ checks (top utilization 62.7% after routing) and flow checks. The timing
 model check is not part of the run; its open row stands in the pending
 list.
 
+``signoff run --release`` then ran from the same clone on both levels
+(outputs ``rel3_release_tile`` and ``rel3_release_top``), with the release
+bars and the comparison with ``runs/signoff.csv``::
+
+  SIGNOFF PASS ecf_tile: 28 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS ecf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The deck's DRC ran on sampled windows only (the tile's 36 of 81 and the
-top's 304 of 1,520), and the rest were not checked.
+top's 304 of 1,520), in the plain and the release runs alike, and the rest
+were not checked.
 
 An earlier attempt at this run, in a clone outside the project's folder,
 rebuilt the same tile and passed its sign-off with the lock check not
