@@ -61,6 +61,7 @@ list.
 (outputs ``rel3_release_tile`` and ``rel3_release_top``), with the release
 bars and the comparison with ``runs/signoff.csv``::
 
+  PASS  record       18 of 18 items passed
   SIGNOFF PASS ecf_tile: 28 passed; not applicable: frozen, macros, antenna,
   rebuilt, levels, faults
   PASS  record       19 of 19 items passed
