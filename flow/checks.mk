@@ -14,9 +14,12 @@ endef
 .PHONY: ci ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow signoff
 
 # floorplan and scan targets
-check-targets: $(TILE_BUILD)/4_place.odb $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/6_final.odb
+# Utilization is printed for both levels at placement and after the last
+# repair. The tile is judged at its floorplan and the top after routing.
+check-targets: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/6_final.odb
 	$(call run_check,$(call check_env,$(LEF_FILES),tile,floorplan,$(TILE_BUILD)/2_floorplan.def,$(TILE_UTILIZATION),$(TILE_CHAINS),$(TILE_CHAIN_LENGTH),M6),$(TILE_BUILD)/check_floorplan.log)
 	$(call run_check,$(call check_env,$(LEF_FILES),tile,placed,$(TILE_BUILD)/4_place.def,$(TILE_UTILIZATION),$(TILE_CHAINS),$(TILE_CHAIN_LENGTH),M6),$(TILE_BUILD)/check_placed.log)
+	$(call run_check,$(call check_env,$(LEF_FILES),tile,routed,$(TILE_BUILD)/6_final.def,$(TILE_UTILIZATION),$(TILE_CHAINS),$(TILE_CHAIN_LENGTH),M6),$(TILE_BUILD)/check_routed.log)
 	$(call run_check,$(call check_env,$(LEF_FILES) $(TILE_LEF),top,placed,$(TOP_BUILD)/4_place.def,$(TOP_UTILIZATION),13,$(TOP_CHAIN_LENGTH),M7),$(TOP_BUILD)/check_placed.log)
 	$(call run_check,$(call check_env,$(LEF_FILES) $(TILE_LEF),top,routed,$(TOP_BUILD)/6_final.def,$(TOP_UTILIZATION),13,$(TOP_CHAIN_LENGTH),M7),$(TOP_BUILD)/check_routed.log)
 
