@@ -12,9 +12,11 @@ Unless another run is named, the figures below come from the routed
 top of run ``ecf_top_route_33`` and its hand-off views, and from the tile
 of run ``ecf_tile_route_3``, whose sign-off ``ecf_tile_signoff_2`` gives
 SIGNOFF PASS. The top's sign-off on run ``ecf_top_route_33``
-(``ecf_top_signoff_7``) gives SIGNOFF PASS too, but the project's own
-timing model check of the top's views still fails, so the design is not
-signed off. What is still open is listed at the end.
+(``ecf_top_signoff_7``) gives SIGNOFF PASS too. The project's own timing
+model check failed on the top's views of that run, and passes on views
+written again from the same database with plain timing
+(``model_check_top_3``). A clean rebuild of the hand-off with that change
+has not been run. What is still open is listed at the end.
 
 Views
 -----
@@ -584,33 +586,63 @@ Timing views
 Each view was written in a session of its own with one corner loaded, from
 the functional constraints without driving cells, on the extracted
 parasitics with propagated clocks. The top's view reads the tile's view of
-the same corner for its tiles. ``make model-check`` compares every view with
-its database, as the run record Timing model check of the hand-off views
-describes. The figures in this section come from ``make model-check`` on
-the views of ``ecf_top_route_33`` and ``ecf_tile_route_3``, unless another
-run is named.
+the same corner for its tiles, and is written from plain timing. The tile's
+view is written with the crosstalk model of the tile's layout flow.
+``make model-check`` compares every view with its database, as the run
+record Timing model check of the hand-off views describes. The figures in
+this section come from ``model_check_top_3``, which checked the top's views
+of ``ecf_top_route_33`` (written again from its database) and the tile's
+views of ``ecf_tile_route_3``. They are the view less the database timed
+plainly with the 5% OCV derates of the constraints, at 20 ps slews and
+10 fF, in ps at SS.
 
-The top's clock-to-output arcs are nominal, while its setup and hold checks
-hold the 5% OCV derates of the constraints. It must therefore be timed with
-those derates on its cell delays, as every other cell is. Clock-to-output
-then matched the plain timing of the top's own netlist and parasitics within
-2 ps early and 16 ps late at SS, in a single session on the views of
-``ecf_top_route_28`` that was not repeated on later runs. Without the
-derates the view's clock-to-output differs from that timing by up to 64 ps
-at SS. The clock tree tables
-(``min_clock_tree_path``, ``max_clock_tree_path``) of both levels are
-nominal and are not derated by the timer, so they give a narrower insertion
-range than the derated tree (at SS, 487.8 to 560.1 ps for the rising edge of
-``clk`` of the top against 470.3 to 588.1 ps).
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
 
-The tile's view was written with the flow's sign-off aim, which adds a
-crosstalk model that plain timing leaves out. Against the plain timing of
-the tile's netlist and parasitics at SS, its hold checks are up to 59.1 ps
-larger, and its setup checks and clock-to-output arcs are pessimistic by up
-to 30.4 ps and 26.3 ps. At 44 inputs of the top (19 AHB-Lite inputs,
-``hresetn`` and 24 of the crystal streams' ``valid`` and ``bx0``), the top's
-view asks up to 78.1 ps more setup than the plain timing of its netlist at
-SS (``ahb_haddr[5]``, 373.5 against 295.4 ps), for a cause not yet found.
+   * - arcs
+     - ``ecf_top``
+     - ``ecf_tile``
+   * - setup checks
+     - derated: -4.2 to 0.0
+     - derated, with crosstalk: -2.8 to +30.4
+   * - hold checks
+     - derated: 0.0
+     - derated, with crosstalk: +7.0 to +59.1
+   * - late clock-to-output
+     - nominal: -63.9 to -8.6
+     - with crosstalk and part of the derate (0.87 of it on average): -7.1
+       to +22.5
+   * - early clock-to-output
+     - nominal: +8.2 to +62.0
+     - with crosstalk, not derated: -26.3 to +7.5
+   * - clock tree tables
+     - nominal
+     - nominal
+
+The chip's timer must apply the constraints' derates (1.05 late and 0.95
+early on cell delays) to both views, as to every other cell. A delay derate
+leaves the setup and hold checks as they are. On the top's view the derated
+late arcs then come 0.1 to 10.8 ps after the reference at SS (7.1 ps at TT,
+5.5 ps at FF), and the early ones up to 1.0 ps before it. Without the
+derates its late arcs are up to 63.9 ps early and its early arcs up to
+62.0 ps late, which hides setup and hold misses at the chip. The setup checks
+of the crystal streams' ``valid`` and ``bx0`` inputs are up to 4.2 ps under
+the reference (``xtal_bx0[11]``), which is the only place where the top's
+view errs on the unsafe side.
+
+The tile's view already holds most of the late derate and the crosstalk of
+the tile's flow, so the derates applied again make it pessimistic. Derated
+at SS, its late arcs read 7.4 to 40.8 ps after the reference (18.3 ps on
+average) and its early arcs 5.1 to 39.2 ps before it (17.3 ps), as the top's
+own flow reads them. Without the derates they would be up to 7.1 ps early
+(``out_word[2]``, late) and 7.5 ps late (``out_valid``, early). Its hold
+checks are larger than the reference by 14.1 ps on average.
+
+The clock tree tables (``min_clock_tree_path``, ``max_clock_tree_path``) of
+both levels are nominal and are not derated by the timer, so they give a
+narrower insertion range than the derated tree (at SS, 487.8 to 560.1 ps
+for the rising edge of ``clk`` of the top against 470.3 to 588.1 ps).
 
 In the functional mode the scan inputs of the top carry no arcs, because
 the constraints make them false paths. The scan outputs do have arcs: the
@@ -647,11 +679,6 @@ sign-off pending list.
        81 in ``ecf_top_signoff_7`` and in
        ``ecf_tile_signoff_2``, the rest not run
      - Mirepoix-ECF top sign-off runs
-   * - the top's view asks more setup than its netlist at 44 inputs
-     - up to 78.1 ps at SS in the views of ``ecf_top_route_33`` (44, 41 and
-       37 figures at SS, TT and FF), cause not found
-     - sign-off pending list, ``model_check_top_setup``, and Timing model
-       check of the hand-off views, Causes
    * - the M8 supply pair above the north channel is not as planned
      - a VDD strap of 1.392 um and a VSS strap of 0.2 um in
        ``ecf_top_route_33``, after pdngen's spacing warning; IR, LVS and DRC

@@ -7,7 +7,9 @@ rename_port_nets
 
 # One corner is loaded in this session, because with several the model takes
 # the slow corner's clock to output at every corner. The constraints have no
-# driving cells, because the model would add their delay to every arc.
+# driving cells, because the model would add their delay to every arc. The
+# hook times the database plainly, without the forecast of sign-off that the
+# layout stages keep in it, which the model would count on every input arc.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -66,7 +66,8 @@ $(HANDOFF_DIR)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(
 
 # top timing views, one session a corner
 # The driving cells are taken out of the constraints, because the model
-# would count their delay into every arc.
+# would count their delay into every arc. The sessions take a hook of their
+# own, which times the database plainly.
 $(HANDOFF_DIR)/view/$(TOP)_func.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
@@ -74,14 +75,14 @@ $(HANDOFF_DIR)/view/$(TOP)_func.sdc: $(TOP_SDC)
 
 define handoff_top_view
 $(HANDOFF_DIR)/$(TOP)_$(1)_lib.md5: $(TOP_BUILD)/6_final.odb $(HANDOFF_DIR)/view/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_$(1).spef \
-		$(call tile_view,$(1)) flow/ecf_top_timing_view.tcl flow/port_net_names.tcl $(TOP_PNR_HOOK) FORCE
+		$(call tile_view,$(1)) flow/ecf_top_timing_view.tcl flow/port_net_names.tcl $(TOP_VIEW_HOOK) FORCE
 	$$(call stamp,$(PNR_VERSION) $(call corner_libs,$(1)))
 
 $(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_DIR)/$(TOP)_$(1)_lib.md5
 	@echo "timing view of $(TOP), $(1)"
 	@DESIGN=$(TOP) DATABASE=$(TOP_BUILD)/6_final.odb CORNER=$(1) SDC_FILE=$(HANDOFF_DIR)/view/$(TOP)_func.sdc \
 	SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef CORNER_LIB_FILES="$(call corner_libs,$(1)) $(call tile_view,$(1))" \
-	PNR_HOOK=$(TOP_PNR_HOOK) OUTPUT=$$@ $$(call logged,$$(PNR) flow/ecf_top_timing_view.tcl,$(HANDOFF_DIR)/$(TOP)_$(1)_lib.log)
+	PNR_HOOK=$(TOP_VIEW_HOOK) OUTPUT=$$@ $$(call logged,$$(PNR) flow/ecf_top_timing_view.tcl,$(HANDOFF_DIR)/$(TOP)_$(1)_lib.log)
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))

@@ -17,16 +17,20 @@ The reference is the database timed plainly, as the project's flat timing
 does, with the 5% OCV derates of the constraints and without the flow's
 hook. A difference over 5 ps is traced by
 timing the database four more ways: with the flow's hook on top of the
-derates (the sign-off aim that the views were written with), the same with
+derates (the sign-off aim that the tile's views are written with), the same with
 the input budgets of the constraints in place of zero, the hook without the
 derates, and plain. A figure that none of them comes within 5 ps of, and
 that does not lie between them, is counted as unexplained and fails the
 check. A missing figure, a view that cannot be read or a session that stops
 fails the run.
 
-The figures below are those of the hand-off of run ``ecf_top_route_33``
-with the tile of ``ecf_tile_route_3`` (``make handoff`` and
-``make model-check`` on commit b99670a).
+The tile's figures below are those of the hand-off of run
+``ecf_tile_route_3`` (``make handoff`` and ``make model-check`` on commit
+b99670a). The top's are those of its views of run ``ecf_top_route_33``
+written again as attempt 3 below describes, from the same database,
+parasitics and tile views (``model_check_top_3``: the three view sessions
+and ``make model-check`` in a build folder of its own, with ``THREADS=2``
+and ``make -o`` on both routed databases and the tile's views).
 
 Results
 -------
@@ -65,42 +69,44 @@ Results
      - 0
    * - top, slow
      - 3,192
-     - 731
-     - +78.1
+     - 678
+     - -4.2
      - 0.0
      - -63.9
-     - 44
+     - 0
    * - top, typical
      - 3,192
-     - 729
-     - +52.8
+     - 678
+     - -3.4
      - 0.0
      - -46.3
-     - 41
+     - 0
    * - top, fast
      - 3,192
-     - 714
-     - +38.7
+     - 669
+     - -3.6
      - 0.0
      - -35.8
-     - 37
+     - 0
 
-Differences are the view less the reference, in ps. Lines from the reports
-of run ``ecf_top_route_33``:
+Differences are the view less the reference, in ps. Lines from the top's
+reports of ``model_check_top_3``:
 
 .. code-block:: text
 
    ecf_top slow
-   setup         ahb_haddr[5]  295.4   373.5   78.1  UNEXPLAINED
+   setup         1255 figures, 0 over 5 ps, worst -4.2 ps, mean -0.1 ps
    output_late   scan_out[249] 1356.1 1292.2  -63.9  the view holds neither the derates nor the aim
    output_early  scan_out[249] 1190.8 1252.8   62.0  the view holds neither the derates nor the aim
+   unexplained: 0 of 3192 figures over 5 ps
 
 Causes
 ------
 
-The causes below were traced on the views of ``ecf_top_route_28``; the
-views of run 33 show the same kinds of difference with the signs and sizes
-of the table above. The top's clock-to-output arcs are nominal. At SS, 664 of its 674
+The causes of the output and clock tree differences were traced on the
+views of ``ecf_top_route_28``; the views of run 33 show the same kinds of
+difference with the signs and sizes of the table above. The top's
+clock-to-output arcs are nominal. At SS, 664 of its 674
 clock-to-output figures are within 5 ps of the database timed without
 derates (the rest are AHB-Lite read data, up to 15 ps later), so against
 the reference the late arcs are up to 80 ps early and the early arcs up to
@@ -109,7 +115,11 @@ reference to 0.03 ps). When the same view was timed with the derates of the
 constraints on its arcs, as a top-level timer does for every cell, the early
 outputs came within 2.0 ps of the reference and the late ones within 15.8 ps
 (0.7 ps on average) at SS. That was a single run at SS, not part of the
-check.
+check. Repeated on the views of ``model_check_top_3`` at every corner (the
+wrapper of ``flow/model_check.tcl`` with the derates of the constraints,
+compared by ``flow/model_compare.tcl``), the derated late outputs came
+0.1 to 10.8 ps after the reference at SS (7.1 at TT, 5.5 at FF) and the
+early ones up to 1.0 ps before it.
 
 The clock tree tables of both views are nominal, and the timer does not
 derate them. Against the derated tree of the database the earliest arrival
@@ -126,42 +136,155 @@ setup is matched only with the input budgets of the constraints in place.
 The tile's clock-to-output arcs hold the aim but only part of the derates:
 the early arcs match the aim without derates, and the late ones match the
 aim with derates or lie between the two. A top that derates them again
-reads them about 16 ps later (late) and 19 ps earlier (early) than the
-reference on average at SS.
+read them 18.3 ps later (late, 40.8 ps at most) and 17.3 ps earlier (early,
+39.2 ps at most) than the reference on average at SS, in the derated
+wrapper timing of ``model_check_top_3``.
 
-The top's view asks more setup than any timing of the database at 44
-inputs at SS in run 33 (41 at TT, 37 at FF): 20 AHB-Lite inputs and
-``hresetn`` on the fabric clock (12.3 to 78.1 ps) and 24 of the crystal
-streams' ``valid`` and ``bx0`` inputs (27.3 to 42.7 ps). No cause was found,
-so the check fails on them. The view errs on the safe side there, and
-``ahb_haddr[5]`` has 1.5 ns of slack on its 2.0 ns budget.
+Until attempt 3 the top's view asked more setup than any timing of the
+database at 44 inputs at SS in run 33 (41 at TT, 37 at FF): 20 AHB-Lite
+inputs and ``hresetn`` on the fabric clock (12.3 to 78.1 ps) and 24 of the
+crystal streams' ``valid`` and ``bx0`` inputs (27.3 to 42.7 ps). The first
+two attempts ruled out the flow's hook and the clock uncertainty. For
+``ahb_haddr[5]`` the excess was in the falling-data table, which asked
+371.6 ps at zero slews against 248.5 ps for rising data, while a session
+set up as the one that writes the view reported 312.4 ps for the worst
+falling-input path (into ``u_ahb_regs.ahb_hresp``) and 234.9 ps for the
+worst rising one. A view written without sourcing the hook came out the
+same. OpenROAD's own ``write_timing_model`` on the hand-off netlist, SPEF
+and constraints gave 276.4 ps for falling ``ahb_haddr[5]``, the netlist
+timed without derates (277.7 ps), so that writer leaves the derates out and
+would err on the unsafe side by about 19 ps; the router's view is kept.
+These were scratch sessions on run 33, not part of the check.
 
-For ``ahb_haddr[5]`` the excess is in the falling-data table, which asks
-371.6 ps at zero slews against 248.5 ps for rising data. A session set up
-as the one that writes the view (same constraints, parasitics and hook)
-reports the worst falling-input path into ``u_ahb_regs.ahb_hresp``, with
-330.4 ps of data delay, 42.6 ps of capture clock and 24.6 ps of library
-setup, 312.4 ps in all, and the worst rising-input path 234.9 ps. A view
-written without sourcing the flow's hook came out the same to the hundredth of a
-picosecond. So the excess of the falling table, 59 ps against 14 ps for the rising
-one, lies in how the view is written from that timing, not in the hook's
-sign-off aim. For comparison, OpenROAD's own ``write_timing_model``, run on
-the hand-off netlist, SPEF and constraints of the same corner, gives
-276.4 ps for falling and 211.7 ps for rising ``ahb_haddr[5]``, as single
-values. The netlist timed without derates reads 277.7 ps, so that writer
-leaves the derates out and would err on the unsafe side by about 19 ps
-against the reference; the router's view is kept. These were scratch
-sessions on run 33, not part of the check.
+Attempt 3: the stack term of the sign-off aim
+---------------------------------------------
+
+The two traps of the closing notes were checked first. Each of the top's
+views is written in a session of its own with one corner loaded
+(``flow/handoff.mk``, one target a corner), and from
+``build/handoff/view/ecf_top_func.sdc``, the functional constraints with
+their single ``set_driving_cell`` line deleted by ``sed`` and checked by
+``grep`` in the same recipe. Nor did the excess follow the clock port or
+a driving cell. Over the path timed in the writing session, falling
+``ahb_haddr[5]`` asked 64.4 ps more in every row of the table (clock slews
+of 0 to 160 ps), and more only as the data slew grew (77.9 ps at 160 ps).
+A driving cell would have added about the same to every input, but the
+excess was 6.5 ps at falling and 32.6 ps at rising ``hresetn``, and under
+0.1 ps at every ``xtal_data`` input.
+
+The view writer's log names the cause (Tools, Log excerpts): the routed
+database keeps the layout's sign-off aim, which the top's hook sets to the
+same values, so a session without the hook times with it too. Of its terms
+only the stack term (the later edge of a gate whose other inputs must
+switch too) differs from plain timing. On the
+falling path into ``u_ahb_regs.ahb_hresp`` it slows the ``OR3x1`` and
+``AND5x1`` gates whose outputs then wait for every input (61.2 and 71.3 ps,
+against 54.9 and 64.0 ps without), which is why the falling table took most
+of the excess. On the timed path the term adds 10.6 ps at 20 ps slews, but
+the model writer counts it in full on every input arc, as if each gate's
+other inputs always switched with it.
+
+Each table entry of ``ahb_haddr[5]``, ``hresetn`` and ``xtal_valid[0]`` was
+compared with the worst path from that input in the view-writing session,
+at the same clock and data slews (0, 20, 40 and 160 ps), with the aim on and
+with it ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - input, edge
+     - slews (ps)
+     - view less path, aim on
+     - view less path, aim off
+     - view, aim on / off
+   * - ``ahb_haddr[5]``, fall
+     - 0, 0
+     - +64.45
+     - +0.01
+     - 371.58 / 293.50
+   * - ``ahb_haddr[5]``, fall
+     - 0, 160
+     - +77.87
+     - 0.00
+     - 415.90 / 336.32
+   * - ``ahb_haddr[5]``, rise
+     - 0, 0
+     - +13.53
+     - +0.33
+     - 248.45 / 225.86
+   * - ``hresetn``, rise
+     - 0, 0
+     - +32.63
+     - 0.00
+     - 300.35 / 267.72
+   * - ``xtal_valid[0]``, fall
+     - 0, 0
+     - +24.35
+     - -2.81
+     - -116.25 / -158.27
+
+The slews are those of the clock and the data input. With the aim ended the
+view equals the timed path to 0.33 ps on the fabric inputs, and a view
+written with only the stack term ended was the same file as one written
+with the whole aim ended. The crystal
+streams' inputs stay 2.8 ps under the timed path at every slew, which the
+check allows.
+
+The fix gives the view sessions a hook of their own,
+``tools/pnr_hook_top_view.tcl``, which ends the aim, so the views are
+written from the plain timing that the chip's flat timing applies. The
+flow's stages keep their hook, and the tile's views are unchanged. The
+three views were written again, and the check passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - top's views
+     - SS
+     - TT
+     - FF
+   * - unexplained setup figures, before
+     - 44
+     - 41
+     - 37
+   * - unexplained setup figures, after
+     - 0
+     - 0
+     - 0
+   * - worst setup difference, before
+     - +78.1
+     - +52.8
+     - +38.7
+   * - worst setup difference, after
+     - -4.2
+     - -3.4
+     - -3.6
+   * - ``ahb_haddr[5]`` setup, view before / after / reference
+     - 373.5 / 295.4 / 295.4
+     - 249.0 / 196.2 / 196.2
+     - 180.3 / 141.6 / 141.6
+
+Differences are in ps at 20 ps slews. Before means the views of run 33 as
+handed off, and after those of ``model_check_top_3``. Hold, the early
+outputs and the clock tree tables are unchanged. Eleven late outputs, all
+AHB-Lite read data, came up to 7.8 ps earlier at SS and closer to the
+nominal timing, because the stack term had counted on their paths too. The worst
+setup difference after the fix is the view under the reference, at
+``xtal_bx0[11]`` (-4.2 ps at SS), so the view errs on the unsafe side there
+by up to 4.2 ps, within the check's tolerance. The old views were the bad
+input that the check failed on.
 
 Bad inputs
 ----------
 
-``make model-check-fault`` ran on the tile's slow view and failed as it
-must in each case:
+``make model-check-fault`` ran on the tile's slow view in
+``model_check_top_3`` and failed as it must in each case:
 
 .. code-block:: text
 
-   failed as expected: setup in_valid  -21.8  29.5  51.2  UNEXPLAINED
+   failed as expected: setup in_valid  -20.2  29.5  49.6  UNEXPLAINED
    failed as expected: liberty: build/model_check/fault/cut.lib ends inside fall_constraint
    failed as expected: handoff: build/model_check/fault/absent.sdc read back with 3 warnings,
      first: [WARNING STA-0366] port 'in_absent' not found. Near it: in_bx0 in_start in_valid.
@@ -173,12 +296,14 @@ with one port renamed, read back on the netlist.
 Known limits
 ------------
 
-The figures above are those of run ``ecf_top_route_33``. The check first
-ran on the views of ``ecf_top_route_28``, with ``make`` kept from
-rebuilding that older database by ``-o`` on its files, and then on
+The check first ran on the views of ``ecf_top_route_28``, with ``make``
+kept from rebuilding that older database by ``-o`` on its files, and then on
 ``ecf_top_route_31`` (43, 40 and 38 unexplained figures, the worst 78.5 ps,
-on the same inputs). The cause is not found; the view errs on the safe
-side. The miss stands in the pending list as ``model_check_top_setup``. The
-check covers the functional mode only, one clock per input (the first that
-the view names), and the worst of the rising and falling edges. Pulse width
-and minimum period arcs are not compared.
+on the same inputs) and ``ecf_top_route_33``. With the cause mended in
+attempt 3 the row ``model_check_top_setup`` has left the pending list. The
+views of ``model_check_top_3`` were written from run 33's database in a
+separate build folder; ``make handoff`` and the check have not yet been run
+on a clean rebuild with the new hook. The check covers the functional mode
+only, one clock per input (the first that the view names), and the worst of
+the rising and falling edges. Pulse width and minimum period arcs are not
+compared.
