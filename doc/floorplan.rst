@@ -490,12 +490,23 @@ horizontal strip nearest to the pin: the south strip for row 0, the spine
 for row 1, the upper strip for row 2 and the north strip for row 3. ``hclk`` has its own small tree in the
 west strip.
 
-The target insertion delay is set by the farthest tile. The route from the
-root to the drivers of slots 10 and 11 runs 200 um up, 190 um up again and
-180 um west, and reaches their pins about 300 ps after the pin at SS. A
+The insertion delay is set by the latest branch, which takes no delay
+buffer, and every other branch is delayed to match it. The latest branches
+are tiles 10 and 11 in the north-west slots. The route from the root to
+their drivers runs 200 um up, 190 um up again and 180 um west, and a
 tile's registers follow its pin by its own insertion delay, which its view
-gives as 134 ps early and 173 ps late at SS, 154 ps midway. Every other
-branch is delayed to match, so the target is about 460 ps at SS. The
+gives as 137.6 ps early and 176.5 ps late at SS, 157 ps midway. The first
+estimate put their pins about 300 ps after the clock pin, for a target of
+about 460 ps, and run ``ecf_top_route_31`` balanced at 465.4 ps. Since run
+``ecf_top_route_32`` the drivers of row 2 stand in the upper strip and
+hang on the spine's junctions, which slows the climb to the north strip by
+39.5 ps and reaches the junction of tiles 10 and 11 57 ps later. The tree
+stage therefore balances at 536.4 ps, and after the last balance on
+extracted wires the pins of tiles 10 and 11 are reached at 358.6 and
+358.2 ps and the top's registers at a mean of 521.5 ps (run
+``ecf_top_route_33``). That mean, 521.5 ps at SS and 338.0 ps at FF, is
+the insertion delay that chip integration balances the ``clk`` pin
+against (Mirepoix-ECF integration notes, Clocks). The
 branches are balanced with delay buffers (BUFx4) ahead of each tap and
 driver: on global routes behind the tree builder, each branch is raised to
 the latest branch that has taken no delay buffer, and on extracted wires
@@ -522,6 +533,18 @@ The skew target over the top's registers is the leaf trees' bound of 25 ps
 plus one delay buffer, 60 ps. The registers of the majority count and the
 crossing start take one more buffer (30 ps) on purpose, because the marker
 count from the crystal pins takes about half the period.
+
+The 60 ps target bounds the skew over the top's own registers, the leaves
+of its tree. A tile is balanced at its pin, whose arrival plus the midway
+insertion delay of the tile's view is brought to the mean, and the tile's
+own tree spreads its registers over about 39 ps at SS under its own target
+of 40 ps. Over the top's and every tile's registers together, the spread is
+therefore the top's skew widened by up to half a tile's spread on each
+side. It is printed by ``make target-figures`` but not judged, and read
+60.6 ps at SS in run ``ecf_top_route_33``, from 495.7 ps at the earliest
+register of tile 11 to 556.4 ps at the crossing start registers, which are
+late on purpose. Paths between the top and the tiles are judged by flat
+timing.
 
 .. list-table::
    :header-rows: 1

@@ -404,17 +404,43 @@ buffers) is:
      - south 13.500 um, spine 5.130 um, west 4.104 um wide, upper
        0.810 um (above row 2), north 0.810 um, 5,700.3 um2 in all
 
-The tile's core is placed at 61.9% at the floorplan. The top's strips are
-sized for their cells after the clock tree, hold and repair buffers, and
-hold 48.0% of cell area at placement and 62.7% after the last repair in run
-``ecf_top_route_33`` (``runs/top_utilization_attempt_3.rst`` and
-``runs/top_clock_skew.rst``).
+Utilization is cell area, without taps and fillers, over the placeable
+area, from the project's own check (``make check-targets``). The tile is
+judged at its floorplan, which sizes its core for the cells after the scan
+swap at 62%, because its outline was fixed at RTL freeze at that size and
+the locked die area allows no more. The top's strips are sized for their
+cells after the clock tree, hold and repair buffers, so the top is judged
+after the last repair. Both levels are reported at both stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level, run
+     - floorplan
+     - placement
+     - after the last repair
+   * - ``ecf_tile``, ``ecf_tile_route_3``
+     - 61.9% (judged)
+     - 65.0%
+     - 70.6%
+   * - ``ecf_top``, ``ecf_top_route_33``
+     - 26.6%, from the floorplan's report
+     - 48.0%
+     - 62.7% (judged)
+
+On the top's basis the tile stands at 70.6%, 8.6 points over the target,
+because repair and the clock tree add 14% to its cells inside an outline
+that cannot grow (``runs/top_utilization_attempt_3.rst`` and
+``runs/top_clock_skew.rst`` give the top's figures).
 
 The planned sizes are those of synthesis. The first estimate of about
 25,000 cells of the top's own was far above what its logic needs: the
 stream stages, word stages, merge, crossing phase and AHB-Lite slave
-synthesize to 7,312 cells, 3,618 of them registers. No logic is added to
-reach a size.
+synthesize to 7,312 standard cells, 3,618 of them registers. The
+synthesis log counts 7,324, because it counts the twelve tile instances
+too; sign-off's figure and this document count standard cells only. No
+logic is added to reach a size.
 
 .. list-table::
    :header-rows: 1
