@@ -16,7 +16,12 @@ first error, and a watchdog ends a hung run the same way.
 ``hclk`` runs at 4.0 ns with its first edge at 1.37 ns, so the two clocks have
 no fixed phase. Both resets are low from time 0. All inputs change on falling
 clock edges and all outputs are sampled on falling edges, so the bench is free
-of races with the design and with a netlist in its place.
+of races with the design and with a netlist in its place. A step that waits
+for a moment of simulated time checks the time at every ``clk`` edge, because
+a ``wait`` on ``$realtime`` alone has no operand that changes. The team's
+simulator and Icarus never wake such a wait, while Verilator wakes it at its
+next event, which once hung ``reset_crossing`` in the team's simulator
+(``runs/reset_crossing_simulator.rst``).
 
 Stimulus
 ~~~~~~~~
@@ -332,10 +337,7 @@ every tile starts its regions with tile 0 and sets up each region afresh at
 its last word, so the top's ports do not change and no run of the bench can
 catch them. ``make tile-passes`` runs the bench inside a module that holds the
 output port of each tile to the tile pipeline timing (the word of pass ``p``
-in cycle ``A+42+6p``, and none between regions), in every run but
-``reset_crossing``. That run reaches its 30 us watchdog in the team's
-simulator on the RTL itself, while Verilator ends it at 9 us; the cause is
-not found, and the run is listed here as a miss of the simulator setup.
+in cycle ``A+42+6p``, and none between regions), in every run of the bench.
 ``make tile-passes-broken-check`` passes only if both mutants fail it with
 words after the fifth pass, and if a merge that holds its output register
 between windows fails the bench's check that a lane that is not valid carries

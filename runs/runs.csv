@@ -87,3 +87,4 @@ ecf_top_route_33,2026-12-24,top,6_final,32.0,0.0,41.9,0,0,3574.6,"committed flow
 flat_top_7,2026-12-24,top,flat timing,37.8,0.0,28.0,,,,"ecf_top_route_33 through twelve tiles on sign-off's parasitics; FF func +209.2 ps, hold +9.3 ps; shift passes; loop +192.8 ps in every instance"
 ecf_top_signoff_7,2026-12-24,top,sign-off,37.9,0.0,20.1,,0,3574.6,"on ecf_top_route_33 with --record: SIGNOFF PASS, 29 checks; IR 1.602% VDD, 1.057% VSS; port skew 34.9 ps SS, 15.8 ps FF; power 130.6 mW at TT"
 release_2,2026-12-24,both,sign-off,37.9,0.0,9.3,,0,3574.6,"make signoff on a clean clone of e80686a with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal runs ecf_tile_route_3 and ecf_top_route_33), own checks pass"
+ecf_top_bench_reset_crossing_1,2026-12-24,top,bench,,,,,,,"reset_crossing hung at the 30 us watchdog in the team's simulator on a wait for $realtime alone, which only Verilator wakes; the wait now checks the time at every clk edge; all eleven runs pass in both simulators, and make tile-passes takes reset_crossing again"

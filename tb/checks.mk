@@ -183,12 +183,10 @@ workload-broken-check: workload-models
 # the crossing starts at its input port: the word of each pass in its own
 # cycle, and none between regions. A tile that runs passes beyond the fifth
 # shows only there, because the merge takes its phases from tile 0 alone.
-# reset_crossing is left out because in this simulator it reaches the bench's
-# watchdog at 30 us, while it ends at 9 us in Verilator.
 PASSES_BUILD := build/passes
 PASSES_SEED ?= 1
 PASSES_RUNS := workload directed edges row_reuse reset_release config_order reconfigure reset_alone \
-	stream_faults registers
+	stream_faults reset_crossing registers
 
 # $(call passes_run,run folder,RTL,bench run,pass or fail)
 define passes_run

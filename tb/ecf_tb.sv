@@ -1186,6 +1186,13 @@ module ecf_tb;
     repeat (count) @(negedge hclk);
   endtask
 
+  // a wait on $realtime alone has no operand that changes, so an event-driven
+  // simulator never wakes it, while Verilator wakes it at its next event
+  task automatic wait_until(realtime moment);
+    while ($realtime < moment)
+      @(clk);
+  endtask
+
   task automatic ahb_wait(int id);
     wait (ahb_done > id);
   endtask
@@ -2234,7 +2241,7 @@ module ecf_tb;
       id = ahb_push(make_request(CTRL, 1, 1));
       ahb_wait(id);
       rise = run_time[run_time.size() - 1];
-      wait ($realtime >= rise + (offset - 0.5) * clk_period);
+      wait_until(rise + (offset - 0.5) * clk_period);
       core_reset(32);
       expect_core_settings(settings, $sformatf("rst_n %0d cycles after RUN rose", offset));
     end
@@ -2260,7 +2267,7 @@ module ecf_tb;
       inject(2, word0 + 9, INJECT_DROP_VALID);
       wait (last_start_cycle == word0 + 1);
       toggle = last_start_time + 32 * clk_period;
-      wait ($realtime >= toggle + offset * HCLK_PERIOD - HCLK_PERIOD);
+      wait_until(toggle + offset * HCLK_PERIOD - HCLK_PERIOD);
       fabric_reset(8);
       expect_read(TILE_ERROR, '1, 0, $sformatf("TILE_ERROR with hresetn %0d hclk cycles after the toggle",
                                               offset));
@@ -2281,7 +2288,7 @@ module ecf_tb;
       inject(2, word0 + 9, INJECT_DROP_VALID);
       wait (last_start_cycle == word0 + 1);
       toggle = last_start_time + 32 * clk_period;
-      wait ($realtime >= toggle + (offset - 0.5) * clk_period);
+      wait_until(toggle + (offset - 0.5) * clk_period);
       core_reset(32);
       wait_hclk(8);
       ahb_read(TILE_ERROR, data);
