@@ -62,6 +62,12 @@ TILE_UTILIZATION := 0.62
 TILE_CHAINS := 20
 TILE_CHAIN_LENGTH := 400
 
+# spare cells, as cell and count for one group, and groups a side of the grid
+# The kit has no mux cell, so AO22 stands in for one.
+TILE_SPARE_CELLS := SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 2 \
+	BUFx4_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2
+TILE_SPARE_GRID := 4
+
 # clock tree and repair margins, in ps
 # Registers on port paths must stay within 5% of the period (41.6 ps) of the
 # mean clock arrival, so the skew is bounded well below that. Hold is
@@ -108,6 +114,7 @@ tile-synth: $(TILE_BUILD)/1_synth.v
 tile_env = DESIGN=$(TILE) RESULTS=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) \
 	LIB_SLOW_FILES="$(SLOW_LIBS)" LIB_FAST_FILES="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" \
 	UTILIZATION=$(TILE_UTILIZATION) CHAINS=$(TILE_CHAINS) CHAIN_LENGTH=$(TILE_CHAIN_LENGTH) \
+	SPARE_CELLS="$(TILE_SPARE_CELLS)" SPARE_GRID=$(TILE_SPARE_GRID) \
 	CTS_BOUNDS="$(call tree_bounds,$(TILE_MAX_SKEW),$(TILE_MAX_CLOCK_SLEW))" \
 	SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN)
 
@@ -124,7 +131,8 @@ $(eval $(call tile_stage,2_floorplan,1_synth.v,ecf_tile_floorplan.tcl,$(TILE_SDC
 	flow/scan_swap.tcl flow/pins.tcl,$(TILE_UTILIZATION)))
 $(eval $(call tile_stage,3_pdn,2_floorplan.odb,ecf_tile_pdn.tcl,,))
 $(eval $(call tile_stage,4_place,3_pdn.odb,ecf_tile_place.tcl,$(TILE_SDC) \
-	flow/scan_stitch.tcl flow/loop_vt.tcl flow/loop_report.tcl,$(TILE_CHAINS) $(TILE_CHAIN_LENGTH)))
+	flow/scan_stitch.tcl flow/spares.tcl flow/loop_vt.tcl flow/loop_report.tcl,$(TILE_CHAINS) $(TILE_CHAIN_LENGTH) \
+	$(TILE_SPARE_CELLS) $(TILE_SPARE_GRID)))
 
 $(eval $(call tile_stage,5_cts,4_place.odb,ecf_tile_cts.tcl,$(TILE_SDC) flow/tile_stage.tcl \
 	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl,$(FAST_LIBS) $(TILE_MAX_SKEW) \

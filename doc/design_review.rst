@@ -10,7 +10,9 @@ and F2 from the top's second sign-off, both of which changed the floorplan.
 Rows C1 to C12 come from a review of the re-plan of the top's clock and
 bands (Mirepoix-ECF top floorplan, Clock tree and Bands and channels),
 worked from the requirements and the re-plan alone. That review came after
-run ``ecf_top_route_31`` was built, not before.
+run ``ecf_top_route_31`` was built, not before. Rows K1 to K5 come from a
+review of the spare cell plan (Mirepoix-ECF top floorplan, Spare cells),
+made before its layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +225,59 @@ run ``ecf_top_route_31`` was built, not before.
        grid step at the notch shift rows 2 and 3 and columns 2 and 3.
      - The claim is corrected; the drop stays within the top's share.
      - sign-off IR check, ``ecf_top_signoff_4``
+   * - K1
+     - high
+     - The top's spare flops hung on the ``clk`` and ``hclk`` port nets,
+       while the top's tree is built only under the band taps. The 36
+       ``clk`` spares would load the port net with about 650 um of wire and
+       128 fF, arrive about 0.47 ns from the pin against a 320 ps slew
+       limit, and lead the tree's 521.5 ps mean by hundreds of ps.
+     - Spare flops take the clock before the tree is built, like any other
+       register. The top's tree moves them with the rest to the tap of
+       their band and position, and the ``hclk`` ones to the ``hclk`` tree.
+       After the tree no spare clock pin is on a port net. Skew at the top's
+       registers is 38.9 ps at SS and 29.2 ps at FF, the worst clock slew
+       48.4 ps. Over the tiles' registers the spread grew from 57.7 to
+       90.8 ps at SS, because the last stage's balance legalized a delay
+       buffer 40 um from tile 4's driver; that is not yet mended.
+     - ``make clock-report``, ``ecf_top_spares_2``
+   * - K2
+     - high
+     - Sizing each strip for its spares gives the south strip 49.58 rows,
+       rounded to 50, which moves the notch's north edge from 191.700 to
+       191.970 um and the die to 395.82 um, although the chip fixes the L's
+       corners.
+     - The south strip and the spine keep their height. The west strip
+       widens to 4.374 um inside its 10.368 um band, and the spine takes one
+       row for the spares out of the channel under it (9.72 um). Corners
+       unchanged; routed top at 62.2%. The west strip alone left 63.2%.
+     - floorplan report, ``targets_top_utilization``,
+       ``ecf_top_spares_1`` and ``ecf_top_spares_2``
+   * - K3
+     - medium
+     - Spare flops off the chains with SE and SI tied need a restitch and
+       new scan enable taps on the frozen database once an ECO uses them,
+       and the design is no longer full scan.
+     - Spare flops are stitched into the chains by place, with D tied low
+       and SE on ``scan_en``: tile 7,812 flops in 20 chains of at most 391,
+       top 3,572 core flops in 12 chains of at most 298 and 102 fabric
+       flops.
+     - ``targets_*_chain_cover``, ``make scan-sim``
+   * - K4
+     - low
+     - Removing ``spare_*`` instances by name from the netlist that is
+       proven would drop spares that a later ECO uses.
+     - None needed: the proof passes with every spare in the netlist, and
+       none is removed.
+     - ``make tile-equiv`` and ``make top-equiv`` on ``ecf_tile_spares_1``
+       and ``ecf_top_spares_2``
+   * - K5
+     - low
+     - The plan gave 32 clock sinks as 1% of the tile's flops (0.41% of
+       7,812), tie fanouts of 34 and 37 (35 and 39), and judged the tile's
+       utilization before the spares go in (62.4% with them).
+     - Corrected in the floorplan and the specification.
+     -
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random

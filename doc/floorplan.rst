@@ -246,7 +246,8 @@ of both edges' pins jog along it at once, which gives a minimum of
    * - spine
      - streams of slots 8 and 9, words of slots 0 to 5, configuration
      - 429
-     - the limit, 9.99 um on the row grid, for 481 wires
+     - the limit, 9.99 um on the row grid, less one row for the spine's
+       spare cells, so 9.72 um for 468 wires
    * - rows 2 to 3
      - streams of slots 10 and 11
      - 206
@@ -258,7 +259,8 @@ of both edges' pins jog along it at once, which gives a minimum of
    * - west (vertical)
      - every tile's word, on its way to the merge
      - 408
-     - (408 - 27.3 x 4.104) / 48.2 = 6.14 um, 6.264 um on the tile grid
+     - (408 - 27.3 x 4.104) / 48.2 = 6.14 um, 6.264 um on the tile grid,
+       and 5.994 um beside the widened strip
    * - south, rows 0 to 1
      - none
      - 0
@@ -272,8 +274,9 @@ of both edges' pins jog along it at once, which gives a minimum of
      - 0
      - tile width plus the minimum on the tile grid, 2.376 um
 
-The spine's 429 wires fit its 10 um channel (481 tracks), and the channel
-stays at that limit rather than at the 8.9 um that the bundles alone need,
+The spine's 429 wires fit its channel (468 tracks), and the channel stays
+within a row of the 10 um limit rather than at the 8.9 um that the bundles
+alone need,
 because the spine's own cells and their repair buffers wire on the same
 layers and global routing overflowed there in run ``ecf_top_strips_7``. A
 strip would carry any excess on M4 and M6, at half of its tracks. While all
@@ -324,11 +327,13 @@ after the last repair.
      - 531.1 + 136.6
      - 1,271.0 / 717.1 = 1.77
      - 1.77 x 667.7 / 0.62 / 371.5 = 5.13, over the 16 stream rows
-       (4.32 um) under the east columns, so 19 rows, 5.13 um
+       (4.32 um) under the east columns, so 19 rows, and one row for the
+       spare cells, 5.40 um
    * - west
      - 313.1 + 43.1
      - 408.4 / 306.8 = 1.33
-     - 1.33 x 356.2 / 0.62 / 187.65 = 4.07, so 4.104 um wide
+     - 1.33 x 356.2 / 0.62 / 187.65 = 4.07, so 4.104 um wide, and
+       4.374 um with the spare cells
    * - upper
      - 43.2
      - 4.80, from run ``ecf_top_strips_1``
@@ -344,15 +349,21 @@ at 67.6% there while routing clean and meeting timing, so it keeps the
 smaller factor. A row of the west strip must hold two of the widest
 registers between the endcaps and the supply strap pair along the strip
 (2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which the grown cells exceed.
-The strips give 5,700.3 um2 for 3,529.1 um2 of grown cells (61.9%). In run
-``ecf_top_route_33`` the cells fill 48.0% of the strips at placement and
-3,574.6 um2 (62.7%) after the last repair:
+Without spare cells the strips gave 5,700.3 um2 for 3,529.1 um2 of grown
+cells (61.9%), and the cells of run ``ecf_top_route_33`` filled 48.0% of them
+at placement and 3,574.6 um2 (62.7%) after the last repair. With the spare
+cells (section Spare cells) the strips give 5,851.2 um2 for 3,529.1 um2 of
+grown cells and 44.1 um2 of spares (61.1%). In run ``ecf_top_spares_2`` the
+cells fill 44.1% at placement and 3,636.8 um2 (62.2%) after the last repair:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 14 14 14 14 14 14
 
-   * - strip, run ``ecf_top_route_33``
+   * - strip
+     - area, run 33 (um2)
+     - cells, run 33 (um2)
+     - fill, run 33
      - area (um2)
      - cells (um2)
      - fill
@@ -360,26 +371,44 @@ The strips give 5,700.3 um2 for 3,529.1 um2 of grown cells (61.9%). In run
      - 2,431.9
      - 1,576.9
      - 64.8%
+     - 2,431.9
+     - 1,545.9
+     - 63.6%
    * - spine
      - 1,905.9
      - 1,161.8
      - 61.0%
+     - 2,006.2
+     - 1,219.0
+     - 60.8%
    * - west
      - 769.0
      - 455.5
      - 59.2%
+     - 819.6
+     - 488.3
+     - 59.6%
    * - upper
      - 292.5
      - 201.1
      - 68.8%
+     - 292.5
+     - 201.8
+     - 69.0%
    * - north
      - 300.9
      - 179.3
      - 59.6%
+     - 300.9
+     - 181.8
+     - 60.4%
    * - all
      - 5,700.3
      - 3,574.6
      - 62.7%
+     - 5,851.2
+     - 3,636.8
+     - 62.2%
 
 Die and core
 ------------
@@ -402,7 +431,8 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
      - west band 10.368 um, four slot pitches and one more step of 1.728 um
        at the notch
    * - die height, 395.550 um
-     - south band 15.12, two rows of slots, spine 15.12 and halo 0.54, row 2,
+     - south band 15.12, two rows of slots, spine 15.12 (channel 9.72 and
+       strip 5.40) and halo 0.54, row 2,
        halo 0.54, upper strip 0.81, channel 5.94, row 3, north channel 4.59,
        north strip 0.81 and two rows of 0.27 to the edge
    * - notch, 187.704 x 191.700 um
@@ -657,3 +687,140 @@ y 393.51 um and a VSS strap of only 0.2 um at y 391.636 um, from x 2.78 um
 (run ``ecf_top_route_32`` had a single VSS strap of 1.6 um there).
 Sign-off's IR, LVS and DRC checks pass on it (``ecf_top_signoff_7``), and
 the spacing was not corrected.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes. A group holds
+the gates and scan flops below, and two TIELO cells. The kit has no mux cell,
+so AO22 serves as a 2:1 mux, with the select and its inverse from a spare
+inverter. The gates are RVT in sizes x1 to x4, outside the barred xp and x1p
+cells, and the flop is the SDFHx1 of the scan swap. A top group has more flops
+and muxes than a tile group, because the changes foreseen at the top are
+registers of the AHB-Lite slave and of the configuration capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - cell
+     - width (um)
+     - tile group
+     - top group
+   * - SDFHx1_ASAP7_75t_L
+     - 1.350
+     - 2
+     - 4
+   * - NAND2x1_ASAP7_75t_R
+     - 0.324
+     - 4
+     - 4
+   * - NOR2x1_ASAP7_75t_R
+     - 0.324
+     - 3
+     - 3
+   * - INVx2_ASAP7_75t_R
+     - 0.216
+     - 2
+     - 2
+   * - BUFx4_ASAP7_75t_R
+     - 0.378
+     - 1
+     - 1
+   * - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 0.432
+     - 1 each
+     - 1 each
+   * - AOI22x1_ASAP7_75t_R
+     - 0.540
+     - 1
+     - 1
+   * - AO22x1_ASAP7_75t_R
+     - 0.486
+     - 2
+     - 3
+   * - TIELOx1_ASAP7_75t_R
+     - 0.162
+     - 2
+     - 2
+   * - group
+     -
+     - 19 cells, 8.478 um, 2.289 um2
+     - 22 cells, 11.664 um, 3.149 um2
+
+The tile has 16 groups, one at the centre of each square of a 4 x 4 grid over
+its core (a pitch of about 21.9 um), so that no cell is more than about 15 um
+from a group. That gives 304 cells and 36.6 um2, 32 of them scan flops (0.41%
+of the tile's 7,812 flops). The top has 14 groups, 308 cells and 44.1 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - strip
+     - groups
+     - clock
+     - anchor
+   * - west
+     - 5
+     - ``hclk``
+     - 12 um apart around the mean height of the ``ahb_*`` pins, beside the
+       AHB-Lite registers
+   * - west
+     - 3
+     - ``clk``
+     - 20 um apart around the mean height of the ``clu_*`` pins, beside the
+       merge
+   * - spine
+     - 4
+     - ``clk``
+     - middle of the strip at 1/8, 3/8, 5/8 and 7/8 of the die width
+   * - south
+     - 2
+     - ``clk``
+     - middle of the strip at 1/3 and 2/3 of its length
+
+Before the first global placement each cell of a group is set at the free
+site nearest to its anchor, clear of the cells already placed (taps,
+endcaps, held stream registers, reset root) and of hard blockages, and is
+fixed there. A group takes seven rows over about 3 um in the tile, and eight
+or nine rows of the west strip. The gates, the tie cells and the tie nets are
+marked do-not-touch, so that repair, resizing and the removal of unloaded
+drivers leave them alone. Instances are named ``spare_<group>_<cell>_<n>``,
+tie cells ``spare_<group>_tie<n>`` and tie nets ``spare_<group>_tie<n>_net``,
+with groups ``0`` to ``15`` in the tile and ``west_hclk_0``,
+``west_clk_0``, ``spine_clk_0`` and ``south_clk_0`` onwards at the top.
+
+One tie cell drives the D pins of the group's flops (two in a tile group,
+four at the top), the other every gate input of the group (35 in a tile
+group, 39 at the top). Gate outputs are left open. A spare inverter gives an
+ECO its constant 1, so there is no TIEHI.
+
+The spare flops are ordinary scan flops. CLK is on the clock before the tree
+is built, so each flop is a sink of the tree like any other register: in the
+tile on ``clk``, at the top on ``clk`` or ``hclk``, from which the top's tree
+moves every register to the tap of its band and position (the west groups on
+``clk`` under ``west_low``, the spine groups under ``spine_0`` to
+``spine_3``, the south groups under ``south_west`` and ``south_east``) and
+the ``hclk`` flops to the ``hclk`` tree. SE is on ``scan_en`` like every
+other scan flop, and SI and QN are stitched into the chains by place. The
+tile has 7,812 flops in 20 chains of at most 391, and the top 3,572 core
+flops in 12 chains of at most 298 and 102 fabric flops in one chain, all
+within the limit of 400. No scan check has an exception for them. With D and
+the gate inputs constant and the gate outputs open, no spare gate is on a
+timed path, and a spare flop is timed only on its chain.
+
+The equivalence proof of each level with ``scan_en`` held at 0 runs on the
+netlist with every spare cell in it. A spare flop then holds a constant and
+reaches no output, and the proof passes without removing any spare.
+
+The heights of the south strip and of the spine's band (its channel and
+strip) set the corners of the L, so they stay as they were. The west strip widens from
+4.104 to 4.374 um inside its band of 10.368 um, as far as the channel beside
+it still carries the 408 words ((408 - 27.3 x 4.374) / 48.2 = 5.99 um of the
+5.994 um left). The rest of the spare area at 62% (71.1 um2 less 50.6 um2)
+takes one row of the spine strip, which comes out of the channel under it:
+the channel narrows from 9.99 to 9.72 um (468 tracks for 429 wires), and the
+die keeps its height. The strips then give 5,851.2 um2. With the west strip
+alone the routed top stood at 63.2%, outside the target's 1% (run
+``ecf_top_spares_1``).

@@ -377,7 +377,8 @@ counts the stream markers at the pins. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded in
 ``runs/`` with it. The outline measured on the frozen RTL (run
 ``ecf_top_route_33``, with the north strip that holds the chain port
-buffers) is:
+buffers) is kept with the spare cells (run ``ecf_top_spares_2``), whose area
+the strips inside it take:
 
 .. list-table::
    :header-rows: 1
@@ -398,11 +399,13 @@ buffers) is:
    * - plain channels
      - 1.620 um between rows 0 and 1, 5.940 um between rows 2 and 3,
        4.590 um along the north edge, 2.376 um between columns, 4.104 um
-       beside the notch, 9.990 um under the spine strip, 6.264 um beside the
-       west strip and 1.620 um above the south strip
+       beside the notch, 9.720 um under the spine strip (9.990 um without
+       spare cells), 5.994 um beside the west strip (6.264 um) and 1.620 um
+       above the south strip
    * - placeable strips
-     - south 13.500 um, spine 5.130 um, west 4.104 um wide, upper
-       0.810 um (above row 2), north 0.810 um, 5,700.3 um2 in all
+     - south 13.500 um, spine 5.400 um (5.130 um without spare cells),
+       west 4.374 um wide (4.104 um), upper 0.810 um (above row 2), north
+       0.810 um, 5,851.2 um2 in all (5,700.3 um2)
 
 Utilization is cell area, without taps and fillers, over the placeable
 area, from the project's own check (``make check-targets``). The tile is
@@ -428,11 +431,48 @@ after the last repair. Both levels are reported at both stages:
      - 26.6%, from the floorplan's report
      - 48.0%
      - 62.7% (judged)
+   * - ``ecf_tile`` with spare cells, ``ecf_tile_spares_1``
+     - 61.9% (judged), 62.4% with the spare cells
+     - 65.5%
+     - 71.3%
+   * - ``ecf_top`` with spare cells, ``ecf_top_spares_2``
+     - 25.9%, from the floorplan's report
+     - 44.1%
+     - 62.2% (judged)
 
 On the top's basis the tile stands at 70.6%, 8.6 points over the target,
 because repair and the clock tree add 14% to its cells inside an outline
 that cannot grow (``runs/top_utilization_attempt_3.rst`` and
 ``runs/top_clock_skew.rst`` give the top's figures).
+
+The spare cells go in at placement, after the tile's floorplan is judged,
+and add 36.6 um2 to the tile's 7,280 um2 core (0.5 points). Both levels
+carry them for metal-only changes (Mirepoix-ECF top floorplan, Spare cells).
+They are placed and stitched with the design, and serve no function until a
+change connects them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 22 24
+
+   * - level
+     - groups
+     - cells
+     - scan flops
+     - gates
+     - area
+   * - ``ecf_tile``
+     - 16
+     - 304
+     - 32
+     - 240, and 32 tie cells
+     - 36.6 um2, 0.7% of the routed cell area
+   * - ``ecf_top``
+     - 14
+     - 308
+     - 56
+     - 224, and 28 tie cells
+     - 44.1 um2, 1.2% of the routed cell area
 
 The planned sizes are those of synthesis. The first estimate of about
 25,000 cells of the top's own was far above what its logic needs: the
@@ -451,10 +491,12 @@ logic is added to reach a size.
      - placed and routed cells
    * - ``ecf_tile``
      - 21,656 (7,780 registers)
-     - 29,946 (run ``ecf_tile_route_3``)
+     - 29,946 (run ``ecf_tile_route_3``), 30,369 with 304 spare cells (run
+       ``ecf_tile_spares_1``)
    * - ``ecf_top``, own cells
      - 7,312 (3,618 registers)
-     - 31,171 (run ``ecf_top_route_31``)
+     - 31,171 (run ``ecf_top_route_31``), 31,292 with 308 spare cells (run
+       ``ecf_top_spares_2``)
    * - flat, twelve tiles and the top
      - 267,184
      - 390,523

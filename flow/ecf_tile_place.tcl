@@ -13,6 +13,10 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # loop plan is applied again after repair.
 set_opt_config -keep_sizing_vt 1
 
+# spare cells
+source flow/spares.tcl
+place_spares $::env(SPARE_CELLS) [tile_spare_groups $::env(SPARE_GRID)]
+
 global_placement -timing_driven -density 0.70
 
 # scan chains by place

@@ -8,6 +8,12 @@ TOP_UTILIZATION := 0.62
 TOP_CHAINS := 12
 TOP_CHAIN_LENGTH := 400
 
+# spare cells, as cell and count for one group, and groups by band, as
+# clock, count and step between groups in um
+TOP_SPARE_CELLS := SDFHx1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 2 \
+	BUFx4_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 3
+TOP_SPARE_GROUPS := west hclk 5 12 west clk 3 20 spine clk 4 0 south clk 2 0
+
 # repeaters
 # The pitch (um) is the optimum spacing of the repeater below on M6 and M7, which
 # carry the long bundles, and sets the floorplan's repeater allowance. Repair
@@ -83,6 +89,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) PNR_HOOK=$(TOP_PNR_HOOK) \
 	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
 	UTILIZATION=$(TOP_UTILIZATION) BAND_GROWTH="$(TOP_BAND_GROWTH)" CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
+	SPARE_CELLS="$(TOP_SPARE_CELLS)" SPARE_GROUPS="$(TOP_SPARE_GROUPS)" \
 	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) \
 	LIB_FAST_FILES="$(TOP_FAST_LIBS)" SDC_FUNC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT_SDC) \
 	CTS_BOUNDS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_CLOCK_SLEW))" \
@@ -98,12 +105,13 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).md5
 endef
 
 $(eval $(call top_stage,2_1_floorplan,1_synth.v,ecf_top_floorplan.tcl,$(TOP_SDC) $(TILE_LEF) \
-	flow/scan_swap.tcl,$(TOP_UTILIZATION) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_BAND_GROWTH)))
+	flow/scan_swap.tcl flow/spares.tcl,$(TOP_UTILIZATION) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_BAND_GROWTH) \
+	$(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS)))
 $(eval $(call top_stage,2_2_pins,2_1_floorplan.odb,ecf_top_pins.tcl,,))
 $(eval $(call top_stage,3_pdn,2_2_pins.odb,ecf_top_pdn.tcl,,))
 $(eval $(call top_stage,4_place,3_pdn.odb,ecf_top_place.tcl,$(TOP_SDC) \
-	flow/ecf_top_scan_stitch.tcl,$(TOP_UTILIZATION) $(TOP_CHAINS) $(TOP_CHAIN_LENGTH) \
-	$(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_MAX_WIRE_LENGTH)))
+	flow/ecf_top_scan_stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/strips.tcl,$(TOP_UTILIZATION) $(TOP_CHAINS) \
+	$(TOP_CHAIN_LENGTH) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_MAX_WIRE_LENGTH) $(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS)))
 
 $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb flow/ecf_top_image.tcl
 	DEF_FILE=$(TOP_BUILD)/4_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \

@@ -445,6 +445,23 @@ set west_demand [expr {$tile_count * $word_pins}]
 set west_channel [channel_width west $west_demand [expr {$vertical_strip_density * $west_strip}] \
     $vertical_channel_density]
 set west_width [snap_up [expr {$west_strip + $west_channel}] $x_grid]
+
+# spare cells
+# The south strip and the spine set the corners of the L, which the chip
+# fixes, so the spare cells of every band get their area in the west strip
+# and the spine. The west strip widens inside its band only as far as the
+# channel beside it still takes the words on the tracks that the strip
+# leaves, and the rest goes to the spine in whole rows.
+source flow/spares.tcl
+set spare_groups [tcl::mathop::+ {*}[lmap {band clock count step} $::env(SPARE_GROUPS) {set count}]]
+set spare_area [expr {$spare_groups * [spare_group_area $::env(SPARE_CELLS)]}]
+set spare_strip [snap_up [expr {$west_strip + $spare_area / $utilization / $west_height}] $site_width]
+while {$spare_strip > $west_strip && ($west_demand - $vertical_strip_density * $spare_strip) \
+        / $vertical_channel_density > $west_width - $spare_strip} {
+    set spare_strip [expr {$spare_strip - $site_width}]
+}
+set spare_rest [expr {$spare_area / $utilization - ($spare_strip - $west_strip) * $west_height}]
+set west_strip $spare_strip
 set west_channel [expr {$west_width - $west_strip}]
 
 # The channel along the notch's east edge, and above it between columns 1
@@ -504,6 +521,15 @@ set spine_channel [expr {$channel_limit - fmod($channel_limit, $row_height)}]
 # The channel stays at its limit even where the bundles alone would fit in
 # less: global routing overflowed in the spine in run ecf_top_strips_7, where
 # the strip's own cells and their repair buffers wire on the same layers.
+# Only the spine's rows for the spare cells come out of it, so that the die
+# keeps its height, and it must still take the bundles.
+set spare_rows [expr {max(0, int(ceil($spare_rest / $die_width / $row_height - 1e-9)))}]
+set spine_strip [expr {$spine_strip + $spare_rows * $row_height}]
+set spine_channel [expr {$spine_channel - $spare_rows * $row_height}]
+if {$spine_channel * $channel_density < $spine_demand} {
+    error [format "floorplan: %d spine rows for the spare cells leave the channel %.2f um for %d wires" \
+        $spare_rows $spine_channel $spine_demand]
+}
 set spine_routes [expr {($spine_demand - $spine_channel * $channel_density) / ($strip_share * $strip_density)}]
 set spine_strip [expr {max($spine_strip, [snap_up $spine_routes $row_height])}]
 
@@ -672,6 +698,7 @@ foreach {band strip channel demand} [list south $south_strip $south_channel 0 \
     puts $report [format "%s band cells %.1f um2 repeaters %.1f um2 strip %.3f um channel %.3f um wires %d" \
         $band [dict get $band_area $band] [dict get $allowance $band] $strip $channel $demand]
 }
+puts $report [format "spares %d groups %.1f um2, %d spine rows" $spare_groups $spare_area $spare_rows]
 puts $report [format "upper band repeaters %.1f um2 strip %.3f um over %.1f um" \
     [dict get $allowance upper] $upper_strip $upper_length]
 puts $report [format "channel rows 0 to 1 %.3f um, rows 2 to 3 %.3f um wires %d, north %.3f um wires %d" \

@@ -273,6 +273,10 @@ foreach inst [concat $bypass $inverters] {
     $inst setDoNotTouch 1
 }
 
+# spare cells
+source flow/spares.tcl
+place_spares $::env(SPARE_CELLS) [top_spare_groups $::env(SPARE_GROUPS)]
+
 # Placement goes by wire length alone. Timed placement adds buffers, which
 # belong to no band region, while the regions close every row to them.
 global_placement -density 0.70

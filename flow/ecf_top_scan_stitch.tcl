@@ -112,7 +112,11 @@ foreach members $runs {
     foreach member $members {
         set inst [lindex $member 2]
         [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+        }
+        set previous [$output getNet]
     }
 
     set port [$block findBTerm "scan_out\[$chain\]"]

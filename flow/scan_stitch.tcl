@@ -52,14 +52,15 @@ proc stitch_chain {members chain} {
 }
 
 # Removes the tie cells and buffers that drove the scan outputs and now
-# drive nothing, last stage first.
+# drive nothing, last stage first. Cells kept from repair, the spare
+# buffers among them, stay.
 proc remove_unloaded_drivers {} {
     set block [ord::get_db_block]
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set net [[lindex [lmap iterm [$inst getITerms] {

@@ -88,3 +88,8 @@ flat_top_7,2026-12-24,top,flat timing,37.8,0.0,28.0,,,,"ecf_top_route_33 through
 ecf_top_signoff_7,2026-12-24,top,sign-off,37.9,0.0,20.1,,0,3574.6,"on ecf_top_route_33 with --record: SIGNOFF PASS, 29 checks; IR 1.602% VDD, 1.057% VSS; port skew 34.9 ps SS, 15.8 ps FF; power 130.6 mW at TT"
 release_2,2026-12-24,both,sign-off,37.9,0.0,9.3,,0,3574.6,"make signoff on a clean clone of e80686a with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal runs ecf_tile_route_3 and ecf_top_route_33), own checks pass"
 ecf_top_bench_reset_crossing_1,2026-12-24,top,bench,,,,,,,"reset_crossing hung at the 30 us watchdog in the team's simulator on a wait for $realtime alone, which only Verilator wakes; the wait now checks the time at every clk edge; all eleven runs pass in both simulators, and make tile-passes takes reset_crossing again"
+ecf_tile_spares_1,2026-12-24,tile,6_final,40.8,0.0,8.3,,0,5223.9,"placement to last stage on the floorplan of ecf_tile_route_3 with 304 spare cells in 16 groups; 32 spare flops on the clock tree and in 20 chains of at most 391; 71.3% routed; skew 22.1 ps SS, 16.1 ps FF; proved equal to the RTL with every spare in the netlist"
+ecf_top_spares_1,2026-12-24,top,6_final,45.9,0.0,32.5,,0,3634.2,"floorplan to last stage with 308 spare cells in 14 groups and the tile views of ecf_tile_route_3; west strip 4.374 um, outline unchanged; 63.2% of 5,750.8 um2 routed, outside the 1% window (not adopted)"
+ecf_top_spares_2,2026-12-24,top,6_final,35.8,0.0,43.8,,0,3636.8,"as spares_1 with one spine row for the spares out of the channel under it (9.72 um); outline unchanged; 62.2% of 5,851.2 um2 routed; skew 38.9 ps SS, 29.2 ps FF at the top's registers, 90.8 ps SS over the tiles' registers (tile 4 late)"
+ecf_tile_signoff_spares_1,2026-12-24,tile,sign-off,57.3,0.0,5.8,,0,5191.6,"timing and layout groups on ecf_tile_spares_1: 13 checks passed (SIGNOFF PARTIAL); power 9.35 mW, IR 0.30%, skew 21.9 ps; 18 minutes"
+flat_top_spares_2,2026-12-24,top,flat timing,37.5,0.0,1.9,,,,"ecf_top_spares_2 through twelve tiles of ecf_tile_spares_1; FF func +209.2 ps, hold +1.9 ps into tile 4's input registers (its branch 40 ps late); shift passes; loop +170.3 ps in every instance"

@@ -116,7 +116,7 @@ proc next_element {net chain} {
                 lappend found [list macro [list $name $bit] $inversions]
             } elseif {$pin eq "A" && [regexp {^(BUF|HB|ASSIGN)} $master]} {
                 lappend queue [list [pin_net $name Y] $inversions [expr {$depth + 1}]]
-            } elseif {$pin eq "A" && [string match INV* $master]} {
+            } elseif {$pin eq "A" && [regexp {^(CK)?INV} $master]} {
                 lappend queue [list [pin_net $name Y] [expr {$inversions + 1}] [expr {$depth + 1}]]
             }
         }
@@ -211,7 +211,7 @@ while {[llength $queue]} {
         } elseif {$pin eq "A" && [regexp {^(BUF|HB|ASSIGN)} $master]} {
             incr tree_cells
             lappend queue [list [pin_net $name Y] $inversions [expr {$depth + 1}]]
-        } elseif {$pin eq "A" && [string match INV* $master]} {
+        } elseif {$pin eq "A" && [regexp {^(CK)?INV} $master]} {
             incr tree_cells
             lappend queue [list [pin_net $name Y] [expr {$inversions + 1}] [expr {$depth + 1}]]
         }
