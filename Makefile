@@ -131,8 +131,8 @@ $(eval $(call tile_stage,2_floorplan,1_synth.v,ecf_tile_floorplan.tcl,$(TILE_SDC
 	flow/scan_swap.tcl flow/pins.tcl,$(TILE_UTILIZATION)))
 $(eval $(call tile_stage,3_pdn,2_floorplan.odb,ecf_tile_pdn.tcl,,))
 $(eval $(call tile_stage,4_place,3_pdn.odb,ecf_tile_place.tcl,$(TILE_SDC) \
-	flow/scan_stitch.tcl flow/spares.tcl flow/loop_vt.tcl flow/loop_report.tcl,$(TILE_CHAINS) $(TILE_CHAIN_LENGTH) \
-	$(TILE_SPARE_CELLS) $(TILE_SPARE_GRID)))
+	flow/scan_stitch.tcl flow/spares.tcl flow/scan_enable_tree.tcl flow/strips.tcl flow/loop_vt.tcl \
+	flow/loop_report.tcl,$(TILE_CHAINS) $(TILE_CHAIN_LENGTH) $(TILE_SPARE_CELLS) $(TILE_SPARE_GRID)))
 
 $(eval $(call tile_stage,5_cts,4_place.odb,ecf_tile_cts.tcl,$(TILE_SDC) flow/tile_stage.tcl \
 	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl,$(FAST_LIBS) $(TILE_MAX_SKEW) \
@@ -218,6 +218,7 @@ FORCE:
 
 -include flow/ecf_top.mk
 -include flow/flat.mk
+-include flow/scan_enable.mk
 -include tb/checks.mk
 -include flow/checks.mk
 -include flow/figures.mk

@@ -12,7 +12,11 @@ bands (Mirepoix-ECF top floorplan, Clock tree and Bands and channels),
 worked from the requirements and the re-plan alone. That review came after
 run ``ecf_top_route_31`` was built, not before. Rows K1 to K5 come from a
 review of the spare cell plan (Mirepoix-ECF top floorplan, Spare cells),
-made before its layout runs.
+made before its layout runs. Rows E1 to E4 come from a review of the plan
+for the scan enable trees of both levels (Mirepoix-ECF top floorplan, Scan
+enable tree), before they were built. The same review, which had only the
+specification, the floorplan and the three changes, gave rows K1 to K5 and
+the power grid's rows.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +282,49 @@ made before its layout runs.
        utilization before the spares go in (62.4% with them).
      - Corrected in the floorplan and the specification.
      -
+   * - E1
+     - medium
+     - The tree's report timed setup only, with ``scan_en`` changing at the
+       clock edge. The planned tree reaches the north band in about 100 ps
+       at SS (52 to 60 ps at FF), while their clock arrives at 327 to
+       354 ps at FF, so hold slack is about -280 ps, and one change of
+       ``scan_en`` reaches some flops an edge before others.
+     - The tester changes ``scan_en`` half a shift period after the clock
+       edge, given as input delays on ``clk`` and ``hclk`` in the report's
+       own constraints. The report reads setup at SS and hold at FF for the
+       flops, the clock gates' test enables, the tile pins and, flat, the
+       tiles' flops.
+     - ``make scan-enable-report``, and its broken case with the change at
+       the edge, which fails hold at FF
+   * - E2
+     - low
+     - Median cuts do not fill leaves of 32: the south band's 1,708 pins
+       give 64 leaves of about 27, and the spine and south junctions drive
+       11 and 10 loads against a limit of eight.
+     - Cuts fall at multiples of 32 pins (of eight for branches), so every
+       leaf but one a band is full, and each junction's branches are sized
+       to the room left under it.
+     - report lines for leaves and fanout: 245 of 245 tile leaves full, at
+       most eight loads on a junction (``ecf_top_scan_enable_1``)
+   * - E3
+     - low
+     - Drivers of tiles 0 and 1 in the south strip reach their pins by
+       190 um down the notch's channel and 89 um back up, about 493 um from
+       the root, against about 312 um from the spine.
+     - Tile pins take their driver from the nearest strip above the pin,
+       the spine's lowest row for rows 0 and 1.
+     - per-tile lines of the report: tiles 0 and 1 at 340.7 and 385.2 ps at
+       SS, depth 4
+   * - E4
+     - low
+     - Repair leaves the tree alone, but its slew and capacitance were
+       printed, not judged, and the 82 fabric chain flops on ``hclk`` were
+       not timed from an input delay on ``clk``.
+     - The report fails on any tree pin over the libraries' slew or
+       capacitance limit, and times ``scan_en`` from ``hclk`` as well,
+       listing the fabric chain's flops as a group of their own.
+     - broken case with one leaf loaded by 500 fF, which fails the slew
+       limit
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random

@@ -614,6 +614,170 @@ tree in run ``ecf_top_route_30``). The figures come from
 ``make clock-report``, which gives them by band and by tile at SS and FF in
 both modes.
 
+Scan enable tree
+----------------
+
+``scan_en`` reaches every scan flop, the tiles' bank clock gates (their test
+enable) and the twelve tile pins through a tree of placed buffers at each
+level. The tree is built in the placement stage right after the chains are
+stitched, and every load on the port's net at that point becomes a sink.
+Its cells and nets are kept from repair and its cells are fixed once
+legalized, so the tree meets the slew and capacitance limits by its own
+sizing.
+
+Sinks are packed into leaves of 32 pins. The sinks' bounding box is cut
+across its longer side at a multiple of 32 pins, and each part is cut again,
+so every leaf but the last of a band holds exactly 32. The leaves are grouped
+the same way into branches of eight, until no more remain than the cell above
+has room for. No cell that drives other tree cells has more than eight loads.
+Each leaf and branch stands at the centre of what it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - tree cell
+     - cell
+   * - root and junctions
+     - BUFx12f_ASAP7_75t_R
+   * - branches
+     - BUFx8_ASAP7_75t_R
+   * - leaves and tile pin drivers
+     - BUFx6f_ASAP7_75t_R
+
+At the top the trunk runs straight down from the pin on the north edge
+(x = 191.7 um): the root stands in the north strip, and junctions stand in
+the upper strip, in the spine and in the top row of the south strip, which
+lies in the channel along the notch's east edge. A fifth junction at the
+west end of the north strip feeds the west band. Each band's leaves hang
+under the junction in its strip. A tile pin takes its driver from the
+nearest strip above the pin: the north strip for row 3, the upper strip for
+row 2, and the spine's lowest row for rows 1 and 0, where one driver serves
+both tiles of a column, 10 um and 99 um above their pins. A driver in the
+south strip would have reached row 0 by 190 um down the notch's channel and
+89 um back up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - junction
+     - strip
+     - drives
+   * - ``scan_enable_root``
+     - north
+     - upper junction, west junction, the north band's leaf, drivers of
+       tiles 6, 7, 10 and 11 (7)
+   * - ``scan_enable_upper``
+     - upper
+     - spine junction, drivers of tiles 4, 5, 8 and 9 (5)
+   * - ``scan_enable_spine``
+     - spine
+     - south junction, 5 branches, drivers of tiles 0 and 2 and of tiles 1
+       and 3 (8)
+   * - ``scan_enable_south``
+     - south, top row
+     - 7 branches (7)
+   * - ``scan_enable_west``
+     - north, west end
+     - 3 branches (3)
+
+In the tile the root stands under the ``scan_en`` pin on the north edge. Its
+7,840 sinks (7,780 flops and 60 clock gates) form 245 full leaves, 31
+branches and 4 upper branches, 281 cells in 4 levels.
+
+Tester timing
+~~~~~~~~~~~~~
+
+The tree is judged against the tester's timing of ``scan_en``: it changes
+half a shift period (5 ns) after the clock edge at the pins, and is timed
+from ``clk`` and from ``hclk``, whose fabric chain it also drives. The
+report's constraints (``constraints/scan_enable_tester.sdc``) give this as
+an input delay on both clocks, read after either level's shift constraints.
+A change midway between edges leaves the tree half a period for setup, and
+keeps it well clear of the flops' clock, which arrives less than 0.4 ns after
+the edge at FF, whatever the tree's own delay. A change at the edge would
+rely on the tree being slower than the clock tree. The north band's leaf
+reaches its flops 97 ps after the pin at FF, and hold would fail there by
+282 ps.
+
+``make scan-enable-report`` times the routed databases with their own
+parasitics, setup at SS and hold at FF: the tile from its pin, the top with
+the tile as a macro, and the top flat through every tile instance. A line
+fails on negative slack, and the report fails on a missing group, an
+untimed sink, a tree pin over its slew or capacitance limit in the
+libraries (320 ps at most), or a cell with more than eight loads that
+drives other tree cells. The tile's timing view has no check at its
+``scan_en`` pin, so the top's tile pins give their arrival only and are
+judged flat. Arrivals below are taken from the tester's change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 16 16 18
+
+   * - sinks
+     - count
+     - depth
+     - latest at SS
+     - setup slack
+     - hold slack at FF
+   * - tile, flops
+     - 7,780
+     - 4
+     - 341.4 ps
+     - 4,735.7 ps
+     - 4,962.9 ps
+   * - tile, clock gates
+     - 60
+     - 4
+     - 353.5 ps
+     - 4,639.7 ps
+     - 5,066.3 ps
+   * - top, south band
+     - 1,708
+     - 6
+     - 550.3 ps
+     - 4,875.1 ps
+     - 4,876.4 ps
+   * - top, spine band
+     - 1,226
+     - 5
+     - 496.4 ps
+     - 4,920.6 ps
+     - 4,811.0 ps
+   * - top, west band (82 on ``hclk``)
+     - 670
+     - 4
+     - 421.3 ps
+     - 4,462.9 ps
+     - 4,801.8 ps
+   * - top, north band
+     - 14
+     - 2
+     - 184.0 ps
+     - 5,230.2 ps
+     - 4,717.9 ps
+   * - top, tile pins
+     - 12
+     - 2 to 4
+     - 112.4 to 385.2 ps
+     -
+     -
+   * - flat, tiles' flops and clock gates
+     - 94,080
+     - 6 to 8
+     - 745.5 ps (tile 1)
+     - 4,582.2 ps
+     - 4,787.1 ps
+
+The figures come from runs ``ecf_tile_scan_enable_1`` and
+``ecf_top_scan_enable_1``, whose top was built with the tile views of
+``ecf_tile_route_3``. The top's tree has 145 cells, the tile's 281, and the
+worst edge on either is 222.6 ps at SS. The trees that repair built before
+took 371 and 346 cells, 23 and 17 levels, and reached the clock gates of
+tile 1 2,344 ps after the pin at SS, 31 levels deep
+(``runs/scan_enable_tree.rst``).
+
 Power grid
 ----------
 

@@ -575,7 +575,9 @@ are taken from the delivered netlist.
      - bypasses the reset synchronizers, static
 
 In ``shift`` both clocks run at 100 MHz (10 ns). The constraints define no
-capture mode. A shift through every chain was simulated on the netlists of
+capture mode. The tester must change ``scan_en`` half a shift period after
+a clock edge at the pins, the timing against which both levels' trees are
+judged (Mirepoix-ECF top floorplan, Scan enable tree). A shift through every chain was simulated on the netlists of
 runs ``ecf_top_route_33`` and ``ecf_tile_route_3``, with the steps and
 benches of ``make scan-sim``: the 253 chains of the top and the 20 of the
 tile shift.

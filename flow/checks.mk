@@ -57,12 +57,13 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/ecf_top.toml --early $(TOP_BUILD)/4_place.def --out $(CI_BUILD)/top_early
 
 # scan shift through every chain, the four-state run from reset, flat
-# timing with the loop report, the sustained workload and the proofs of the
-# mutant survivors, each with the broken input that it must fail on, and the
-# own target figures
+# timing with the loop report, the sustained workload, the proofs of the
+# mutant survivors and the scan enable trees, each with the broken input that
+# it must fail on, and the own target figures
 ci-sim: ci-flow
 	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault \
-		workload workload-broken-check mutant-proof tile-passes tile-passes-broken-check target-figures
+		workload workload-broken-check mutant-proof tile-passes tile-passes-broken-check target-figures \
+		scan-enable-report scan-enable-report-broken-check
 
 ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 
@@ -72,4 +73,4 @@ signoff: tile top top-views
 	$(SIGNOFF) signoff/ecf_tile.toml
 	$(SIGNOFF) signoff/ecf_top.toml
 	$(MAKE) --no-print-directory scan-sim xprop flat-timing workload mutant-proof tile-passes target-figures check-targets \
-		check-flow
+		check-flow scan-enable-report

@@ -97,16 +97,7 @@ proc group_of {inst_name} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 0
-    dict for {band edges} $band_boxes {
-        lassign $edges x0 y0 x1 y1
-        set gap [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-        if {$nearest eq "" || $gap < $best} {
-            set nearest $band
-            set best $gap
-        }
-    }
+    lassign [nearest_strip $band_boxes $x $y] nearest best
     if {$best > 0} {
         error "clock report: $inst_name lies outside every strip"
     }

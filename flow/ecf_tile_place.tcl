@@ -34,6 +34,8 @@ foreach members [chain_runs [scan_flops_by_place $flops] $::env(CHAINS) $::env(C
 }
 remove_unloaded_drivers
 puts "scan stitch: [llength $flops] flops in $chain chains"
+source flow/scan_enable_tree.tcl
+scan_enable_tile_tree
 
 # SLVT on the loop
 source flow/loop_report.tcl

@@ -110,8 +110,9 @@ $(eval $(call top_stage,2_1_floorplan,1_synth.v,ecf_top_floorplan.tcl,$(TOP_SDC)
 $(eval $(call top_stage,2_2_pins,2_1_floorplan.odb,ecf_top_pins.tcl,,))
 $(eval $(call top_stage,3_pdn,2_2_pins.odb,ecf_top_pdn.tcl,,))
 $(eval $(call top_stage,4_place,3_pdn.odb,ecf_top_place.tcl,$(TOP_SDC) \
-	flow/ecf_top_scan_stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/strips.tcl,$(TOP_UTILIZATION) $(TOP_CHAINS) \
-	$(TOP_CHAIN_LENGTH) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_MAX_WIRE_LENGTH) $(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS)))
+	flow/ecf_top_scan_stitch.tcl flow/scan_stitch.tcl flow/spares.tcl flow/scan_enable_tree.tcl flow/strips.tcl, \
+	$(TOP_UTILIZATION) $(TOP_CHAINS) $(TOP_CHAIN_LENGTH) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_MAX_WIRE_LENGTH) \
+	$(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS)))
 
 $(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb flow/ecf_top_image.tcl
 	DEF_FILE=$(TOP_BUILD)/4_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \

@@ -302,6 +302,8 @@ foreach inst $held {
 }
 
 source flow/ecf_top_scan_stitch.tcl
+source flow/scan_enable_tree.tcl
+scan_enable_top_tree
 
 # chain port buffers
 # Every chain port gets a buffer in the north strip right under it. The port

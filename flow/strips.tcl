@@ -17,3 +17,18 @@ proc strip_boxes {} {
     }
     return $boxes
 }
+
+# The band whose strip is nearest to a point, and the gap to it along x and
+# y (0 inside the strip).
+proc nearest_strip {boxes x y} {
+    set nearest ""
+    dict for {band box} $boxes {
+        lassign $box x0 y0 x1 y1
+        set gap [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $band
+            set best $gap
+        }
+    }
+    list $nearest $best
+}

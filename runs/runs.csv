@@ -93,3 +93,5 @@ ecf_top_spares_1,2026-12-24,top,6_final,45.9,0.0,32.5,,0,3634.2,"floorplan to la
 ecf_top_spares_2,2026-12-24,top,6_final,35.8,0.0,43.8,,0,3636.8,"as spares_1 with one spine row for the spares out of the channel under it (9.72 um); outline unchanged; 62.2% of 5,851.2 um2 routed; skew 38.9 ps SS, 29.2 ps FF at the top's registers, 90.8 ps SS over the tiles' registers (tile 4 late)"
 ecf_tile_signoff_spares_1,2026-12-24,tile,sign-off,57.3,0.0,5.8,,0,5191.6,"timing and layout groups on ecf_tile_spares_1: 13 checks passed (SIGNOFF PARTIAL); power 9.35 mW, IR 0.30%, skew 21.9 ps; 18 minutes"
 flat_top_spares_2,2026-12-24,top,flat timing,37.5,0.0,1.9,,,,"ecf_top_spares_2 through twelve tiles of ecf_tile_spares_1; FF func +209.2 ps, hold +1.9 ps into tile 4's input registers (its branch 40 ps late); shift passes; loop +170.3 ps in every instance"
+ecf_tile_scan_enable_1,2026-12-24,tile,6_final,31.3,0.0,9.4,,0,5179.4,"placed scan_en tree from ecf_tile_route_3's power grid: 281 cells in 4 levels, SE at 341.4 ps after the tester's change at SS (1,411.6 ps in 17 levels before); sign-off timing setup +46.6 ps, hold +10.3 ps"
+ecf_top_scan_enable_1,2026-12-24,top,6_final,45.1,0.0,32.5,,0,3600.0,"placed scan_en trunk and tree from ecf_top_route_33's power grid with ecf_tile_route_3's views: 145 cells in 6 levels, at most 8 loads a junction, worst band 550.3 ps at SS (1,249.0 ps before); flat through ecf_tile_scan_enable_1 745.5 ps (2,344.2 ps); 63.2% of the strips after routing, over the 62% band"
