@@ -10,13 +10,12 @@ and F2 from the top's second sign-off, both of which changed the floorplan.
 Rows C1 to C12 come from a review of the re-plan of the top's clock and
 bands (Mirepoix-ECF top floorplan, Clock tree and Bands and channels),
 worked from the requirements and the re-plan alone. That review came after
-run ``ecf_top_route_31`` was built, not before. Rows K1 to K5 come from a
-review of the spare cell plan (Mirepoix-ECF top floorplan, Spare cells),
-made before its layout runs. Rows E1 to E4 come from a review of the plan
-for the scan enable trees of both levels (Mirepoix-ECF top floorplan, Scan
-enable tree), before they were built. The same review, which had only the
-specification, the floorplan and the three changes, gave rows K1 to K5 and
-the power grid's rows.
+run ``ecf_top_route_31`` was built, not before. Rows K1 to K5, E1 to E4
+and P1 and P2 come from one review of the plans for the spare cells, the
+scan enable trees of both levels and the top's M8 strap above the north
+channel (Mirepoix-ECF top floorplan, Spare cells, Scan enable tree and Power
+grid), which had only the specification, the floorplan and the three
+changes, and was made before they were built.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +324,32 @@ the power grid's rows.
        listing the fabric chain's flops as a group of their own.
      - broken case with one leaf loaded by 500 fF, which fails the slew
        limit
+   * - P1
+     - medium
+     - The strap's net and place followed the mesh's last strap alone, and
+       the mesh stays where the tiles put it while the north strip moves
+       up with the die. With the die 0.54 um taller, the mesh's ``VSS``
+       strap k = 70 fits inside the die, the strap goes to ``VDD`` at
+       398.045 um, outside the die, and is lost without a message. At
+       0.81 um the north strip's ``VDD`` landing on k = 69 is gone too.
+     - The net is the one that no mesh strap over the north channel gives
+       the north strip with a landing of at least 0.288 um. The stage stops
+       with no database if the strap comes within 1.0 um of the die edge,
+       and after pdngen if a strip has no M7-M8 via on either net.
+     - stage probes with the die 0.27, 0.54 and 0.81 um taller: the grid
+       passes at 0.27 and the stage stops at 0.54 and 0.81; run
+       ``ecf_top_pdn_1``
+   * - P2
+     - low
+     - A check of the M8 widths alone passes where pdngen has replaced the
+       strap by one of its own at full width: with no extra strap, as in
+       run ``ecf_top_route_32``, pdngen draws a ``VSS`` strap of 1.6 um at
+       392.676 to 394.276 um.
+     - After pdngen the stage checks the north strap's net and y range as
+       well as the width of every M8 and M9 strap.
+     - the check stops the stage on the settings of runs
+       ``ecf_top_route_32`` and ``ecf_top_route_33``; run
+       ``ecf_top_pdn_1``
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random

@@ -809,8 +809,8 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
      - over each tile, joining its M6 supply pins to M8, and across the
        strips, joining their M6 pairs to M8
    * - M8
-     - pairs of 1.6 um, pitch 11.137 um, and one pair above the north
-       channel
+     - pairs of 1.6 um, pitch 11.137 um, and one ``VSS`` strap of 1.6 um
+       above the north channel
      - over the whole L, a slot's height over eight
    * - M9
      - pairs of 1.6 um, pitch 11.232 um
@@ -841,16 +841,97 @@ for 45, and the V8 cuts to 0.114 um. An earlier grid stacked the strips' M6
 pairs straight up to M9. Those stacks left M7 pads 1.6 um wide, where the kit
 allows 0.64, and pdngen built none along the spine strip, whose cells then
 drew their supply over the rails from the west strip: sign-off read a drop of
-156% at the spine's east end. The mesh's last M8 straps lie over the north
-row of tiles, out of reach of the north strip's M7 pairs, so one more M8 pair
-runs above the north channel, clear of the mesh and of the die edge. The
-pair is not built as planned. pdngen warns that its spacing of 0.4 um is
-below the 1.0 um that M8 wires of the die's width need (PDN-9521), and in
-run ``ecf_top_route_33`` the pair came out as a VDD strap of 1.392 um at
-y 393.51 um and a VSS strap of only 0.2 um at y 391.636 um, from x 2.78 um
-(run ``ecf_top_route_32`` had a single VSS strap of 1.6 um there).
-Sign-off's IR, LVS and DRC checks pass on it (``ecf_top_signoff_7``), and
-the spacing was not corrected.
+156% at the spine's east end.
+
+The north strip
+~~~~~~~~~~~~~~~
+
+pdngen centres the M8 straps at y = 5.375 + 5.569 k um, with ``VSS`` for
+even k, because it rounds the half pitch of 5.56875 um to database units.
+The last strap inside the die is k = 69, ``VDD`` at 388.836 to 390.436 um.
+The tiles of row 3 end at 389.61 um, and the north strip's M7 pairs start
+0.072 um above them, so its ``VDD`` M7 straps land on that strap over
+0.754 um. Strap k = 70 (``VSS``, 394.405 to 396.005 um) would cross the
+north edge at 395.55 um and is not drawn. The mesh therefore gives the north
+strip ``VDD`` and no ``VSS``.
+
+The north strip gets one more M8 strap, of the net that it lacks and of the
+mesh width. pdngen keeps an M8 strap only where its gap to the neighbouring
+strap of the other net is at least the sum of the spacings that the kit's
+table gives each of the two widths at long parallel run (1.0 um each above
+1.0 um width). The kit needs only the larger of the two. A strap that fails
+this is dropped without a message, and pdngen then fills the gap with a strap
+of its own, centred and narrowed until its clearances hold. Two straps of
+1.6 um therefore need 2.0 um. The strap's lower edge is set 2.04 um above the
+mesh's last strap (2.0 um and half of the 0.08 um M8 track), which places
+it at 392.476 to
+394.076 um, 1.474 um inside the north edge. The least M8 gap is then
+2.040 um, against the kit's 1.0 um, and every M8 and M9 strap is 1.6 um
+wide.
+
+The script derives the strap from the database. It takes the die's north
+edge, the tiles' north edge and the mesh straps as pdngen rounds them, and
+counts a mesh strap for the north strip if it lies inside the die and
+overlaps the channel by at least an M7 strap's width (0.288 um). The stage
+stops with an error, and writes no database, if the mesh leaves the north
+strip with other than one net missing, or if the strap would come within
+1.0 um of the die edge. With the die 0.27 um taller (one more spine row)
+the strap stays at 392.476 um and the grid passes. With two more rows
+(0.54 um), strap k = 70 fits inside the die, the ``VDD`` landing on
+k = 69 shrinks below 0.288 um, and a ``VDD`` strap above k = 70 would lie
+at 398.045 to 399.645 um, outside the die (396.09 um), so the stage stops.
+The mesh must then move.
+
+After pdngen and the M5 trim, the stage checks the grid and stops if any
+of these fails:
+
+- every M8 and M9 strap of ``VDD`` and ``VSS`` is 1.6 um wide;
+- an M8 strap of the north net lies exactly at the computed y range;
+- every strip reaches M8 on both nets through M7-M8 vias outside the
+  tiles. In a horizontal strip these are the vias on the M7 straps that
+  carry an M6-M7 via in the strip, between the tiles below and above it,
+  and in the west strip the vias inside it.
+
+The stage's report gives the M7-M8 vias of each strip, here those of run
+``ecf_top_pdn_1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - strip
+     - ``VDD``
+     - ``VSS``
+     - M8 straps reached
+   * - south
+     - 16
+     - 16
+     - 4.575 (``VSS``) and 10.144 um (``VDD``)
+   * - spine
+     - 33
+     - 66
+     - 193.921 and 205.059 um (``VSS``), 199.49 um (``VDD``)
+   * - upper
+     - 32
+     - 48
+     - 294.163 (``VSS``) and 299.732 um (``VDD``)
+   * - north
+     - 33
+     - 33
+     - 388.836 (``VDD``) and 392.476 um (``VSS``)
+   * - west
+     - 34
+     - 47
+     - 17 straps of each net, up to 388.836 um (``VDD``) and the north
+       strap (``VSS``)
+
+The pair that ran above the north channel before (a strap of each net,
+0.4 um apart) stood too close both to the mesh and to itself. In run ``ecf_top_route_33`` its ``VSS`` strap stood 0.608 um from
+the mesh's ``VDD`` strap and was dropped, its ``VDD`` strap of 1.392 um was
+kept with a spacing warning (PDN-9521), and pdngen put a ``VSS`` strap of
+0.2 um into the 2.392 um left between the two ``VDD`` straps. The check
+above fails on that grid (run record Top power grid above the north
+channel).
 
 Spare cells
 -----------

@@ -265,8 +265,8 @@ Those are not feed points: sign-off feeds each net at its M9 straps alone.
 
 Under them the top has its own M8 mesh of horizontal pairs, 1.6 um wide
 every 11.138 um, which runs to the west and east edges of the die, and one
-more pair above the north channel, whose ``VDD`` strap ends 1.344 um inside
-the north edge. M8 is blocked over the whole L, so the chip's M8 must keep
+more ``VSS`` strap of 1.6 um above the north channel, at y = 392.476 to
+394.076 um, which ends 1.474 um inside the north edge. M8 is blocked over the whole L, so the chip's M8 must keep
 its spacing from the macro's edges. The chip's grid reaches the macro on
 M9, with straps of its own laid onto the macro's straps at the same x and
 width. Every strap can be met at the north edge, and the 16 of each net east
@@ -667,7 +667,10 @@ Open items
 The utilization of the top's strips (62.7% after routing against 62%) and
 its clock skew at FF (27.1 ps against 60 ps), both open in run
 ``ecf_top_route_31``, are met in run ``ecf_top_route_33`` and have left the
-sign-off pending list.
+sign-off pending list. The M8 supply strap above the north channel, which
+pdngen narrowed to 0.2 um in run ``ecf_top_route_33``, is a ``VSS`` strap of
+the mesh width from run ``ecf_top_pdn_1`` on (Mirepoix-ECF top floorplan,
+Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +684,3 @@ sign-off pending list.
        81 in ``ecf_top_signoff_7`` and in
        ``ecf_tile_signoff_2``, the rest not run
      - Mirepoix-ECF top sign-off runs
-   * - the M8 supply pair above the north channel is not as planned
-     - a VDD strap of 1.392 um and a VSS strap of 0.2 um in
-       ``ecf_top_route_33``, after pdngen's spacing warning; IR, LVS and DRC
-       pass
-     - Mirepoix-ECF top floorplan, Power grid

@@ -81,27 +81,56 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing_y -
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing_x -pitch $mesh_x \
     -offset $mesh_offset_x
 
-# The mesh's last M8 straps lie over the tiles of the north row, out of reach
-# of the north strip's M7 pairs, so one more M8 pair runs above the north
-# channel, clear of the mesh and the die edge.
-set tile_top 0
+# north strap
+# The north strip reaches only the mesh straps that lie over the north
+# channel and inside the die. Each net that none of them gives a landing at
+# least as tall as an M7 strap is wide gets one strap of mesh width, 2.04 um
+# above the mesh's last strap. pdngen drops, without a message, an M8 strap
+# that stands less than 2.0 um from a wide strap of the other net, and then
+# fills the gap with a narrowed strap of its own. The strap must also stay
+# 1.0 um, the kit's spacing of wide M8, inside the die edge.
+set dbu [$block getDbUnitsPerMicron]
+set die_top [microns [[$block getDieArea] yMax]]
+set channel_low 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $tile_master} {
-        set tile_top [expr {max($tile_top, [microns [[$inst getBBox] yMax]])}]
+        set channel_low [expr {max($channel_low, [microns [[$inst getBBox] yMax]])}]
     }
 }
-set die_top [lindex $strip(north) 3]
-set mesh_top $mesh_offset_y
-while {$mesh_top + $mesh_y / 2 + $mesh_width < $die_top} {
-    set mesh_top [expr {$mesh_top + $mesh_y / 2}]
+
+# pdngen rounds the mesh step to database units and starts with VSS
+set strap_step [expr {round($mesh_y / 2 * $dbu) / double($dbu)}]
+set mesh_top [expr {round($mesh_offset_y * $dbu) / double($dbu) + $mesh_width / 2}]
+set mesh_last 0
+while {$mesh_top + $strap_step <= $die_top} {
+    set mesh_top [expr {$mesh_top + $strap_step}]
+    incr mesh_last
 }
-set mesh_top [expr {$mesh_top + $mesh_width}]
-set edge_pair_spacing 0.4
-set edge_pair_low [expr {max($tile_top, $mesh_top) + 0.5}]
-set edge_pair_width [expr {min($mesh_width, ($die_top - 0.1 - $edge_pair_low - $edge_pair_spacing) / 2)}]
-set edge_pair_width [expr {0.004 * floor($edge_pair_width / 0.004)}]
-add_pdn_stripe -grid top -layer M8 -width $edge_pair_width -spacing $edge_pair_spacing -pitch $slot_pitch_y \
-    -offset $edge_pair_low -number_of_straps 1
+set north_nets {VDD VSS}
+set index $mesh_last
+set top $mesh_top
+while {$top > $channel_low} {
+    if {$top - max($channel_low, $top - $mesh_width) >= $landing_width} {
+        set north_nets [lsearch -all -inline -not -exact $north_nets [expr {$index % 2 ? "VDD" : "VSS"}]]
+    }
+    incr index -1
+    set top [expr {$top - $strap_step}]
+}
+# The strap, its check and the floorplan's derivation assume exactly one
+# missing net, so any other case stops the stage.
+if {[llength $north_nets] != 1} {
+    error [format "pdn: the mesh gives the north strip %s over the channel above %.3f um" \
+        [expr {[llength $north_nets] ? "neither net" : "both nets"}] $channel_low]
+}
+set north_net [lindex $north_nets 0]
+set north_low [expr {$mesh_top + 2.04}]
+set north_high [expr {$north_low + $mesh_width}]
+if {$north_high > $die_top - 1.0} {
+    error [format "pdn: the north %s strap at %.3f-%.3f um needs 1.0 um to the die edge at %.3f um" \
+        $north_net $north_low $north_high $die_top]
+}
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $slot_pitch_y \
+    -offset [expr {$north_low + $mesh_width / 2}] -number_of_straps 1 -nets $north_net
 
 # The V6 cuts are spread to 0.34 by 0.08 um, because the generated arrays
 # stand 34 nm apart where the kit asks for 45. The stacks from the west
@@ -233,12 +262,154 @@ foreach net_name {VDD VSS} {
 puts [format "M5 straps cut back to the strips: %d, via stack shapes removed outside them: %d" \
     $cut_straps $cut_stacks]
 
+# grid check
+# pdngen replaces or drops a strap without a message, so every M8 and M9
+# strap must have the mesh width, the north strap must stand where it was
+# placed, and each strip must reach M8 on both nets through M7-M8 vias
+# outside the tiles. In a horizontal strip these lie on the M7 straps that
+# carry an M6-M7 via in the strip, between the tiles below and above it,
+# and in the west strip inside it.
+set faults {}
+set mesh_dbu [expr {round($mesh_width * $dbu)}]
+set north_found 0
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master} {
+        set box [$inst getBBox]
+        lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc in_tile {x y} {
+    foreach box $::tile_boxes {
+        if {[inside_box $box $x $y]} {
+            return 1
+        }
+    }
+    return 0
+}
+set strip_vias [dict create]
+foreach net_name {VDD VSS} {
+    set m7_straps {}
+    set cuts [dict create M6 {} M7 {}]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                set bottom [[$via getBottomLayer] getName]
+                if {[dict exists $cuts $bottom]} {
+                    dict lappend cuts $bottom [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+                        [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+                }
+                continue
+            }
+            if {[$sbox getWireShapeType] ne "STRIPE"} {
+                continue
+            }
+            set layer [[$sbox getTechLayer] getName]
+            if {$layer eq "M7"} {
+                lappend m7_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            } elseif {$layer in {M8 M9}} {
+                set width [expr {$layer eq "M8" ? [$sbox getDY] : [$sbox getDX]}]
+                if {$width != $mesh_dbu} {
+                    lappend faults [format "%s %s strap %.3f um wide at %.3f-%.3f um" $net_name $layer \
+                        [microns $width] [microns [expr {$layer eq "M8" ? [$sbox yMin] : [$sbox xMin]}]] \
+                        [microns [expr {$layer eq "M8" ? [$sbox yMax] : [$sbox xMax]}]]]
+                }
+                if {$layer eq "M8" && $net_name eq $north_net && [$sbox yMin] == round($north_low * $dbu)
+                    && [$sbox yMax] == round($north_high * $dbu)} {
+                    set north_found 1
+                }
+            }
+        }
+    }
+
+    # M7-M8 vias by strip
+    # The cuts on a vertical M7 strap share its centre line, so they are
+    # looked up by x.
+    set on_line [dict create M6 [dict create] M7 [dict create]]
+    foreach layer {M6 M7} {
+        foreach cut [dict get $cuts $layer] {
+            lassign $cut x y
+            if {$layer eq "M7" && [in_tile $x $y]} {
+                continue
+            }
+            dict update on_line $layer line {
+                dict lappend line $x $y
+            }
+        }
+    }
+    foreach band [lsort [array names strip]] {
+        lassign [lmap value $strip($band) {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+        set low [[$block getDieArea] yMin]
+        set high [[$block getDieArea] yMax]
+        foreach tile $tile_boxes {
+            lassign $tile tx0 ty0 tx1 ty1
+            if {$tx1 > $bx0 && $tx0 < $bx1} {
+                if {$ty1 <= $by0} {
+                    set low [expr {max($low, $ty1)}]
+                } elseif {$ty0 >= $by1} {
+                    set high [expr {min($high, $ty0)}]
+                }
+            }
+        }
+        set count 0
+        if {$band eq "west"} {
+            foreach cut [dict get $cuts M7] {
+                if {[inside_box [list $bx0 $by0 $bx1 $by1] {*}$cut]} {
+                    incr count
+                }
+            }
+        } else {
+            foreach strap $m7_straps {
+                lassign $strap x0 y0 x1 y1
+                set x [expr {($x0 + $x1) / 2}]
+                if {$x < $bx0 || $x > $bx1 || ![dict exists $on_line M6 $x] || ![dict exists $on_line M7 $x]} {
+                    continue
+                }
+                set served 0
+                foreach y [dict get $on_line M6 $x] {
+                    if {$y >= max($y0, $by0) && $y <= min($y1, $by1)} {
+                        set served 1
+                        break
+                    }
+                }
+                if {!$served} {
+                    continue
+                }
+                foreach y [dict get $on_line M7 $x] {
+                    if {$y >= max($y0, $low) && $y <= min($y1, $high)} {
+                        incr count
+                    }
+                }
+            }
+        }
+        dict set strip_vias $band $net_name $count
+        if {!$count} {
+            lappend faults "$band strip has no M7-M8 via on $net_name"
+        }
+    }
+}
+if {!$north_found} {
+    lappend faults [format "no M8 %s strap at %.3f-%.3f um above the north channel" \
+        $north_net $north_low $north_high]
+}
+if {[llength $faults]} {
+    error "pdn: grid check failed\n[join $faults \n]"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # report
 set report [open $::env(RESULTS)/3_pdn.rpt w]
 puts $report [format "mesh M8 %.3f um pitch, M9 %.3f um pitch, %.1f um wide" $mesh_y $mesh_x $mesh_width]
+puts $report [format "north strap %s %.3f-%.3f um, %.3f um below the die edge" $north_net $north_low $north_high \
+    [expr {$die_top - $north_high}]]
+puts $report "M7-M8 vias by strip: [join [lmap band [dict keys $strip_vias] {
+    format "%s VDD %d VSS %d" $band [dict get $strip_vias $band VDD] [dict get $strip_vias $band VSS]}] {, }]"
 foreach name {VDD VSS} {
     set length [dict create M1 0 M2 0 M3 0 M4 0 M5 0 M6 0 M7 0 M8 0 M9 0]
     foreach swire [[$block findNet $name] getSWires] {

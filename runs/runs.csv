@@ -95,3 +95,6 @@ ecf_tile_signoff_spares_1,2026-12-24,tile,sign-off,57.3,0.0,5.8,,0,5191.6,"timin
 flat_top_spares_2,2026-12-24,top,flat timing,37.5,0.0,1.9,,,,"ecf_top_spares_2 through twelve tiles of ecf_tile_spares_1; FF func +209.2 ps, hold +1.9 ps into tile 4's input registers (its branch 40 ps late); shift passes; loop +170.3 ps in every instance"
 ecf_tile_scan_enable_1,2026-12-24,tile,6_final,31.3,0.0,9.4,,0,5179.4,"placed scan_en tree from ecf_tile_route_3's power grid: 281 cells in 4 levels, SE at 341.4 ps after the tester's change at SS (1,411.6 ps in 17 levels before); sign-off timing setup +46.6 ps, hold +10.3 ps"
 ecf_top_scan_enable_1,2026-12-24,top,6_final,45.1,0.0,32.5,,0,3600.0,"placed scan_en trunk and tree from ecf_top_route_33's power grid with ecf_tile_route_3's views: 145 cells in 6 levels, at most 8 loads a junction, worst band 550.3 ps at SS (1,249.0 ps before); flat through ecf_tile_scan_enable_1 745.5 ps (2,344.2 ps); 63.2% of the strips after routing, over the 62% band"
+ecf_top_pdn_1,2026-12-24,top,6_final,36.3,0.0,46.3,0,0,3567.9,"one VSS M8 strap of 1.6 um above the north channel in place of the pair, from run 33's 2_2_pins.odb at four threads; no pdngen warning; least M8 gap 2.040 um; 62.6% of the strips after routing"
+ecf_top_pdn_ir_1,2026-12-24,top,sign-off (ir),,,,,,3567.9,"--only ir on ecf_top_pdn_1: IR 1.559% VDD, 1.068% VSS; SIGNOFF PARTIAL"
+ecf_top_pdn_timing_1,2026-12-24,top,"sign-off (slack, clocks, electrical, grid)",54.4,0.0,20.3,,,3567.9,"on ecf_top_pdn_1: the four checks pass; port skew 36.4 ps SS, 15.6 ps FF; mean clk arrival 545.9 ps SS; SIGNOFF PARTIAL"
