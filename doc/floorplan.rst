@@ -875,7 +875,7 @@ counts a mesh strap for the north strip if it lies inside the die and
 overlaps the channel by at least an M7 strap's width (0.288 um). The stage
 stops with an error, and writes no database, if the mesh leaves the north
 strip with other than one net missing, or if the strap would come within
-1.0 um of the die edge. With the die 0.27 um taller (one more spine row)
+1.0 um (the kit's spacing of wide M8) of the die edge. With the die 0.27 um taller (one more spine row)
 the strap stays at 392.476 um and the grid passes. With two more rows
 (0.54 um), strap k = 70 fits inside the die, the ``VDD`` landing on
 k = 69 shrinks below 0.288 um, and a ``VDD`` strap above k = 70 would lie
@@ -926,12 +926,12 @@ The stage's report gives the M7-M8 vias of each strip, here those of run
        strap (``VSS``)
 
 The pair that ran above the north channel before (a strap of each net,
-0.4 um apart) stood too close both to the mesh and to itself. In run ``ecf_top_route_33`` its ``VSS`` strap stood 0.608 um from
-the mesh's ``VDD`` strap and was dropped, its ``VDD`` strap of 1.392 um was
-kept with a spacing warning (PDN-9521), and pdngen put a ``VSS`` strap of
-0.2 um into the 2.392 um left between the two ``VDD`` straps. The check
-above fails on that grid (run record Top power grid above the north
-channel).
+0.4 um apart) stood too close both to the mesh and to itself. In run
+``ecf_top_route_33`` its ``VSS`` strap stood 0.586 um from the mesh's ``VDD``
+strap and was dropped, its ``VDD`` strap of 1.392 um was kept with a spacing
+warning (PDN-9521), and pdngen put a ``VSS`` strap of 0.2 um into the
+2.378 um left between the two ``VDD`` straps. The check above fails on that
+grid (run record Top power grid above the north channel).
 
 Spare cells
 -----------

@@ -98,3 +98,4 @@ ecf_top_scan_enable_1,2026-12-24,top,6_final,45.1,0.0,32.5,,0,3600.0,"placed sca
 ecf_top_pdn_1,2026-12-24,top,6_final,36.3,0.0,46.3,0,0,3567.9,"one VSS M8 strap of 1.6 um above the north channel in place of the pair, from run 33's 2_2_pins.odb at four threads; no pdngen warning; least M8 gap 2.040 um; 62.6% of the strips after routing"
 ecf_top_pdn_ir_1,2026-12-24,top,sign-off (ir),,,,,,3567.9,"--only ir on ecf_top_pdn_1: IR 1.559% VDD, 1.068% VSS; SIGNOFF PARTIAL"
 ecf_top_pdn_timing_1,2026-12-24,top,"sign-off (slack, clocks, electrical, grid)",54.4,0.0,20.3,,,3567.9,"on ecf_top_pdn_1: the four checks pass; port skew 36.4 ps SS, 15.6 ps FF; mean clk arrival 545.9 ps SS; SIGNOFF PARTIAL"
+ecf_top_pdn_decks_1,2026-12-24,top,"sign-off (drc, lvs)",,,,,0,3567.9,"on ecf_top_pdn_1's GDS: drc and lvs pass; 304 of 1,520 windows, 23 along the north edge; 149,944 stock markers; SIGNOFF PARTIAL"

@@ -16,18 +16,18 @@ Cause of the trim
 pdngen keeps an M8 strap only if its gap to the neighbouring strap of the
 other net is at least the sum of the spacings that each width needs at long
 parallel run (1.0 um each above 1.0 um width), and drops it without a
-message otherwise. In run 33 the pair was asked for at 391.044 to 392.428 um
-(``VSS``) and 392.828 to 394.212 um (``VDD``). The ``VSS`` strap stood
-0.608 um from the mesh's ``VDD`` strap and was dropped. The ``VDD`` strap was
+message otherwise. In run 33 the pair was asked for with a width of 1.392 um,
+at 391.022 to 392.414 um (``VSS``) and 392.814 to 394.206 um (``VDD``). The
+``VSS`` strap stood 0.586 um from the mesh's ``VDD`` strap and was dropped. The ``VDD`` strap was
 kept, with the only warning of the stage:
 
 .. code-block:: text
 
    [WARNING PDN-9521] Spacing (0.4000 um) specified for layer M8 is less than the 1.0000 um that wires of 395.5500 um length need.
 
-With the north strip's ``VSS`` cut off, pdngen centred a ``VSS`` strap of its
-own in the 2.392 um left between the two ``VDD`` straps, at the widest width
-that kept 1.04 um on both sides: 0.2 um, at 391.536 to 391.736 um. With no
+With the north strip's ``VSS`` cut off, pdngen put a ``VSS`` strap of its own
+into the 2.378 um left between the two ``VDD`` straps, at the widest width
+that kept at least 1.04 um on both sides: 0.2 um, at 391.536 to 391.736 um. With no
 extra strap at all (run ``ecf_top_route_32``) it drew a ``VSS`` strap of
 1.6 um at 392.676 to 394.276 um instead.
 
@@ -187,8 +187,17 @@ DPL-9537 in the last stage (8 cells moved over 12 rows on the routed layout,
 ``chain_delay_354389`` by 5.9 um), after which the stage routed again with no
 violation.
 
+Run ``ecf_top_pdn_decks_1`` is ``signoff run signoff/ecf_top.toml --only
+drc,lvs`` on a GDS merged by the flow's script from the DEF of run
+``ecf_top_pdn_1``. LVS passes. DRC passes on 304 of the die's 1,520 windows,
+23 of which lie along the north edge (y 385 to 395.55 um). It leaves
+149,944 markers in the 16 rules that stock blocks break too (148,885 in
+``ecf_top_signoff_7``, with 37,374 against 37,081 in V7.M8.AUX.2).
+
 Not run
 -------
 
-No GDS was written for run ``ecf_top_pdn_1``, so DRC and LVS were not run on
-it, and nor were the other sign-off checks beyond those named here.
+The sign-off checks other than ir, slack, clocks, electrical, grid, drc and
+lvs were not run on this layout, and neither were flat timing, the scan
+shift simulation and equivalence. DRC ran on a fifth of the die and not on
+the rest. The taller dies were run through the power grid stage alone.
