@@ -523,7 +523,10 @@ set spine_channel [expr {$channel_limit - fmod($channel_limit, $row_height)}]
 # the strip's own cells and their repair buffers wire on the same layers.
 # Only the spine's rows for the spare cells come out of it, so that the die
 # keeps its height, and it must still take the bundles.
-set spare_rows [expr {max(0, int(ceil($spare_rest / $die_width / $row_height - 1e-9)))}]
+# The spine also takes the rows that the fixed strips' grown cells lack
+# (SPINE_ADDED_ROWS), because the south, upper and north strips cannot grow
+# without moving the L's corners.
+set spare_rows [expr {max(0, int(ceil($spare_rest / $die_width / $row_height - 1e-9))) + $::env(SPINE_ADDED_ROWS)}]
 set spine_strip [expr {$spine_strip + $spare_rows * $row_height}]
 set spine_channel [expr {$spine_channel - $spare_rows * $row_height}]
 if {$spine_channel * $channel_density < $spine_demand} {
@@ -698,7 +701,7 @@ foreach {band strip channel demand} [list south $south_strip $south_channel 0 \
     puts $report [format "%s band cells %.1f um2 repeaters %.1f um2 strip %.3f um channel %.3f um wires %d" \
         $band [dict get $band_area $band] [dict get $allowance $band] $strip $channel $demand]
 }
-puts $report [format "spares %d groups %.1f um2, %d spine rows" $spare_groups $spare_area $spare_rows]
+puts $report [format "spares %d groups %.1f um2, %d spine rows added" $spare_groups $spare_area $spare_rows]
 puts $report [format "upper band repeaters %.1f um2 strip %.3f um over %.1f um" \
     [dict get $allowance upper] $upper_strip $upper_length]
 puts $report [format "channel rows 0 to 1 %.3f um, rows 2 to 3 %.3f um wires %d, north %.3f um wires %d" \

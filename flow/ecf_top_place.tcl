@@ -273,6 +273,53 @@ foreach inst [concat $bypass $inverters] {
     $inst setDoNotTouch 1
 }
 
+# cluster output registers
+# Each output register is held in the west strip row level with its pin, at
+# the strip's west end, as the stream registers are held under theirs. Left
+# free, the placer once spread the output and word registers over the whole
+# strip, up to 80 um above the lanes' pins, and the repair buffers between
+# them overflowed the west band beside tile 8.
+set west_rows [strip_rows west -increasing]
+set west_taken [dict create]
+set west_edge [dict create]
+set west_x [[[lindex $west_rows 0] getBBox] xMin]
+foreach cell [$block getInsts] {
+    set box [$cell getBBox]
+    if {[$cell isFixed] && [$box xMin] <= $west_x && [$box xMax] > $west_x} {
+        dict set west_edge [$box yMin] [$box xMax]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^clu_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set inst [register_behind [$bterm getNet] 0]
+    if {$inst eq ""} {
+        error "place: no register behind [$bterm getName]"
+    }
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set best ""
+    foreach row $west_rows {
+        set box [$row getBBox]
+        if {[dict exists $west_taken [$box yMin]]} {
+            continue
+        }
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    dict set west_taken [$box yMin] 1
+    set edge [expr {[dict exists $west_edge [$box yMin]] ? [dict get $west_edge [$box yMin]] : [$box xMin]}]
+    set site [[$best getSite] getWidth]
+    $inst setOrient [$best getOrient]
+    $inst setLocation [expr {[$box xMin] + $site * int(ceil(($edge - [$box xMin]) / double($site)))}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+
 # spare cells
 source flow/spares.tcl
 place_spares $::env(SPARE_CELLS) [top_spare_groups $::env(SPARE_GROUPS)]
