@@ -525,17 +525,17 @@ buffer, and every other branch is delayed to match it. The latest branches
 are tiles 10 and 11 in the north-west slots. The route from the root to
 their drivers runs 200 um up, 190 um up again and 180 um west, and a
 tile's registers follow its pin by its own insertion delay, which its view
-gives as 137.6 ps early and 176.5 ps late at SS, 157 ps midway. The first
+gives as 143.1 ps early and 177.1 ps late at SS, 160 ps midway. The first
 estimate put their pins about 300 ps after the clock pin, for a target of
 about 460 ps, and run ``ecf_top_route_31`` balanced at 465.4 ps. Since run
 ``ecf_top_route_32`` the drivers of row 2 stand in the upper strip and
 hang on the spine's junctions, which slows the climb to the north strip by
-39.5 ps and reaches the junction of tiles 10 and 11 57 ps later. The tree
-stage therefore balances at 536.4 ps, and after the last balance on
-extracted wires the pins of tiles 10 and 11 are reached at 358.6 and
-358.2 ps and the top's registers at a mean of 521.5 ps (run
-``ecf_top_route_33``). That mean, 521.5 ps at SS and 338.0 ps at FF, is
-the insertion delay that chip integration balances the ``clk`` pin
+39.5 ps and reaches the junction of tiles 10 and 11 57 ps later (run
+``ecf_top_route_33``). The tree stage therefore balances at 544.8 ps in run
+``ecf_top_route_36``, and after the last balance on extracted wires the
+pins of tiles 10 and 11 are reached at 370.2 and 369.9 ps and the top's
+registers at a mean of 525.2 ps. That mean, 525.2 ps at SS and 338.2 ps at
+FF, is the insertion delay that chip integration balances the ``clk`` pin
 against (Mirepoix-ECF integration notes, Clocks). The
 branches are balanced with delay buffers (BUFx4) ahead of each tap and
 driver: on global routes behind the tree builder, each branch is raised to
@@ -571,9 +571,10 @@ own tree spreads its registers over about 39 ps at SS under its own target
 of 40 ps. Over the top's and every tile's registers together, the spread is
 therefore the top's skew widened by up to half a tile's spread on each
 side. It is printed by ``make target-figures`` but not judged, and read
-60.6 ps at SS in run ``ecf_top_route_33``, from 495.7 ps at the earliest
-register of tile 11 to 556.4 ps at the crossing start registers, which are
-late on purpose. Paths between the top and the tiles are judged by flat
+67.2 ps at SS in run ``ecf_top_route_36``, from 494.0 ps at the earliest
+register of tile 7 to 561.2 ps at the latest of tile 0, whose pin sees a
+clock edge of 94.8 ps and so a slower tree (154.4 to 188.3 ps) than the
+other tiles. Paths between the top and the tiles are judged by flat
 timing.
 
 .. list-table::

@@ -99,3 +99,8 @@ ecf_top_pdn_1,2026-12-24,top,6_final,36.3,0.0,46.3,0,0,3567.9,"one VSS M8 strap 
 ecf_top_pdn_ir_1,2026-12-24,top,sign-off (ir),,,,,,3567.9,"--only ir on ecf_top_pdn_1: IR 1.559% VDD, 1.068% VSS; SIGNOFF PARTIAL"
 ecf_top_pdn_timing_1,2026-12-24,top,"sign-off (slack, clocks, electrical, grid)",54.4,0.0,20.3,,,3567.9,"on ecf_top_pdn_1: the four checks pass; port skew 36.4 ps SS, 15.6 ps FF; mean clk arrival 545.9 ps SS; SIGNOFF PARTIAL"
 ecf_top_pdn_decks_1,2026-12-24,top,"sign-off (drc, lvs)",,,,,0,3567.9,"on ecf_top_pdn_1's GDS: drc and lvs pass; 304 of 1,520 windows, 23 along the north edge; 149,944 stock markers; SIGNOFF PARTIAL"
+ecf_tile_route_4,2026-12-24,tile,6_final,31.8,0.0,8.3,,0,5223.0,"committed flow with the spare cells and the scan enable tree, at eight threads; 30,201 cells, 71.3% of the placeable area routed (61.9% at the floorplan); skew mean arrival 178.8 ps SS, 104.5 ps FF"
+ecf_tile_signoff_4,2026-12-24,tile,sign-off,,,,,0,5223.0,"on ecf_tile_route_4 with --record: SIGNOFF PASS, 27 checks"
+ecf_top_route_34,2026-12-24,top,6_route,,,,6429,,,"committed flow with spares and the scan enable tree, before the power grid change, against ecf_tile_route_4's views: global routing failed (GRT-0116), 1,065 nets across the west band beside tile 8 for 928 tracks; the output and word registers spread over the whole west strip"
+ecf_top_route_35,2026-12-24,top,6_final,4.2,0.0,20.1,0,0,3715.6,"cluster output registers held beside their pins: routes clean, 63.5% of 5,851.2 um2 after routing, outside the 1% window"
+ecf_top_route_36,2026-12-24,top,6_final,31.7,0.0,20.1,0,0,3665.0,"with the power grid change and one more spine row from its channel (9.45 um): 61.6% of 5,951.5 um2 after routing (44.7% placed); skew 46.2 ps SS, 27.4 ps FF; mean arrival 525.2 ps SS, 338.2 ps FF; die and notch unchanged"
