@@ -38,15 +38,22 @@ scan-enable-report: $(scan_enable_sessions)
 # bad inputs
 # A tester that changes scan_en just before the clock edge must fail setup
 # at SS, one that changes it at the edge must fail hold at FF, and a leaf
-# loaded past its slew limit must fail the limit check.
+# loaded past its slew limit must fail the limit check, and a tile whose
+# scan flop's test enable is cut from the tree must fail the count.
 SCAN_ENABLE_FAULT := $(SCAN_ENABLE_BUILD)/fault
 
 scan_enable_expect_failure = if $(1) > $(2) 2>&1; then echo "$(2): passed on a bad input"; exit 1; fi; \
 	grep -q -- '$(3)' $(2) || { tail -20 $(2); echo "$(2): failed without '$(3)'"; exit 1; }; \
 	echo "failed as expected: $$(grep -m1 -o -- '$(3).*' $(2))"
 
-scan-enable-report-broken-check: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb $(scan_enable_inputs)
+scan-enable-report-broken-check: $(TILE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb $(scan_enable_inputs) \
+		tests/cases/scan_enable_cut.tcl
 	@mkdir -p $(SCAN_ENABLE_FAULT)
+	@DB=$(TILE_BUILD)/6_final.odb CUT_DB=$(SCAN_ENABLE_FAULT)/cut.odb \
+		$(call logged,$(PNR) tests/cases/scan_enable_cut.tcl,$(SCAN_ENABLE_FAULT)/cut_db.log)
+	@$(call scan_enable_expect_failure,$(call scan_enable_env,tile,slow,$(SLOW_LIBS),$(scan_enable_tile) \
+		REPORT=$(SCAN_ENABLE_FAULT)/cut.rpt) DB=$(SCAN_ENABLE_FAULT)/cut.odb \
+		$(PNR) flow/scan_enable_report.tcl,$(SCAN_ENABLE_FAULT)/cut.log,test enables reached from scan_en)
 	@$(call scan_enable_expect_failure,$(call scan_enable_env,tile,slow,$(SLOW_LIBS),$(scan_enable_tile) \
 		REPORT=$(SCAN_ENABLE_FAULT)/late.rpt) EXTRA_SDC=tests/cases/scan_enable_late_tester.sdc \
 		$(PNR) flow/scan_enable_report.tcl,$(SCAN_ENABLE_FAULT)/late.log,FAIL flops SDFH/SE setup slack)

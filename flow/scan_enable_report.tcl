@@ -157,7 +157,6 @@ set expected {}
 if {$level eq "tile"} {
     set expected {"flops SDFH/SE" "clock gates ICG/SE"}
 } elseif {$level eq "top"} {
-    set expected {"south flops" "spine flops" "west flops" "north flops"}
     foreach tile [get_cells -filter "ref_name == $::env(TILE)"] {
         lappend expected "tile [regsub -all {[^0-9]} [get_full_name $tile] {}] pin"
     }
@@ -170,6 +169,31 @@ if {$level eq "tile"} {
 foreach group $expected {
     if {![dict exists $groups $group]} {
         lappend faults "no scan_en sink in group '$group'"
+    }
+}
+
+# Every scan flop and clock gate of the level whose test enable is not tied
+# must be reached. The top's bands are not listed, because a strip may hold
+# no flop at all (the north strip in run ecf_top_route_36).
+if {$level ne "flat"} {
+    set enables 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm SE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        incr enables
+    }
+    set reached [llength [lsearch -all -inline -not -glob [lmap sink $sinks {lindex $sink 2}] "tile * pin"]]
+    if {$reached != $enables} {
+        lappend faults "$reached of $enables test enables reached from scan_en"
     }
 }
 
