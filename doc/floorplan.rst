@@ -246,8 +246,9 @@ of both edges' pins jog along it at once, which gives a minimum of
    * - spine
      - streams of slots 8 and 9, words of slots 0 to 5, configuration
      - 429
-     - the limit, 9.99 um on the row grid, less one row for the spine's
-       spare cells, so 9.72 um for 468 wires
+     - the limit, 9.99 um on the row grid, less two rows for the spine's
+       spare cells and the grown cells of other strips, so 9.45 um, 455
+       tracks
    * - rows 2 to 3
      - streams of slots 10 and 11
      - 206
@@ -274,9 +275,9 @@ of both edges' pins jog along it at once, which gives a minimum of
      - 0
      - tile width plus the minimum on the tile grid, 2.376 um
 
-The spine's 429 wires fit its channel (468 tracks), and the channel stays
-within a row of the 10 um limit rather than at the 8.9 um that the bundles
-alone need,
+The spine's 429 wires fit its channel (455 tracks), and the channel stays
+within two rows of the 10 um limit rather than at the 8.9 um that the
+bundles alone need,
 because the spine's own cells and their repair buffers wire on the same
 layers and global routing overflowed there in run ``ecf_top_strips_7``. A
 strip would carry any excess on M4 and M6, at half of its tracks. While all
@@ -319,16 +320,17 @@ after the last repair.
      - growth
      - strip
    * - south
-     - 673.6 + 225.3
+     - 673.7 + 225.3
      - 1.69, kept from run ``ecf_top_route_31``
-     - 1.69 x 898.9 / 0.62 / 183.8 = 13.33, so 49 rows above the empty
+     - 1.69 x 899.0 / 0.62 / 183.8 = 13.33, so 49 rows above the empty
        lowest row, 13.50 um (32 of them for streams)
    * - spine
-     - 531.1 + 136.6
+     - 531.2 + 136.6
      - 1,271.0 / 717.1 = 1.77
-     - 1.77 x 667.7 / 0.62 / 371.5 = 5.13, over the 16 stream rows
-       (4.32 um) under the east columns, so 19 rows, and one row for the
-       spare cells, 5.40 um
+     - 1.77 x 667.8 / 0.62 / 371.5 = 5.13, over the 16 stream rows
+       (4.32 um) under the east columns, so 19 rows, one row for the spare
+       cells and one for the grown cells of the fixed strips, 21 rows,
+       5.67 um
    * - west
      - 313.1 + 43.1
      - 408.4 / 306.8 = 1.33
@@ -350,65 +352,57 @@ smaller factor. A row of the west strip must hold two of the widest
 registers between the endcaps and the supply strap pair along the strip
 (2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which the grown cells exceed.
 Without spare cells the strips gave 5,700.3 um2 for 3,529.1 um2 of grown
-cells (61.9%), and the cells of run ``ecf_top_route_33`` filled 48.0% of them
-at placement and 3,574.6 um2 (62.7%) after the last repair. With the spare
-cells (section Spare cells) the strips give 5,851.2 um2 for 3,529.1 um2 of
-grown cells and 44.1 um2 of spares (61.1%). In run ``ecf_top_spares_2`` the
-cells fill 44.1% at placement and 3,636.8 um2 (62.2%) after the last repair:
+cells (61.9%), and the cells of run ``ecf_top_route_33`` filled 62.7% of them
+after the last repair. The grown cells of the south, upper and north strips
+came out above their factors once the spare cells and the ``scan_en`` tree
+joined (3,715.6 um2 and 63.5% of the strips in run ``ecf_top_route_35``),
+and those strips cannot grow because they fix the corners of the L, so the
+spine takes one more row for them (section Spare cells). The strips now give
+5,951.5 um2 for 3,529.3 um2 of grown cells and 44.1 um2 of spares (60.0%).
+In run ``ecf_top_route_36`` the cells fill 44.7% at placement and
+3,665.0 um2 (61.6%) after the last repair. The fill of each strip after the
+last repair, without taps, fillers and decaps, counts every cell whose
+centre lies in the strip (``make target-figures``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 20 20 20 20 20
 
    * - strip
-     - area, run 33 (um2)
-     - cells, run 33 (um2)
-     - fill, run 33
      - area (um2)
-     - cells (um2)
+     - cells
+     - cell area (um2)
      - fill
    * - south
      - 2,431.9
-     - 1,576.9
-     - 64.8%
-     - 2,431.9
-     - 1,545.9
-     - 63.6%
+     - 11,258
+     - 1,582.7
+     - 65.1%
    * - spine
-     - 1,905.9
-     - 1,161.8
-     - 61.0%
-     - 2,006.2
-     - 1,219.0
-     - 60.8%
+     - 2,106.5
+     - 11,145
+     - 1,184.9
+     - 56.3%
    * - west
-     - 769.0
-     - 455.5
-     - 59.2%
      - 819.6
-     - 488.3
-     - 59.6%
+     - 3,898
+     - 503.2
+     - 61.4%
    * - upper
      - 292.5
-     - 201.1
-     - 68.8%
-     - 292.5
-     - 201.8
-     - 69.0%
+     - 2,137
+     - 212.1
+     - 72.5%
    * - north
      - 300.9
-     - 179.3
-     - 59.6%
-     - 300.9
-     - 181.8
-     - 60.4%
+     - 1,919
+     - 182.1
+     - 60.5%
    * - all
-     - 5,700.3
-     - 3,574.6
-     - 62.7%
-     - 5,851.2
-     - 3,636.8
-     - 62.2%
+     - 5,951.5
+     - 30,357
+     - 3,665.0
+     - 61.6%
 
 Die and core
 ------------
@@ -431,8 +425,8 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
      - west band 10.368 um, four slot pitches and one more step of 1.728 um
        at the notch
    * - die height, 395.550 um
-     - south band 15.12, two rows of slots, spine 15.12 (channel 9.72 and
-       strip 5.40) and halo 0.54, row 2,
+     - south band 15.12, two rows of slots, spine 15.12 (channel 9.45 and
+       strip 5.67) and halo 0.54, row 2,
        halo 0.54, upper strip 0.81, channel 5.94, row 3, north channel 4.59,
        north strip 0.81 and two rows of 0.27 to the edge
    * - notch, 187.704 x 191.700 um
@@ -581,36 +575,37 @@ timing.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - run ``ecf_top_route_33``
+   * - run ``ecf_top_route_36``
      - SS
      - FF
    * - top's registers, mean arrival
-     - 521.5 ps
-     - 338.0 ps
+     - 525.2 ps
+     - 338.2 ps
    * - top's registers, skew
-     - 46.0 ps
-     - 27.1 ps
+     - 46.2 ps
+     - 27.4 ps
    * - tiles' registers through their views
-     - 495.7 to 553.4 ps
-     - 320.5 to 369.9 ps
+     - 494.0 to 561.2 ps
+     - 322.6 to 371.1 ps
    * - branches on extracted wires before the last balance
-     - 475.8 to 538.9 ps
-     -
+     - 489.9 to 581.8 ps
+     - 323.1 to 385.4 ps
    * - hold buffers of the last stage
-     - 1,120
+     - 1,943
      -
 
-The balance at the clock tree stage aimed at 536.4 ps at SS in run
-``ecf_top_route_33``, against 465.4 ps in run ``ecf_top_route_31`` and the
-derived target of about 460 ps. Run 31's row-2 tiles had their drivers in
+The balance at the clock tree stage aimed at 544.8 ps at SS in run
+``ecf_top_route_36`` (536.4 ps in run ``ecf_top_route_33``), against
+465.4 ps in run ``ecf_top_route_31`` and the derived target of about
+460 ps. Run 31's row-2 tiles had their drivers in
 the spine; since run 32 they stand in the upper strip, 92 um above it, and
 still hang on the spine's junctions. With those four climbs on the spine's
 nets, the climb to the north strip took 68.6 ps at SS against 29.1 ps, and
 the junction that feeds tiles 10 and 11, the latest branches, was reached
 57 ps later. Junctions of their own in the upper strip lowered the mean
 arrival by 25 ps in run ``ecf_top_skew_3a``, but left less room to the skew
-target at SS, and were not adopted. The last stage added 1,120 hold buffers
-(1,994 in run 32, 1,345 in run 31, and 3,382 with the tree builder's own
+target at SS, and were not adopted. The last stage of run 36 added 1,943 hold buffers
+(1,120 in run 33, 1,994 in run 32, 1,345 in run 31, and 3,382 with the tree builder's own
 tree in run ``ecf_top_route_30``). The figures come from
 ``make clock-report``, which gives them by band and by tile at SS and FF in
 both modes.
@@ -667,8 +662,8 @@ south strip would have reached row 0 by 190 um down the notch's channel and
      - drives
    * - ``scan_enable_root``
      - north
-     - upper junction, west junction, the north band's leaf, drivers of
-       tiles 6, 7, 10 and 11 (7)
+     - upper junction, west junction, drivers of tiles 6, 7, 10 and 11
+       (6), and the north band's leaf where that band has scan flops
    * - ``scan_enable_upper``
      - upper
      - spine junction, drivers of tiles 4, 5, 8 and 9 (5)
@@ -684,8 +679,9 @@ south strip would have reached row 0 by 190 um down the notch's channel and
      - 3 branches (3)
 
 In the tile the root stands under the ``scan_en`` pin on the north edge. Its
-7,840 sinks (7,780 flops and 60 clock gates) form 245 full leaves, 31
-branches and 4 upper branches, 281 cells in 4 levels.
+7,872 sinks (7,812 flops, the spare flops among them, and 60 clock gates)
+form 246 full leaves, 31 branches and 4 upper branches, 282 cells in
+4 levels (run ``ecf_tile_route_4``).
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -723,60 +719,66 @@ judged flat. Arrivals below are taken from the tester's change.
      - setup slack
      - hold slack at FF
    * - tile, flops
-     - 7,780
+     - 7,812
      - 4
-     - 341.4 ps
-     - 4,735.7 ps
-     - 4,962.9 ps
+     - 313.5 ps
+     - 4,761.1 ps
+     - 4,953.6 ps
    * - tile, clock gates
      - 60
      - 4
-     - 353.5 ps
-     - 4,639.7 ps
-     - 5,066.3 ps
+     - 329.0 ps
+     - 4,666.0 ps
+     - 5,043.6 ps
    * - top, south band
-     - 1,708
+     - 1,716
      - 6
-     - 550.3 ps
-     - 4,875.1 ps
-     - 4,876.4 ps
+     - 518.3 ps
+     - 4,907.5 ps
+     - not run
    * - top, spine band
-     - 1,226
+     - 1,243
      - 5
-     - 496.4 ps
-     - 4,920.6 ps
-     - 4,811.0 ps
-   * - top, west band (82 on ``hclk``)
-     - 670
+     - 480.2 ps
+     - 4,933.4 ps
+     - not run
+   * - top, west band (102 on ``hclk``)
+     - 715
      - 4
-     - 421.3 ps
-     - 4,462.9 ps
-     - 4,801.8 ps
+     - 390.1 ps
+     - 4,495.4 ps
+     - not run
    * - top, north band
-     - 14
-     - 2
-     - 184.0 ps
-     - 5,230.2 ps
-     - 4,717.9 ps
+     - 0
+     -
+     -
+     -
+     -
    * - top, tile pins
      - 12
      - 2 to 4
-     - 112.4 to 385.2 ps
+     - 110.4 to 357.0 ps
      -
      -
    * - flat, tiles' flops and clock gates
-     - 94,080
-     - 6 to 8
-     - 745.5 ps (tile 1)
-     - 4,582.2 ps
-     - 4,787.1 ps
+     - 94,464
+     -
+     - not run
+     - not run
+     - not run
 
-The figures come from runs ``ecf_tile_scan_enable_1`` and
-``ecf_top_scan_enable_1``, whose top was built with the tile views of
-``ecf_tile_route_3``. The top's tree has 145 cells, the tile's 281, and the
-worst edge on either is 222.6 ps at SS. The trees that repair built before
-took 371 and 346 cells, 23 and 17 levels, and reached the clock gates of
-tile 1 2,344 ps after the pin at SS, 31 levels deep
+The figures come from runs ``ecf_tile_route_4`` and ``ecf_top_route_36``.
+The top's tree has 146 cells, the tile's 282, and the worst edge on either
+is 184.4 ps at SS. No scan flop of run 36 lies in the north band, so its
+group is empty, and the top's report fails on that and stops after its
+setup part: the top's hold at FF and the flat report were not taken on
+this layout. On the earlier runs ``ecf_tile_scan_enable_1`` and
+``ecf_top_scan_enable_1`` (tile views of ``ecf_tile_route_3``) the north
+band's 14 flops were reached 184.0 ps after the tester's change, the flat
+report read 745.5 ps at the clock gates of tile 1, 8 levels deep, and its
+least setup and hold slack were 4,582.2 ps and 4,787.1 ps. The trees that
+repair built before took 371 and 346 cells, 23 and 17 levels, and reached
+the clock gates of tile 1 2,344 ps after the pin at SS, 31 levels deep
 (``runs/scan_enable_tree.rst``).
 
 Power grid
@@ -824,8 +826,8 @@ them. It runs along the strip's east edge over the endcaps, because a pair
 down the middle cuts every row into two pieces too short for a register.
 pdngen runs an M5 pair on past its strip's rails to the next M8 strap, so
 after pdngen every M5 strap is cut back to the strips that it crosses and
-the via stacks that it left in the channels are removed (412 straps and
-1,981 via and fill shapes in run ``ecf_top_route_32``). Where that M8 strap
+the via stacks that it left in the channels are removed (462 straps and
+1,981 via and fill shapes in run ``ecf_top_route_36``). Where that M8 strap
 lay over a tile's north edge, the stacks stood 0.096 um above the tile's
 pins, and the router left 12 shorts on M6 at those pins in run
 ``ecf_top_strips_9``. The M6 pairs run the whole width of the die, and the south strip's
@@ -894,7 +896,7 @@ of these fails:
   and in the west strip the vias inside it.
 
 The stage's report gives the M7-M8 vias of each strip, here those of run
-``ecf_top_pdn_1``:
+``ecf_top_route_36``, the same as in run ``ecf_top_pdn_1``:
 
 .. list-table::
    :header-rows: 1
@@ -1065,8 +1067,12 @@ strip) set the corners of the L, so they stay as they were. The west strip widen
 4.104 to 4.374 um inside its band of 10.368 um, as far as the channel beside
 it still carries the 408 words ((408 - 27.3 x 4.374) / 48.2 = 5.99 um of the
 5.994 um left). The rest of the spare area at 62% (71.1 um2 less 50.6 um2)
-takes one row of the spine strip, which comes out of the channel under it:
-the channel narrows from 9.99 to 9.72 um (468 tracks for 429 wires), and the
-die keeps its height. The strips then give 5,851.2 um2. With the west strip
-alone the routed top stood at 63.2%, outside the target's 1% (run
-``ecf_top_spares_1``).
+takes one row of the spine strip, which comes out of the channel under it.
+The south, upper and north strips then held more grown cells than their
+factors give, and cannot grow, so the spine takes a second row from the
+same channel for them. The spine strip has 21 rows (5.67 um), the channel
+narrows from 9.99 to 9.45 um (455 tracks for 429 wires), and the die keeps
+its height. The strips then give 5,951.5 um2, and the routed top stands at
+61.6% of them (run ``ecf_top_route_36``). With the west strip alone it stood
+at 63.2% (run ``ecf_top_spares_1``), and with one spine row at 63.5% (run
+``ecf_top_route_35``), both outside the target's 1%.

@@ -9,11 +9,13 @@ with ``MANIFEST.rst``, which lists each file with its size, md5, level,
 source database and the commit that made it, followed by these notes.
 
 Unless another run is named, the figures below come from the routed
-top of run ``ecf_top_route_33`` and its hand-off views, and from the tile
-of run ``ecf_tile_route_3``, whose sign-off ``ecf_tile_signoff_2`` gives
-SIGNOFF PASS. The top's sign-off on run ``ecf_top_route_33``
-(``ecf_top_signoff_7``) gives SIGNOFF PASS too. The project's own timing
-model check failed on the top's views of that run, and passes on views
+top of run ``ecf_top_route_36`` and the tile of run ``ecf_tile_route_4``,
+the layouts of release 1.1, whose sign-off ``ecf_tile_signoff_4`` gives
+SIGNOFF PASS. The top's sign-off on run ``ecf_top_route_36`` is
+``ecf_top_signoff_8``. The hand-off views have not been written from these
+two runs yet, so the section Timing views still describes the views of runs
+``ecf_top_route_33`` and ``ecf_tile_route_3``. The project's own timing
+model check failed on the top's views of run 33, and passes on views
 written again from the same database with plain timing
 (``model_check_top_3``). A clean rebuild of the hand-off with that change
 has not been run. What is still open is listed at the end.
@@ -59,10 +61,11 @@ every obstruction back to the die, after checking that no instance, pin,
 wire or strap of the top lies in the notch, and fails if a pin would reach
 into it. The notch is therefore free on every layer in the delivered LEF.
 
-The layout keeps out of the notch on every layer: in run
-``ecf_top_route_33`` the DEF has no instance, pin, wire or strap in it
-(``make handoff`` checked 565,624 wire and strap shapes), and the hand-off
-GDS no shape. The top does use the die up to the notch's edges. The implant
+The layout keeps out of the notch on every layer. In run
+``ecf_top_route_36`` the routed check of the targets finds no instance or
+pin in it. ``make handoff`` has not run on that layout. On run
+``ecf_top_route_33`` it checked 565,624 wire and strap shapes of the DEF and
+found none in the notch, and the hand-off GDS had no shape there. The top does use the die up to the notch's edges. The implant
 layers and M1 rails of the south strip's rows reach its east edge, M2 rails
 come within 0.02 um of it, metal on M3 to M6 within 0.13 to 0.17 um and M7
 within 0.40 um, so the block in the notch must keep the kit's spacing to its
@@ -73,8 +76,8 @@ Layers over the macro
 ---------------------
 
 The top routes its signals on M1 to M7 and its supply grid on M1 to M9.
-Nearly half of its signal wire length is on M7 (49% in run
-``ecf_top_route_33``), the only layer that its wires take over the tiles,
+Half of its signal wire length is on M7 (50% of the detailed routes in
+run ``ecf_top_route_36``), the only layer that its wires take over the tiles,
 and its M8 and M9 mesh covers the whole L. No layer over the macro is free
 for the chip.
 
@@ -144,8 +147,8 @@ above it. The pin stage of the flow fails on any pin off the outer edges.
      - 0
      -
 
-The places below are those of run ``ecf_top_route_33``, read from the
-delivered LEF. A stream bit sits under the tile pin that it feeds, two M5
+The places below are those of run ``ecf_top_route_36``, read from its
+routed database, whose LEF has not been delivered yet. A stream bit sits under the tile pin that it feeds, two M5
 tracks (0.096 um) from the same bit of the other streams of its column, so
 the stream pins keep their places from run to run. The other pins are
 placed by the flow within their part of the edge and can move, so the chip
@@ -188,32 +191,32 @@ takes them from the delivered LEF.
    * - ``clu_data``
      - west
      - 64
-     - y 243.564 to 300.492
+     - y 242.028 to 300.492
      - 0.084 x 0.024
    * - ``clu_valid``
      - west
      - 2
-     - y 258.828 to 258.924
+     - y 255.660 to 255.756
      - 0.084 x 0.024
    * - ``clu_bx0``
      - west
      - 1
-     - y 242.892
+     - y 240.780
      - 0.084 x 0.024
    * - ``ahb_*``
      - west
      - 86
-     - y 300.588 to 312.972
+     - y 300.588 to 312.492
      - 0.084 x 0.024
    * - ``hclk``
      - west
      - 1
-     - y 310.764
+     - y 301.452
      - 0.084 x 0.024
    * - ``hresetn``
      - west
      - 1
-     - y 304.716
+     - y 303.948
      - 0.084 x 0.024
    * - ``scan_in``
      - north
@@ -277,7 +280,7 @@ every strap must be connected.
 
 The M9 straps end 9 nm beyond the die edge, at the north edge for all 66 of
 them and at the south edge for the 32 east of the notch, and their pins in
-the LEF do too. This still holds in run ``ecf_top_route_33``, whose GDS
+the LEF do too. This still holds in run ``ecf_top_route_36``, whose GDS
 spans y = -0.009 to 395.559 um. A chip strap that meets them at the edge
 covers the 9 nm, and any other chip shape near those ends must keep the M9
 spacing from them.
@@ -342,7 +345,7 @@ Clocks
      - 10 ns
    * - ``hclk``
      - west edge, M4
-     - y 310.764
+     - y 301.452
      - 4.0 ns
      - 10 ns
 
@@ -357,7 +360,7 @@ pin, midway between early and late arrival, on extracted parasitics with
 propagated clocks. A tile's registers are reached at its pin's arrival plus
 the insertion delay of the tile's timing view. The tree is the same in both
 modes, and so are the figures (``make clock-report`` on run
-``ecf_top_route_33``).
+``ecf_top_route_36``).
 
 .. list-table::
    :header-rows: 1
@@ -367,37 +370,37 @@ modes, and so are the figures (``make clock-report`` on run
      - SS
      - FF
    * - ``clk``, top's registers, mean
-     - 521.5
-     - 338.0
+     - 525.2
+     - 338.2
    * - ``clk``, top's registers, range
-     - 510.3 to 556.4
-     - 327.0 to 354.1
+     - 511.5 to 557.7
+     - 328.7 to 356.1
    * - ``clk``, south strip's registers, with the crystal pin registers,
        mean
-     - 523.8
-     - 329.6
+     - 525.7
+     - 331.0
    * - ``clk``, west strip's registers, with the cluster output registers,
        mean
-     - 517.7
-     - 352.7
+     - 518.8
+     - 346.3
    * - ``clk``, tiles' registers, range
-     - 495.7 to 553.4
-     - 320.5 to 369.9
+     - 494.0 to 561.2
+     - 322.6 to 371.1
    * - ``hclk``, top's registers, mean and range
-     - 61.5 (60.9 to 62.0)
-     - 34.7 (33.8 to 35.4)
+     - 60.0 (59.2 to 60.8)
+     - 34.3 (33.0 to 35.5)
 
 For chip-level balancing, ``clk`` is a sink with an insertion delay of
-521.5 ps at SS and 338.0 ps at FF, the mean at the top's registers, and
-``hclk`` one of 61.5 ps and 34.7 ps. The port budgets count from the
+525.2 ps at SS and 338.2 ps at FF, the mean at the top's registers, and
+``hclk`` one of 60.0 ps and 34.3 ps. The port budgets count from the
 register nearest that mean. The tree is balanced at SS, and each delay
 buffer that the balance adds is chosen for FF as well, because trunk wires
 keep their delay at FF while buffers lose about half of theirs. A branch
 that would end early at FF takes SLVT delay buffers and one that would end
 late RVT ones (Mirepoix-ECF top floorplan, Clock tree). The skew over the
-top's registers is 46.0 ps at SS and 27.1 ps at FF, against a target of
+top's registers is 46.2 ps at SS and 27.4 ps at FF, against a target of
 60 ps at both corners. At FF the south strip's registers lead the west
-strip's by 23.1 ps. Hold is repaired at FF. Sign-off of run
+strip's by 15.3 ps. Hold is repaired at FF. Sign-off of run
 ``ecf_top_route_33`` finds every port register of ``clk`` within 34.9 ps
 of the mean at SS (the crossing start, which takes one more buffer on
 purpose) and 15.8 ps at FF (limit 41.6 ps), and those of ``hclk`` within
@@ -537,21 +540,23 @@ Scan and test
      - run
    * - chain ``k`` of tile ``i``
      - ``scan_in[20i+k]``, ``scan_out[20i+k]``
-     - 389
+     - 391
      - ``clk``
-     - ``ecf_tile_route_3``
+     - ``ecf_tile_route_4``
    * - the top's 12 core chains
      - ``[240]`` to ``[251]``
-     - 295 at most, 3,536 in all
+     - 298 at most, 3,572 in all
      - ``clk``
-     - ``ecf_top_route_33``
+     - ``ecf_top_route_36``
    * - the top's fabric chain
      - ``[252]``
-     - 82
+     - 102
      - ``hclk``
-     - ``ecf_top_route_33``
+     - ``ecf_top_route_36``
 
-There are 253 chains of at most 400 flops each. The scan flops have only an
+There are 253 chains of at most 400 flops each, and the spare flops of
+both levels are stitched into them (Mirepoix-ECF top floorplan, Spare
+cells). The scan flops have only an
 inverting output, so a chain returns its input inverted once for each of its
 flops. A tile's chain ports lie on the north edge above the tile itself. The
 top's chains are stitched anew in every run, so their lengths and flop order
@@ -577,10 +582,13 @@ are taken from the delivered netlist.
 In ``shift`` both clocks run at 100 MHz (10 ns). The constraints define no
 capture mode. The tester must change ``scan_en`` half a shift period after
 a clock edge at the pins, the timing against which both levels' trees are
-judged (Mirepoix-ECF top floorplan, Scan enable tree). A shift through every chain was simulated on the netlists of
-runs ``ecf_top_route_33`` and ``ecf_tile_route_3``, with the steps and
-benches of ``make scan-sim``: the 253 chains of the top and the 20 of the
-tile shift.
+judged (Mirepoix-ECF top floorplan, Scan enable tree). The ``scan_en``
+tree reaches 7,872 pins in the tile through 282 buffers and inverters (run
+``ecf_tile_route_4``) and 3,686 pins at the top through 146, twelve of them
+tile pins (run ``ecf_top_route_36``). A shift through every chain was
+simulated on the netlists of runs ``ecf_top_route_36`` and
+``ecf_tile_route_4``, with the steps and benches of ``make scan-sim``: the
+253 chains of the top and the 20 of the tile shift.
 
 Timing views
 ------------

@@ -377,8 +377,8 @@ counts the stream markers at the pins. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded in
 ``runs/`` with it. The outline measured on the frozen RTL (run
 ``ecf_top_route_33``, with the north strip that holds the chain port
-buffers) is kept with the spare cells (run ``ecf_top_spares_2``), whose area
-the strips inside it take:
+buffers) is kept with the spare cells and the second spine row of release
+1.1 (run ``ecf_top_route_36``), whose area the strips inside it take:
 
 .. list-table::
    :header-rows: 1
@@ -399,13 +399,14 @@ the strips inside it take:
    * - plain channels
      - 1.620 um between rows 0 and 1, 5.940 um between rows 2 and 3,
        4.590 um along the north edge, 2.376 um between columns, 4.104 um
-       beside the notch, 9.720 um under the spine strip (9.990 um without
-       spare cells), 5.994 um beside the west strip (6.264 um) and 1.620 um
-       above the south strip
+       beside the notch, 9.450 um under the spine strip (9.990 um without
+       the two added rows), 5.994 um beside the west strip (6.264 um
+       without spare cells) and 1.620 um above the south strip
    * - placeable strips
-     - south 13.500 um, spine 5.400 um (5.130 um without spare cells),
-       west 4.374 um wide (4.104 um), upper 0.810 um (above row 2), north
-       0.810 um, 5,851.2 um2 in all (5,700.3 um2)
+     - south 13.500 um, spine 5.670 um (5.130 um without the two added
+       rows), west 4.374 um wide (4.104 um without spare cells), upper
+       0.810 um (above row 2), north 0.810 um, 5,951.5 um2 in all
+       (5,700.3 um2 without either)
 
 Utilization is cell area, without taps and fillers, over the placeable
 area, from the project's own check (``make check-targets``). The tile is
@@ -423,26 +424,18 @@ after the last repair. Both levels are reported at both stages:
      - floorplan
      - placement
      - after the last repair
-   * - ``ecf_tile``, ``ecf_tile_route_3``
-     - 61.9% (judged)
-     - 65.0%
-     - 70.6%
-   * - ``ecf_top``, ``ecf_top_route_33``
-     - 26.6%, from the floorplan's report
-     - 48.0%
-     - 62.7% (judged)
-   * - ``ecf_tile`` with spare cells, ``ecf_tile_spares_1``
+   * - ``ecf_tile``, ``ecf_tile_route_4``
      - 61.9% (judged), 62.4% with the spare cells
-     - 65.5%
+     - 65.6%
      - 71.3%
-   * - ``ecf_top`` with spare cells, ``ecf_top_spares_2``
-     - 25.9%, from the floorplan's report
-     - 44.1%
-     - 62.2% (judged)
+   * - ``ecf_top``, ``ecf_top_route_36``
+     - 25.5%, from the floorplan's report
+     - 44.7%
+     - 61.6% (judged)
 
-On the top's basis the tile stands at 70.6%, 8.6 points over the target,
-because repair and the clock tree add 14% to its cells inside an outline
-that cannot grow (``runs/top_utilization_attempt_3.rst`` and
+On the top's basis the tile stands at 71.3%, 9.3 points over the target,
+because repair and the clock tree add 14% to its cells and spare cells
+inside an outline that cannot grow (``runs/top_utilization_attempt_3.rst`` and
 ``runs/top_clock_skew.rst`` give the top's figures).
 
 The spare cells go in at placement, after the tile's floorplan is judged,
@@ -491,12 +484,12 @@ logic is added to reach a size.
      - placed and routed cells
    * - ``ecf_tile``
      - 21,656 (7,780 registers)
-     - 29,946 (run ``ecf_tile_route_3``), 30,369 with 304 spare cells (run
-       ``ecf_tile_spares_1``)
+     - 24,464 placed and 30,201 routed, 304 spare cells among them (run
+       ``ecf_tile_route_4``)
    * - ``ecf_top``, own cells
      - 7,312 (3,618 registers)
-     - 31,171 (run ``ecf_top_route_31``), 31,292 with 308 spare cells (run
-       ``ecf_top_spares_2``)
+     - 16,465 placed and 30,357 routed, 308 spare cells among them (run
+       ``ecf_top_route_36``)
    * - flat, twelve tiles and the top
      - 267,184
-     - 390,523
+     - 392,769 routed
