@@ -11,8 +11,9 @@ source database and the commit that made it, followed by these notes.
 Unless another run is named, the figures below come from the routed
 top of run ``ecf_top_route_36`` and the tile of run ``ecf_tile_route_4``,
 the layouts of release 1.1, whose sign-off ``ecf_tile_signoff_4`` gives
-SIGNOFF PASS. The top's sign-off on run ``ecf_top_route_36`` is
-``ecf_top_signoff_8``. The hand-off views have not been written from these
+SIGNOFF PASS. The top's sign-off on run ``ecf_top_route_36``
+(``ecf_top_signoff_8``) gives SIGNOFF FAIL on slew alone (section Open
+items). The hand-off views have not been written from these
 two runs yet, so the section Timing views still describes the views of runs
 ``ecf_top_route_33`` and ``ecf_tile_route_3``. The project's own timing
 model check failed on the top's views of run 33, and passes on views
@@ -306,25 +307,26 @@ power of the sustained workload in the functional mode.
      - run
    * - tile
      - 1%
-     - 0.348% (2.44 mV)
-     - 0.321% (2.25 mV)
-     - ``ecf_tile_signoff_2`` on ``ecf_tile_route_3``
+     - 0.353% (2.47 mV)
+     - 0.295% (2.06 mV)
+     - ``ecf_tile_signoff_4`` on ``ecf_tile_route_4``
    * - top
      - 2%
-     - 1.602% (11.2 mV)
-     - 1.057% (7.4 mV)
-     - ``ecf_top_signoff_7``
+     - 1.593% (11.1 mV)
+     - 1.149% (8.04 mV)
+     - ``ecf_top_signoff_8`` on ``ecf_top_route_36``
 
-A cell in a tile therefore sees at most 0.348% + 1.602% = 1.95% on ``VDD``.
+A cell in a tile therefore sees at most 0.353% + 1.593% = 1.95% on ``VDD``.
 Neither level's figure includes any drop in the chip's grid up to the M9
-straps. The top's sign-off counted the tiles' power (130.6 mW in all,
-111.0 mW of it in the tiles). On run ``ecf_top_route_31`` a sign-off that
+straps. The top's sign-off counted the tiles' power (131.7 mW in all,
+112.0 mW of it in the tiles). On run ``ecf_top_route_31`` a sign-off that
 left the tiles' power out read the same drop, so the top's figure is the
-drop in its own grid. That comparison was not made again on run 33. The
+drop in its own grid. That comparison was not made again on later runs. The
 drop on ``VDD`` rose from 1.314% in run 31 because the M5 via stacks that
 were cut out of the channels had also fed the strips from the M8 straps over
 them (run record Top utilization, attempt 3). Its worst point is a leaf
-clock buffer of the south strip at x 223.776, y 2.97 um.
+clock buffer of the south strip at x 224.64, y 2.43 um, and that of ``VSS``
+a leaf clock buffer of the west strip at x 1.35, y 246.24 um.
 
 Clocks
 ------
@@ -401,10 +403,10 @@ late RVT ones (Mirepoix-ECF top floorplan, Clock tree). The skew over the
 top's registers is 46.2 ps at SS and 27.4 ps at FF, against a target of
 60 ps at both corners. At FF the south strip's registers lead the west
 strip's by 15.3 ps. Hold is repaired at FF. Sign-off of run
-``ecf_top_route_33`` finds every port register of ``clk`` within 34.9 ps
-of the mean at SS (the crossing start, which takes one more buffer on
-purpose) and 15.8 ps at FF (limit 41.6 ps), and those of ``hclk`` within
-1 ps.
+``ecf_top_route_36`` (``ecf_top_signoff_8``) finds every port register of
+``clk`` within 32.6 ps of the mean at SS (the crossing start, which takes
+one more buffer on purpose) and 17.5 ps at FF (limit 41.6 ps), and those of
+``hclk`` within 1.3 ps.
 
 Constraints
 -----------
@@ -672,13 +674,12 @@ do.
 Open items
 ----------
 
-The utilization of the top's strips (62.7% after routing against 62%) and
-its clock skew at FF (27.1 ps against 60 ps), both open in run
-``ecf_top_route_31``, are met in run ``ecf_top_route_33`` and have left the
-sign-off pending list. The M8 supply strap above the north channel, which
-pdngen narrowed to 0.2 um in run ``ecf_top_route_33``, is a ``VSS`` strap of
-the mesh width from run ``ecf_top_pdn_1`` on (Mirepoix-ECF top floorplan,
-Power grid).
+The utilization of the top's strips and its clock skew at FF, both open in
+run ``ecf_top_route_31``, have been met since run ``ecf_top_route_33``, and
+stand at 61.6% after routing and 27.4 ps in run ``ecf_top_route_36``. The
+M8 supply strap above the north channel, which pdngen narrowed to 0.2 um in
+run ``ecf_top_route_33``, is a ``VSS`` strap of the mesh width from run
+``ecf_top_pdn_1`` on (Mirepoix-ECF top floorplan, Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +688,22 @@ Power grid).
    * - item
      - figure and run
      - listed in
+   * - slew of the chain port nets at SS
+     - 6 pins over the 320 ps limit in both modes, at most 339.2 ps at
+       ``chain_port_52/A`` behind ``chain_delay_4716703`` (336.9 ps), the
+       only failing check of ``ecf_top_signoff_8`` (28 passed)
+     - not yet in the sign-off pending list
+   * - scan enable report of the top
+     - fails on run ``ecf_top_route_36``, whose north band holds no scan
+       flop and so leaves that group empty; the top's hold at FF and the
+       flat report were not taken
+     - Mirepoix-ECF top floorplan, Scan enable tree
+   * - hand-off views of release 1.1
+     - not written from runs ``ecf_top_route_36`` and ``ecf_tile_route_4``,
+       nor checked by ``make model-check``
+     - this document, section Timing views
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
-       81 in ``ecf_top_signoff_7`` and in
-       ``ecf_tile_signoff_2``, the rest not run
+       81 in ``ecf_top_signoff_8`` and in
+       ``ecf_tile_signoff_4``, the rest not run
      - Mirepoix-ECF top sign-off runs

@@ -470,8 +470,8 @@ change connects them:
 The planned sizes are those of synthesis. The first estimate of about
 25,000 cells of the top's own was far above what its logic needs: the
 stream stages, word stages, merge, crossing phase and AHB-Lite slave
-synthesize to 7,312 standard cells, 3,618 of them registers. The
-synthesis log counts 7,324, because it counts the twelve tile instances
+synthesize to 7,311 standard cells, 3,618 of them registers (run
+``ecf_top_route_36``). The synthesis log counts 7,323, because it counts the twelve tile instances
 too; sign-off's figure and this document count standard cells only. No
 logic is added to reach a size.
 
@@ -487,9 +487,9 @@ logic is added to reach a size.
      - 24,464 placed and 30,201 routed, 304 spare cells among them (run
        ``ecf_tile_route_4``)
    * - ``ecf_top``, own cells
-     - 7,312 (3,618 registers)
+     - 7,311 (3,618 registers)
      - 16,465 placed and 30,357 routed, 308 spare cells among them (run
        ``ecf_top_route_36``)
    * - flat, twelve tiles and the top
-     - 267,184
+     - 267,183
      - 392,769 routed
