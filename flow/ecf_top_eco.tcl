@@ -156,9 +156,24 @@ proc repair_slews {} {
             lappend held $net
         }
     }
-    puts "slew repair: [dict size $over] nets over their limits, [llength $held] held, $crossing of them across tile rows"
+    # A chain port's delay cells are kept from repair, but where legalizing
+    # set one in the upper strip, 100 um from its port buffer in the full
+    # north strip, its wire broke the slew limit at sign-off (run
+    # ecf_top_route_36), so a kept net over its limit is opened to repair.
+    set opened {}
+    foreach name [dict keys $over] {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net isDoNotTouch] && [lsearch -exact $held $net] < 0} {
+            $net setDoNotTouch 0
+            lappend opened $net
+        }
+    }
+    puts "slew repair: [dict size $over] nets over their limits, [llength $held] held, $crossing of them across tile rows, [llength $opened] kept nets opened"
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
+    foreach net [concat $held $opened] {
+        $net setDoNotTouch 1
+    }
     foreach net $held {
         $net setDoNotTouch 0
     }
