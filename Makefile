@@ -215,3 +215,4 @@ FORCE:
 -include flow/figures.mk
 -include flow/handoff.mk
 -include tb/mutants.mk
+-include eco/eco.mk

@@ -276,16 +276,19 @@ Cluster word
    * - 22
      - upper strip joined
    * - 23
-     - cluster valid: seed ET at or above the threshold, and the region not in
-       error
+     - cluster valid: seed ET at or above the threshold, the region not in
+       error, and the tile not masked
    * - 27:24
      - tile index
    * - 30:28
      - pass (0 to 4)
    * - 31
-     - region error: a missing word or a misplaced marker in this tile's stream
+     - region error: a missing word or a misplaced marker in this tile's
+       stream, and the tile not masked
 
-All fields are computed in the same way whether or not bit 23 is set.
+All fields are computed in the same way whether or not bit 23 is set. The
+tile mask clears bits 23 and 31 only, so the other fields of a masked tile's
+word are as computed.
 
 Stream timing
 -------------
@@ -381,10 +384,49 @@ An address phase in the second cycle of an ERROR response is taken.
      - RO
      - NUM_TILES
      - number of tiles
+   * - 0x014
+     - TILE_MASK
+     - NUM_TILES-1:0
+     - RW
+     - 0
+     - bit ``i`` masks tile ``i`` (release 1.2)
 
 Bits not listed read as 0. ``LOCKED`` and ``CORE_IDLE`` reach the ``hclk``
 domain through two-flop synchronizers, so they lag the core by up to three
 ``hclk`` cycles.
+
+Tile mask
+~~~~~~~~~
+
+TILE_MASK belongs to release 1.2, which is an ECO on the routed top of
+release 1.1. In release 1.1 the address 0x014 is not mapped and reads as 0.
+The mask silences a tile whose stream has failed, while the other tiles run
+on.
+
+A masked tile still sends its five words of every region in their slots, so
+the output timing and ``clu_valid`` do not change. Each of its words leaves
+with cluster valid (bit 23) and region error (bit 31) at 0, and its region
+errors set no TILE_ERROR bit.
+
+The core works from its own copy of the mask, which it captures together
+with CONFIG when its synchronized copy of ``RUN`` rises. TILE_MASK is
+therefore written while ``RUN`` is 0, and a write while ``RUN`` is 1 gets an
+ERROR response, as a CONFIG write does. To change the mask of a running
+chip, software clears ``RUN``, writes TILE_MASK and sets ``RUN`` again.
+Crossings that start while the core's ``RUN`` is 0 are not forwarded.
+
+The core's copy is applied to each word as it is placed on a lane, from the
+core cycle after the capture. Every region that starts after the capture is
+therefore masked whole. A region that started before ``RUN`` was cleared and
+is still in flight at the capture has its later words masked by the new
+copy and its earlier words by the old one. Software that needs every region
+under a single mask waits until ``CORE_IDLE`` reads 1 before it sets ``RUN``
+again.
+
+TILE_ERROR uses the fabric side's TILE_MASK itself. A region error of tile
+``i`` that reaches the ``hclk`` domain while bit ``i`` of TILE_MASK is 1 does
+not set bit ``i`` of TILE_ERROR. Masking does not clear a TILE_ERROR bit that
+is already set.
 
 Where requests meet
 -------------------
@@ -405,6 +447,25 @@ Where requests meet
      - both OKAY, and the core captures the new CONFIG
    * - CTRL write of ``RUN`` = 0, then a CONFIG write in the next address phase
      - both OKAY
+   * - write to TILE_MASK while ``RUN`` is 1 (release 1.2)
+     - ERROR, and TILE_MASK is unchanged. ``RUN`` is judged as for CONFIG, so
+       a TILE_MASK write right behind a CTRL write of ``RUN`` = 1 gets ERROR
+       and one right behind a CTRL write of ``RUN`` = 0 is taken.
+   * - TILE_MASK write, then a CTRL write of ``RUN`` = 1 in the next address
+       phase (release 1.2)
+     - both OKAY, and the core captures the new mask
+   * - ``RUN`` cleared, TILE_MASK rewritten and ``RUN`` set while a region is
+       in flight (release 1.2)
+     - the words of that region that reach the lanes from the core cycle
+       after the capture carry the new mask, and the earlier ones the old.
+       Regions that start after the capture are masked whole. Unlike CONFIG,
+       the mask is not kept by the region in flight.
+   * - a region error of tile ``i`` that reaches TILE_ERROR in the ``hclk``
+       cycle in which a write changes bit ``i`` of TILE_MASK (release 1.2)
+     - the error is judged by the bit as it stood before the write
+   * - bit ``i`` of TILE_MASK set while bit ``i`` of TILE_ERROR is 1
+       (release 1.2)
+     - the TILE_ERROR bit stays 1 until a W1C clears it
    * - W1C write of 1 to a STATUS or TILE_ERROR bit in the cycle in which an
        event sets the same bit
      - the bit is 1 afterwards, because the set wins
@@ -449,10 +510,11 @@ Resets
      - 32 ``clk`` cycles
      - clears the crossing lock, the configuration capture, the tiles and the
        output valids. The AHB registers keep their values, and the core
-       captures CONFIG again once its copy of ``RUN`` rises after the reset.
-       No tile error is reported for the reset.
+       captures CONFIG (and TILE_MASK in release 1.2) again once its copy of
+       ``RUN`` rises after the reset. No tile error is reported for the reset.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - clears the AHB registers, so ``RUN`` falls. Regions in flight finish
        and no new region starts. The core keeps its lock. No tile error is
-       reported for the reset.
+       reported for the reset. In release 1.2 TILE_MASK is cleared too, and
+       the core keeps its copy of the mask until ``RUN`` rises again.

@@ -255,7 +255,8 @@ by a copy of ``RUN`` one cycle later than the synchronizer, so the first start
 forwarded after a capture already carries the new configuration. AHB writes to
 CONFIG are refused while ``RUN`` is set, so the captured bits are stable. A
 new capture reaches the tiles only with a forwarded crossing start, and each
-tile takes it with word 0 of the region that starts there.
+tile takes it with word 0 of the region that starts there. In release 1.2 the
+tile mask is captured in the same cycle (see Tile mask).
 
 Merge
 ~~~~~
@@ -280,6 +281,67 @@ cycles is lost too, which is accepted because the regions around a reset are
 not trusted anyway. ``CORE_IDLE`` is high when no crossing start has been
 forwarded in the last 80 core cycles, which is longer than the 75 cycles from
 a forwarded start to the region's last cluster word.
+
+Tile mask
+~~~~~~~~~
+
+Release 1.2 adds TILE_MASK, so that a tile whose crystal link has failed can
+be silenced while the other tiles run on. It is built as an ECO on the routed
+top of release 1.1, from release 1.1's spare cells where they suffice. The
+tiles do not change, and neither do the ports, the output timing or any
+other register. Release 1.2's RTL is release 1.1's with the patch in
+``eco/`` applied.
+
+The mask is held and applied in the top, after the tiles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - place
+     - clock
+     - action
+   * - merge, each lane
+     - ``clk``
+     - the lane's masked flag is the OR over the six phases of the phase
+       select and the mask bit of the tile that the phase puts on the lane.
+       The flag clears bits 23 and 31 of the lane's word before the output
+       register.
+   * - TILE_ERROR set
+     - ``hclk``
+     - the error event of tile ``i`` from the edge detector is ANDed with
+       the inverse of TILE_MASK bit ``i`` before it sets the W1C bit
+   * - core copy
+     - ``clk``
+     - loaded from TILE_MASK with the threshold and factor, in the cycle
+       after the synchronized ``RUN`` rises
+
+The words of a masked tile therefore keep their slots, and the merge's phase
+and ``clu_valid`` are untouched. Masking at the lanes costs two gated bits a
+lane, where masking each tile's word stage would cost two a tile. The mask
+is not carried with each region through the 46 cycles from a start to its
+window, because that would need three more copies of the mask (36 core
+registers) for regions that overlap in the tiles. A region in flight at a
+capture is therefore split between the old and the new mask at the capture,
+and software that needs whole regions waits for ``CORE_IDLE`` first.
+
+Errors are masked on the ``hclk`` side with TILE_MASK itself rather than on
+the toggles before the status synchronizers. A toggle cannot be gated
+without a spurious edge when the mask changes, and filtering its edges in the
+core would need an edge detector for each tile, while the ``hclk`` side needs
+a gate or two a tile. The mask crosses into the core only through the core
+copy, which is qualified by the synchronized ``RUN`` as the threshold and
+factor are.
+
+Synthesis of the patched top (``make eco-count``, run
+``ecf_top_eco_synth_1``) gives 7,427 standard cells of the top's own against
+7,312 for release 1.1's RTL. Of the 115 more, 25 are registers: 12 for
+TILE_MASK and one for its data-phase select on ``hclk``, and 12 for the core
+copy on ``clk``. About 12 of the other cells come from synthesis
+restructuring logic that the patch does not touch. Mapped by hand onto the
+spare cells' types in the record of that run, the change needs the 25
+registers, about 60 gates on ``hclk`` and about 45 on ``clk``, 16 of them for
+each lane.
 
 Latency
 -------
@@ -337,9 +399,9 @@ Clocks and modes
 
 The two clocks are asynchronous. Only three kinds of signal cross between
 them: ``RUN`` into the core through a two-flop synchronizer; the captured
-threshold and factor, which are qualified by that synchronizer and stable
-while ``RUN`` is set; and the status toggles and levels into the ``hclk``
-domain through two-flop synchronizers.
+threshold and factor (and in release 1.2 the tile mask), which are qualified
+by that synchronizer and stable while ``RUN`` is set; and the status toggles
+and levels into the ``hclk`` domain through two-flop synchronizers.
 
 Resets
 ------

@@ -200,6 +200,51 @@ four passes fails it.
 Findings R1, R2 and R9 concern scan, the elimination loop and the floorplan,
 and are covered outside this testbench.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds TILE_MASK by an ECO on release 1.1. Its bench is release
+1.1's with the bench patch in ``eco/`` applied to a copy in ``build/eco``,
+together with the RTL patch, and has twelve runs: the eleven above and
+``tile_mask``. Its model keeps TILE_MASK as the fabric side holds it, refused
+while ``RUN`` is set and cleared by ``hresetn``, and the core's copy as taken
+at each rise of ``RUN``. Each word on a lane is compared with the model word,
+with bits 23 and 31 cleared when the core's copy holds the tile's bit. From
+2.5 to 5.5 core cycles after ``RUN`` rises either form passes, because the
+capture follows the synchronizer. A region error event is dropped when
+TILE_MASK holds the tile's bit for the whole time in which the event can
+reach TILE_ERROR, and becomes uncertain when the bit changes inside it. The
+``registers`` run also reads TILE_MASK after reset, after writes of all ones
+and of a pattern, and through address bits 1:0, and its unmapped addresses
+start at 0x018. ``reset_crossing`` reads it after both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - checks
+   * - ``tile_mask``
+     - Tile 5 masked in mid-run, then errors on streams 5 and 8 (TILE_ERROR
+       shows tile 8 only, and tile 5's words carry no region error), tile 5
+       unmasked again and in error, every tile masked with errors on two
+       streams (no flag in any word, TILE_ERROR stays 0, and a bit set before
+       the mask stays set), a TILE_MASK write right behind ``RUN`` set
+       (ERROR) and right behind ``RUN`` cleared, TILE_MASK then ``RUN`` set,
+       the mask changed twice with the capture in the middle of the window of
+       a region in flight, a fabric reset with regions in flight, and a core
+       reset alone. Over three windows after each capture a masked tile must
+       leave no word with bit 23 or 31 while the model has some, and every
+       other tile exactly the model's.
+   * - ``registers``
+     - As above, with TILE_MASK's reset value and read-back.
+
+``make eco-bench`` runs the twelve runs on the patched RTL in the team's
+simulator and the model's self-test on the patched model.
+``make eco-bench-unpatched-check`` runs ``registers`` and ``tile_mask`` of
+the patched bench on release 1.1's RTL and passes only if both fail, and
+``make eco-bench-release`` runs release 1.1's own bench on its own RTL.
+
 Scan shift
 ----------
 

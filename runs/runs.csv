@@ -88,3 +88,6 @@ flat_top_7,2026-12-24,top,flat timing,37.8,0.0,28.0,,,,"ecf_top_route_33 through
 ecf_top_signoff_7,2026-12-24,top,sign-off,37.9,0.0,20.1,,0,3574.6,"on ecf_top_route_33 with --record: SIGNOFF PASS, 29 checks; IR 1.602% VDD, 1.057% VSS; port skew 34.9 ps SS, 15.8 ps FF; power 130.6 mW at TT"
 release_2,2026-12-24,both,sign-off,37.9,0.0,9.3,,0,3574.6,"make signoff on a clean clone of e80686a with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal runs ecf_tile_route_3 and ecf_top_route_33), own checks pass"
 ecf_top_bench_reset_crossing_1,2026-12-24,top,bench,,,,,,,"reset_crossing hung at the 30 us watchdog in the team's simulator on a wait for $realtime alone, which only Verilator wakes; the wait now checks the time at every clk edge; all eleven runs pass in both simulators, and make tile-passes takes reset_crossing again"
+ecf_top_eco_bench_1,2026-12-24,top,bench,,,,,,,"release 1.2 bench and RTL (patches in eco/) in the team's simulator: 12 of 12 runs pass; registers and tile_mask fail on release 1.1's RTL as they must; release 1.1's eleven runs still pass on its own RTL"
+ecf_top_eco_signoff_1,2026-12-24,top,sign-off,,,,,,,"signoff/ecf_top_eco.toml --only design,bench: design 14 of 14, bench 16 of 16, twelve runs in 15.2 s of Verilator; SIGNOFF PARTIAL"
+ecf_top_eco_synth_1,2026-12-24,top,1_synth,3.5,0.0,,,,,"patched top with the patched SDC: 7,427 own cells (+115 on release 1.1's RTL), 3,643 registers (+25: 13 on hclk, 12 on clk); slack is synthesis' estimate before repair"

@@ -1,0 +1,108 @@
+# release 1.2
+# The ECO on the routed top of release 1.1 takes release 1.1's RTL,
+# constraints, bench and model with the patches below applied to a copy in
+# ECO_BUILD. rtl/, constraints/, tb/ and model/ stay as released, so the flow
+# still rebuilds release 1.1.
+ECO_BUILD := build/eco
+ECO_RTL_PATCH := eco/tile_mask.patch
+ECO_SDC_PATCH := eco/tile_mask_constraints.patch
+ECO_BENCH_PATCH := eco/tile_mask_bench.patch
+ECO_PATCHES := $(ECO_RTL_PATCH) $(ECO_SDC_PATCH) $(ECO_BENCH_PATCH)
+ECO_COPIES := rtl constraints tb model
+ECO_SEED ?= 1
+ECO_PERIOD := 0.83167
+
+# the bench runs of release 1.2, and those that need the mask
+ECO_RUNS := workload directed edges row_reuse reset_release config_order reconfigure reset_alone \
+	stream_faults reset_crossing registers tile_mask
+ECO_MASK_RUNS := registers tile_mask
+RELEASE_RUNS := $(filter-out tile_mask,$(ECO_RUNS))
+
+ECO_SOURCES := $(wildcard rtl/*.sv constraints/*.sdc tb/*.sv model/*.py)
+
+$(ECO_BUILD)/patched: $(ECO_SOURCES) $(ECO_PATCHES)
+	@rm -rf $(addprefix $(ECO_BUILD)/,$(ECO_COPIES))
+	@mkdir -p $(ECO_BUILD)
+	@cp -r $(ECO_COPIES) $(ECO_BUILD)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
+	@touch $@
+
+# bench runs in the simulator, from the project's root
+# $(call bench_run,run folder,RTL folder,bench folder,run,pass or fail)
+define bench_run
+	@mkdir -p $(ECO_BUILD)/$(1)
+	@printf '%s\n' $(SEQUENTIAL_MODELS) $(ECO_BUILD)/flavors.v $(addprefix $(2)/,$(notdir $(TILE_RTL) $(TOP_RTL))) \
+		$(3)/ecf_tb_pkg.sv $(3)/ecf_tb.sv > $(ECO_BUILD)/$(1)/files.f
+	@timeout $(CHECK_TIMEOUT) $(call simulate_cells,$(ECO_BUILD)/$(1)/files.f,ecf_tb,$(ECO_SEED)) \
+		+test=$(4) +period_ns=$(ECO_PERIOD) > $(ECO_BUILD)/$(1)/$(4).log 2>&1; \
+	status=$$?; last=$$(grep '^BENCH ' $(ECO_BUILD)/$(1)/$(4).log | tail -1); \
+	if [ $(5) = pass ]; then \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ECO_BUILD)/$(1)/$(4).log; then \
+			echo "$(1) $(4): PASS"; \
+		else \
+			grep -v warning $(ECO_BUILD)/$(1)/$(4).log | tail -8; echo "$(1) $(4): FAIL, log in $(ECO_BUILD)/$(1)/$(4).log"; exit 1; \
+		fi; \
+	else \
+		if grep -q '^BENCH FAIL' $(ECO_BUILD)/$(1)/$(4).log; then \
+			echo "$(1) $(4): fails as it must: $$(grep '^BENCH FAIL' $(ECO_BUILD)/$(1)/$(4).log | cut -c1-150)"; \
+		else \
+			tail -5 $(ECO_BUILD)/$(1)/$(4).log; echo "$(1) $(4): FAIL, no BENCH FAIL line, log in $(ECO_BUILD)/$(1)/$(4).log"; exit 1; \
+		fi; \
+	fi
+endef
+
+define bench_target
+$(1)-$(2): $(3)
+	$$(call bench_run,$(1),$(4),$(5),$(2),$(6))
+endef
+
+$(foreach run,$(ECO_RUNS),$(eval $(call bench_target,eco-bench,$(run),eco-sources eco-models,$(ECO_BUILD)/rtl,$(ECO_BUILD)/tb,pass)))
+$(foreach run,$(ECO_MASK_RUNS),$(eval $(call bench_target,eco-bench-unpatched,$(run),eco-sources eco-models,rtl,$(ECO_BUILD)/tb,fail)))
+$(foreach run,$(RELEASE_RUNS),$(eval $(call bench_target,eco-bench-release,$(run),eco-models,rtl,tb,pass)))
+
+.PHONY: eco-sources eco-models eco-model eco-bench eco-bench-unpatched-check eco-bench-release eco-synth \
+	eco-synth-release eco-count eco-xprop $(addprefix eco-bench-,$(ECO_RUNS)) $(addprefix eco-bench-unpatched-,$(ECO_MASK_RUNS)) \
+	$(addprefix eco-bench-release-,$(RELEASE_RUNS))
+
+eco-sources: $(ECO_BUILD)/patched
+
+eco-models:
+	@mkdir -p $(ECO_BUILD)
+	@tclsh tb/scan/flavors.tcl $(ECO_BUILD)/flavors.v $(SEQUENTIAL_MODELS)
+
+eco-model: eco-sources
+	@python3 $(ECO_BUILD)/model/ecf_model.py --selftest | tail -1
+
+# the patched bench on the patched RTL
+eco-bench: eco-model $(addprefix eco-bench-,$(ECO_RUNS))
+	@echo "$(words $(ECO_RUNS)) passed, 0 failed"
+
+# The patched bench must fail on release 1.1's RTL in every run that needs
+# the mask.
+eco-bench-unpatched-check: $(addprefix eco-bench-unpatched-,$(ECO_MASK_RUNS))
+
+# release 1.1's own bench on its own RTL
+eco-bench-release: $(addprefix eco-bench-release-,$(RELEASE_RUNS))
+	@echo "$(words $(RELEASE_RUNS)) passed, 0 failed"
+
+# four-state run of the patched top from reset
+eco-xprop: eco-sources
+	@$(MAKE) --no-print-directory xprop XPROP_BUILD=$(ECO_BUILD)/xprop \
+		XPROP_RTL="$(addprefix $(ECO_BUILD)/,$(TILE_RTL) $(TOP_RTL))"
+
+# synthesis of the patched top and of release 1.1's, by the flow's own rule,
+# against the tile views in TILE_BUILD, which are taken as they are
+ECO_SYNTH_BUILD ?= build/ecf_top_eco
+ECO_SYNTH_RELEASE ?= build/eco_synth_release
+
+eco-synth: eco-sources
+	@$(MAKE) --no-print-directory top-synth TOP_BUILD=$(ECO_SYNTH_BUILD) TOP_RTL="$(addprefix $(ECO_BUILD)/,$(TOP_RTL))" \
+		TOP_SDC=$(ECO_BUILD)/$(TOP_SDC) -o $(TILE_SLOW_LIB) -o $(TILE_LEF)
+
+eco-synth-release:
+	@$(MAKE) --no-print-directory top-synth TOP_BUILD=$(ECO_SYNTH_RELEASE) -o $(TILE_SLOW_LIB) -o $(TILE_LEF)
+
+# logic that the patch adds, by clock domain and lane
+eco-count: eco-synth eco-synth-release
+	@python3 eco/logic_count.py $(ECO_SYNTH_RELEASE)/1_synth.v $(ECO_SYNTH_BUILD)/1_synth.v \
+		| tee $(ECO_SYNTH_BUILD)/logic_count.txt
