@@ -10,7 +10,12 @@ and F2 from the top's second sign-off, both of which changed the floorplan.
 Rows C1 to C12 come from a review of the re-plan of the top's clock and
 bands (Mirepoix-ECF top floorplan, Clock tree and Bands and channels),
 worked from the requirements and the re-plan alone. That review came after
-run ``ecf_top_route_31`` was built, not before.
+run ``ecf_top_route_31`` was built, not before. Rows K1 to K5, E1 to E4
+and P1 and P2 come from one review of the plans for the spare cells, the
+scan enable trees of both levels and the top's M8 strap above the north
+channel (Mirepoix-ECF top floorplan, Spare cells, Scan enable tree and Power
+grid), which had only the specification, the floorplan and the three
+changes, and was made before they were built.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +228,128 @@ run ``ecf_top_route_31`` was built, not before.
        grid step at the notch shift rows 2 and 3 and columns 2 and 3.
      - The claim is corrected; the drop stays within the top's share.
      - sign-off IR check, ``ecf_top_signoff_4``
+   * - K1
+     - high
+     - The top's spare flops hung on the ``clk`` and ``hclk`` port nets,
+       while the top's tree is built only under the band taps. The 36
+       ``clk`` spares would load the port net with about 650 um of wire and
+       128 fF, arrive about 0.47 ns from the pin against a 320 ps slew
+       limit, and lead the tree's 521.5 ps mean by hundreds of ps.
+     - Spare flops take the clock before the tree is built, like any other
+       register. The top's tree moves them with the rest to the tap of
+       their band and position, and the ``hclk`` ones to the ``hclk`` tree.
+       After the tree no spare clock pin is on a port net. Skew at the top's
+       registers is 38.9 ps at SS and 29.2 ps at FF, the worst clock slew
+       48.4 ps. Over the tiles' registers the spread grew from 57.7 to
+       90.8 ps at SS, because the last stage's balance legalized a delay
+       buffer 40 um from tile 4's driver; that is not yet mended.
+     - ``make clock-report``, ``ecf_top_spares_2``
+   * - K2
+     - high
+     - Sizing each strip for its spares gives the south strip 49.58 rows,
+       rounded to 50, which moves the notch's north edge from 191.700 to
+       191.970 um and the die to 395.82 um, although the chip fixes the L's
+       corners.
+     - The south strip and the spine keep their height. The west strip
+       widens to 4.374 um inside its 10.368 um band, and the spine takes one
+       row for the spares out of the channel under it (9.72 um). Corners
+       unchanged; routed top at 62.2%. The west strip alone left 63.2%.
+     - floorplan report, ``targets_top_utilization``,
+       ``ecf_top_spares_1`` and ``ecf_top_spares_2``
+   * - K3
+     - medium
+     - Spare flops off the chains with SE and SI tied need a restitch and
+       new scan enable taps on the frozen database once an ECO uses them,
+       and the design is no longer full scan.
+     - Spare flops are stitched into the chains by place, with D tied low
+       and SE on ``scan_en``: tile 7,812 flops in 20 chains of at most 391,
+       top 3,572 core flops in 12 chains of at most 298 and 102 fabric
+       flops.
+     - ``targets_*_chain_cover``, ``make scan-sim``
+   * - K4
+     - low
+     - Removing ``spare_*`` instances by name from the netlist that is
+       proven would drop spares that a later ECO uses.
+     - None needed: the proof passes with every spare in the netlist, and
+       none is removed.
+     - ``make tile-equiv`` and ``make top-equiv`` on ``ecf_tile_spares_1``
+       and ``ecf_top_spares_2``
+   * - K5
+     - low
+     - The plan gave 32 clock sinks as 1% of the tile's flops (0.41% of
+       7,812), tie fanouts of 34 and 37 (35 and 39), and judged the tile's
+       utilization before the spares go in (62.4% with them).
+     - Corrected in the floorplan and the specification.
+     -
+   * - E1
+     - medium
+     - The tree's report timed setup only, with ``scan_en`` changing at the
+       clock edge. The planned tree reaches the north band in about 100 ps
+       at SS (52 to 60 ps at FF), while their clock arrives at 327 to
+       354 ps at FF, so hold slack is about -280 ps, and one change of
+       ``scan_en`` reaches some flops an edge before others.
+     - The tester changes ``scan_en`` half a shift period after the clock
+       edge, given as input delays on ``clk`` and ``hclk`` in the report's
+       own constraints. The report reads setup at SS and hold at FF for the
+       flops, the clock gates' test enables, the tile pins and, flat, the
+       tiles' flops.
+     - ``make scan-enable-report``, and its broken case with the change at
+       the edge, which fails hold at FF
+   * - E2
+     - low
+     - Median cuts do not fill leaves of 32: the south band's 1,708 pins
+       give 64 leaves of about 27, and the spine and south junctions drive
+       11 and 10 loads against a limit of eight.
+     - Cuts fall at multiples of 32 pins (of eight for branches), so every
+       leaf but one a band is full, and each junction's branches are sized
+       to the room left under it.
+     - report lines for leaves and fanout: 245 of 245 tile leaves full, at
+       most eight loads on a junction (``ecf_top_scan_enable_1``)
+   * - E3
+     - low
+     - Drivers of tiles 0 and 1 in the south strip reach their pins by
+       190 um down the notch's channel and 89 um back up, about 493 um from
+       the root, against about 312 um from the spine.
+     - Tile pins take their driver from the nearest strip above the pin,
+       the spine's lowest row for rows 0 and 1.
+     - per-tile lines of the report: tiles 0 and 1 at 340.7 and 385.2 ps at
+       SS, depth 4
+   * - E4
+     - low
+     - Repair leaves the tree alone, but its slew and capacitance were
+       printed, not judged, and the 82 fabric chain flops on ``hclk`` were
+       not timed from an input delay on ``clk``.
+     - The report fails on any tree pin over the libraries' slew or
+       capacitance limit, and times ``scan_en`` from ``hclk`` as well,
+       listing the fabric chain's flops as a group of their own.
+     - broken case with one leaf loaded by 500 fF, which fails the slew
+       limit
+   * - P1
+     - medium
+     - The strap's net and place followed the mesh's last strap alone, and
+       the mesh stays where the tiles put it while the north strip moves
+       up with the die. With the die 0.54 um taller, the mesh's ``VSS``
+       strap k = 70 fits inside the die, the strap goes to ``VDD`` at
+       398.045 um, outside the die, and is lost without a message. At
+       0.81 um the north strip's ``VDD`` landing on k = 69 is gone too.
+     - The net is the one that no mesh strap over the north channel gives
+       the north strip with a landing of at least 0.288 um. The stage stops
+       with no database if the strap comes within 1.0 um of the die edge,
+       and after pdngen if a strip has no M7-M8 via on either net.
+     - stage probes with the die 0.27, 0.54 and 0.81 um taller: the grid
+       passes at 0.27 and the stage stops at 0.54 and 0.81; run
+       ``ecf_top_pdn_1``
+   * - P2
+     - low
+     - A check of the M8 widths alone passes where pdngen has replaced the
+       strap by one of its own at full width: with no extra strap, as in
+       run ``ecf_top_route_32``, pdngen draws a ``VSS`` strap of 1.6 um at
+       392.676 to 394.276 um.
+     - After pdngen the stage checks the north strap's net and y range as
+       well as the width of every M8 and M9 strap.
+     - the check stops the stage on the settings of runs
+       ``ecf_top_route_32`` and ``ecf_top_route_33``; run
+       ``ecf_top_pdn_1``
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random

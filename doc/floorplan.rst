@@ -246,7 +246,8 @@ of both edges' pins jog along it at once, which gives a minimum of
    * - spine
      - streams of slots 8 and 9, words of slots 0 to 5, configuration
      - 429
-     - the limit, 9.99 um on the row grid, for 481 wires
+     - the limit, 9.99 um on the row grid, less one row for the spine's
+       spare cells, so 9.72 um for 468 wires
    * - rows 2 to 3
      - streams of slots 10 and 11
      - 206
@@ -258,7 +259,8 @@ of both edges' pins jog along it at once, which gives a minimum of
    * - west (vertical)
      - every tile's word, on its way to the merge
      - 408
-     - (408 - 27.3 x 4.104) / 48.2 = 6.14 um, 6.264 um on the tile grid
+     - (408 - 27.3 x 4.104) / 48.2 = 6.14 um, 6.264 um on the tile grid,
+       and 5.994 um beside the widened strip
    * - south, rows 0 to 1
      - none
      - 0
@@ -272,8 +274,9 @@ of both edges' pins jog along it at once, which gives a minimum of
      - 0
      - tile width plus the minimum on the tile grid, 2.376 um
 
-The spine's 429 wires fit its 10 um channel (481 tracks), and the channel
-stays at that limit rather than at the 8.9 um that the bundles alone need,
+The spine's 429 wires fit its channel (468 tracks), and the channel stays
+within a row of the 10 um limit rather than at the 8.9 um that the bundles
+alone need,
 because the spine's own cells and their repair buffers wire on the same
 layers and global routing overflowed there in run ``ecf_top_strips_7``. A
 strip would carry any excess on M4 and M6, at half of its tracks. While all
@@ -324,11 +327,13 @@ after the last repair.
      - 531.1 + 136.6
      - 1,271.0 / 717.1 = 1.77
      - 1.77 x 667.7 / 0.62 / 371.5 = 5.13, over the 16 stream rows
-       (4.32 um) under the east columns, so 19 rows, 5.13 um
+       (4.32 um) under the east columns, so 19 rows, and one row for the
+       spare cells, 5.40 um
    * - west
      - 313.1 + 43.1
      - 408.4 / 306.8 = 1.33
-     - 1.33 x 356.2 / 0.62 / 187.65 = 4.07, so 4.104 um wide
+     - 1.33 x 356.2 / 0.62 / 187.65 = 4.07, so 4.104 um wide, and
+       4.374 um with the spare cells
    * - upper
      - 43.2
      - 4.80, from run ``ecf_top_strips_1``
@@ -344,15 +349,21 @@ at 67.6% there while routing clean and meeting timing, so it keeps the
 smaller factor. A row of the west strip must hold two of the widest
 registers between the endcaps and the supply strap pair along the strip
 (2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which the grown cells exceed.
-The strips give 5,700.3 um2 for 3,529.1 um2 of grown cells (61.9%). In run
-``ecf_top_route_33`` the cells fill 48.0% of the strips at placement and
-3,574.6 um2 (62.7%) after the last repair:
+Without spare cells the strips gave 5,700.3 um2 for 3,529.1 um2 of grown
+cells (61.9%), and the cells of run ``ecf_top_route_33`` filled 48.0% of them
+at placement and 3,574.6 um2 (62.7%) after the last repair. With the spare
+cells (section Spare cells) the strips give 5,851.2 um2 for 3,529.1 um2 of
+grown cells and 44.1 um2 of spares (61.1%). In run ``ecf_top_spares_2`` the
+cells fill 44.1% at placement and 3,636.8 um2 (62.2%) after the last repair:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 14 14 14 14 14 14
 
-   * - strip, run ``ecf_top_route_33``
+   * - strip
+     - area, run 33 (um2)
+     - cells, run 33 (um2)
+     - fill, run 33
      - area (um2)
      - cells (um2)
      - fill
@@ -360,26 +371,44 @@ The strips give 5,700.3 um2 for 3,529.1 um2 of grown cells (61.9%). In run
      - 2,431.9
      - 1,576.9
      - 64.8%
+     - 2,431.9
+     - 1,545.9
+     - 63.6%
    * - spine
      - 1,905.9
      - 1,161.8
      - 61.0%
+     - 2,006.2
+     - 1,219.0
+     - 60.8%
    * - west
      - 769.0
      - 455.5
      - 59.2%
+     - 819.6
+     - 488.3
+     - 59.6%
    * - upper
      - 292.5
      - 201.1
      - 68.8%
+     - 292.5
+     - 201.8
+     - 69.0%
    * - north
      - 300.9
      - 179.3
      - 59.6%
+     - 300.9
+     - 181.8
+     - 60.4%
    * - all
      - 5,700.3
      - 3,574.6
      - 62.7%
+     - 5,851.2
+     - 3,636.8
+     - 62.2%
 
 Die and core
 ------------
@@ -402,7 +431,8 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
      - west band 10.368 um, four slot pitches and one more step of 1.728 um
        at the notch
    * - die height, 395.550 um
-     - south band 15.12, two rows of slots, spine 15.12 and halo 0.54, row 2,
+     - south band 15.12, two rows of slots, spine 15.12 (channel 9.72 and
+       strip 5.40) and halo 0.54, row 2,
        halo 0.54, upper strip 0.81, channel 5.94, row 3, north channel 4.59,
        north strip 0.81 and two rows of 0.27 to the edge
    * - notch, 187.704 x 191.700 um
@@ -495,17 +525,17 @@ buffer, and every other branch is delayed to match it. The latest branches
 are tiles 10 and 11 in the north-west slots. The route from the root to
 their drivers runs 200 um up, 190 um up again and 180 um west, and a
 tile's registers follow its pin by its own insertion delay, which its view
-gives as 137.6 ps early and 176.5 ps late at SS, 157 ps midway. The first
+gives as 143.1 ps early and 177.1 ps late at SS, 160 ps midway. The first
 estimate put their pins about 300 ps after the clock pin, for a target of
 about 460 ps, and run ``ecf_top_route_31`` balanced at 465.4 ps. Since run
 ``ecf_top_route_32`` the drivers of row 2 stand in the upper strip and
 hang on the spine's junctions, which slows the climb to the north strip by
-39.5 ps and reaches the junction of tiles 10 and 11 57 ps later. The tree
-stage therefore balances at 536.4 ps, and after the last balance on
-extracted wires the pins of tiles 10 and 11 are reached at 358.6 and
-358.2 ps and the top's registers at a mean of 521.5 ps (run
-``ecf_top_route_33``). That mean, 521.5 ps at SS and 338.0 ps at FF, is
-the insertion delay that chip integration balances the ``clk`` pin
+39.5 ps and reaches the junction of tiles 10 and 11 57 ps later (run
+``ecf_top_route_33``). The tree stage therefore balances at 544.8 ps in run
+``ecf_top_route_36``, and after the last balance on extracted wires the
+pins of tiles 10 and 11 are reached at 370.2 and 369.9 ps and the top's
+registers at a mean of 525.2 ps. That mean, 525.2 ps at SS and 338.2 ps at
+FF, is the insertion delay that chip integration balances the ``clk`` pin
 against (Mirepoix-ECF integration notes, Clocks). The
 branches are balanced with delay buffers (BUFx4) ahead of each tap and
 driver: on global routes behind the tree builder, each branch is raised to
@@ -541,9 +571,10 @@ own tree spreads its registers over about 39 ps at SS under its own target
 of 40 ps. Over the top's and every tile's registers together, the spread is
 therefore the top's skew widened by up to half a tile's spread on each
 side. It is printed by ``make target-figures`` but not judged, and read
-60.6 ps at SS in run ``ecf_top_route_33``, from 495.7 ps at the earliest
-register of tile 11 to 556.4 ps at the crossing start registers, which are
-late on purpose. Paths between the top and the tiles are judged by flat
+67.2 ps at SS in run ``ecf_top_route_36``, from 494.0 ps at the earliest
+register of tile 7 to 561.2 ps at the latest of tile 0, whose pin sees a
+clock edge of 94.8 ps and so a slower tree (154.4 to 188.3 ps) than the
+other tiles. Paths between the top and the tiles are judged by flat
 timing.
 
 .. list-table::
@@ -584,6 +615,170 @@ tree in run ``ecf_top_route_30``). The figures come from
 ``make clock-report``, which gives them by band and by tile at SS and FF in
 both modes.
 
+Scan enable tree
+----------------
+
+``scan_en`` reaches every scan flop, the tiles' bank clock gates (their test
+enable) and the twelve tile pins through a tree of placed buffers at each
+level. The tree is built in the placement stage right after the chains are
+stitched, and every load on the port's net at that point becomes a sink.
+Its cells and nets are kept from repair and its cells are fixed once
+legalized, so the tree meets the slew and capacitance limits by its own
+sizing.
+
+Sinks are packed into leaves of 32 pins. The sinks' bounding box is cut
+across its longer side at a multiple of 32 pins, and each part is cut again,
+so every leaf but the last of a band holds exactly 32. The leaves are grouped
+the same way into branches of eight, until no more remain than the cell above
+has room for. No cell that drives other tree cells has more than eight loads.
+Each leaf and branch stands at the centre of what it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - tree cell
+     - cell
+   * - root and junctions
+     - BUFx12f_ASAP7_75t_R
+   * - branches
+     - BUFx8_ASAP7_75t_R
+   * - leaves and tile pin drivers
+     - BUFx6f_ASAP7_75t_R
+
+At the top the trunk runs straight down from the pin on the north edge
+(x = 191.7 um): the root stands in the north strip, and junctions stand in
+the upper strip, in the spine and in the top row of the south strip, which
+lies in the channel along the notch's east edge. A fifth junction at the
+west end of the north strip feeds the west band. Each band's leaves hang
+under the junction in its strip. A tile pin takes its driver from the
+nearest strip above the pin: the north strip for row 3, the upper strip for
+row 2, and the spine's lowest row for rows 1 and 0, where one driver serves
+both tiles of a column, 10 um and 99 um above their pins. A driver in the
+south strip would have reached row 0 by 190 um down the notch's channel and
+89 um back up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - junction
+     - strip
+     - drives
+   * - ``scan_enable_root``
+     - north
+     - upper junction, west junction, the north band's leaf, drivers of
+       tiles 6, 7, 10 and 11 (7)
+   * - ``scan_enable_upper``
+     - upper
+     - spine junction, drivers of tiles 4, 5, 8 and 9 (5)
+   * - ``scan_enable_spine``
+     - spine
+     - south junction, 5 branches, drivers of tiles 0 and 2 and of tiles 1
+       and 3 (8)
+   * - ``scan_enable_south``
+     - south, top row
+     - 7 branches (7)
+   * - ``scan_enable_west``
+     - north, west end
+     - 3 branches (3)
+
+In the tile the root stands under the ``scan_en`` pin on the north edge. Its
+7,840 sinks (7,780 flops and 60 clock gates) form 245 full leaves, 31
+branches and 4 upper branches, 281 cells in 4 levels.
+
+Tester timing
+~~~~~~~~~~~~~
+
+The tree is judged against the tester's timing of ``scan_en``: it changes
+half a shift period (5 ns) after the clock edge at the pins, and is timed
+from ``clk`` and from ``hclk``, whose fabric chain it also drives. The
+report's constraints (``constraints/scan_enable_tester.sdc``) give this as
+an input delay on both clocks, read after either level's shift constraints.
+A change midway between edges leaves the tree half a period for setup, and
+keeps it well clear of the flops' clock, which arrives less than 0.4 ns after
+the edge at FF, whatever the tree's own delay. A change at the edge would
+rely on the tree being slower than the clock tree. The north band's leaf
+reaches its flops 97 ps after the pin at FF, and hold would fail there by
+282 ps.
+
+``make scan-enable-report`` times the routed databases with their own
+parasitics, setup at SS and hold at FF: the tile from its pin, the top with
+the tile as a macro, and the top flat through every tile instance. A line
+fails on negative slack, and the report fails on a missing group, an
+untimed sink, a tree pin over its slew or capacitance limit in the
+libraries (320 ps at most), or a cell with more than eight loads that
+drives other tree cells. The tile's timing view has no check at its
+``scan_en`` pin, so the top's tile pins give their arrival only and are
+judged flat. Arrivals below are taken from the tester's change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 16 16 18
+
+   * - sinks
+     - count
+     - depth
+     - latest at SS
+     - setup slack
+     - hold slack at FF
+   * - tile, flops
+     - 7,780
+     - 4
+     - 341.4 ps
+     - 4,735.7 ps
+     - 4,962.9 ps
+   * - tile, clock gates
+     - 60
+     - 4
+     - 353.5 ps
+     - 4,639.7 ps
+     - 5,066.3 ps
+   * - top, south band
+     - 1,708
+     - 6
+     - 550.3 ps
+     - 4,875.1 ps
+     - 4,876.4 ps
+   * - top, spine band
+     - 1,226
+     - 5
+     - 496.4 ps
+     - 4,920.6 ps
+     - 4,811.0 ps
+   * - top, west band (82 on ``hclk``)
+     - 670
+     - 4
+     - 421.3 ps
+     - 4,462.9 ps
+     - 4,801.8 ps
+   * - top, north band
+     - 14
+     - 2
+     - 184.0 ps
+     - 5,230.2 ps
+     - 4,717.9 ps
+   * - top, tile pins
+     - 12
+     - 2 to 4
+     - 112.4 to 385.2 ps
+     -
+     -
+   * - flat, tiles' flops and clock gates
+     - 94,080
+     - 6 to 8
+     - 745.5 ps (tile 1)
+     - 4,582.2 ps
+     - 4,787.1 ps
+
+The figures come from runs ``ecf_tile_scan_enable_1`` and
+``ecf_top_scan_enable_1``, whose top was built with the tile views of
+``ecf_tile_route_3``. The top's tree has 145 cells, the tile's 281, and the
+worst edge on either is 222.6 ps at SS. The trees that repair built before
+took 371 and 346 cells, 23 and 17 levels, and reached the clock gates of
+tile 1 2,344 ps after the pin at SS, 31 levels deep
+(``runs/scan_enable_tree.rst``).
+
 Power grid
 ----------
 
@@ -615,8 +810,8 @@ Its share of the static IR drop is 2% of the supply, the tile's 1%.
      - over each tile, joining its M6 supply pins to M8, and across the
        strips, joining their M6 pairs to M8
    * - M8
-     - pairs of 1.6 um, pitch 11.137 um, and one pair above the north
-       channel
+     - pairs of 1.6 um, pitch 11.137 um, and one ``VSS`` strap of 1.6 um
+       above the north channel
      - over the whole L, a slot's height over eight
    * - M9
      - pairs of 1.6 um, pitch 11.232 um
@@ -647,13 +842,231 @@ for 45, and the V8 cuts to 0.114 um. An earlier grid stacked the strips' M6
 pairs straight up to M9. Those stacks left M7 pads 1.6 um wide, where the kit
 allows 0.64, and pdngen built none along the spine strip, whose cells then
 drew their supply over the rails from the west strip: sign-off read a drop of
-156% at the spine's east end. The mesh's last M8 straps lie over the north
-row of tiles, out of reach of the north strip's M7 pairs, so one more M8 pair
-runs above the north channel, clear of the mesh and of the die edge. The
-pair is not built as planned. pdngen warns that its spacing of 0.4 um is
-below the 1.0 um that M8 wires of the die's width need (PDN-9521), and in
-run ``ecf_top_route_33`` the pair came out as a VDD strap of 1.392 um at
-y 393.51 um and a VSS strap of only 0.2 um at y 391.636 um, from x 2.78 um
-(run ``ecf_top_route_32`` had a single VSS strap of 1.6 um there).
-Sign-off's IR, LVS and DRC checks pass on it (``ecf_top_signoff_7``), and
-the spacing was not corrected.
+156% at the spine's east end.
+
+The north strip
+~~~~~~~~~~~~~~~
+
+pdngen centres the M8 straps at y = 5.375 + 5.569 k um, with ``VSS`` for
+even k, because it rounds the half pitch of 5.56875 um to database units.
+The last strap inside the die is k = 69, ``VDD`` at 388.836 to 390.436 um.
+The tiles of row 3 end at 389.61 um, and the north strip's M7 pairs start
+0.072 um above them, so its ``VDD`` M7 straps land on that strap over
+0.754 um. Strap k = 70 (``VSS``, 394.405 to 396.005 um) would cross the
+north edge at 395.55 um and is not drawn. The mesh therefore gives the north
+strip ``VDD`` and no ``VSS``.
+
+The north strip gets one more M8 strap, of the net that it lacks and of the
+mesh width. pdngen keeps an M8 strap only where its gap to the neighbouring
+strap of the other net is at least the sum of the spacings that the kit's
+table gives each of the two widths at long parallel run (1.0 um each above
+1.0 um width). The kit needs only the larger of the two. A strap that fails
+this is dropped without a message, and pdngen then fills the gap with a strap
+of its own, centred and narrowed until its clearances hold. Two straps of
+1.6 um therefore need 2.0 um. The strap's lower edge is set 2.04 um above the
+mesh's last strap (2.0 um and half of the 0.08 um M8 track), which places
+it at 392.476 to
+394.076 um, 1.474 um inside the north edge. The least M8 gap is then
+2.040 um, against the kit's 1.0 um, and every M8 and M9 strap is 1.6 um
+wide.
+
+The script derives the strap from the database. It takes the die's north
+edge, the tiles' north edge and the mesh straps as pdngen rounds them, and
+counts a mesh strap for the north strip if it lies inside the die and
+overlaps the channel by at least an M7 strap's width (0.288 um). The stage
+stops with an error, and writes no database, if the mesh leaves the north
+strip with other than one net missing, or if the strap would come within
+1.0 um (the kit's spacing of wide M8) of the die edge. With the die 0.27 um taller (one more spine row)
+the strap stays at 392.476 um and the grid passes. With two more rows
+(0.54 um), strap k = 70 fits inside the die, the ``VDD`` landing on
+k = 69 shrinks below 0.288 um, and a ``VDD`` strap above k = 70 would lie
+at 398.045 to 399.645 um, outside the die (396.09 um), so the stage stops.
+The mesh must then move.
+
+After pdngen and the M5 trim, the stage checks the grid and stops if any
+of these fails:
+
+- every M8 and M9 strap of ``VDD`` and ``VSS`` is 1.6 um wide;
+- an M8 strap of the north net lies exactly at the computed y range;
+- every strip reaches M8 on both nets through M7-M8 vias outside the
+  tiles. In a horizontal strip these are the vias on the M7 straps that
+  carry an M6-M7 via in the strip, between the tiles below and above it,
+  and in the west strip the vias inside it.
+
+The stage's report gives the M7-M8 vias of each strip, here those of run
+``ecf_top_pdn_1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - strip
+     - ``VDD``
+     - ``VSS``
+     - M8 straps reached
+   * - south
+     - 16
+     - 16
+     - 4.575 (``VSS``) and 10.144 um (``VDD``)
+   * - spine
+     - 33
+     - 66
+     - 193.921 and 205.059 um (``VSS``), 199.49 um (``VDD``)
+   * - upper
+     - 32
+     - 48
+     - 294.163 (``VSS``) and 299.732 um (``VDD``)
+   * - north
+     - 33
+     - 33
+     - 388.836 (``VDD``) and 392.476 um (``VSS``)
+   * - west
+     - 34
+     - 47
+     - 17 straps of each net, up to 388.836 um (``VDD``) and the north
+       strap (``VSS``)
+
+The pair that ran above the north channel before (a strap of each net,
+0.4 um apart) stood too close both to the mesh and to itself. In run
+``ecf_top_route_33`` its ``VSS`` strap stood 0.586 um from the mesh's ``VDD``
+strap and was dropped, its ``VDD`` strap of 1.392 um was kept with a spacing
+warning (PDN-9521), and pdngen put a ``VSS`` strap of 0.2 um into the
+2.378 um left between the two ``VDD`` straps. The check above fails on that
+grid (run record Top power grid above the north channel).
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes. A group holds
+the gates and scan flops below, and two TIELO cells. The kit has no mux cell,
+so AO22 serves as a 2:1 mux, with the select and its inverse from a spare
+inverter. The gates are RVT in sizes x1 to x4, outside the barred xp and x1p
+cells, and the flop is the SDFHx1 of the scan swap. A top group has more flops
+and muxes than a tile group, because the changes foreseen at the top are
+registers of the AHB-Lite slave and of the configuration capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - cell
+     - width (um)
+     - tile group
+     - top group
+   * - SDFHx1_ASAP7_75t_L
+     - 1.350
+     - 2
+     - 4
+   * - NAND2x1_ASAP7_75t_R
+     - 0.324
+     - 4
+     - 4
+   * - NOR2x1_ASAP7_75t_R
+     - 0.324
+     - 3
+     - 3
+   * - INVx2_ASAP7_75t_R
+     - 0.216
+     - 2
+     - 2
+   * - BUFx4_ASAP7_75t_R
+     - 0.378
+     - 1
+     - 1
+   * - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 0.432
+     - 1 each
+     - 1 each
+   * - AOI22x1_ASAP7_75t_R
+     - 0.540
+     - 1
+     - 1
+   * - AO22x1_ASAP7_75t_R
+     - 0.486
+     - 2
+     - 3
+   * - TIELOx1_ASAP7_75t_R
+     - 0.162
+     - 2
+     - 2
+   * - group
+     -
+     - 19 cells, 8.478 um, 2.289 um2
+     - 22 cells, 11.664 um, 3.149 um2
+
+The tile has 16 groups, one at the centre of each square of a 4 x 4 grid over
+its core (a pitch of about 21.9 um), so that no cell is more than about 15 um
+from a group. That gives 304 cells and 36.6 um2, 32 of them scan flops (0.41%
+of the tile's 7,812 flops). The top has 14 groups, 308 cells and 44.1 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - strip
+     - groups
+     - clock
+     - anchor
+   * - west
+     - 5
+     - ``hclk``
+     - 12 um apart around the mean height of the ``ahb_*`` pins, beside the
+       AHB-Lite registers
+   * - west
+     - 3
+     - ``clk``
+     - 20 um apart around the mean height of the ``clu_*`` pins, beside the
+       merge
+   * - spine
+     - 4
+     - ``clk``
+     - middle of the strip at 1/8, 3/8, 5/8 and 7/8 of the die width
+   * - south
+     - 2
+     - ``clk``
+     - middle of the strip at 1/3 and 2/3 of its length
+
+Before the first global placement each cell of a group is set at the free
+site nearest to its anchor, clear of the cells already placed (taps,
+endcaps, held stream registers, reset root) and of hard blockages, and is
+fixed there. A group takes seven rows over about 3 um in the tile, and eight
+or nine rows of the west strip. The gates, the tie cells and the tie nets are
+marked do-not-touch, so that repair, resizing and the removal of unloaded
+drivers leave them alone. Instances are named ``spare_<group>_<cell>_<n>``,
+tie cells ``spare_<group>_tie<n>`` and tie nets ``spare_<group>_tie<n>_net``,
+with groups ``0`` to ``15`` in the tile and ``west_hclk_0``,
+``west_clk_0``, ``spine_clk_0`` and ``south_clk_0`` onwards at the top.
+
+One tie cell drives the D pins of the group's flops (two in a tile group,
+four at the top), the other every gate input of the group (35 in a tile
+group, 39 at the top). Gate outputs are left open. A spare inverter gives an
+ECO its constant 1, so there is no TIEHI.
+
+The spare flops are ordinary scan flops. CLK is on the clock before the tree
+is built, so each flop is a sink of the tree like any other register: in the
+tile on ``clk``, at the top on ``clk`` or ``hclk``, from which the top's tree
+moves every register to the tap of its band and position (the west groups on
+``clk`` under ``west_low``, the spine groups under ``spine_0`` to
+``spine_3``, the south groups under ``south_west`` and ``south_east``) and
+the ``hclk`` flops to the ``hclk`` tree. SE is on ``scan_en`` like every
+other scan flop, and SI and QN are stitched into the chains by place. The
+tile has 7,812 flops in 20 chains of at most 391, and the top 3,572 core
+flops in 12 chains of at most 298 and 102 fabric flops in one chain, all
+within the limit of 400. No scan check has an exception for them. With D and
+the gate inputs constant and the gate outputs open, no spare gate is on a
+timed path, and a spare flop is timed only on its chain.
+
+The equivalence proof of each level with ``scan_en`` held at 0 runs on the
+netlist with every spare cell in it. A spare flop then holds a constant and
+reaches no output, and the proof passes without removing any spare.
+
+The heights of the south strip and of the spine's band (its channel and
+strip) set the corners of the L, so they stay as they were. The west strip widens from
+4.104 to 4.374 um inside its band of 10.368 um, as far as the channel beside
+it still carries the 408 words ((408 - 27.3 x 4.374) / 48.2 = 5.99 um of the
+5.994 um left). The rest of the spare area at 62% (71.1 um2 less 50.6 um2)
+takes one row of the spine strip, which comes out of the channel under it:
+the channel narrows from 9.99 to 9.72 um (468 tracks for 429 wires), and the
+die keeps its height. The strips then give 5,851.2 um2. With the west strip
+alone the routed top stood at 63.2%, outside the target's 1% (run
+``ecf_top_spares_1``).

@@ -88,6 +88,22 @@ flat_top_7,2026-12-24,top,flat timing,37.8,0.0,28.0,,,,"ecf_top_route_33 through
 ecf_top_signoff_7,2026-12-24,top,sign-off,37.9,0.0,20.1,,0,3574.6,"on ecf_top_route_33 with --record: SIGNOFF PASS, 29 checks; IR 1.602% VDD, 1.057% VSS; port skew 34.9 ps SS, 15.8 ps FF; power 130.6 mW at TT"
 release_2,2026-12-24,both,sign-off,37.9,0.0,9.3,,0,3574.6,"make signoff on a clean clone of e80686a with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal runs ecf_tile_route_3 and ecf_top_route_33), own checks pass"
 ecf_top_bench_reset_crossing_1,2026-12-24,top,bench,,,,,,,"reset_crossing hung at the 30 us watchdog in the team's simulator on a wait for $realtime alone, which only Verilator wakes; the wait now checks the time at every clk edge; all eleven runs pass in both simulators, and make tile-passes takes reset_crossing again"
+ecf_tile_spares_1,2026-12-24,tile,6_final,40.8,0.0,8.3,,0,5223.9,"placement to last stage on the floorplan of ecf_tile_route_3 with 304 spare cells in 16 groups; 32 spare flops on the clock tree and in 20 chains of at most 391; 71.3% routed; skew 22.1 ps SS, 16.1 ps FF; proved equal to the RTL with every spare in the netlist"
+ecf_top_spares_1,2026-12-24,top,6_final,45.9,0.0,32.5,,0,3634.2,"floorplan to last stage with 308 spare cells in 14 groups and the tile views of ecf_tile_route_3; west strip 4.374 um, outline unchanged; 63.2% of 5,750.8 um2 routed, outside the 1% window (not adopted)"
+ecf_top_spares_2,2026-12-24,top,6_final,35.8,0.0,43.8,,0,3636.8,"as spares_1 with one spine row for the spares out of the channel under it (9.72 um); outline unchanged; 62.2% of 5,851.2 um2 routed; skew 38.9 ps SS, 29.2 ps FF at the top's registers, 90.8 ps SS over the tiles' registers (tile 4 late)"
+ecf_tile_signoff_spares_1,2026-12-24,tile,sign-off,57.3,0.0,5.8,,0,5191.6,"timing and layout groups on ecf_tile_spares_1: 13 checks passed (SIGNOFF PARTIAL); power 9.35 mW, IR 0.30%, skew 21.9 ps; 18 minutes"
+flat_top_spares_2,2026-12-24,top,flat timing,37.5,0.0,1.9,,,,"ecf_top_spares_2 through twelve tiles of ecf_tile_spares_1; FF func +209.2 ps, hold +1.9 ps into tile 4's input registers (its branch 40 ps late); shift passes; loop +170.3 ps in every instance"
+ecf_tile_scan_enable_1,2026-12-24,tile,6_final,31.3,0.0,9.4,,0,5179.4,"placed scan_en tree from ecf_tile_route_3's power grid: 281 cells in 4 levels, SE at 341.4 ps after the tester's change at SS (1,411.6 ps in 17 levels before); sign-off timing setup +46.6 ps, hold +10.3 ps"
+ecf_top_scan_enable_1,2026-12-24,top,6_final,45.1,0.0,32.5,,0,3600.0,"placed scan_en trunk and tree from ecf_top_route_33's power grid with ecf_tile_route_3's views: 145 cells in 6 levels, at most 8 loads a junction, worst band 550.3 ps at SS (1,249.0 ps before); flat through ecf_tile_scan_enable_1 745.5 ps (2,344.2 ps); 63.2% of the strips after routing, over the 62% band"
+ecf_top_pdn_1,2026-12-24,top,6_final,36.3,0.0,46.3,0,0,3567.9,"one VSS M8 strap of 1.6 um above the north channel in place of the pair, from run 33's 2_2_pins.odb at four threads; no pdngen warning; least M8 gap 2.040 um; 62.6% of the strips after routing"
+ecf_top_pdn_ir_1,2026-12-24,top,sign-off (ir),,,,,,3567.9,"--only ir on ecf_top_pdn_1: IR 1.559% VDD, 1.068% VSS; SIGNOFF PARTIAL"
+ecf_top_pdn_timing_1,2026-12-24,top,"sign-off (slack, clocks, electrical, grid)",54.4,0.0,20.3,,,3567.9,"on ecf_top_pdn_1: the four checks pass; port skew 36.4 ps SS, 15.6 ps FF; mean clk arrival 545.9 ps SS; SIGNOFF PARTIAL"
+ecf_top_pdn_decks_1,2026-12-24,top,"sign-off (drc, lvs)",,,,,0,3567.9,"on ecf_top_pdn_1's GDS: drc and lvs pass; 304 of 1,520 windows, 23 along the north edge; 149,944 stock markers; SIGNOFF PARTIAL"
+ecf_tile_route_4,2026-12-24,tile,6_final,31.8,0.0,8.3,,0,5223.0,"committed flow with the spare cells and the scan enable tree, at eight threads; 30,201 cells, 71.3% of the placeable area routed (61.9% at the floorplan); skew mean arrival 178.8 ps SS, 104.5 ps FF"
+ecf_tile_signoff_4,2026-12-24,tile,sign-off,,,,,0,5223.0,"on ecf_tile_route_4 with --record: SIGNOFF PASS, 27 checks"
+ecf_top_route_34,2026-12-24,top,6_route,,,,6429,,,"committed flow with spares and the scan enable tree, before the power grid change, against ecf_tile_route_4's views: global routing failed (GRT-0116), 1,065 nets across the west band beside tile 8 for 928 tracks; the output and word registers spread over the whole west strip"
+ecf_top_route_35,2026-12-24,top,6_final,4.2,0.0,20.1,0,0,3715.6,"cluster output registers held beside their pins: routes clean, 63.5% of 5,851.2 um2 after routing, outside the 1% window"
+ecf_top_route_36,2026-12-24,top,6_final,31.7,0.0,20.1,0,0,3665.0,"with the power grid change and one more spine row from its channel (9.45 um): 61.6% of 5,951.5 um2 after routing (44.7% placed); skew 46.2 ps SS, 27.4 ps FF; mean arrival 525.2 ps SS, 338.2 ps FF; die and notch unchanged"
 ecf_top_eco_bench_1,2026-12-24,top,bench,,,,,,,"release 1.2 bench and RTL (patches in eco/) in the team's simulator: 12 of 12 runs pass; registers and tile_mask fail on release 1.1's RTL as they must; release 1.1's eleven runs still pass on its own RTL"
 ecf_top_eco_signoff_1,2026-12-24,top,sign-off,,,,,,,"signoff/ecf_top_eco.toml --only design,bench: design 14 of 14, bench 16 of 16, twelve runs in 15.2 s of Verilator; SIGNOFF PARTIAL"
 ecf_top_eco_synth_1,2026-12-24,top,1_synth,3.5,0.0,,,,,"patched top with the patched SDC: 7,427 own cells (+115 on release 1.1's RTL), 3,643 registers (+25: 13 on hclk, 12 on clk); slack is synthesis' estimate before repair"
