@@ -245,6 +245,15 @@ simulator and the model's self-test on the patched model.
 the patched bench on release 1.1's RTL and passes only if both fail, and
 ``make eco-bench-release`` runs release 1.1's own bench on its own RTL.
 
+On the ECO stage's netlist, ``make eco-gate`` runs the twelve runs with the
+kit's cell models for the top and the RTL for the tiles, whose layout the
+ECO leaves as it is. ``make eco-gate-release-check`` runs ``registers`` and
+``tile_mask`` on release 1.1's routed netlist and passes only if both fail.
+``make eco-equiv`` proves the ECO netlist equal to the patched RTL. The spare
+flops keep their names in the layout, so the stage writes a map of the
+registers that they hold, and the check renames them after it in its copy of
+the netlist.
+
 Scan shift
 ----------
 

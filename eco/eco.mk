@@ -106,3 +106,82 @@ eco-synth-release:
 eco-count: eco-synth eco-synth-release
 	@python3 eco/logic_count.py $(ECO_SYNTH_RELEASE)/1_synth.v $(ECO_SYNTH_BUILD)/1_synth.v \
 		| tee $(ECO_SYNTH_BUILD)/logic_count.txt
+
+# layout of release 1.2
+# The stage starts from a copy of release 1.1's routed top (ECO_RELEASE, by
+# default the top that this checkout builds) and connects spare cells only.
+# The checks read the ECO's patched SDC.
+ECO_LAYOUT ?= $(ECO_SYNTH_BUILD)
+ECO_RELEASE ?= $(TOP_BUILD)
+ECO_TOP_RTL = $(addprefix $(ECO_BUILD)/,$(TOP_RTL))
+eco_env = $(top_env) RESULTS=$(ECO_LAYOUT) SDC_FUNC=$(ECO_BUILD)/$(TOP_SDC) SDC_SHIFT=$(ECO_BUILD)/$(TOP_SHIFT_SDC)
+
+$(ECO_LAYOUT)/0_start.odb: $(ECO_RELEASE)/6_final.odb
+	@mkdir -p $(@D)
+	@cp $(ECO_RELEASE)/6_final.odb $@
+	@cp $(ECO_RELEASE)/6_final.def $(ECO_LAYOUT)/0_start.def
+	@cp $(ECO_RELEASE)/6_final.v $(ECO_LAYOUT)/0_start.v
+
+$(ECO_LAYOUT)/6_final.md5: $(ECO_LAYOUT)/0_start.odb flow/ecf_top_eco_tile_mask.tcl $(top_repair) $(ECO_BUILD)/patched FORCE
+	$(call stamp,$(PNR_VERSION) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS))
+
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.md5
+	@$(eco_env) $(call logged,$(PNR) flow/ecf_top_eco_tile_mask.tcl,$(ECO_LAYOUT)/6_final.log)
+	@grep '^eco:' $(ECO_LAYOUT)/6_final.log
+	@cat $(ECO_LAYOUT)/6_final.rpt
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(TILE_BUILD)/6_final.gds flow/gds_merge.py
+	@$(call logged,klayout -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd def_file=$(ECO_LAYOUT)/6_final.def -rd lef_files="$(TOP_LEFS)" \
+		-rd cell_gds="$(CELL_GDS) $(TILE_BUILD)/6_final.gds" -rd top=$(TOP) -rd out=$@ \
+		-r flow/gds_merge.py,$(ECO_LAYOUT)/6_final_gds.log)
+	@tail -1 $(ECO_LAYOUT)/6_final_gds.log
+
+# equivalence of the ECO netlist with the patched RTL
+# The spare flops keep their names, so the stage's register map pairs them
+# with the patched RTL's registers.
+$(eval $(call equivalence,$(TOP),$(ECO_LAYOUT),6_final,$(ECO_TOP_RTL),scan_out,tools/equiv_top.yaml,$(TOP_SLOW_LIBS),$(ECO_LAYOUT)/eco_registers.map))
+
+.PHONY: eco-start eco-route eco-gds eco-equiv
+eco-start: $(ECO_LAYOUT)/0_start.odb
+eco-route: $(ECO_LAYOUT)/6_final.odb
+eco-gds: $(ECO_LAYOUT)/6_final.gds
+eco-equiv: $(ECO_LAYOUT)/6_final_equiv.pass
+
+# the patched bench on the ECO netlist, with the tiles as RTL (their layout
+# is release 1.1's and unchanged), and on release 1.1's netlist, where the
+# runs that need the mask must fail
+ECO_GATE_NETLIST ?= $(ECO_LAYOUT)/6_final.v
+ECO_GATE_RELEASE ?= $(ECO_LAYOUT)/0_start.v
+
+# $(call eco_gate_target,target,run,netlist,pass or fail)
+define eco_gate_target
+$(1): eco-sources
+	@mkdir -p $(ECO_BUILD)/$(1)
+	@tclsh tb/scan/flavors.tcl $(ECO_BUILD)/$(1)/flavors.v $(CELL_MODELS)
+	@printf '%s\n' $(CELL_MODELS) $(ECO_BUILD)/$(1)/flavors.v $(TILE_RTL) $(3) \
+		$(ECO_BUILD)/tb/ecf_tb_pkg.sv $(ECO_BUILD)/tb/ecf_tb.sv > $(ECO_BUILD)/$(1)/files.f
+	@timeout $(CHECK_TIMEOUT) $(call simulate_cells,$(ECO_BUILD)/$(1)/files.f,ecf_tb,$(ECO_SEED)) \
+		+test=$(2) +period_ns=$(ECO_PERIOD) > $(ECO_BUILD)/$(1)/run.log 2>&1; \
+	status=$$$$?; last=$$$$(grep '^BENCH ' $(ECO_BUILD)/$(1)/run.log | tail -1); \
+	if [ $(4) = pass ]; then \
+		if [ $$$$status -eq 0 ] && [ "$$$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ECO_BUILD)/$(1)/run.log; then \
+			echo "$(1): PASS"; \
+		else \
+			grep -v warning $(ECO_BUILD)/$(1)/run.log | tail -8; echo "$(1): FAIL, log in $(ECO_BUILD)/$(1)/run.log"; exit 1; \
+		fi; \
+	elif grep -q '^BENCH FAIL' $(ECO_BUILD)/$(1)/run.log; then \
+		echo "$(1): fails as it must: $$$$(grep '^BENCH FAIL' $(ECO_BUILD)/$(1)/run.log | cut -c1-150)"; \
+	else \
+		tail -5 $(ECO_BUILD)/$(1)/run.log; echo "$(1): FAIL, no BENCH FAIL line, log in $(ECO_BUILD)/$(1)/run.log"; exit 1; \
+	fi
+endef
+
+$(foreach run,$(ECO_RUNS),$(eval $(call eco_gate_target,eco-gate-$(run),$(run),$(ECO_GATE_NETLIST),pass)))
+$(foreach run,$(ECO_MASK_RUNS),$(eval $(call eco_gate_target,eco-gate-release-$(run),$(run),$(ECO_GATE_RELEASE),fail)))
+
+.PHONY: eco-gate eco-gate-release-check $(addprefix eco-gate-,$(ECO_RUNS)) $(addprefix eco-gate-release-,$(ECO_MASK_RUNS))
+eco-gate: $(addprefix eco-gate-,$(ECO_RUNS))
+	@echo "$(words $(ECO_RUNS)) passed, 0 failed"
+
+eco-gate-release-check: $(addprefix eco-gate-release-,$(ECO_MASK_RUNS))

@@ -176,6 +176,9 @@ core copy's 12 flops use every flop near the merge.
 Left for the ECO stage
 ----------------------
 
+The stage has since been written; its record is ``runs/eco_tile_mask_stage.rst``.
+The list below is as it stood after this run.
+
 - The stage itself: copy release 1.1's routed DEF to
   ``build/ecf_top_eco/0_start.def``, connect the spare cells by script,
   route the touched nets again on M2 to M7, and write ``6_final.def``,

@@ -107,3 +107,9 @@ ecf_top_route_36,2026-12-24,top,6_final,31.7,0.0,20.1,0,0,3665.0,"with the power
 ecf_top_eco_bench_1,2026-12-24,top,bench,,,,,,,"release 1.2 bench and RTL (patches in eco/) in the team's simulator: 12 of 12 runs pass; registers and tile_mask fail on release 1.1's RTL as they must; release 1.1's eleven runs still pass on its own RTL"
 ecf_top_eco_signoff_1,2026-12-24,top,sign-off,,,,,,,"signoff/ecf_top_eco.toml --only design,bench: design 14 of 14, bench 16 of 16, twelve runs in 15.2 s of Verilator; SIGNOFF PARTIAL"
 ecf_top_eco_synth_1,2026-12-24,top,1_synth,3.5,0.0,,,,,"patched top with the patched SDC: 7,427 own cells (+115 on release 1.1's RTL), 3,643 registers (+25: 13 on hclk, 12 on clk); slack is synthesis' estimate before repair"
+ecf_top_eco_route_1,2026-12-25,top,6_final,-417.6,-4405.1,,,0,3665.0,"ECO stage on ecf_top_route_36, spare cells only, allocated by type over all groups: the core copy's multiplexers in the spine and on release 1.1's capture buffer (384 ps slew); 144 spares, 217 nets rerouted, 0 router violations"
+ecf_top_eco_route_2,2026-12-25,top,6_final,-242.6,-806.6,,,0,3665.0,"as route_1 with the capture enable and its complement on spare BUFx4 cells"
+ecf_top_eco_route_3,2026-12-25,top,6_final,-196.3,-450.1,,,0,3665.0,"each multiplexer in its flop's group, the bit 23 and 31 gates beside their registers, decode and selects in the spine: hresetn to TILE_MASK misses"
+ecf_top_eco_route_4,2026-12-25,top,6_final,20.4,0.0,20.1,,0,3665.0,"selects back in the west strip behind spare BUFx4, lane phase 2 behind its release buffer: 170 spares (25 flops), 244 nets touched, 526 rerouted; equivalent to the patched RTL, 12 of 12 bench runs and the scan shift pass on its netlist, frozen items unchanged; 64 slew and 4 load misses at SS (6 in release 1.1)"
+ecf_top_eco_signoff_1,2026-12-25,top,"sign-off (frozen, goals)",,,,,,,"signoff/ecf_top_eco.toml on ecf_top_eco_route_4's first form: frozen 10 of 10, cells added, removed, moved and resized 0, 526 nets rerouted; the bench and size goals need checks that were left out"
+ecf_top_eco_signoff_2,2026-12-25,top,"sign-off (frozen, slack, electrical, routing, crossings, clocks)",,,,,,3665.0,"on ecf_top_eco_route_4: frozen, slack (36 of 36), routing and crossings pass; electrical fails, 62 slew and 4 load misses at SS on nets to the spine groups and on spare x1 drivers; SIGNOFF FAIL"

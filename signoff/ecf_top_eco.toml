@@ -3,8 +3,8 @@ design = "designs/ecf_top_eco.json"
 patience = 3
 
 # Release 1.2 is an ECO on the routed top of release 1.1. The ECO stage copies
-# release 1.1's routed DEF to 0_start.def, and writes its own netlist, DEF and
-# GDS beside it.
+# release 1.1's routed database to 0_start, connects its spare cells, and
+# writes its own netlist, DEF, GDS and SDC beside it.
 [vars]
 eco = "build/ecf_top_eco"
 
@@ -41,13 +41,15 @@ max = 0
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
 
+# The layout's SDC is the patched one with the core copy's spare flops in
+# place of u_config.tile_mask.
 [[mode]]
 name = "func"
-sdc = ["build/eco/constraints/ecf_top_func.sdc"]
+sdc = ["$eco/ecf_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/constraints/ecf_top_shift.sdc"]
+sdc = ["$eco/ecf_top_shift.sdc"]
 
 # the tile of release 1.1, unchanged
 [[macro]]
@@ -114,8 +116,11 @@ reason = "RUN enters the core through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.threshold", "u_ahb_regs.factor", "u_ahb_regs.tile_mask"]
-reason = "threshold, factor and tile mask are written only while RUN is 0 and are loaded in the cycle after the synchronized RUN rises"
+from = ["u_ahb_regs.threshold", "u_ahb_regs.factor", "spare_west_hclk_1_sdfh_1", "spare_west_hclk_1_sdfh_2",
+    "spare_west_hclk_1_sdfh_3", "spare_west_hclk_2_sdfh_0", "spare_west_hclk_2_sdfh_1", "spare_west_hclk_2_sdfh_2",
+    "spare_west_hclk_2_sdfh_3", "spare_west_hclk_0_sdfh_0", "spare_west_hclk_0_sdfh_1", "spare_west_hclk_0_sdfh_2",
+    "spare_west_hclk_0_sdfh_3", "spare_west_hclk_3_sdfh_0"]
+reason = "threshold, factor and tile mask (TILE_MASK bits 0 to 11 in the spare flops that the ECO stage's register map lists) are written only while RUN is 0 and are loaded in the cycle after the synchronized RUN rises"
 
 [[crossing]]
 scheme = "synchroniser"
