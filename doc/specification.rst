@@ -343,16 +343,16 @@ spare cells' types in the record of that run, the change needs the 25
 registers, about 60 gates on ``hclk`` and about 45 on ``clk``, 16 of them for
 each lane.
 
-The ECO stage (run ``ecf_top_eco_route_4``) builds the change from 170 spare
+The ECO stage (run ``ecf_top_eco_route_5``) builds the change from 170 spare
 cells: the 25 flops and 145 gates, because the spare types have no AND or OR
-besides AO22 and eight nets go through a spare BUFx4. That takes every gate of the
-eight west groups but four inverters, and 18 gates of the spine groups 0 and
-1 (the address decode and the next state of bits 9 to 11). The lane gates
-that clear bits 23 and 31 stand beside their output registers, and each core
-copy multiplexer in its flop's group. The stage meets setup and hold at SS
-and FF, but the nets that reach the spine groups break the slew limit, so
-release 1.2 needs about eight more buffers in the west strip, which only a
-functional ECO can add.
+besides AO22 and eight nets go through a spare BUFx4. That takes every gate
+of the eight west groups but four inverters, and 18 gates of the spine
+groups 0 and 1 (the address decode and the next state of bits 9 to 11). The
+lane gates that clear bits 23 and 31 stand beside their output registers,
+and each core copy multiplexer in its flop's group. The spares alone meet
+setup and hold at SS and FF, but their x1 gates cannot drive the nets that
+reach the spine groups within the slew limit, so the stage adds 35 buffers
+in the strips on its own nets, with every cell of release 1.1 in place.
 
 Latency
 -------

@@ -107,10 +107,12 @@ eco-count: eco-synth eco-synth-release
 	@python3 eco/logic_count.py $(ECO_SYNTH_RELEASE)/1_synth.v $(ECO_SYNTH_BUILD)/1_synth.v \
 		| tee $(ECO_SYNTH_BUILD)/logic_count.txt
 
+ifneq ($(ECO_LAYOUT_RULES),off)
+
 # layout of release 1.2
 # The stage starts from a copy of release 1.1's routed top (ECO_RELEASE, by
-# default the top that this checkout builds) and connects spare cells only.
-# The checks read the ECO's patched SDC.
+# default the top that this checkout builds) and builds the change from its
+# spare cells. The checks read the ECO's patched SDC.
 ECO_LAYOUT ?= $(ECO_SYNTH_BUILD)
 ECO_RELEASE ?= $(TOP_BUILD)
 ECO_TOP_RTL = $(addprefix $(ECO_BUILD)/,$(TOP_RTL))
@@ -130,14 +132,11 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.md5
 	@grep '^eco:' $(ECO_LAYOUT)/6_final.log
 	@cat $(ECO_LAYOUT)/6_final.rpt
 
-$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(TILE_BUILD)/6_final.gds flow/gds_merge.py
-	@$(call logged,klayout -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-		-rd def_file=$(ECO_LAYOUT)/6_final.def -rd lef_files="$(TOP_LEFS)" \
-		-rd cell_gds="$(CELL_GDS) $(TILE_BUILD)/6_final.gds" -rd top=$(TOP) -rd out=$@ \
-		-r flow/gds_merge.py,$(ECO_LAYOUT)/6_final_gds.log)
-	@tail -1 $(ECO_LAYOUT)/6_final_gds.log
+# The GDS is merged by the top's own rule, run on the ECO's folder in a make
+# that leaves this section out, so that its rules do not stand in.
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb
+	@$(MAKE) --no-print-directory $@ TOP_BUILD=$(ECO_LAYOUT) ECO_LAYOUT_RULES=off -o $<
 
-# equivalence of the ECO netlist with the patched RTL
 # The spare flops keep their names, so the stage's register map pairs them
 # with the patched RTL's registers.
 $(eval $(call equivalence,$(TOP),$(ECO_LAYOUT),6_final,$(ECO_TOP_RTL),scan_out,tools/equiv_top.yaml,$(TOP_SLOW_LIBS),$(ECO_LAYOUT)/eco_registers.map))
@@ -185,3 +184,5 @@ eco-gate: $(addprefix eco-gate-,$(ECO_RUNS))
 	@echo "$(words $(ECO_RUNS)) passed, 0 failed"
 
 eco-gate-release-check: $(addprefix eco-gate-release-,$(ECO_MASK_RUNS))
+
+endif

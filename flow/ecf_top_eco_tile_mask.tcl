@@ -157,12 +157,10 @@ global_route -start_incremental
 # The core copy's multiplexers take the groups of their flops, beside the
 # cluster output registers, and the merge lanes what is left there. The
 # fabric clock's logic comes last: it has a 4 ns period, and its address
-# address decode, whose inputs have half of it, stands in the spine group
-# nearest the west strip, so that the bits' own gates stay beside their
-# flops.
+# decode, whose inputs have half of it, stands in the spine groups nearest
+# the west strip, so that the bits' own gates stay beside their flops.
 set lane_groups {west_clk_0 west_clk_1 west_clk_2 west_hclk_0 west_hclk_1 west_hclk_2}
 set fabric {west_hclk_1 west_hclk_2 west_hclk_0 west_hclk_3 west_hclk_4 west_clk_2 west_clk_1 west_clk_0}
-set west $fabric
 set decode [concat spine_clk_0 spine_clk_1 $fabric]
 
 # registers
@@ -182,11 +180,11 @@ for {set bit 0} {$bit < 12} {incr bit} {
 # lane's mask (eco_lane0_masked, eco_lane1_masked, built below), placed
 # first so that it sits beside its register.
 set cleared {
-    {{u_merge.clu_data[23]$_DFF_P_} net43306 net43307 _05674_} {{u_merge.clu_data[31]$_DFF_P_} _05696_ net43144 _05698_}
-    {{u_merge.clu_data[55]$_DFF_P_} net43337 net43145 _05770_} {{u_merge.clu_data[63]$_DFF_P_} net43712 net43146 _05794_}
+    {{u_merge.clu_data[23]$_DFF_P_} net43306 net43307} {{u_merge.clu_data[31]$_DFF_P_} _05696_ net43144}
+    {{u_merge.clu_data[55]$_DFF_P_} net43337 net43145} {{u_merge.clu_data[63]$_DFF_P_} net43712 net43146}
 }
 foreach field $cleared lane {0 0 1 1} {
-    lassign $field register high low word
+    lassign $field register high low
     regexp {clu_data\[([0-9]+)\]} $register -> bit
     set groups [near $register $lane_groups]
     set out [gate AOI21 clu_data_$bit [list $high $low eco_lane${lane}_masked] $groups]
@@ -318,7 +316,7 @@ set error_terms {_09194_ _09197_ _09200_ _09203_ _09206_ _09209_ _09212_ _09215_
 foreach bit {4 5 6 7 8 9 10 11 0 1 2 3} {
     set value [lindex $mask $bit]
     lassign [lindex $read_data $bit] buffer source inverse
-    if {[spare_left ao22 $west]} {
+    if {[spare_left ao22 $fabric]} {
         set out [gate AO22 read_data_$bit [list $read $value $source $source] $fabric]
     } else {
         if {$inverse eq ""} {
@@ -334,12 +332,12 @@ for {set bit 0} {$bit < 12} {incr bit} {
     set data [lindex $write_data $bit]
     set complement [lindex $mask_n $bit]
     set value [lindex $mask $bit]
-    if {[spare_left ao22 $west]} {
+    if {[spare_left ao22 $fabric]} {
         set next [gate AO22 mask_next_$bit [list $write $data $hold $value] $fabric]
-    } elseif {[spare_left oai21 $west]} {
+    } elseif {[spare_left oai21 $fabric]} {
         set load_n [gate NAND2 mask_load_n_$bit [list $write $data] $fabric]
         set next [gate OAI21 mask_next_$bit [list $hold_n $complement $load_n] $fabric]
-    } elseif {[can NAND2 $west] > 2} {
+    } elseif {[can NAND2 $fabric] > 2} {
         set load_n [gate NAND2 mask_load_n_$bit [list $write $data] $fabric]
         set hold_value_n [gate NAND2 mask_hold_n_$bit [list $hold $value] $fabric]
         set next [gate NAND2 mask_next_$bit [list $load_n $hold_value_n] $fabric]
@@ -359,7 +357,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
     if {$bit % 3 == 0} {
         set local_reset_n [gate INV reset_n_$bit {net34} $fabric]
     }
-    if {[can NOR2 $west]} {
+    if {[can NOR2 $fabric]} {
         set allowed [gate NOR2 error_allowed_$bit [list $local_reset_n $value] $fabric]
     } else {
         if {$value eq [lindex $mask $bit]} {
@@ -369,6 +367,91 @@ for {set bit 0} {$bit < 12} {incr bit} {
     }
     reconnect [lindex $error_terms $bit] A1 $allowed
 }
+
+# drive
+# Every west group is used, so some nets run to the spine groups, and the
+# spare gates are x1. Buffers are added on the ECO's nets alone: every other
+# net and every placed cell is held, the fillers of the west strip and
+# around the two spine groups make room, and the placed cells stay locked
+# while the buffers are legalized, so no cell of release 1.1 moves.
+source flow/strips.tcl
+set dbu [$block getDbUnitsPerMicron]
+set windows [list [dict get [strip_boxes] west]]
+foreach group {spine_clk_0 spine_clk_1} {
+    set anchor [[$block findInst spare_${group}_sdfh_0] getBBox]
+    lassign [dict get [strip_boxes] spine] x0 y0 x1 y1
+    lappend windows [list [expr {[$anchor xMin] - 25 * $dbu}] $y0 [expr {[$anchor xMin] + 25 * $dbu}] $y1]
+}
+set fillers 0
+foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            odb::dbInst_destroy $inst
+            incr fillers
+            break
+        }
+    }
+}
+
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $::touched [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch] [$inst getLocation] [$inst getOrient]]
+    $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+# At a slew margin of 10% the routed wires left seven pins up to 37 ps over
+# the limit, so the margin is 30%.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 30 -cap_margin 10
+
+# The resizer shifts neighbours of its buffers by a site or two, so every
+# placed cell goes back to its place and is locked, and only the buffers are
+# legalized.
+set added {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} {
+        lassign [dict get $placed [$inst getName]] status kept location orient
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus LOCKED
+    } else {
+        $inst rename eco_drive_[llength $added]
+        lappend added $inst
+    }
+}
+detailed_placement
+dict for {name state} $placed {
+    set inst [$block findInst $name]
+    lassign $state status kept
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $kept
+}
+foreach net $held {
+    $net setDoNotTouch 0
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            touch [$iterm getNet]
+        }
+    }
+    lappend ::eco_cells [list drive [$inst getName] [[$inst getMaster] getName]]
+}
+filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
+global_connect
+check_placement
+puts [format "eco: %d buffers added, %d fillers taken out" [llength $added] $fillers]
 
 # report
 set report [open $results/eco_cells.rpt w]
@@ -381,7 +464,8 @@ foreach key [lsort [dict keys $::spare_free]] {
     }
 }
 close $report
-puts [format "eco: %d spare cells used, %d nets touched" [llength $::eco_cells] [dict size $::touched]]
+puts [format "eco: %d spare cells used, %d nets touched" [llength [lsearch -all -not -index 0 $::eco_cells drive]] \
+    [dict size $::touched]]
 
 # register names
 # The spare flops keep their names. The map gives the register of the

@@ -3,34 +3,32 @@ ECO stage of the tile mask
 
 Release 1.2's TILE_MASK is built on a copy of release 1.1's routed top (run
 ``ecf_top_route_36``) by ``flow/ecf_top_eco_tile_mask.tcl``, which ``make
-eco-route`` runs into ``build/ecf_top_eco``. The stage connects spare cells
-only: no cell is added, removed, moved or resized. It then destroys the wires
-of every net whose pins changed, routes them again on M2 to M7, and writes
-``6_final.odb``, ``.def``, ``.v``, the layout's SDC for both modes and a map
-of the spare flops to the registers of the patched RTL. ``make eco-gds``
-merges the GDS as the top's flow does. All figures below come from the last
-iteration of the script (run ``ecf_top_eco_route_4``) unless a row names
-another.
+eco-route`` runs into ``build/ecf_top_eco``. The stage builds the logic from
+spare cells, adds buffers on its own nets where the spares cannot drive
+them, destroys the wires of every net whose pins changed, routes them again
+on M2 to M7, and writes ``6_final.odb``, ``.def``, ``.v``, the layout's SDC
+for both modes and a map of the spare flops to the registers of the patched
+RTL. ``make eco-gds`` merges the GDS as the top's flow does.
 
-The result is equivalent to the patched RTL, passes the patched bench and
-the scan shift on its netlist, meets setup and hold at SS and FF, and keeps
-every [frozen] item of ``signoff/ecf_top_eco.toml``. It breaks the slew
-limit on 58 pins beyond release 1.1's own, because the spare groups beside
-the AHB-Lite registers and the merge run out, so it is not a release.
+The spare cells alone (run ``ecf_top_eco_route_4``) carry the function and
+its timing but break the slew and load limits, so the last run
+(``ecf_top_eco_route_5``) is a functional ECO: 35 buffers are added in the
+strips, and no cell of release 1.1 is moved, resized or removed apart from
+fillers. Its figures below come from that run unless a row names another.
 
 Spare cells
 -----------
 
 The patch needs 25 registers and, in the spare cells' gate types, about 140
-gates: the gate types have no AND or OR besides AO22 (three a group), so most
+gates. The types have no AND or OR besides AO22 (three a group), so most
 functions are built from inverting gates. The spares' x1 gates cannot drive
 the nets that reach many bits or a far group, so the capture enable, its
 complement, the write, hold and read selects and the three mask bits sent
-east each go through a spare BUFx4. The eight west groups hold
-128 gates and 8 buffers. Every one of them is used except four of their 36
-INVx2, and the address decode of 0x014 (12 gates) and the next state and
-error gate of TILE_MASK bits 9 to 11 (6 gates) had to go to the spine groups
-0 and 1, 45 and 138 um east of the strip.
+east each go through a spare BUFx4. The eight west groups hold 128 gates and
+8 buffers. Every one of them is used except four of their 36 INVx2, and the
+address decode of 0x014 (12 gates) and the next state and error gate of
+TILE_MASK bits 9 to 11 (6 gates) had to go to the spine groups 0 and 1, 45
+and 138 um east of the strip.
 
 .. list-table::
    :header-rows: 1
@@ -109,15 +107,15 @@ error gate of TILE_MASK bits 9 to 11 (6 gates) had to go to the spine groups
 
 The 13 fabric-clock flops (TILE_MASK and its data-phase select) and the 12
 core-copy flops keep their clock, scan enable and chain. ``eco_cells.rpt``
-lists each spare with the function that it took, and ``eco_registers.map``
-the register that each spare flop holds.
+lists each spare with the function that it took, and the added buffers,
+and ``eco_registers.map`` the register that each spare flop holds.
 
 Iterations
 ----------
 
 The script allocates each function to the first group in its list that
-still has a suitable gate, with simpler functions taken by wider gates
-(an AOI21 with B tied low is a NAND2). The first iteration took gates by type
+still has a suitable gate, with simpler functions taken by wider gates (an
+AOI21 with B tied low is a NAND2). The first iteration took gates by type
 across all groups, so that the core copy's multiplexers landed in the spine
 and on release 1.1's capture net, whose BUFx2 and INVx1 then drove 18 more
 loads at 384 and 515 ps. The second hung the multiplexers on two spare
@@ -127,39 +125,71 @@ selects and the bits' next state that it also sent there missed the AHB-Lite
 input budget. The fourth kept the selects in the west strip behind spare
 BUFx4, sent only the decode and bits 9 to 11 east, and took phase 2 of the
 lanes behind its release buffer (``load_slew46722``), whose flop QN had lost
-19 ps to phase_active[2] to clu_data[49].
+19 ps to phase_active[2] to clu_data[49]. It met timing, and sign-off read
+62 pins over the slew limit and 4 over the load limit at SS, on nets that
+cross to the spine groups and on release 1.1's port buffers of HWDATA[10]
+and [11] that now reach them:
+
+.. code-block:: text
+
+   FAIL  electrical   1 of 13 items passed, 225 s
+           fail slew/func/SS: 62 pins over; worst _09224_/A1 1.136 ns (at most 0.32), _09227_/A1 0.911 ns (at most 0.32)
+           fail capacitance/func/SS: 4 pins over; worst spare_spine_clk_1_nor2_1/Y 64.51 fF (at most 46.08), input19/Y 29.57 fF (at most 23.04)
+
+No spare drive was left near them, so the fifth iteration repairs the ECO's
+nets alone: every other net and every cell is held, the fillers of the west
+strip and of 50 um around each of the two spine groups are taken out, the
+resizer inserts buffers, and the detailed placer legalizes them with every
+other cell locked before the fillers go back. With a slew margin of 10% the
+extracted wires still left 7 pins up to 37 ps over, so the margin is 30%.
+The resizer also shifted eight neighbours of its buffers by a site or two,
+so every placed cell is put back before the buffers are legalized. That
+added 35 buffers (28 BUFx2, 5 BUFx3, 2 BUFx5; 21 in the west strip and 14 in
+the spine) on 28 nets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 14 46
+   :widths: 26 12 12 12 38
 
    * - run
      - SS setup (ps)
      - SS TNS (ps)
-     - worst path
+     - slew misses at SS
+     - worst path or note
    * - ``ecf_top_route_36`` (start, patched SDC)
      - +20.4
      - 0
-     - unchanged by the ECO
+     - 6
+     - the six are scan chain delay cells of release 1.1
    * - ``ecf_top_eco_route_1``
      - -417.6
      - -4,405.1
+     -
      - u_config.u_run_sync.stage2 to a core-copy flop
    * - ``ecf_top_eco_route_2``
      - -242.6
      - -806.6
+     -
      - the same, through a four-gate multiplexer in the spine
    * - ``ecf_top_eco_route_3``
      - -196.3
      - -450.1
+     -
      - hresetn to TILE_MASK bit 5
    * - ``ecf_top_eco_route_4``
      - +20.4
      - 0
-     - unchanged by the ECO
+     - 64
+     - spare cells only
+   * - ``ecf_top_eco_route_5``
+     - +31.8
+     - 0
+     - 6
+     - 35 buffers added
 
-Each iteration ran the whole stage in under 30 s at two threads; detailed
-routing of the 244 touched nets took 2 s and ended with 0 violations.
+Setup and slew are the stage's own figures on extracted wires. Each
+iteration ran the whole stage in under a minute at two threads; detailed
+routing of the touched nets took a few seconds and ended with 0 violations.
 
 Checks
 ------
@@ -169,19 +199,17 @@ Checks
    :widths: 34 66
 
    * - check
-     - result on ``ecf_top_eco_route_4``
+     - result on ``ecf_top_eco_route_5``
    * - stage timing, extracted, patched SDC with the copy flops
-     - func SS setup +20.4 ps, hold +48.5 ps; FF setup +197.8 ps, hold
-       +20.1 ps; shift SS hold +45.9 ps, FF hold +20.0 ps
-   * - sign-off ``slack``, ``routing``, ``crossings``, ``frozen``
-     - pass: 36 of 36 slack items (setup, hold and the others in both modes
-       at SS, TT and FF on extracted parasitics), 6 of 6, 7 of 7 and 10 of
-       10 (run ``ecf_top_eco_signoff_2``)
-   * - sign-off ``electrical``
-     - fail: 62 pins over the slew limit and 4 over the load limit at SS
+     - func SS setup +31.8 ps, hold +45.4 ps; FF setup +205.3 ps, hold
+       +20.1 ps; shift SS hold +45.9 ps, FF hold +19.6 ps
+   * - stage electrical, SS
+     - 6 slew and 0 load misses, the six of release 1.1 (64 and 4 on
+       ``ecf_top_eco_route_4``)
    * - ``make eco-equiv`` (patched RTL against the ECO netlist)
-     - EQUIVALENT, mode replace with free registers, scan_en held at 0; a
-       copy with write data bit 2 on TILE_MASK bit 1 is NOT-EQUIVALENT
+     - EQUIVALENT, mode replace with free registers, scan_en held at 0. On
+       route_4 a copy with write data bit 2 on TILE_MASK bit 1 was
+       NOT-EQUIVALENT.
    * - ``make eco-gate`` (patched bench, ECO netlist, tiles as RTL)
      - 12 passed, 0 failed
    * - ``make eco-gate-release-check`` (release 1.1's netlist)
@@ -189,14 +217,15 @@ Checks
    * - ``make scan-sim-top`` on the ECO netlist
      - PASS, 253 chains, longest 391 flops, 96 pattern bits each
    * - GDS merge
-     - 290,448 via instances, no empty cell
-   * - sign-off ``frozen`` and the ECO goals
-     - ports, pins, pin order, outline, placement, base layers, V7, M8, V8
-       and M9 unchanged; cells_added, cells_removed, cells_moved and
-       cells_resized 0; nets_rerouted 526
-   * - electrical (stage session, SS)
-     - 64 slew and 4 load misses, of which release 1.1's database shows 6
-       slew misses (scan chain delay cells) in the same session
+     - 291,738 via instances, no empty cell
+   * - sign-off ``frozen`` and the ECO goals (run ``ecf_top_eco_signoff_3``)
+     - ports, pins, pin order, outline, placement, V7, M8, V8 and M9
+       unchanged; cells_added 35, cells_removed, cells_moved and
+       cells_resized 0; nets_rerouted 691
+   * - sign-off timing and layout groups (run ``ecf_top_eco_signoff_4``)
+     - slack 36 of 36, clocks 16 of 16, placement, structure, grid,
+       crossings, routing and macros pass; electrical fails on release 1.1's
+       six pins alone (below)
 
 Without the map the equivalence check found no relation between the spare
 flops and the RTL's registers and ended without an answer (exit 2), also in
@@ -204,35 +233,37 @@ mode reset with both resets named. The map renames the spare flops in the
 checker's copy of the netlist after the synthesized registers, so that the
 synthesis stages guide the proof.
 
-Electrical limits
------------------
+With spare cells alone, sign-off's ``frozen`` passed with all six kept
+items, including the base layers (a metal-only change), with cells_added,
+cells_removed, cells_moved and cells_resized at 0 and 526 nets rerouted (run
+``ecf_top_eco_signoff_1``, on route_4 before its inverted reset was split
+three ways), and on route_4 ``slack`` (36 of 36), ``routing`` and
+``crossings`` passed (run ``ecf_top_eco_signoff_2``). Route_5 is no longer
+metal-only, so ``signoff/ecf_top_eco.toml`` keeps ports, pins, pin order,
+outline and placement, excepts the fillers and the added buffers with a
+reason, and allows 35 added cells.
 
-Sign-off (run ``ecf_top_eco_signoff_2``, ``--only
-frozen,slack,electrical,clocks,routing,crossings``) reads:
+Sign-off of route_5
+-------------------
+
+Run ``ecf_top_eco_signoff_4`` is ``signoff run signoff/ecf_top_eco.toml
+--only slack,electrical,routing,crossings,structure,placement,clocks,macros,grid
+-j 2``, which took 13 minutes. The only miss is release 1.1's own: the same six pins of scan chain
+delay cells, at the same slews, that the stage session reads on
+``ecf_top_route_36``.
 
 .. code-block:: text
 
-   FAIL  electrical   1 of 13 items passed, 225 s
-           fail slew/func/SS: 62 pins over; worst _09224_/A1 1.136 ns (at most 0.32), _09227_/A1 0.911 ns (at most 0.32)
-           fail capacitance/func/SS: 4 pins over; worst spare_spine_clk_1_nor2_1/Y 64.51 fF (at most 46.08), input19/Y 29.57 fF (at most 23.04)
+   FAIL  electrical   11 of 13 items passed, 228 s
+           fail slew/func/SS: 6 pins over; worst chain_port_52/A 0.3392 ns (at most 0.32), chain_delay_4716703/Y 0.3369 ns (at most 0.32)
+           fail slew/shift/SS: 6 pins over; worst chain_port_52/A 0.3392 ns (at most 0.32), chain_delay_4716703/Y 0.3369 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 228 s
 
-The misses are on nets that cross to the spine groups or that a spare x1
-gate drives along the strip (stage session, SS):
+Left open
+---------
 
-.. code-block:: text
-
-   _09224_/A1                 320.00 1136.21 -816.21 (VIOLATED)   error gate of bit 10, in spine_clk_1
-   spare_spine_clk_1_nor2_0/A 320.00  734.37 -414.37 (VIOLATED)   inverted reset into spine_clk_1
-   input19/Y                  320.00  689.69 -369.69 (VIOLATED)   HWDATA[11] port buffer, to spine_clk_1
-   spare_west_hclk_4_inv_0/Y  320.00  559.15 -239.15 (VIOLATED)
-   u_ahb_regs.error_wait/D    320.00  432.05 -112.05 (VIOLATED)   decode output from spine_clk_0
-   _09149_/A                  320.00  409.24  -89.24 (VIOLATED)   release 1.1 gate whose net now reaches the spine
-
-The spares near the AHB-Lite registers, the configuration and the merge
-therefore carry the function and its timing but not the slew and load
-limits. Closing them needs drive that no spare has left: about eight BUFx4
-or INVx4 cells in the west strip (one on each net that reaches the spine,
-and on the port buffers of HWDATA[10] and [11]), which is a functional ECO
-with new cells in the strips and placement kept. That round has not been
-written, and neither the full sign-off of ``signoff/ecf_top_eco.toml`` nor
-the flat timing through the tiles was run.
+The six slew misses belong to release 1.1's top and are not the ECO's to
+mend. Because they fail the electrical check, the full sign-off of
+``signoff/ecf_top_eco.toml`` (DRC, LVS, power, IR, equivalence and gate
+simulation in sign-off's own form, and the bench and size goals) was not
+started, and neither was the flat timing through the tiles.

@@ -113,3 +113,6 @@ ecf_top_eco_route_3,2026-12-25,top,6_final,-196.3,-450.1,,,0,3665.0,"each multip
 ecf_top_eco_route_4,2026-12-25,top,6_final,20.4,0.0,20.1,,0,3665.0,"selects back in the west strip behind spare BUFx4, lane phase 2 behind its release buffer: 170 spares (25 flops), 244 nets touched, 526 rerouted; equivalent to the patched RTL, 12 of 12 bench runs and the scan shift pass on its netlist, frozen items unchanged; 64 slew and 4 load misses at SS (6 in release 1.1)"
 ecf_top_eco_signoff_1,2026-12-25,top,"sign-off (frozen, goals)",,,,,,,"signoff/ecf_top_eco.toml on ecf_top_eco_route_4's first form: frozen 10 of 10, cells added, removed, moved and resized 0, 526 nets rerouted; the bench and size goals need checks that were left out"
 ecf_top_eco_signoff_2,2026-12-25,top,"sign-off (frozen, slack, electrical, routing, crossings, clocks)",,,,,,3665.0,"on ecf_top_eco_route_4: frozen, slack (36 of 36), routing and crossings pass; electrical fails, 62 slew and 4 load misses at SS on nets to the spine groups and on spare x1 drivers; SIGNOFF FAIL"
+ecf_top_eco_route_5,2026-12-25,top,6_final,31.8,0.0,20.1,,0,3667.7,"route_4 and a repair of the ECO's own nets, every other net and cell held and put back in place: 35 buffers in the strips (21 west, 14 spine) where fillers were taken out; 6 slew and 0 load misses at SS, release 1.1's own; equivalent to the patched RTL, 12 of 12 bench runs and the scan shift pass on its netlist"
+ecf_top_eco_signoff_3,2026-12-25,top,"sign-off (frozen, goals)",,,,,,3667.7,"on ecf_top_eco_route_5: frozen 9 of 9 (ports, pins, pin order, outline, placement, V7 to M9), 35 cells added, 0 removed, moved or resized, 691 nets rerouted; the bench and size goals need checks that were left out"
+ecf_top_eco_signoff_4,2026-12-25,top,"sign-off (timing and layout groups)",,,,,,3667.7,"on ecf_top_eco_route_5: slack 36 of 36, clocks 16 of 16, placement, structure, grid, crossings, routing and macros pass; electrical fails on 6 slew pins of release 1.1's scan chain delay cells (0.339 ns at most, limit 0.32); SIGNOFF FAIL"
