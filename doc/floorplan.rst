@@ -359,50 +359,44 @@ joined (3,715.6 um2 and 63.5% of the strips in run ``ecf_top_route_35``),
 and those strips cannot grow because they fix the corners of the L, so the
 spine takes one more row for them (section Spare cells). The strips now give
 5,951.5 um2 for 3,529.3 um2 of grown cells and 44.1 um2 of spares (60.0%).
-In run ``ecf_top_route_36`` the cells fill 44.7% at placement and
-3,665.0 um2 (61.6%) after the last repair. The fill of each strip after the
-last repair, without taps, fillers and decaps, counts every cell whose
-centre lies in the strip (``make target-figures``):
+The cells fill 44.7% at placement (run ``ecf_top_route_36``, whose
+placement run ``ecf_top_route_37`` keeps), and 30,299 cells of 3,662.5 um2
+fill 61.5% after the last repair of run 37. The fill of each strip after
+the last repair, without taps, fillers and decaps, counts every cell whose
+centre lies in the strip (``make target-figures`` on run 37):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 25 25 25 25
 
    * - strip
      - area (um2)
-     - cells
      - cell area (um2)
      - fill
    * - south
      - 2,431.9
-     - 11,258
-     - 1,582.7
+     - 1,582.6
      - 65.1%
    * - spine
      - 2,106.5
-     - 11,145
-     - 1,184.9
-     - 56.3%
+     - 1,182.6
+     - 56.1%
    * - west
      - 819.6
-     - 3,898
-     - 503.2
-     - 61.4%
+     - 502.8
+     - 61.3%
    * - upper
      - 292.5
-     - 2,137
-     - 212.1
-     - 72.5%
+     - 212.4
+     - 72.6%
    * - north
      - 300.9
-     - 1,919
      - 182.1
      - 60.5%
    * - all
      - 5,951.5
-     - 30,357
-     - 3,665.0
-     - 61.6%
+     - 3,662.5
+     - 61.5%
 
 Die and core
 ------------
@@ -495,7 +489,15 @@ path for a step of its own, takes the core chain inputs 20 ps early, and puts
 delay cells in front of each port buffer that still misses, one at a time,
 until hold is met. The delay cells stand in the north strip, which is sized
 for four repeaters a port. At two, legalizing moved some delay cells 84 um
-from their port buffers, and their edges broke the slew limit.
+from their port buffers, and their edges broke the slew limit. The chain
+port nets are kept from repair, so a delay cell that legalizing still sets
+far from its port buffer is left with a wire that no repair mends. In run
+``ecf_top_route_36`` nine of them went to the upper strip, 100 um from their
+port buffers in the full north strip, and six pins were over the 320 ps
+limit at sign-off (339.2 ps at ``chain_port_52/A``). The last stage
+therefore opens a kept chain port net to slew repair when it is over its
+limit. Run ``ecf_top_route_37`` opened three such nets and ended with no
+slew miss.
 
 Clock tree
 ----------
@@ -526,9 +528,10 @@ about 460 ps, and run ``ecf_top_route_31`` balanced at 465.4 ps. Since run
 hang on the spine's junctions, which slows the climb to the north strip by
 39.5 ps and reaches the junction of tiles 10 and 11 57 ps later (run
 ``ecf_top_route_33``). The tree stage therefore balances at 544.8 ps in run
-``ecf_top_route_36``, and after the last balance on extracted wires the
-pins of tiles 10 and 11 are reached at 370.2 and 369.9 ps and the top's
-registers at a mean of 525.2 ps. That mean, 525.2 ps at SS and 338.2 ps at
+``ecf_top_route_36``, whose tree run ``ecf_top_route_37`` keeps, and after
+the last balance on extracted wires in run 37 the pins of tiles 10 and 11
+are reached at 370.2 and 369.9 ps and the top's registers at a mean of
+525.2 ps. That mean, 525.2 ps at SS and 338.2 ps at
 FF, is the insertion delay that chip integration balances the ``clk`` pin
 against (Mirepoix-ECF integration notes, Clocks). The
 branches are balanced with delay buffers (BUFx4) ahead of each tap and
@@ -565,7 +568,7 @@ own tree spreads its registers over about 39 ps at SS under its own target
 of 40 ps. Over the top's and every tile's registers together, the spread is
 therefore the top's skew widened by up to half a tile's spread on each
 side. It is printed by ``make target-figures`` but not judged, and read
-67.2 ps at SS in run ``ecf_top_route_36``, from 494.0 ps at the earliest
+67.2 ps at SS in run ``ecf_top_route_37``, from 494.0 ps at the earliest
 register of tile 7 to 561.2 ps at the latest of tile 0, whose pin sees a
 clock edge of 94.8 ps and so a slower tree (154.4 to 188.3 ps) than the
 other tiles. Paths between the top and the tiles are judged by flat
@@ -575,7 +578,7 @@ timing.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - run ``ecf_top_route_36``
+   * - run ``ecf_top_route_37``
      - SS
      - FF
    * - top's registers, mean arrival
@@ -583,7 +586,7 @@ timing.
      - 338.2 ps
    * - top's registers, skew
      - 46.2 ps
-     - 27.4 ps
+     - 27.5 ps
    * - tiles' registers through their views
      - 494.0 to 561.2 ps
      - 322.6 to 371.1 ps
@@ -591,22 +594,22 @@ timing.
      - 489.9 to 581.8 ps
      - 323.1 to 385.4 ps
    * - hold buffers of the last stage
-     - 1,943
+     - 1,883
      -
 
 The balance at the clock tree stage aimed at 544.8 ps at SS in run
-``ecf_top_route_36`` (536.4 ps in run ``ecf_top_route_33``), against
-465.4 ps in run ``ecf_top_route_31`` and the derived target of about
-460 ps. Run 31's row-2 tiles had their drivers in
-the spine; since run 32 they stand in the upper strip, 92 um above it, and
-still hang on the spine's junctions. With those four climbs on the spine's
-nets, the climb to the north strip took 68.6 ps at SS against 29.1 ps, and
-the junction that feeds tiles 10 and 11, the latest branches, was reached
-57 ps later. Junctions of their own in the upper strip lowered the mean
-arrival by 25 ps in run ``ecf_top_skew_3a``, but left less room to the skew
-target at SS, and were not adopted. The last stage of run 36 added 1,943 hold buffers
-(1,120 in run 33, 1,994 in run 32, 1,345 in run 31, and 3,382 with the tree builder's own
-tree in run ``ecf_top_route_30``). The figures come from
+``ecf_top_route_36`` (536.4 ps in run ``ecf_top_route_33``), against 465.4
+ps in run ``ecf_top_route_31`` and the derived target of about 460 ps. Run
+31's row-2 tiles had their drivers in the spine; since run 32 they stand in
+the upper strip, 92 um above it, and still hang on the spine's junctions.
+With those four climbs on the spine's nets, the climb to the north strip
+took 68.6 ps at SS against 29.1 ps, and the junction that feeds tiles 10 and
+11, the latest branches, was reached 57 ps later. Junctions of their own in
+the upper strip lowered the mean arrival by 25 ps in run
+``ecf_top_skew_3a``, but left less room to the skew target at SS, and were
+not adopted. The last stage of run 37 added 1,883 hold buffers (1,943 in run
+36, 1,120 in run 33, 1,994 in run 32, 1,345 in run 31, and 3,382 with the
+tree builder's own tree in run ``ecf_top_route_30``). The figures come from
 ``make clock-report``, which gives them by band and by tile at SS and FF in
 both modes.
 
@@ -701,7 +704,9 @@ reaches its flops 97 ps after the pin at FF, and hold would fail there by
 ``make scan-enable-report`` times the routed databases with their own
 parasitics, setup at SS and hold at FF: the tile from its pin, the top with
 the tile as a macro, and the top flat through every tile instance. A line
-fails on negative slack, and the report fails on a missing group, an
+fails on negative slack. The report fails on a scan flop or clock gate
+whose test enable is not tied and is not reached from ``scan_en``, on a
+missing tile pin, or flat on a missing group of a tile instance, and on an
 untimed sink, a tree pin over its slew or capacitance limit in the
 libraries (320 ps at most), or a cell with more than eight loads that
 drives other tree cells. The tile's timing view has no check at its
@@ -733,46 +738,51 @@ judged flat. Arrivals below are taken from the tester's change.
    * - top, south band
      - 1,716
      - 6
-     - 518.3 ps
-     - 4,907.5 ps
-     - not run
+     - 518.2 ps
+     - 4,907.6 ps
+     - 4,861.0 ps
    * - top, spine band
      - 1,243
      - 5
-     - 480.2 ps
-     - 4,933.4 ps
-     - not run
-   * - top, west band (102 on ``hclk``)
-     - 715
+     - 480.3 ps
+     - 4,933.5 ps
+     - 4,793.8 ps
+   * - top, west band, ``clk``
+     - 613
      - 4
-     - 390.1 ps
-     - 4,495.4 ps
-     - not run
-   * - top, north band
-     - 0
-     -
-     -
-     -
-     -
+     - 390.0 ps
+     - 5,013.6 ps
+     - 4,774.7 ps
+   * - top, west band, ``hclk``
+     - 102
+     - 4
+     - 388.2 ps
+     - 4,495.5 ps
+     - 5,129.0 ps
    * - top, tile pins
      - 12
      - 2 to 4
-     - 110.4 to 357.0 ps
+     - 110.4 to 357.1 ps
      -
      -
    * - flat, tiles' flops and clock gates
      - 94,464
-     -
-     - not run
-     - not run
-     - not run
+     - 6 to 8
+     - 690.0 ps
+     - 4,637.6 ps
+     - 4,783.4 ps
 
-The figures come from runs ``ecf_tile_route_4`` and ``ecf_top_route_36``.
-The top's tree has 146 cells, the tile's 282, and the worst edge on either
-is 184.4 ps at SS. No scan flop of run 36 lies in the north band, so its
-group is empty, and the top's report fails on that and stops after its
-setup part: the top's hold at FF and the flat report were not taken on
-this layout. On the earlier runs ``ecf_tile_scan_enable_1`` and
+The figures come from the report of release run ``release_3`` on runs
+``ecf_tile_route_4`` and ``ecf_top_route_37``, which passes at the tile, at
+the top and flat. The top's tree has 146 cells, the tile's 282, and the
+worst edge on either is 184.4 ps at SS. Flat, 3,530 tree cells reach
+98,138 sinks, and the latest are the clock gates of tile 1, 8 levels deep.
+No scan flop of run 36 or 37 lies in the north band, so the report does
+not list the top's bands. It counts every scan flop and clock gate whose
+test enable is not tied, and all 3,674 of the top's and 7,872 of the
+tile's are reached. The band list had failed on run 36 for the empty
+north band, and stopped before the top's hold at FF and the flat report.
+On the earlier runs ``ecf_tile_scan_enable_1`` and
 ``ecf_top_scan_enable_1`` (tile views of ``ecf_tile_route_3``) the north
 band's 14 flops were reached 184.0 ps after the tester's change, the flat
 report read 745.5 ps at the clock gates of tile 1, 8 levels deep, and its
@@ -1073,6 +1083,6 @@ factors give, and cannot grow, so the spine takes a second row from the
 same channel for them. The spine strip has 21 rows (5.67 um), the channel
 narrows from 9.99 to 9.45 um (455 tracks for 429 wires), and the die keeps
 its height. The strips then give 5,951.5 um2, and the routed top stands at
-61.6% of them (run ``ecf_top_route_36``). With the west strip alone it stood
+61.5% of them (run ``ecf_top_route_37``). With the west strip alone it stood
 at 63.2% (run ``ecf_top_spares_1``), and with one spine row at 63.5% (run
 ``ecf_top_route_35``), both outside the target's 1%.

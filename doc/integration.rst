@@ -9,17 +9,43 @@ with ``MANIFEST.rst``, which lists each file with its size, md5, level,
 source database and the commit that made it, followed by these notes.
 
 Unless another run is named, the figures below come from the routed
-top of run ``ecf_top_route_36`` and the tile of run ``ecf_tile_route_4``,
-the layouts of release 1.1, whose sign-off ``ecf_tile_signoff_4`` gives
-SIGNOFF PASS. The top's sign-off on run ``ecf_top_route_36``
-(``ecf_top_signoff_8``) gives SIGNOFF FAIL on slew alone (section Open
-items). The hand-off views have not been written from these
-two runs yet, so the section Timing views still describes the views of runs
-``ecf_top_route_33`` and ``ecf_tile_route_3``. The project's own timing
-model check failed on the top's views of run 33, and passes on views
-written again from the same database with plain timing
-(``model_check_top_3``). A clean rebuild of the hand-off with that change
-has not been run. What is still open is listed at the end.
+top of run ``ecf_top_route_37`` and the tile of run ``ecf_tile_route_4``,
+the layouts of release 1.1. Release run ``release_3`` rebuilt both from a
+clean clone of commit bf133f5 and wrote the hand-off views from them. Run 37
+is run ``ecf_top_route_36`` with one more repair in the last stage, so its
+floorplan, pins, power grid, placement, clock tree and routing stage are
+those of run 36, and figures of those stages may name run 36. Both levels
+give SIGNOFF PASS: the tile in ``ecf_tile_signoff_4`` and the top in
+``ecf_top_signoff_9`` (29 checks), whose figures the plain sign-off of
+``release_3`` repeats. Flat timing of ``release_3`` through the twelve tile
+instances (``flat_top_9``) meets setup and hold in both modes at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``func``, worst slack
+     - SS
+     - FF
+   * - setup, top alone (``ecf_top_signoff_9``)
+     - +33.7 ps
+     - +216.6 ps
+   * - hold, top alone (``ecf_top_signoff_9``)
+     - +46.9 ps
+     - +20.2 ps
+   * - setup, flat (``flat_top_9``)
+     - +34.2 ps
+     - +207.0 ps
+   * - hold, flat (``flat_top_9``)
+     - +21.4 ps
+     - +9.9 ps
+   * - elimination loop in every tile instance, flat (``flat_top_9``)
+     - +154.9 ps
+     -
+
+The timing model check of ``release_3`` fails on the tile's views and
+passes on the top's (section Timing views). What is still open is listed at
+the end.
 
 Views
 -----
@@ -63,24 +89,23 @@ wire or strap of the top lies in the notch, and fails if a pin would reach
 into it. The notch is therefore free on every layer in the delivered LEF.
 
 The layout keeps out of the notch on every layer. In run
-``ecf_top_route_36`` the routed check of the targets finds no instance or
-pin in it. ``make handoff`` has not run on that layout. On run
-``ecf_top_route_33`` it checked 565,624 wire and strap shapes of the DEF and
-found none in the notch, and the hand-off GDS had no shape there. The top does use the die up to the notch's edges. The implant
-layers and M1 rails of the south strip's rows reach its east edge, M2 rails
-come within 0.02 um of it, metal on M3 to M6 within 0.13 to 0.17 um and M7
-within 0.40 um, so the block in the notch must keep the kit's spacing to its
-own boundary. Above the notch's north edge the nearest shapes are the M9
-straps, 1 um away.
+``ecf_top_route_37`` the routed check of the targets finds no instance or
+pin in it, and ``make handoff`` in ``release_3`` checked its 560,713 wire
+and strap shapes and found none outside the L. The top does use the die up
+to the notch's edges. The implant layers and M1 rails of the south strip's
+rows reach its east edge, M2 rails come within 0.02 um of it, metal on M3 to
+M6 within 0.13 to 0.17 um and M7 within 0.40 um, so the block in the notch
+must keep the kit's spacing to its own boundary. Above the notch's north
+edge the nearest shapes are the M9 straps, 1 um away.
 
 Layers over the macro
 ---------------------
 
-The top routes its signals on M1 to M7 and its supply grid on M1 to M9.
-Half of its signal wire length is on M7 (50% of the detailed routes in
-run ``ecf_top_route_36``), the only layer that its wires take over the tiles,
-and its M8 and M9 mesh covers the whole L. No layer over the macro is free
-for the chip.
+The top routes its signals on M1 to M7 and its supply grid on M1 to M9. Half
+of its signal wire length is on M7 (328,823 of 651,463 um in
+``ecf_top_signoff_9`` on run ``ecf_top_route_37``), the only layer that its
+wires take over the tiles, and its M8 and M9 mesh covers the whole L. No
+layer over the macro is free for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +173,13 @@ above it. The pin stage of the flow fails on any pin off the outer edges.
      - 0
      -
 
-The places below are those of run ``ecf_top_route_36``, read from its
-routed database, whose LEF has not been delivered yet. A stream bit sits under the tile pin that it feeds, two M5
-tracks (0.096 um) from the same bit of the other streams of its column, so
-the stream pins keep their places from run to run. The other pins are
-placed by the flow within their part of the edge and can move, so the chip
-takes them from the delivered LEF.
+The places below are those of the LEF that ``release_3`` wrote from run
+``ecf_top_route_37``, whose pins were placed in run 36's pin stage. A stream
+bit sits under the tile pin that it feeds, two M5 tracks (0.096 um) from the
+same bit of the other streams of its column, so the stream pins keep their
+places from run to run. The other pins are placed by the flow within their
+part of the edge and can move, so the chip takes them from the delivered
+LEF.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +307,10 @@ every strap must be connected.
 
 The M9 straps end 9 nm beyond the die edge, at the north edge for all 66 of
 them and at the south edge for the 32 east of the notch, and their pins in
-the LEF do too. This still holds in run ``ecf_top_route_36``, whose GDS
-spans y = -0.009 to 395.559 um. A chip strap that meets them at the edge
-covers the 9 nm, and any other chip shape near those ends must keep the M9
-spacing from them.
+the LEF do too. The LEF of ``release_3`` (run ``ecf_top_route_37``) has its
+M9 pins at y = -0.009 to 395.559 um. A chip strap that meets them at the
+edge covers the 9 nm, and any other chip shape near those ends must keep the
+M9 spacing from them.
 
 IR drop
 -------
@@ -312,21 +338,22 @@ power of the sustained workload in the functional mode.
      - ``ecf_tile_signoff_4`` on ``ecf_tile_route_4``
    * - top
      - 2%
-     - 1.593% (11.1 mV)
+     - 1.591% (11.1 mV)
      - 1.149% (8.04 mV)
-     - ``ecf_top_signoff_8`` on ``ecf_top_route_36``
+     - ``ecf_top_signoff_9`` on ``ecf_top_route_37``
 
-A cell in a tile therefore sees at most 0.353% + 1.593% = 1.95% on ``VDD``.
+A cell in a tile therefore sees at most 0.353% + 1.591% = 1.94% on ``VDD``.
 Neither level's figure includes any drop in the chip's grid up to the M9
-straps. The top's sign-off counted the tiles' power (131.7 mW in all,
-112.0 mW of it in the tiles). On run ``ecf_top_route_31`` a sign-off that
-left the tiles' power out read the same drop, so the top's figure is the
-drop in its own grid. That comparison was not made again on later runs. The
-drop on ``VDD`` rose from 1.314% in run 31 because the M5 via stacks that
-were cut out of the channels had also fed the strips from the M8 straps over
-them (run record Top utilization, attempt 3). Its worst point is a leaf
-clock buffer of the south strip at x 224.64, y 2.43 um, and that of ``VSS``
-a leaf clock buffer of the west strip at x 1.35, y 246.24 um.
+straps. The top's sign-off ``ecf_top_signoff_9`` counted the tiles' power
+(131.7 mW in all, 112.0 mW of it in the tiles). On run ``ecf_top_route_31``
+a sign-off that left the tiles' power out read the same drop, so the top's
+figure is the drop in its own grid. That comparison was not made again on
+later runs. The drop on ``VDD`` rose from 1.314% in run 31 because the M5
+via stacks that were cut out of the channels had also fed the strips from
+the M8 straps over them (run record Top utilization, attempt 3). Its worst
+point is a leaf clock buffer of the south strip at x 224.64, y 2.43 um, and
+that of ``VSS`` a leaf clock buffer of the west strip at x 1.35,
+y 246.24 um.
 
 Clocks
 ------
@@ -362,7 +389,7 @@ pin, midway between early and late arrival, on extracted parasitics with
 propagated clocks. A tile's registers are reached at its pin's arrival plus
 the insertion delay of the tile's timing view. The tree is the same in both
 modes, and so are the figures (``make clock-report`` on run
-``ecf_top_route_36``).
+``ecf_top_route_37``).
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +402,7 @@ modes, and so are the figures (``make clock-report`` on run
      - 525.2
      - 338.2
    * - ``clk``, top's registers, range
-     - 511.5 to 557.7
+     - 511.6 to 557.8
      - 328.7 to 356.1
    * - ``clk``, south strip's registers, with the crystal pin registers,
        mean
@@ -383,8 +410,8 @@ modes, and so are the figures (``make clock-report`` on run
      - 331.0
    * - ``clk``, west strip's registers, with the cluster output registers,
        mean
-     - 518.8
-     - 346.3
+     - 518.9
+     - 346.4
    * - ``clk``, tiles' registers, range
      - 494.0 to 561.2
      - 322.6 to 371.1
@@ -400,12 +427,12 @@ buffer that the balance adds is chosen for FF as well, because trunk wires
 keep their delay at FF while buffers lose about half of theirs. A branch
 that would end early at FF takes SLVT delay buffers and one that would end
 late RVT ones (Mirepoix-ECF top floorplan, Clock tree). The skew over the
-top's registers is 46.2 ps at SS and 27.4 ps at FF, against a target of
+top's registers is 46.2 ps at SS and 27.5 ps at FF, against a target of
 60 ps at both corners. At FF the south strip's registers lead the west
-strip's by 15.3 ps. Hold is repaired at FF. Sign-off of run
-``ecf_top_route_36`` (``ecf_top_signoff_8``) finds every port register of
+strip's by 15.4 ps. Hold is repaired at FF. Sign-off of run
+``ecf_top_route_37`` (``ecf_top_signoff_9``) finds every port register of
 ``clk`` within 32.6 ps of the mean at SS (the crossing start, which takes
-one more buffer on purpose) and 17.5 ps at FF (limit 41.6 ps), and those of
+one more buffer on purpose) and 17.6 ps at FF (limit 41.6 ps), and those of
 ``hclk`` within 1.3 ps.
 
 Constraints
@@ -549,12 +576,12 @@ Scan and test
      - ``[240]`` to ``[251]``
      - 298 at most, 3,572 in all
      - ``clk``
-     - ``ecf_top_route_36``
+     - ``ecf_top_route_37``
    * - the top's fabric chain
      - ``[252]``
      - 102
      - ``hclk``
-     - ``ecf_top_route_36``
+     - ``ecf_top_route_37``
 
 There are 253 chains of at most 400 flops each, and the spare flops of
 both levels are stitched into them (Mirepoix-ECF top floorplan, Spare
@@ -587,10 +614,10 @@ a clock edge at the pins, the timing against which both levels' trees are
 judged (Mirepoix-ECF top floorplan, Scan enable tree). The ``scan_en``
 tree reaches 7,872 pins in the tile through 282 buffers and inverters (run
 ``ecf_tile_route_4``) and 3,686 pins at the top through 146, twelve of them
-tile pins (run ``ecf_top_route_36``). A shift through every chain was
-simulated on the netlists of runs ``ecf_top_route_36`` and
+tile pins (run ``ecf_top_route_37``). In ``release_3`` a shift through every
+chain was simulated on the netlists of runs ``ecf_top_route_37`` and
 ``ecf_tile_route_4``, with the steps and benches of ``make scan-sim``: the
-253 chains of the top and the 20 of the tile shift.
+253 chains of the top and the 20 of the tile shift 96 pattern bits each.
 
 Timing views
 ------------
@@ -602,11 +629,10 @@ the same corner for its tiles, and is written from plain timing. The tile's
 view is written with the crosstalk model of the tile's layout flow.
 ``make model-check`` compares every view with its database, as the run
 record Timing model check of the hand-off views describes. The figures in
-this section come from ``model_check_top_3``, which checked the top's views
-of ``ecf_top_route_33`` (written again from its database) and the tile's
-views of ``ecf_tile_route_3``. They are the view less the database timed
-plainly with the 5% OCV derates of the constraints, at 20 ps slews and
-10 fF, in ps at SS.
+this section come from the model check of ``release_3``, on the views of
+runs ``ecf_top_route_37`` and ``ecf_tile_route_4``. They are the view less
+the database timed plainly with the 5% OCV derates of the constraints, at
+20 ps slews and 10 fF, in ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -616,45 +642,90 @@ plainly with the 5% OCV derates of the constraints, at 20 ps slews and
      - ``ecf_top``
      - ``ecf_tile``
    * - setup checks
-     - derated: -4.2 to 0.0
-     - derated, with crosstalk: -2.8 to +30.4
+     - derated: -0.1 to +0.8
+     - derated, with crosstalk: -9.7 to +46.8
    * - hold checks
      - derated: 0.0
-     - derated, with crosstalk: +7.0 to +59.1
+     - derated, with crosstalk: +5.1 to +57.1
    * - late clock-to-output
-     - nominal: -63.9 to -8.6
-     - with crosstalk and part of the derate (0.87 of it on average): -7.1
-       to +22.5
+     - nominal: -72.5 to -9.7
+     - with crosstalk and part of the derate: -7.8 to +32.5
    * - early clock-to-output
-     - nominal: +8.2 to +62.0
-     - with crosstalk, not derated: -26.3 to +7.5
+     - nominal: +9.2 to +70.6
+     - with crosstalk, not derated: -26.9 to +7.4
    * - clock tree tables
      - nominal
      - nominal
 
+The check passes on the top's views, with none of the 3,192 figures
+unexplained at any corner. It fails on the tile's views, where 3 of the
+394 figures are unexplained at SS, 2 at TT and 1 at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - check
+     - port
+     - corner
+     - database
+     - view
+     - difference
+   * - setup
+     - ``scan_in[1]``
+     - SS
+     - 14.5
+     - 61.2
+     - +46.8
+   * - hold
+     - ``in_data[2]``
+     - SS, TT, FF
+     - 77.4, 60.8, 51.6
+     - 98.7, 79.4, 68.2
+     - +21.3, +18.6, +16.5
+   * - hold
+     - ``scan_in[19]``
+     - SS, TT
+     - 95.7, 76.1
+     - 111.1, 90.7
+     - +15.4, +14.6
+
+In each of them the view asks for more setup or hold time than the
+database needs, which is pessimistic at the chip, but the check cannot
+trace them to the flow's aim, the input budgets or the derates, so they
+fail the check (section Open items).
+
 The chip's timer must apply the constraints' derates (1.05 late and 0.95
 early on cell delays) to both views, as to every other cell. A delay derate
-leaves the setup and hold checks as they are. On the top's view the derated
-late arcs then come 0.1 to 10.8 ps after the reference at SS (7.1 ps at TT,
-5.5 ps at FF), and the early ones up to 1.0 ps before it. Without the
-derates its late arcs are up to 63.9 ps early and its early arcs up to
-62.0 ps late, which hides setup and hold misses at the chip. The setup checks
-of the crystal streams' ``valid`` and ``bx0`` inputs are up to 4.2 ps under
-the reference (``xtal_bx0[11]``), which is the only place where the top's
-view errs on the unsafe side.
+leaves the setup and hold checks as they are. Without the derates the
+top's late arcs are up to 72.5 ps early and its early arcs up to 70.6 ps
+late (``scan_out[248]``, ``release_3``), which hides setup and hold misses
+at the chip. With the derates, the late arcs of the top's views of run
+``ecf_top_route_33`` came 0.1 to 10.8 ps after the reference at SS
+(7.1 ps at TT, 5.5 ps at FF) and the early ones up to 1.0 ps before it
+(``model_check_top_3``). That derated comparison was not repeated on the
+views of ``release_3``. The top's setup checks now lie at most 0.1 ps
+under the reference at SS and 0.5 ps at FF (``xtal_valid[8]``), where the
+views of run 33 were up to 4.2 ps under it.
 
 The tile's view already holds most of the late derate and the crosstalk of
-the tile's flow, so the derates applied again make it pessimistic. Derated
-at SS, its late arcs read 7.4 to 40.8 ps after the reference (18.3 ps on
-average) and its early arcs 5.1 to 39.2 ps before it (17.3 ps), as the top's
-own flow reads them. Without the derates they would be up to 7.1 ps early
-(``out_word[2]``, late) and 7.5 ps late (``out_valid``, early). Its hold
-checks are larger than the reference by 14.1 ps on average.
+the tile's flow, so the derates applied again make it pessimistic. On the
+views of ``ecf_tile_route_3``, derated at SS, its late arcs read 7.4 to
+40.8 ps after the reference (18.3 ps on average) and its early arcs 5.1 to
+39.2 ps before it (17.3 ps), as the top's own flow reads them. Without the
+derates, the views of ``release_3`` are up to 7.8 ps early (``out_valid``,
+late) and 7.4 ps late (``out_valid``, early). Their hold checks are larger
+than the reference by 10.1 ps on average at SS. The setup checks of
+``in_data[2]`` and ``scan_in[19]`` are 9.7 and 8.3 ps under the reference
+at SS, which the check traces to a view that holds neither the derates nor
+the aim there. These two are the places where the tile's view errs on the
+unsafe side.
 
 The clock tree tables (``min_clock_tree_path``, ``max_clock_tree_path``) of
 both levels are nominal and are not derated by the timer, so they give a
-narrower insertion range than the derated tree (at SS, 487.8 to 560.1 ps
-for the rising edge of ``clk`` of the top against 470.3 to 588.1 ps).
+narrower insertion range than the derated tree (at SS in ``release_3``,
+486.5 to 561.5 ps for the rising edge of ``clk`` of the top against
+469.3 to 589.6 ps).
 
 In the functional mode the scan inputs of the top carry no arcs, because
 the constraints make them false paths. The scan outputs do have arcs: the
@@ -676,10 +747,22 @@ Open items
 
 The utilization of the top's strips and its clock skew at FF, both open in
 run ``ecf_top_route_31``, have been met since run ``ecf_top_route_33``, and
-stand at 61.6% after routing and 27.4 ps in run ``ecf_top_route_36``. The
+stand at 61.5% after routing and 27.5 ps in run ``ecf_top_route_37``. The
 M8 supply strap above the north channel, which pdngen narrowed to 0.2 um in
 run ``ecf_top_route_33``, is a ``VSS`` strap of the mesh width from run
 ``ecf_top_pdn_1`` on (Mirepoix-ECF top floorplan, Power grid).
+
+The top's sign-off on run ``ecf_top_route_36`` (``ecf_top_signoff_8``)
+failed on slew alone: six pins of the chain port nets were over the 320 ps
+limit at SS in both modes, at most 339.2 ps at ``chain_port_52/A``. Those
+nets are kept from repair, and legalizing had set nine of their delay cells
+in the upper strip, 100 um from their port buffers in the full north strip.
+The last stage now opens a kept chain port net to slew repair when it is
+over its limit, and run ``ecf_top_route_37`` ends with no slew miss (run
+record Top integration for release 1.1). The scan enable report failed on
+run 36 because its north band holds no scan flop. It now counts every test
+enable that is not tied instead of listing the top's bands, and passes on
+``release_3`` at every level (Mirepoix-ECF top floorplan, Scan enable tree).
 
 .. list-table::
    :header-rows: 1
@@ -688,22 +771,13 @@ run ``ecf_top_route_33``, is a ``VSS`` strap of the mesh width from run
    * - item
      - figure and run
      - listed in
-   * - slew of the chain port nets at SS
-     - 6 pins over the 320 ps limit in both modes, at most 339.2 ps at
-       ``chain_port_52/A`` behind ``chain_delay_4716703`` (336.9 ps), the
-       only failing check of ``ecf_top_signoff_8`` (28 passed)
-     - not yet in the sign-off pending list
-   * - scan enable report of the top
-     - fails on run ``ecf_top_route_36``, whose north band holds no scan
-       flop and so leaves that group empty; the top's hold at FF and the
-       flat report were not taken
-     - Mirepoix-ECF top floorplan, Scan enable tree
-   * - hand-off views of release 1.1
-     - not written from runs ``ecf_top_route_36`` and ``ecf_tile_route_4``,
-       nor checked by ``make model-check``
-     - this document, section Timing views
+   * - timing model check of the tile's views
+     - 3 of 394 figures unexplained at SS, 2 at TT and 1 at FF, at most
+       +46.8 ps (setup at ``scan_in[1]``) in ``release_3``
+     - this document, section Timing views, and not yet in the sign-off
+       pending list
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
-       81 in ``ecf_top_signoff_8`` and in
+       81 in ``ecf_top_signoff_9`` and in
        ``ecf_tile_signoff_4``, the rest not run
      - Mirepoix-ECF top sign-off runs

@@ -451,7 +451,8 @@ reason from a report, a review finding or a failing test, and is recorded in
 ``runs/`` with it. The outline measured on the frozen RTL (run
 ``ecf_top_route_33``, with the north strip that holds the chain port
 buffers) is kept with the spare cells and the second spine row of release
-1.1 (run ``ecf_top_route_36``), whose area the strips inside it take:
+1.1 (run ``ecf_top_route_37``, on the floorplan of run
+``ecf_top_route_36``), whose area the strips inside it take:
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +502,10 @@ after the last repair. Both levels are reported at both stages:
      - 61.9% (judged), 62.4% with the spare cells
      - 65.6%
      - 71.3%
-   * - ``ecf_top``, ``ecf_top_route_36``
+   * - ``ecf_top``, ``ecf_top_route_37``
      - 25.5%, from the floorplan's report
      - 44.7%
-     - 61.6% (judged)
+     - 61.5% (judged)
 
 On the top's basis the tile stands at 71.3%, 9.3 points over the target,
 because repair and the clock tree add 14% to its cells and spare cells
@@ -540,13 +541,13 @@ change connects them:
      - 224, and 28 tie cells
      - 44.1 um2, 1.2% of the routed cell area
 
-The planned sizes are those of synthesis. The first estimate of about
-25,000 cells of the top's own was far above what its logic needs: the
-stream stages, word stages, merge, crossing phase and AHB-Lite slave
-synthesize to 7,311 standard cells, 3,618 of them registers (run
-``ecf_top_route_36``). The synthesis log counts 7,323, because it counts the twelve tile instances
-too; sign-off's figure and this document count standard cells only. No
-logic is added to reach a size.
+The planned sizes are those of synthesis. The first estimate of about 25,000
+cells of the top's own was far above what its logic needs: the stream
+stages, word stages, merge, crossing phase and AHB-Lite slave synthesize to
+7,311 standard cells, 3,618 of them registers (run ``ecf_top_route_37``).
+The synthesis log counts 7,323, because it counts the twelve tile instances
+too; sign-off's figure and this document count standard cells only. No logic
+is added to reach a size.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +562,13 @@ logic is added to reach a size.
        ``ecf_tile_route_4``)
    * - ``ecf_top``, own cells
      - 7,311 (3,618 registers)
-     - 16,465 placed and 30,357 routed, 308 spare cells among them (run
-       ``ecf_top_route_36``)
+     - 16,465 placed and 30,299 routed, 308 spare cells among them (run
+       ``ecf_top_route_37``)
    * - flat, twelve tiles and the top
      - 267,183
-     - 392,769 routed
+     - 392,711 routed
+
+SLVT cells are 8.9% of the top's own routed cells (2,691 of 30,299, run
+``ecf_top_route_37``), 12.3% of the tile's (3,701 of 30,201, run
+``ecf_tile_route_4``) and 12.0% of the flat design (47,103 of 392,711),
+against the limit of 35% at each level (``make target-figures``).

@@ -104,6 +104,10 @@ ecf_tile_signoff_4,2026-12-24,tile,sign-off,,,,,0,5223.0,"on ecf_tile_route_4 wi
 ecf_top_route_34,2026-12-24,top,6_route,,,,6429,,,"committed flow with spares and the scan enable tree, before the power grid change, against ecf_tile_route_4's views: global routing failed (GRT-0116), 1,065 nets across the west band beside tile 8 for 928 tracks; the output and word registers spread over the whole west strip"
 ecf_top_route_35,2026-12-24,top,6_final,4.2,0.0,20.1,0,0,3715.6,"cluster output registers held beside their pins: routes clean, 63.5% of 5,851.2 um2 after routing, outside the 1% window"
 ecf_top_route_36,2026-12-24,top,6_final,31.7,0.0,20.1,0,0,3665.0,"with the power grid change and one more spine row from its channel (9.45 um): 61.6% of 5,951.5 um2 after routing (44.7% placed); skew 46.2 ps SS, 27.4 ps FF; mean arrival 525.2 ps SS, 338.2 ps FF; die and notch unchanged"
+ecf_top_signoff_8,2026-12-25,top,sign-off,33.7,0.0,20.2,,0,3665.0,"on ecf_top_route_36 with --record: SIGNOFF FAIL, 28 checks passed, electrical failed: 6 pins over the 320 ps slew limit at SS in both modes, worst chain_port_52/A 339.2 ps behind chain_delay_4716703 (336.9 ps); IR 1.593% VDD, 1.149% VSS; port skew 32.6 ps SS, 17.5 ps FF; power 131.7 mW at TT"
+ecf_top_route_37,2026-12-25,top,6_final,31.9,0.0,20.2,0,0,3662.5,"run 36 with the last stage opening kept chain port nets over their slew limit to repair (3 opened): 0 slew and 0 load misses; 30,299 cells, 61.5% of 5,951.5 um2 after routing; 1,883 hold buffers; skew 46.2 ps SS, 27.5 ps FF; SLVT 8.9% (2,691), flat 12.0%; floorplan, placement, clock tree and routing stage equal run 36's"
+ecf_top_signoff_9,2026-12-25,top,sign-off,33.7,0.0,20.2,,0,3662.5,"on ecf_top_route_37 with --record: SIGNOFF PASS, 29 checks; worst slew 309.2 ps at chain_port_7/A; IR 1.591% VDD, 1.149% VSS; port skew 32.6 ps SS, 17.6 ps FF; power 131.65 mW at TT"
+flat_top_9,2026-12-25,top,flat timing,34.2,0.0,21.4,,,,"release_3: ecf_top_route_37 through twelve tiles of ecf_tile_route_4 on parasitics extracted as sign-off extracts them; FF func +207.0 ps, hold +9.9 ps; shift passes at SS and FF; loop +154.9 ps in every instance"
 ecf_top_eco_bench_1,2026-12-24,top,bench,,,,,,,"release 1.2 bench and RTL (patches in eco/) in the team's simulator: 12 of 12 runs pass; registers and tile_mask fail on release 1.1's RTL as they must; release 1.1's eleven runs still pass on its own RTL"
 ecf_top_eco_signoff_1,2026-12-24,top,sign-off,,,,,,,"signoff/ecf_top_eco.toml --only design,bench: design 14 of 14, bench 16 of 16, twelve runs in 15.2 s of Verilator; SIGNOFF PARTIAL"
 ecf_top_eco_synth_1,2026-12-24,top,1_synth,3.5,0.0,,,,,"patched top with the patched SDC: 7,427 own cells (+115 on release 1.1's RTL), 3,643 registers (+25: 13 on hclk, 12 on clk); slack is synthesis' estimate before repair"

@@ -70,6 +70,59 @@ them, which leaves 9.45 um of channel for 429 wires that need 8.9 um.
      - 530.8 ps
      - 525.2 ps
 
-Run 36 is the layout of release 1.1. The die and the notch keep their
-corners. The placement of run 35 was not separated from run 34 by the
-power grid change, which joined at run 36 and changes only M8 shapes.
+Run 36 keeps the die and the notch with their corners. The placement of
+run 35 was not separated from run 34 by the power grid change, which
+joined at run 36 and changes only M8 shapes.
+
+Run 37
+------
+
+Sign-off of run 36 (``ecf_top_signoff_8``) failed on electrical alone,
+with 28 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 75 s
+           fail slew/func/SS: 6 pins over; worst chain_port_52/A 0.3392 ns (at most 0.32), chain_delay_4716703/Y 0.3369 ns (at most 0.32)
+           fail slew/shift/SS: 6 pins over; worst chain_port_52/A 0.3392 ns (at most 0.32), chain_delay_4716703/Y 0.3369 ns (at most 0.32)
+
+Legalizing had set nine chain delay cells in the upper strip, 100 um from
+their port buffers in the full north strip. The chain port nets are kept
+from repair, so the last stage's slew repair skipped them. The last stage
+now opens a kept net that is over its limit to slew repair and keeps it
+again afterwards. Run ``ecf_top_route_37`` is run 36 with that change, with
+the same floorplan, placement, clock tree and routing stage:
+
+.. code-block:: text
+
+   slew repair: 3 nets over their limits, 3291 held, 1427 of them across tile rows, 3 kept nets opened
+   round 1: wns 31.9 ps, hold 20.2 ps, 0 slew and 0 load misses
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 36
+     - run 37
+   * - slew misses at SS, sign-off
+     - 6, worst 339.2 ps (``ecf_top_signoff_8``)
+     - 0, worst 309.2 ps at ``chain_port_7/A`` (``ecf_top_signoff_9``)
+   * - setup, SS, last stage
+     - +31.7 ps
+     - +31.9 ps
+   * - hold, FF, last stage
+     - +20.1 ps
+     - +20.2 ps
+   * - hold buffers of the last stage
+     - 1,943
+     - 1,883
+   * - cells after the last repair
+     - 30,357, 3,665.0 um2, 61.6%
+     - 30,299, 3,662.5 um2, 61.5%
+
+Sign-off of run 37 (``ecf_top_signoff_9``) gives SIGNOFF PASS with 29
+checks: setup +33.7 ps at SS, hold +20.2 ps at FF, IR drop 1.59% on
+``VDD``, port skew 32.6 ps at SS and power 131.65 mW. Run 37 is the layout of
+release 1.1. Its release run ``release_3`` rebuilt it from a clean clone
+and its plain sign-off gave the same figures.
