@@ -120,3 +120,4 @@ ecf_top_eco_signoff_2,2026-12-25,top,"sign-off (frozen, slack, electrical, routi
 ecf_top_eco_route_5,2026-12-25,top,6_final,31.8,0.0,20.1,,0,3667.7,"route_4 and a repair of the ECO's own nets, every other net and cell held and put back in place: 35 buffers in the strips (21 west, 14 spine) where fillers were taken out; 6 slew and 0 load misses at SS, release 1.1's own; equivalent to the patched RTL, 12 of 12 bench runs and the scan shift pass on its netlist"
 ecf_top_eco_signoff_3,2026-12-25,top,"sign-off (frozen, goals)",,,,,,3667.7,"on ecf_top_eco_route_5: frozen 9 of 9 (ports, pins, pin order, outline, placement, V7 to M9), 35 cells added, 0 removed, moved or resized, 691 nets rerouted; the bench and size goals need checks that were left out"
 ecf_top_eco_signoff_4,2026-12-25,top,"sign-off (timing and layout groups)",,,,,,3667.7,"on ecf_top_eco_route_5: slack 36 of 36, clocks 16 of 16, placement, structure, grid, crossings, routing and macros pass; electrical fails on 6 slew pins of release 1.1's scan chain delay cells (0.339 ns at most, limit 0.32); SIGNOFF FAIL"
+release_3,2026-12-25,both,sign-off,33.7,0.0,9.8,,0,3662.5,"make signoff on a clean clone of bf133f5 with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal runs ecf_tile_route_4 and ecf_top_route_37), own checks pass; signoff --release passes on both; model check leaves 3 tile figures open"
