@@ -19,7 +19,7 @@ PNR = EDA_NO_STAMP=1 laypnr -threads $(THREADS) -no_splash -no_init -exit
 PNR_HOOK := tools/pnr_hook.tcl
 export PNR_HOOK
 TOP_PNR_HOOK := tools/pnr_hook_top.tcl
-TOP_VIEW_HOOK := tools/pnr_hook_top_view.tcl
+VIEW_HOOK := tools/pnr_hook_view.tcl
 
 # clock tree bounds: $(call tree_bounds,skew,slew at the registers)
 # The tree builder spends skew on timing unless a limit bounds it.
