@@ -43,9 +43,8 @@ instances (``flat_top_9``) meets setup and hold in both modes at SS and FF.
      - +154.9 ps
      -
 
-The timing model check of ``release_3`` fails on the tile's views and
-passes on the top's (section Timing views). What is still open is listed at
-the end.
+The timing model check passes on the views of both levels at SS, TT and
+FF (section Timing views). What is still open is listed at the end.
 
 Views
 -----
@@ -622,17 +621,18 @@ chain was simulated on the netlists of runs ``ecf_top_route_37`` and
 Timing views
 ------------
 
-Each view was written in a session of its own with one corner loaded, from
-the functional constraints without driving cells, on the extracted
-parasitics with propagated clocks. The top's view reads the tile's view of
-the same corner for its tiles, and is written from plain timing. The tile's
-view is written with the crosstalk model of the tile's layout flow.
-``make model-check`` compares every view with its database, as the run
-record Timing model check of the hand-off views describes. The figures in
-this section come from the model check of ``release_3``, on the views of
-runs ``ecf_top_route_37`` and ``ecf_tile_route_4``. They are the view less
-the database timed plainly with the 5% OCV derates of the constraints, at
-20 ps slews and 10 fF, in ps at SS.
+Each view is written in a session of its own with one corner loaded, from
+the functional constraints without driving cells, on the hand-off
+parasitics of its corner with propagated clocks, and from plain timing,
+without the sign-off aim of the layout flow. The top's view reads the
+tile's view of the same corner for its tiles. ``make model-check`` compares
+every view with its database, as the run record Timing model check of the
+hand-off views describes. The figures in this section come from run
+``model_check_tile_1``, which wrote the views of both levels from the
+layouts of ``release_3`` (runs ``ecf_top_route_37`` and
+``ecf_tile_route_4``) and checked them. They are the view less the database
+timed plainly with the 5% OCV derates of the constraints, at 20 ps slews
+and 10 fF, in ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -643,83 +643,55 @@ the database timed plainly with the 5% OCV derates of the constraints, at
      - ``ecf_tile``
    * - setup checks
      - derated: -0.1 to +0.8
-     - derated, with crosstalk: -9.7 to +46.8
+     - derated: -2.0 to 0.0
    * - hold checks
      - derated: 0.0
-     - derated, with crosstalk: +5.1 to +57.1
+     - derated: 0.0
    * - late clock-to-output
      - nominal: -72.5 to -9.7
-     - with crosstalk and part of the derate: -7.8 to +32.5
+     - nominal: -17.3 to -14.2
    * - early clock-to-output
      - nominal: +9.2 to +70.6
-     - with crosstalk, not derated: -26.9 to +7.4
+     - nominal: +13.3 to +16.1
    * - clock tree tables
      - nominal
      - nominal
 
-The check passes on the top's views, with none of the 3,192 figures
-unexplained at any corner. It fails on the tile's views, where 3 of the
-394 figures are unexplained at SS, 2 at TT and 1 at FF:
+The check passes on the views of both levels, with none of the 3,192
+figures of the top and none of the 394 of the tile unexplained at any
+corner.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 20 16 16 16 16
-
-   * - check
-     - port
-     - corner
-     - database
-     - view
-     - difference
-   * - setup
-     - ``scan_in[1]``
-     - SS
-     - 14.5
-     - 61.2
-     - +46.8
-   * - hold
-     - ``in_data[2]``
-     - SS, TT, FF
-     - 77.4, 60.8, 51.6
-     - 98.7, 79.4, 68.2
-     - +21.3, +18.6, +16.5
-   * - hold
-     - ``scan_in[19]``
-     - SS, TT
-     - 95.7, 76.1
-     - 111.1, 90.7
-     - +15.4, +14.6
-
-In each of them the view asks for more setup or hold time than the
-database needs, which is pessimistic at the chip, but the check cannot
-trace them to the flow's aim, the input budgets or the derates, so they
-fail the check (section Open items).
+The top's layout was built and timed with the views that the tile's layout
+flow writes, which hold that flow's crosstalk model, read the router's own
+extraction and keep the driving cells of the data inputs. Against the
+hand-off views their hold checks are 0.9 to 79.3 ps larger, their late arcs
+3.0 to 48.3 ps later and their early arcs 3.2 to 45.0 ps earlier at every
+corner, which is the safe side. Their setup checks are not: at SS, 127 of
+the 141 inputs have a table entry under the hand-off view's, most by under
+4 ps, and ``in_data[2]`` and ``scan_in[19]`` by up to 10.0 and 8.4 ps, where
+the router's extraction of the port nets differs most. Their clock tree
+tables are up to 1.5 ps later. The top's sign-off and flat timing read the
+tile's netlist and parasitics, not its views, so their figures do not
+depend on this.
 
 The chip's timer must apply the constraints' derates (1.05 late and 0.95
 early on cell delays) to both views, as to every other cell. A delay derate
 leaves the setup and hold checks as they are. Without the derates the
 top's late arcs are up to 72.5 ps early and its early arcs up to 70.6 ps
-late (``scan_out[248]``, ``release_3``), which hides setup and hold misses
-at the chip. With the derates, the late arcs of the top's views of run
+late (``scan_out[248]``, ``model_check_tile_1``), which hides setup and
+hold misses at the chip. With the derates, the late arcs of the top's views of run
 ``ecf_top_route_33`` came 0.1 to 10.8 ps after the reference at SS
 (7.1 ps at TT, 5.5 ps at FF) and the early ones up to 1.0 ps before it
 (``model_check_top_3``). That derated comparison was not repeated on the
-views of ``release_3``. The top's setup checks now lie at most 0.1 ps
-under the reference at SS and 0.5 ps at FF (``xtal_valid[8]``), where the
-views of run 33 were up to 4.2 ps under it.
+later views. The top's setup checks now lie at most 0.1 ps under the
+reference at SS and 0.5 ps at FF (``xtal_valid[8]``), where the views of
+run 33 were up to 4.2 ps under it.
 
-The tile's view already holds most of the late derate and the crosstalk of
-the tile's flow, so the derates applied again make it pessimistic. On the
-views of ``ecf_tile_route_3``, derated at SS, its late arcs read 7.4 to
-40.8 ps after the reference (18.3 ps on average) and its early arcs 5.1 to
-39.2 ps before it (17.3 ps), as the top's own flow reads them. Without the
-derates, the views of ``release_3`` are up to 7.8 ps early (``out_valid``,
-late) and 7.4 ps late (``out_valid``, early). Their hold checks are larger
-than the reference by 10.1 ps on average at SS. The setup checks of
-``in_data[2]`` and ``scan_in[19]`` are 9.7 and 8.3 ps under the reference
-at SS, which the check traces to a view that holds neither the derates nor
-the aim there. These two are the places where the tile's view errs on the
-unsafe side.
+The tile's view is nominal in the same way: without the derates its late
+arcs are up to 17.3 ps early and its early arcs up to 16.1 ps late
+(``scan_out[2]``), and its setup checks lie at most 2.0 ps under the
+reference (``scan_in[6]``). The tile's views with the derates applied by a
+top-level timer have not been compared.
 
 The clock tree tables (``min_clock_tree_path``, ``max_clock_tree_path``) of
 both levels are nominal and are not derated by the timer, so they give a
@@ -771,11 +743,6 @@ enable that is not tied instead of listing the top's bands, and passes on
    * - item
      - figure and run
      - listed in
-   * - timing model check of the tile's views
-     - 3 of 394 figures unexplained at SS, 2 at TT and 1 at FF, at most
-       +46.8 ps (setup at ``scan_in[1]``) in ``release_3``
-     - this document, section Timing views, and not yet in the sign-off
-       pending list
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
        81 in ``ecf_top_signoff_9`` and in

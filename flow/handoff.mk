@@ -9,7 +9,6 @@ HANDOFF_MODES := func shift
 TOP_ABSTRACT := -bloat_occupied_layers
 
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
-tile_view = $(TILE_BUILD)/$(TILE)_$(1).lib
 
 .PHONY: handoff model-check model-check-fault
 
@@ -57,35 +56,50 @@ $(eval $(call handoff_sdc,$(TILE),$(TILE_BUILD),$(SLOW_LIBS),shift,constraints/$
 $(eval $(call handoff_sdc,$(TOP),$(TOP_BUILD),$(TOP_SLOW_LIBS),func,$(TOP_SDC)))
 $(eval $(call handoff_sdc,$(TOP),$(TOP_BUILD),$(TOP_SLOW_LIBS),shift,$(TOP_SHIFT_SDC)))
 
-# tile abstract and timing views, as the top's flow reads them
-$(HANDOFF_DIR)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TILE)_$(corner).lib) &: \
-		$(TILE_BUILD)/views.source
+# tile abstract, as the top's flow reads it
+$(HANDOFF_DIR)/$(TILE).lef: $(TILE_BUILD)/views.source
 	@grep -qx 6_final $< || { echo "views of $(TILE) come from $$(cat $<), not from the routed database"; exit 1; }
 	@mkdir -p $(@D)
-	cp $(TILE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(call tile_view,$(corner))) $(HANDOFF_DIR)/
+	cp $(TILE_LEF) $@
 
-# top timing views, one session a corner
+# timing views, one session a corner
 # The driving cells are taken out of the constraints, because the model
 # would count their delay into every arc. The sessions take a hook of their
-# own, which times the database plainly.
-$(HANDOFF_DIR)/view/$(TOP)_func.sdc: $(TOP_SDC)
-	@mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@
-	@! grep -n set_driving_cell $@
-
-define handoff_top_view
-$(HANDOFF_DIR)/$(TOP)_$(1)_lib.md5: $(TOP_BUILD)/6_final.odb $(HANDOFF_DIR)/view/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_$(1).spef \
-		$(call tile_view,$(1)) flow/ecf_top_timing_view.tcl flow/port_net_names.tcl $(TOP_VIEW_HOOK) FORCE
-	$$(call stamp,$(PNR_VERSION) $(call corner_libs,$(1)))
-
-$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_DIR)/$(TOP)_$(1)_lib.md5
-	@echo "timing view of $(TOP), $(1)"
-	@DESIGN=$(TOP) DATABASE=$(TOP_BUILD)/6_final.odb CORNER=$(1) SDC_FILE=$(HANDOFF_DIR)/view/$(TOP)_func.sdc \
-	SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef CORNER_LIB_FILES="$(call corner_libs,$(1)) $(call tile_view,$(1))" \
-	PNR_HOOK=$(TOP_VIEW_HOOK) OUTPUT=$$@ $$(call logged,$$(PNR) flow/ecf_top_timing_view.tcl,$(HANDOFF_DIR)/$(TOP)_$(1)_lib.log)
+# own, which times the database plainly, and read the hand-off parasitics of
+# their corner, as flat timing does. The views that the tile's flow writes
+# for the top are not handed over, because they hold the layout's sign-off
+# aim and read the router's own extraction. That extraction spreads the load
+# of a long port net along its wire, where the hand-off parasitics put most
+# of it behind the wire's resistance, so at in_data[2] those views asked up
+# to 10 ps more hold and 11 ps less setup. The top's views read the tile's
+# hand-off views.
+# Arguments: design, constraints.
+define handoff_view_sdc
+$(HANDOFF_DIR)/view/$(1)_func.sdc: $(2)
+	@mkdir -p $$(@D)
+	sed '/^ *set_driving_cell /d' $$< > $$@
+	@! grep -n set_driving_cell $$@
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
+# Arguments: design, corner, database, kit libraries, views of blocks.
+define handoff_view
+$(HANDOFF_DIR)/$(1)_$(2)_lib.md5: $(3) $(HANDOFF_DIR)/view/$(1)_func.sdc $(HANDOFF_DIR)/$(1)_$(2).spef $(5) \
+		flow/handoff_timing_view.tcl flow/port_net_names.tcl $(VIEW_HOOK) FORCE
+	$$(call stamp,$(PNR_VERSION) $(4))
+
+$(HANDOFF_DIR)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)_$(2)_lib.md5
+	@echo "timing view of $(1), $(2)"
+	@DESIGN=$(1) DATABASE=$(3) CORNER=$(2) SDC_FILE=$(HANDOFF_DIR)/view/$(1)_func.sdc \
+	SPEF=$(HANDOFF_DIR)/$(1)_$(2).spef CORNER_LIB_FILES="$(4) $(5)" PNR_HOOK=$(VIEW_HOOK) OUTPUT=$$@ \
+	$$(call logged,$$(PNR) flow/handoff_timing_view.tcl,$(HANDOFF_DIR)/$(1)_$(2)_lib.log)
+endef
+
+$(eval $(call handoff_view_sdc,$(TILE),$(TILE_SDC)))
+$(eval $(call handoff_view_sdc,$(TOP),$(TOP_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TILE),$(corner),$(TILE_BUILD)/6_final.odb,\
+	$(call corner_libs,$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(TOP),$(corner),$(TOP_BUILD)/6_final.odb,\
+	$(call corner_libs,$(corner)),$(HANDOFF_DIR)/$(TILE)_$(corner).lib)))
 
 # manifest
 handoff_files = $(foreach design,$(TILE) $(TOP),$(addprefix $(HANDOFF_DIR)/$(design),.gds .lef .v .pg.v \

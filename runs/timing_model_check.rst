@@ -17,7 +17,7 @@ The reference is the database timed plainly, as the project's flat timing
 does, with the 5% OCV derates of the constraints and without the flow's
 hook. A difference over 5 ps is traced by
 timing the database four more ways: with the flow's hook on top of the
-derates (the sign-off aim that the tile's views are written with), the same with
+derates (the sign-off aim of the layout stages), the same with
 the input budgets of the constraints in place of zero, the hook without the
 derates, and plain. A figure that none of them comes within 5 ps of, and
 that does not lie between them, is counted as unexplained and fails the
@@ -276,6 +276,215 @@ setup difference after the fix is the view under the reference, at
 by up to 4.2 ps, within the check's tolerance. The old views were the bad
 input that the check failed on.
 
+The tile's views written for the hand-off
+-----------------------------------------
+
+``release_3`` left 3, 2 and 1 of the tile's 394 figures unexplained at SS,
+TT and FF, all asking more time than the database. The tile's hand-off views
+were then copies of the views that the tile's flow writes for the top
+(``flow/ecf_tile_timing_view.tcl``). Those differ from the top's views in
+three ways: they keep the sign-off aim that the routed database holds
+(``-share 0.94 -early 1 -coupling 2 -stacks 1 -ports 1``), they read the
+router's own extraction (``6_final.spef``) at every corner, and their
+constraints keep the driving cells of the data inputs. Each was changed
+alone in scratch view sessions on the database of ``ecf_tile_route_4``, and
+each view was compared by the check's scripts with the database timings of
+run ``model_check_tile_1`` (below). At SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - figure
+     - database, reference
+     - database, aim
+     - flow's view
+     - aim, hand-off SPEF
+     - no aim, router's SPEF
+     - hand-off view
+   * - setup ``scan_in[1]``
+     - 14.5
+     - 54.6
+     - 61.2
+     - 55.8
+     - 15.6
+     - 12.9
+   * - hold ``in_data[2]``
+     - 77.4
+     - 90.9
+     - 98.7
+     - 90.9
+     - 87.1
+     - 77.4
+   * - hold ``scan_in[19]``
+     - 95.7
+     - 105.1
+     - 111.1
+     - 105.2
+     - 103.4
+     - 95.7
+
+The database with the aim is the derated timing with the flow's hook, with
+the input budgets for ``scan_in[1]``. The aim gives most of each
+difference, as the check already reported for the other figures of the
+tile, and the parasitics give the rest: on the hand-off SPEF the view
+equals the database timed with the aim within 1.2 ps, and with the aim
+ended as well it equals the reference. The stack term that misled the top's
+views is not the cause here, because a view written with ``-stacks 0`` gave
+the same three figures. Without the driving cells no figure moved by more
+than 2.1 ps.
+
+Both extractions give the port net of ``in_data[2]`` the same resistance
+and load (1.39 kOhm and 11.8 fF). The router's spreads the load over 30
+nodes along the wire, while the hand-off extraction (the open extractor, as
+sign-off and flat timing extract) puts most of the coupling behind one
+segment of 1.09 kOhm. The first hold buffer then sees the edge later, and
+the path into ``in_data_q[2]`` arrives 7.9 ps later on the hand-off SPEF
+(plain derated timing at SS, 20 ps at the port):
+
+.. code-block:: text
+
+   hand-off SPEF   12.15   20.00    0.00    0.00 v in_data[2] (in)
+                           48.54    8.55    8.55 v hold9006/A (HB2xp67_ASAP7_75t_R)
+                                   93.74   data arrival time
+   router's SPEF   12.09   20.00    0.00    0.00 v in_data[2] (in)
+                           35.96    4.78    4.78 v hold9006/A (HB2xp67_ASAP7_75t_R)
+                                   85.84   data arrival time
+
+``scan_in[19]`` behaves alike (7.0 ps). Across the tables at SS, the
+router's parasitics make the view ask up to 9.8 ps more hold and 10.7 ps
+less setup at ``in_data[2]`` with the aim ended, and 7.9 and 11.5 ps with
+it.
+
+The hand-off now writes the tile's views as it writes the top's: one
+session a corner (``flow/handoff_timing_view.tcl``, formerly the top's
+script), on the routed database with the hand-off SPEF of the corner, from
+the functional constraints without ``set_driving_cell`` lines, and with the
+view hook ``tools/pnr_hook_view.tcl`` (formerly the top's), which ends the
+aim. The top's views now read the tile's hand-off views, as the check's
+database of the top already did. The tile's flow and the views and LEF that
+it writes for the top are unchanged (same md5), and the LEF is still
+copied.
+
+Run ``model_check_tile_1`` is ``make handoff model-check model-check-fault
+THREADS=4`` in a clone of commit 146dbb9 with this change, on the routed
+databases of release 1.1 (``ecf_tile_route_4`` and ``ecf_top_route_37``,
+copied from the release build), with ``make -o`` on both routed databases,
+both GDS files and the tile's ``views.source``. In the same folder the check
+first ran with the old rules on the flow's views and gave the figures of
+``release_3`` again. Once the change was committed, the same command in
+empty hand-off and check folders wrote the same views and reports. The
+tile's check passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - tile, view less reference (ps)
+     - SS
+     - TT
+     - FF
+   * - unexplained figures, before / after
+     - 3 / 0
+     - 2 / 0
+     - 1 / 0
+   * - setup, worst, before / after
+     - +46.8 / -2.0
+     - +31.5 / -2.0
+     - +21.9 / -2.0
+   * - hold, worst, before / after
+     - +57.1 / 0.0
+     - +39.0 / 0.0
+     - +27.9 / 0.0
+   * - late clock-to-output, before / after
+     - +32.5 / -17.3
+     - +18.8 / -12.8
+     - +12.8 / -10.2
+   * - early clock-to-output, before / after
+     - -26.9 / +16.1
+     - -17.4 / +11.9
+     - -12.3 / +9.3
+
+Before means the flow's views. The new clock-to-output arcs are nominal, as
+the top's are, and the check traces them so. The worst setup figure is
+``scan_in[6]``, 2.0 ps under the reference, within the tolerance. The top's
+check also passes at every corner with 0 of 3,192 figures unexplained. Its
+setup and hold figures are those of ``release_3``. The clock-to-output arcs
+of the 241 scan outputs whose chains end in a tile moved by up to 48.8 ps
+(``scan_out[100]``, late, SS), and the earliest arrival of ``clk`` by
+1.9 ps. The database of the check moved with them, because both read the
+tile's view.
+
+``make model-check-fault`` failed as it must on each bad input:
+
+.. code-block:: text
+
+   failed as expected: setup  in_valid  -46.3  2.0  48.3  UNEXPLAINED
+   failed as expected: liberty: build/model_check/fault/cut.lib ends inside rise_constraint
+   failed as expected: handoff: build/model_check/fault/absent.sdc read back with 3 warnings,
+     first: [WARNING STA-0366] port 'in_absent' not found. Near it: in_bx0 in_start in_valid.
+
+The flow's views against the hand-off views
+-------------------------------------------
+
+The top's layout and its flow were timed with the flow's views, so each of
+their table entries was compared with the hand-off view of the same corner,
+at every slew and load that both tables hold (about 33,000 entries a
+corner). Flow's view less hand-off view, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 22
+
+   * - arcs
+     - SS
+     - TT
+     - FF
+   * - setup checks
+     - -10.0 to +67.4
+     - -9.3 to +52.4
+     - -7.6 to +45.2
+   * - hold checks
+     - +2.4 to +79.3
+     - +1.5 to +57.2
+     - +0.9 to +41.6
+   * - late clock-to-output
+     - +6.0 to +48.3
+     - +3.8 to +30.4
+     - +3.0 to +22.9
+   * - early clock-to-output
+     - -45.0 to -5.9
+     - -29.7 to -4.1
+     - -22.6 to -3.2
+   * - clock tree tables
+     - +0.5 to +1.5
+     - +0.3 to +1.2
+     - +0.4 to +0.9
+   * - minimum period
+     - +6.9
+     - +5.9
+     - +5.5
+
+Every hold check of the flow's views is larger, every late arc later and
+every early arc earlier, so for hold and for paths out of the tile the top
+was timed on the safe side. Setup was not. The setup checks are larger
+where the aim's crosstalk counts (``scan_in[1]`` most), but 127 of the 141
+inputs at SS have some table entry smaller than the hand-off view's, most
+by under 4 ps: ``in_data[2]`` by up to 10.0 ps, ``scan_in[19]`` 8.4 ps,
+``in_data[8]`` 5.1 ps (at 20 ps slews 7.8, 6.3 and 2.9 ps, and at most
+2.3 ps elsewhere). At 20 ps slews the driving cells of the flow's
+constraints take up to 2.1 ps off the setup checks of 114 inputs, and the
+router's parasitics the rest at ``in_data[2]`` and ``scan_in[19]``. The aim
+alone never lowers a setup check. The clock tree tables of the flow's views
+are 0.3 to 1.5 ps later. The top's sign-off and flat timing read the tile's netlist with its
+own extraction and not the views, so their figures are not affected.
+
+Not checked: the tile's new views with the derates applied by a top-level
+timer, the shift mode, and a clean rebuild with the new rules (the views
+were written from the release's databases in a build folder of their own).
+The table comparison leaves out the last slew index of the tables, which
+the two writers set 0.1 ps apart.
+
 Bad inputs
 ----------
 
@@ -300,10 +509,12 @@ The check first ran on the views of ``ecf_top_route_28``, with ``make``
 kept from rebuilding that older database by ``-o`` on its files, and then on
 ``ecf_top_route_31`` (43, 40 and 38 unexplained figures, the worst 78.5 ps,
 on the same inputs) and ``ecf_top_route_33``. With the cause mended in
-attempt 3 the row ``model_check_top_setup`` has left the pending list. The
-views of ``model_check_top_3`` were written from run 33's database in a
-separate build folder; ``make handoff`` and the check have not yet been run
-on a clean rebuild with the new hook. The check covers the functional mode
+attempt 3 the row ``model_check_top_setup`` has left the pending list,
+and ``model_check_tile`` has left it with the tile's views written for the
+hand-off (``model_check_tile_1``). The views of ``model_check_top_3`` and
+``model_check_tile_1`` were written from routed databases in build folders
+of their own; ``make handoff`` and the check have not yet been run on a
+clean rebuild with the view hook. The check covers the functional mode
 only, one clock per input (the first that the view names), and the worst of
 the rising and falling edges. Pulse width and minimum period arcs are not
 compared.
