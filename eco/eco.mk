@@ -185,4 +185,72 @@ eco-gate: $(addprefix eco-gate-,$(ECO_RUNS))
 
 eco-gate-release-check: $(addprefix eco-gate-release-,$(ECO_MASK_RUNS))
 
+
+# checks of release 1.2 on the ECO's layout
+# The top's own rules run on the ECO's folder, with the ECO's layout SDC, in
+# a make that leaves this section out. The layout itself is not remade there.
+ECO_FLAT_BUILD ?= build/flat_eco
+ECO_SCAN_SIM_BUILD ?= build/scan_sim_eco
+ECO_WORKLOAD_BUILD ?= build/workload_eco
+ECO_HANDOFF_DIR ?= build/handoff_eco
+ECO_MODEL_CHECK_DIR ?= build/model_check_eco
+eco_layout_make = $(MAKE) --no-print-directory ECO_LAYOUT_RULES=off TOP_BUILD=$(ECO_LAYOUT) \
+	TOP_SDC=$(ECO_LAYOUT)/ecf_top_func.sdc TOP_SHIFT_SDC=$(ECO_LAYOUT)/ecf_top_shift.sdc \
+	-o $(ECO_LAYOUT)/6_final.odb -o $(ECO_LAYOUT)/6_final.gds
+
+.PHONY: eco-flat-timing eco-scan-sim eco-workload eco-mutant-proof eco-tile-passes eco-handoff eco-model-check eco-checks signoff-eco ci-eco
+
+# flat timing through the twelve tiles of release 1.1 and the loop report
+eco-flat-timing: $(ECO_LAYOUT)/6_final.odb
+	@$(eco_layout_make) flat-timing FLAT_BUILD=$(ECO_FLAT_BUILD)
+
+# the scan shift through every chain of the ECO netlist
+eco-scan-sim: $(ECO_LAYOUT)/6_final.odb
+	@$(eco_layout_make) scan-sim SCAN_SIM_BUILD=$(ECO_SCAN_SIM_BUILD)
+
+# The workload bench probes the tiles' RTL hierarchy, so it runs on the
+# patched RTL and bench (the RTL is equivalent to the ECO netlist by
+# eco-equiv). The bench's own workload run on the ECO netlist is
+# eco-gate-workload.
+eco-workload: eco-sources
+	@$(MAKE) --no-print-directory workload ECO_LAYOUT_RULES=off WORKLOAD_BUILD=$(ECO_WORKLOAD_BUILD) \
+		TOP_RTL="$(ECO_TOP_RTL)" BENCH_DIR=$(ECO_BUILD)/tb
+
+# The mutant proofs and the tile output check on the patched RTL. The
+# survivors of the ECO's sign-off are release 1.1's, on lines that the patch
+# leaves as they are.
+eco-mutant-proof: eco-sources
+	@$(MAKE) --no-print-directory mutant-proof ECO_LAYOUT_RULES=off MUTANT_RTL=$(ECO_BUILD)/rtl \
+		MUTANT_BUILD=build/mutant_proof_eco
+
+eco-tile-passes: eco-sources
+	@$(MAKE) --no-print-directory tile-passes ECO_LAYOUT_RULES=off PASSES_BUILD=build/passes_eco \
+		TOP_RTL="$(ECO_TOP_RTL)" BENCH_DIR=$(ECO_BUILD)/tb PASSES_RUNS="$(ECO_RUNS)"
+
+# hand-off views of release 1.2: the ECO top's, and the tile's of release 1.1
+eco-handoff: $(ECO_LAYOUT)/6_final.gds
+	@$(eco_layout_make) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+eco-model-check: eco-handoff
+	@$(eco_layout_make) model-check HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_CHECK_DIR=$(ECO_MODEL_CHECK_DIR)
+
+# the project's own checks of release 1.2
+eco-checks: eco-bench eco-bench-unpatched-check eco-bench-release eco-xprop eco-equiv eco-gate eco-gate-release-check \
+	eco-scan-sim eco-flat-timing eco-workload eco-mutant-proof eco-tile-passes
+
+# Release 1.2 from the committed files: release 1.1's layouts, the tile's
+# sign-off (the ECO's configuration reads its report), the ECO stage, the
+# full sign-off of the ECO's configuration, and the own checks.
+signoff-eco: tile top
+	$(SIGNOFF) signoff/ecf_tile.toml
+	$(MAKE) --no-print-directory eco-synth eco-route eco-gds
+	$(SIGNOFF) signoff/ecf_top_eco.toml
+	$(MAKE) --no-print-directory eco-checks
+
+# continuous integration of the ECO, after ci-flow has built release 1.1
+ci-eco: ci-flow eco-sources
+	$(SIGNOFF) signoff/ecf_top_eco.toml --only lock,design,bench,coverage --out $(CI_BUILD)/eco_function
+	$(MAKE) --no-print-directory eco-bench eco-bench-unpatched-check eco-route eco-equiv eco-gate eco-gate-release-check \
+		eco-scan-sim eco-mutant-proof eco-tile-passes
+
 endif

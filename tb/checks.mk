@@ -143,6 +143,8 @@ xprop-broken-check: xprop-models
 # pass of every tile, with the core's switching activity written as SAIF.
 # The whole run is recorded, reset and bring-up included, as in sign-off's
 # power run.
+# the bench that the workload and the tile output check wrap
+BENCH_DIR ?= tb
 WORKLOAD_BUILD := build/workload
 WORKLOAD_SEED ?= 1
 WORKLOAD_PERIOD := 0.83167
@@ -152,7 +154,7 @@ WORKLOAD_BROKEN := tests/cases/workload/four_passes.patch
 # $(call workload_run,run folder,RTL,pass or fail)
 define workload_run
 	@mkdir -p $(WORKLOAD_BUILD)/$(1)
-	@printf '%s\n' $(SEQUENTIAL_MODELS) $(WORKLOAD_BUILD)/flavors.v $(2) tb/ecf_tb_pkg.sv tb/ecf_tb.sv \
+	@printf '%s\n' $(SEQUENTIAL_MODELS) $(WORKLOAD_BUILD)/flavors.v $(2) $(BENCH_DIR)/ecf_tb_pkg.sv $(BENCH_DIR)/ecf_tb.sv \
 		tb/workload/ecf_workload_tb.sv > $(WORKLOAD_BUILD)/$(1)/files.f
 	$(call judged,$(call simulate_activity,$(WORKLOAD_BUILD)/$(1)/files.f,ecf_workload_tb,$(WORKLOAD_SEED),$(WORKLOAD_BUILD)/$(1)/activity.saif,$(WORKLOAD_SCOPE)) \
 		+test=workload +period_ns=$(WORKLOAD_PERIOD),$(WORKLOAD_BUILD)/$(1)/workload.log,workload,$(3))
@@ -191,7 +193,7 @@ PASSES_RUNS := workload directed edges row_reuse reset_release config_order reco
 # $(call passes_run,run folder,RTL,bench run,pass or fail)
 define passes_run
 	@mkdir -p $(PASSES_BUILD)/$(1)
-	@printf '%s\n' $(SEQUENTIAL_MODELS) $(WORKLOAD_BUILD)/flavors.v $(2) tb/ecf_tb_pkg.sv tb/ecf_tb.sv \
+	@printf '%s\n' $(SEQUENTIAL_MODELS) $(WORKLOAD_BUILD)/flavors.v $(2) $(BENCH_DIR)/ecf_tb_pkg.sv $(BENCH_DIR)/ecf_tb.sv \
 		tb/passes/ecf_passes_tb.sv > $(PASSES_BUILD)/$(1)/files.f
 	$(call judged,$(call simulate_cells,$(PASSES_BUILD)/$(1)/files.f,ecf_passes_tb,$(PASSES_SEED)) \
 		+test=$(3) +period_ns=$(WORKLOAD_PERIOD),$(PASSES_BUILD)/$(1)/$(3).log,tile passes,$(4))

@@ -5,6 +5,7 @@
 MUTANT_BUILD := build/mutant_proof
 MUTANT_CASES := tests/cases/mutants
 MUTANT_TIMEOUT := 600
+MUTANT_RTL ?= rtl
 
 # The modules that a mutant does not touch are cut out of both copies alike.
 # Their outputs become shared free inputs, so a proof holds for any behaviour
@@ -30,8 +31,8 @@ MUTANT_PROVER = yosys-abc -c 'read_aiger miter.aig; fold; strash; print_stats; &
 define mutant_proof
 	@rm -rf $(MUTANT_BUILD)/$(1)
 	@mkdir -p $(MUTANT_BUILD)/$(1)/original $(MUTANT_BUILD)/$(1)/mutant
-	@cp -r rtl $(MUTANT_BUILD)/$(1)/original/
-	@cp -r rtl $(MUTANT_BUILD)/$(1)/mutant/
+	@cp -r $(MUTANT_RTL) $(MUTANT_BUILD)/$(1)/original/
+	@cp -r $(MUTANT_RTL) $(MUTANT_BUILD)/$(1)/mutant/
 	@patch -s -p1 -d $(MUTANT_BUILD)/$(1)/mutant < $(MUTANT_CASES)/$(1).patch
 	@cd $(MUTANT_BUILD)/$(1) && $(mutant_env.$(2)) ORIGINAL=original/rtl MUTANT=mutant/rtl \
 		CELL_BOXES=$(CURDIR)/tb/mutants/cells.v AIGER=miter.aig \
