@@ -32,3 +32,21 @@ ecf_top,setup_slack_ns,0.033685
 ecf_top,synth_cells,7311
 ecf_top,timed_endpoints,18040
 ecf_top,wire_length_um,651463
+ecf_top_eco,bench_cycles_per_region,30
+ecf_top_eco,bench_latency_cycles,48
+ecf_top_eco,bench_mismatches,0
+ecf_top_eco,bench_passes_per_region,5
+ecf_top_eco,cell_area_um2,3665.24
+ecf_top_eco,core_area_um2,146654
+ecf_top_eco,die_area_um2,146955
+ecf_top_eco,eco_nets_rerouted,642
+ecf_top_eco,excepted_endpoints,672
+ecf_top_eco,exceptions,20
+ecf_top_eco,hold_slack_ns,0.020219
+ecf_top_eco,max_delays_ns,14.8317
+ecf_top_eco,period_ns,0.83167
+ecf_top_eco,power_mw,131.686
+ecf_top_eco,setup_slack_ns,0.033686
+ecf_top_eco,synth_cells,7427
+ecf_top_eco,timed_endpoints,18090
+ecf_top_eco,wire_length_um,661120
