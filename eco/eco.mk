@@ -198,7 +198,7 @@ eco_layout_make = $(MAKE) --no-print-directory ECO_LAYOUT_RULES=off TOP_BUILD=$(
 	TOP_SDC=$(ECO_LAYOUT)/ecf_top_func.sdc TOP_SHIFT_SDC=$(ECO_LAYOUT)/ecf_top_shift.sdc \
 	-o $(ECO_LAYOUT)/6_final.odb -o $(ECO_LAYOUT)/6_final.gds
 
-.PHONY: eco-flat-timing eco-scan-sim eco-workload eco-mutant-proof eco-tile-passes eco-handoff eco-model-check eco-checks signoff-eco ci-eco
+.PHONY: eco-flat-timing eco-scan-sim eco-workload eco-mutant-proof eco-tile-passes eco-handoff eco-model-check eco-image eco-checks signoff-eco ci-eco
 
 # flat timing through the twelve tiles of release 1.1 and the loop report
 eco-flat-timing: $(ECO_LAYOUT)/6_final.odb
@@ -233,6 +233,20 @@ eco-handoff: $(ECO_LAYOUT)/6_final.gds
 
 eco-model-check: eco-handoff
 	@$(eco_layout_make) model-check HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_CHECK_DIR=$(ECO_MODEL_CHECK_DIR)
+
+# picture of the cells that the ECO took or added, for the run record
+# The highlights need the GUI's selection, so the session runs with -gui.
+ECO_IMAGE = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit
+
+$(ECO_LAYOUT)/ecf_top_eco.png: $(ECO_LAYOUT)/6_final.odb flow/ecf_top_eco_image.tcl
+	@DEF_FILE=$(ECO_LAYOUT)/6_final.def IMAGE_FILE=$@ ECO_CELLS=$(ECO_LAYOUT)/eco_cells.rpt LEF_FILES="$(TOP_LEFS)" \
+	$(call logged,$(ECO_IMAGE) flow/ecf_top_eco_image.tcl,$(ECO_LAYOUT)/image.log)
+	@grep '^eco image:' $(ECO_LAYOUT)/image.log
+
+runs/ecf_top_eco.png: $(ECO_LAYOUT)/ecf_top_eco.png
+	convert $< -resize x600 -colors 64 $@
+
+eco-image: runs/ecf_top_eco.png
 
 # the project's own checks of release 1.2
 eco-checks: eco-bench eco-bench-unpatched-check eco-bench-release eco-xprop eco-equiv eco-gate eco-gate-release-check \
