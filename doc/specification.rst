@@ -343,7 +343,8 @@ spare cells' types in the record of that run, the change needs the 25
 registers, about 60 gates on ``hclk`` and about 45 on ``clk``, 16 of them for
 each lane.
 
-The ECO stage (run ``ecf_top_eco_route_5``) builds the change from 170 spare
+The ECO stage (run ``ecf_top_eco_route_6``, on release 1.1's routed top
+``ecf_top_route_37``) builds the change from 170 spare
 cells: the 25 flops and 145 gates, because the spare types have no AND or OR
 besides AO22 and eight nets go through a spare BUFx4. That takes every gate
 of the eight west groups but four inverters, and 18 gates of the spine
@@ -353,6 +354,9 @@ and each core copy multiplexer in its flop's group. The spares alone meet
 setup and hold at SS and FF, but their x1 gates cannot drive the nets that
 reach the spine groups within the slew limit, so the stage adds 35 buffers
 in the strips on its own nets, with every cell of release 1.1 in place.
+Sign-off of the ECO's configuration (run ``ecf_top_eco_signoff_5``) passes
+with 35 cells added, none removed, moved or resized, and 642 nets
+rerouted.
 
 Latency
 -------

@@ -1,20 +1,26 @@
 ECO stage of the tile mask
 ==========================
 
-Release 1.2's TILE_MASK is built on a copy of release 1.1's routed top (run
-``ecf_top_route_36``) by ``flow/ecf_top_eco_tile_mask.tcl``, which ``make
-eco-route`` runs into ``build/ecf_top_eco``. The stage builds the logic from
-spare cells, adds buffers on its own nets where the spares cannot drive
-them, destroys the wires of every net whose pins changed, routes them again
-on M2 to M7, and writes ``6_final.odb``, ``.def``, ``.v``, the layout's SDC
-for both modes and a map of the spare flops to the registers of the patched
-RTL. ``make eco-gds`` merges the GDS as the top's flow does.
+Release 1.2's TILE_MASK is built on a copy of release 1.1's routed top by
+``flow/ecf_top_eco_tile_mask.tcl``, which ``make eco-route`` runs into
+``build/ecf_top_eco``. The stage builds the logic from spare cells, adds
+buffers on its own nets where the spares cannot drive them, destroys the
+wires of every net whose pins changed, routes them again on M2 to M7, and
+writes ``6_final.odb``, ``.def``, ``.v``, the layout's SDC for both modes
+and a map of the spare flops to the registers of the patched RTL. ``make
+eco-gds`` merges the GDS as the top's flow does.
 
-The spare cells alone (run ``ecf_top_eco_route_4``) carry the function and
-its timing but break the slew and load limits, so the last run
-(``ecf_top_eco_route_5``) is a functional ECO: 35 buffers are added in the
-strips, and no cell of release 1.1 is moved, resized or removed apart from
-fillers. Its figures below come from that run unless a row names another.
+The stage was developed on run ``ecf_top_route_36``. The spare cells alone
+(run ``ecf_top_eco_route_4``) carry the function and its timing but break
+the slew and load limits, so run ``ecf_top_eco_route_5`` is a functional
+ECO: 35 buffers are added in the strips, and no cell of release 1.1 is
+moved, resized or removed apart from fillers. The same script on release
+1.1's own routed top, run ``ecf_top_route_37``, is run
+``ecf_top_eco_route_6``, the layout of release 1.2, which gives SIGNOFF
+PASS (see the last sections). The figures of the sections up to
+Iterations come from route_5 unless a row names another run. Route_6 takes
+the same 170 spare cells for the same functions and adds the same 35
+buffers at the same places.
 
 Spare cells
 -----------
@@ -259,11 +265,143 @@ delay cells, at the same slews, that the stage session reads on
            fail slew/shift/SS: 6 pins over; worst chain_port_52/A 0.3392 ns (at most 0.32), chain_delay_4716703/Y 0.3369 ns (at most 0.32)
    PASS  slack        36 of 36 items passed, 228 s
 
+Release 1.2 on release 1.1's top
+--------------------------------
+
+Run ``ecf_top_eco_route_6`` is ``make eco-synth eco-route eco-gds eco-equiv
+THREADS=8`` on the build of release 1.1, whose routed top is run
+``ecf_top_route_37``. Route 37 differs from route 36 only in the last
+repair of release 1.1, which mended the six slew pins above. The stage
+took 28 seconds, and its detailed route of the touched nets ended with 0
+violations.
+
+.. code-block:: text
+
+   eco: 35 buffers added, 23171 fillers taken out
+   eco: 170 spare cells used, 279 nets touched
+   cells 30334 without taps and fillers, 3665.2 um2 in 5951.5 um2 of strips, 61.6%
+   func slow wns 31.9 ps tns 0.0 ps hold 45.4 ps
+   func fast wns 205.3 ps tns 0.0 ps hold 20.2 ps
+   shift slow wns 6242.5 ps tns 0.0 ps hold 45.9 ps
+   shift fast wns 7027.8 ps tns 0.0 ps hold 20.2 ps
+
+The fillers are taken out of the west strip and of 50 um around the two
+spine groups so that the buffers can be legalized, and the strips are
+filled again before routing. The equivalence check with the patched RTL
+passed (EQUIVALENT, scan_en held at 0, 25 spare flops renamed by the
+register map).
+
+Run ``ecf_top_eco_signoff_5`` is ``signoff run signoff/ecf_top_eco.toml
+--record`` on route_6. It took 24.6 minutes and passed every check. A first
+start without ``--record`` was stopped after a minute and restarted with
+it.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 75 s
+   PASS  electrical   13 of 13 items passed, 62 s
+   PASS  slack        36 of 36 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  drc          3 of 3 items passed, 1469 s
+           note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+   PASS  goals        10 of 10 items passed
+   SIGNOFF PASS ecf_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``ecf_top_signoff_9`` (release 1.1)
+     - ``ecf_top_eco_signoff_5``
+   * - cells added, removed, moved, resized
+     - not an ECO
+     - 35, 0, 0, 0
+   * - nets rerouted
+     - not an ECO
+     - 642
+   * - ports, pins, pin order, outline, placement, V7 to M9
+     - not an ECO
+     - unchanged
+   * - setup, SS ``func``
+     - +33.7 ps
+     - +33.7 ps
+   * - hold, FF
+     - +20.2 ps
+     - +20.2 ps
+   * - worst slew at SS, limit 320 ps
+     - 309.2 ps (``chain_port_7/A``)
+     - 309.2 ps (``chain_port_7/A``)
+   * - static IR drop, VDD and VSS
+     - 1.59% and 1.15%
+     - 1.59% and 1.16%
+   * - power on the workload, TT
+     - 131.7 mW
+     - 131.7 mW
+   * - synthesized cells of the top
+     - 7,311
+     - 7,427
+   * - placed cells
+     - 30,299
+     - 30,334
+   * - wire length
+     - 651,463 um
+     - 661,120 um
+   * - timed endpoints
+     - 18,040
+     - 18,090
+   * - mutants caught, all and control
+     - 90%, 90%
+     - 90%, 90%
+   * - lines and branches covered
+     - 99.5%, 99.2%
+     - 99.5%, 99.2%
+
+The nets rerouted count every net whose wires differ from the start, more
+than the 279 that the stage touched, because the router also moves wires
+of neighbours where it makes room. The mutant survivors are release 1.1's
+five, on lines that the patch does not change.
+
+Checks on route_6
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - command
+     - result
+   * - ``make eco-flat-timing`` (run ``flat_eco_1``)
+     - SS ``func`` setup +34.2 ps, hold +21.4 ps; FF ``func`` setup
+       +208.1 ps, hold +9.9 ps; ``shift`` met at both corners; loop report
+       +154.9 ps in each of the twelve tile instances
+   * - ``make eco-scan-sim``
+     - PASS, the tile's 20 chains and the top's 253 (longest 391 flops),
+       96 pattern bits each
+   * - ``make eco-workload`` (patched RTL and bench)
+     - PASS, five six-cycle passes a region, latency 48, no mismatch
+   * - ``make eco-gate`` and ``make eco-gate-release-check``
+     - 12 of 12 runs pass on the ECO netlist; ``registers`` and
+       ``tile_mask`` fail on release 1.1's netlist, as they must
+   * - ``make eco-bench``, ``eco-bench-unpatched-check``,
+       ``eco-bench-release``, ``eco-xprop``
+     - 12 of 12 on the patched RTL; the two mask runs fail on release 1.1's
+       RTL; release 1.1's 11 runs pass on its own RTL; the four-state run
+       passes
+   * - ``make eco-mutant-proof`` (patched RTL)
+     - the four survivors of release 1.1 are proven equal at the ports, and
+       the two inversions that must show differ
+   * - ``make eco-tile-passes`` (patched RTL and bench)
+     - 12 of 12 runs, no word outside its pass at the tile ports
+
+``runs/ecf_top_eco.png`` shows the west strip and the spine of route_6, with
+the wires left out: the spare cells that the ECO took are highlighted in
+green and the added buffers in yellow (``make eco-image``).
+
 Left open
 ---------
 
-The six slew misses belong to release 1.1's top and are not the ECO's to
-mend. Because they fail the electrical check, the full sign-off of
-``signoff/ecf_top_eco.toml`` (DRC, LVS, power, IR, equivalence and gate
-simulation in sign-off's own form, and the bench and size goals) was not
-started, and neither was the flat timing through the tiles.
+DRC ran on sign-off's sampled windows only, as for release 1.1, so the
+windows that hold the ECO's cells may not all have been checked. The
+workload bench probes the tiles' RTL hierarchy, so it runs on the patched
+RTL, not on the ECO netlist, whose own workload run is ``eco-gate-workload``.

@@ -121,3 +121,7 @@ ecf_top_eco_route_5,2026-12-25,top,6_final,31.8,0.0,20.1,,0,3667.7,"route_4 and 
 ecf_top_eco_signoff_3,2026-12-25,top,"sign-off (frozen, goals)",,,,,,3667.7,"on ecf_top_eco_route_5: frozen 9 of 9 (ports, pins, pin order, outline, placement, V7 to M9), 35 cells added, 0 removed, moved or resized, 691 nets rerouted; the bench and size goals need checks that were left out"
 ecf_top_eco_signoff_4,2026-12-25,top,"sign-off (timing and layout groups)",,,,,,3667.7,"on ecf_top_eco_route_5: slack 36 of 36, clocks 16 of 16, placement, structure, grid, crossings, routing and macros pass; electrical fails on 6 slew pins of release 1.1's scan chain delay cells (0.339 ns at most, limit 0.32); SIGNOFF FAIL"
 release_3,2026-12-25,both,sign-off,33.7,0.0,9.8,,0,3662.5,"make signoff on a clean clone of bf133f5 with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal runs ecf_tile_route_4 and ecf_top_route_37), own checks pass; signoff --release passes on both; model check leaves 3 tile figures open"
+model_check_tile_1,2026-12-25,tile,hand-off views,,,,,,,"the tile's hand-off views written in sessions of their own from the routed database with the hand-off parasitics and the view hook: 0 of 394 figures unexplained at SS, TT and FF (3, 2 and 1 with the flow's views); the top's views pass on them, 0 of 3,192"
+ecf_top_eco_route_6,2026-12-25,top,6_final,31.9,0.0,20.2,,0,3665.2,"the ECO stage on release 1.1's ecf_top_route_37: the same 170 spare cells (25 flops) and 35 added buffers as route_5, 279 nets touched, 0 router violations; equivalent to the patched RTL"
+ecf_top_eco_signoff_5,2026-12-25,top,sign-off,33.7,0.0,20.2,,0,3665.2,"signoff/ecf_top_eco.toml --record on ecf_top_eco_route_6: SIGNOFF PASS, 30 checks; 35 cells added, 0 removed, moved or resized, 642 nets rerouted; IR 1.59%; DRC on 304 of 1,520 windows"
+flat_eco_1,2026-12-25,top,flat timing,34.2,0.0,21.4,,,,"ecf_top_eco_route_6 through twelve tiles of ecf_tile_route_4 on parasitics extracted as sign-off extracts them; FF func +208.1 ps, hold +9.9 ps; shift passes at SS and FF; loop +154.9 ps in every instance"
