@@ -145,7 +145,8 @@ $(eval $(call equivalence,$(TOP),$(ECO_LAYOUT),6_final,$(ECO_TOP_RTL),scan_out,t
 eco-start: $(ECO_LAYOUT)/0_start.odb
 eco-route: $(ECO_LAYOUT)/6_final.odb
 eco-gds: $(ECO_LAYOUT)/6_final.gds
-eco-equiv: $(ECO_LAYOUT)/6_final_equiv.pass
+# The check reads the patched synthesis, whose stages guide the proof.
+eco-equiv: eco-synth $(ECO_LAYOUT)/6_final_equiv.pass
 
 # the patched bench on the ECO netlist, with the tiles as RTL (their layout
 # is release 1.1's and unchanged), and on release 1.1's netlist, where the
