@@ -199,7 +199,7 @@ eco_layout_make = $(MAKE) --no-print-directory ECO_LAYOUT_RULES=off TOP_BUILD=$(
 	TOP_SDC=$(ECO_LAYOUT)/ecf_top_func.sdc TOP_SHIFT_SDC=$(ECO_LAYOUT)/ecf_top_shift.sdc \
 	-o $(ECO_LAYOUT)/6_final.odb -o $(ECO_LAYOUT)/6_final.gds
 
-.PHONY: eco-flat-timing eco-scan-sim eco-workload eco-mutant-proof eco-tile-passes eco-handoff eco-model-check eco-image eco-checks signoff-eco ci-eco
+.PHONY: eco-flat-timing eco-scan-sim eco-workload eco-mutant-proof eco-tile-passes eco-figures eco-handoff eco-model-check eco-image eco-checks signoff-eco ci-eco
 
 # flat timing through the twelve tiles of release 1.1 and the loop report
 eco-flat-timing: $(ECO_LAYOUT)/6_final.odb
@@ -228,6 +228,11 @@ eco-tile-passes: eco-sources
 	@$(MAKE) --no-print-directory tile-passes ECO_LAYOUT_RULES=off PASSES_BUILD=build/passes_eco \
 		TOP_RTL="$(ECO_TOP_RTL)" BENCH_DIR=$(ECO_BUILD)/tb PASSES_RUNS="$(ECO_RUNS)"
 
+# own target figures and the scan enable report on the ECO's layout
+eco-figures: $(ECO_LAYOUT)/6_final.odb
+	@$(eco_layout_make) target-figures FIGURES_BUILD=build/figures_eco
+	@$(eco_layout_make) scan-enable-report SCAN_ENABLE_BUILD=build/scan_enable_eco FLAT_BUILD=$(ECO_FLAT_BUILD)
+
 # hand-off views of release 1.2: the ECO top's, and the tile's of release 1.1
 eco-handoff: $(ECO_LAYOUT)/6_final.gds
 	@$(eco_layout_make) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR)
@@ -251,7 +256,7 @@ eco-image: runs/ecf_top_eco.png
 
 # the project's own checks of release 1.2
 eco-checks: eco-bench eco-bench-unpatched-check eco-bench-release eco-xprop eco-equiv eco-gate eco-gate-release-check \
-	eco-scan-sim eco-flat-timing eco-workload eco-mutant-proof eco-tile-passes
+	eco-scan-sim eco-flat-timing eco-workload eco-mutant-proof eco-tile-passes eco-figures
 
 # Release 1.2 from the committed files: release 1.1's layouts, the tile's
 # sign-off (the ECO's configuration reads its report), the ECO stage, the
