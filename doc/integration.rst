@@ -46,6 +46,58 @@ instances (``flat_top_9``) meets setup and hold in both modes at SS and FF.
 The timing model check passes on the views of both levels at SS, TT and
 FF (section Timing views). What is still open is listed at the end.
 
+Release 1.2
+-----------
+
+Release 1.2 adds TILE_MASK at 0x014 (Mirepoix-ECF interface, AHB-Lite registers)
+as an ECO on the routed top of release 1.1. ``make eco-handoff`` writes its
+views under ``build/handoff_eco`` in the same form: the top's from the ECO
+layout (run ``ecf_top_eco_route_6``), and the tile's from release 1.1's
+tile, which the ECO leaves as it is. For chip integration the top keeps its
+ports, pins, pin order, outline and layers over the macro, the placement of
+every cell of release 1.1 and its grid above M7 (sign-off run
+``ecf_top_eco_signoff_5``), so the LEF of release 1.1 still fits. The ECO
+adds 35 buffers in the strips and reroutes 642 nets on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup, SS ``func``, top alone
+     - +33.7 ps
+     - +33.7 ps
+   * - hold, FF ``func``, top alone
+     - +20.2 ps
+     - +20.2 ps
+   * - setup and hold, flat, SS ``func``
+     - +34.2 ps, +21.4 ps
+     - +34.2 ps, +21.4 ps
+   * - setup and hold, flat, FF ``func``
+     - +207.0 ps, +9.9 ps
+     - +208.1 ps, +9.9 ps
+   * - ``clk`` insertion at the top's registers, SS and FF
+     - 525.2 ps, 338.2 ps
+     - 525.5 ps, 338.5 ps
+   * - ``clk`` skew at the top's registers, SS and FF
+     - 46.2 ps, 27.5 ps
+     - 45.0 ps, 29.6 ps
+   * - static IR drop, VDD and VSS
+     - 1.59%, 1.15%
+     - 1.59%, 1.16%
+   * - power on the workload, TT
+     - 131.7 mW
+     - 131.7 mW
+
+Release 1.2's figures come from release run ``release_4``, ``flat_eco_1``
+and ``make eco-figures`` on route_6. The layout's constraints of release 1.2
+name the 12 spare flops that hold the core copy of TILE_MASK, in place of
+the patched RTL's ``u_config.tile_mask``. The model check passes on the
+views of release 1.2 at SS, TT and FF (``release_4``, none of 3,192 and 394
+figures unexplained).
+
 Views
 -----
 
@@ -746,5 +798,7 @@ enable that is not tied instead of listing the top's bands, and passes on
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
        81 in ``ecf_top_signoff_9`` and in
-       ``ecf_tile_signoff_4``, the rest not run
+       ``ecf_tile_signoff_4``, the rest not run; release 1.2's
+       ``ecf_top_eco_signoff_5`` ran on 304 windows as well, which need not
+       include those of the ECO's cells
      - Mirepoix-ECF top sign-off runs

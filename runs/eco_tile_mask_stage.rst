@@ -393,6 +393,11 @@ Checks on route_6
        the two inversions that must show differ
    * - ``make eco-tile-passes`` (patched RTL and bench)
      - 12 of 12 runs, no word outside its pass at the tile ports
+   * - ``make eco-figures``
+     - top skew 45.0 ps at SS and 29.6 ps at FF (limit 60 ps), mean
+       arrival 525.5 and 338.5 ps, SLVT 8.9% of the top's 30,334 cells,
+       widest channel 9.45 um; scan enable trees pass at SS and FF, 518.2 ps
+       after the tester's change at the top's flops and 690.0 ps flat
 
 ``runs/ecf_top_eco.png`` shows the west strip and the spine of route_6, with
 the wires left out: the spare cells that the ECO took are highlighted in
