@@ -799,6 +799,7 @@ enable that is not tied instead of listing the top's bands, and passes on
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
        81 in ``ecf_top_signoff_9`` and in
        ``ecf_tile_signoff_4``, the rest not run; release 1.2's
-       ``ecf_top_eco_signoff_5`` ran on 304 windows as well, which need not
-       include those of the ECO's cells
+       ``ecf_top_eco_signoff_5`` ran on 304 windows as well, and a second
+       draw (``ecf_top_eco_drc_2``) on another 304, which need not include
+       every window of the ECO's cells
      - Mirepoix-ECF top sign-off runs

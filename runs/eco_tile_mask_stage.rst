@@ -407,6 +407,9 @@ Left open
 ---------
 
 DRC ran on sign-off's sampled windows only, as for release 1.1, so the
-windows that hold the ECO's cells may not all have been checked. The
+windows that hold the ECO's cells may not all have been checked. A second
+draw (run ``ecf_top_eco_drc_2``, ``signoff run signoff/ecf_top_eco.toml
+--only drc --seed 2``, 26 minutes) passed on another 304 of the 1,520
+windows; how many windows the two draws share was not counted. The
 workload bench probes the tiles' RTL hierarchy, so it runs on the patched
 RTL, not on the ECO netlist, whose own workload run is ``eco-gate-workload``.

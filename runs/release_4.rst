@@ -91,3 +91,7 @@ comparison with ``runs/signoff.csv`` of commit 06af0a9:
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS ecf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``signoff run signoff/ecf_tile.toml --release`` ran last from the same
+clone (05:17 to 05:42) and passed as well (record 18 of 18, SIGNOFF PASS
+with 28 checks).

@@ -126,3 +126,4 @@ ecf_top_eco_route_6,2026-12-25,top,6_final,31.9,0.0,20.2,,0,3665.2,"the ECO stag
 ecf_top_eco_signoff_5,2026-12-25,top,sign-off,33.7,0.0,20.2,,0,3665.2,"signoff/ecf_top_eco.toml --record on ecf_top_eco_route_6: SIGNOFF PASS, 30 checks; 35 cells added, 0 removed, moved or resized, 642 nets rerouted; IR 1.59%; DRC on 304 of 1,520 windows"
 flat_eco_1,2026-12-25,top,flat timing,34.2,0.0,21.4,,,,"ecf_top_eco_route_6 through twelve tiles of ecf_tile_route_4 on parasitics extracted as sign-off extracts them; FF func +208.1 ps, hold +9.9 ps; shift passes at SS and FF; loop +154.9 ps in every instance"
 release_4,2026-12-25,both,sign-off,33.7,0.0,20.2,,0,3665.2,"make signoff-eco on a clean clone of 06af0a9 with an empty build folder: SIGNOFF PASS on ecf_tile and on ecf_top_eco (layouts equal ecf_tile_route_4, ecf_top_route_37 and ecf_top_eco_route_6), own checks of release 1.2 pass; signoff --release passes on ecf_top_eco; model check 0 unexplained at both levels"
+ecf_top_eco_drc_2,2026-12-25,top,sign-off (drc),,,,,0,,"signoff/ecf_top_eco.toml --only drc --seed 2 on ecf_top_eco_route_6: another draw of 304 of the 1,520 windows, 0 violations"
