@@ -224,4 +224,3 @@ FORCE:
 -include flow/figures.mk
 -include flow/handoff.mk
 -include tb/mutants.mk
--include eco/eco.mk

@@ -61,7 +61,8 @@
       "+test=reset_alone",
       "+test=stream_faults",
       "+test=reset_crossing",
-      "+test=registers"
+      "+test=registers",
+      "+test=tile_mask"
     ]
   },
   "spec": "doc/specification.rst",

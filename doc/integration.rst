@@ -49,15 +49,15 @@ FF (section Timing views). What is still open is listed at the end.
 Release 1.2
 -----------
 
-Release 1.2 adds TILE_MASK at 0x014 (Mirepoix-ECF interface, AHB-Lite registers)
-as an ECO on the routed top of release 1.1. ``make eco-handoff`` writes its
-views under ``build/handoff_eco`` in the same form: the top's from the ECO
-layout (run ``ecf_top_eco_route_6``), and the tile's from release 1.1's
-tile, which the ECO leaves as it is. For chip integration the top keeps its
-ports, pins, pin order, outline and layers over the macro, the placement of
-every cell of release 1.1 and its grid above M7 (sign-off run
-``ecf_top_eco_signoff_5``), so the LEF of release 1.1 still fits. The ECO
-adds 35 buffers in the strips and reroutes 642 nets on M2 to M7.
+Release 1.2 adds TILE_MASK at 0x014 (Mirepoix-ECF interface, AHB-Lite
+registers) as an ECO on the routed top of release 1.1. ``make eco-handoff`` on
+a checkout of 06af0a9 writes its views under ``build/handoff_eco`` in the same
+form: the top's from the ECO layout (run ``ecf_top_eco_route_6``), and the
+tile's from release 1.1's tile, which the ECO leaves as it is. For chip
+integration the top keeps its ports, pins, pin order, outline and layers over
+the macro, the placement of every cell of release 1.1 and its grid above M7
+(sign-off run ``ecf_top_eco_signoff_5``), so the LEF of release 1.1 still
+fits. The ECO adds 35 buffers in the strips and reroutes 642 nets on M2 to M7.
 
 .. list-table::
    :header-rows: 1

@@ -389,7 +389,7 @@ An address phase in the second cycle of an ERROR response is taken.
      - NUM_TILES-1:0
      - RW
      - 0
-     - bit ``i`` masks tile ``i`` (release 1.2)
+     - bit ``i`` masks tile ``i`` (from release 1.2)
 
 Bits not listed read as 0. ``LOCKED`` and ``CORE_IDLE`` reach the ``hclk``
 domain through two-flop synchronizers, so they lag the core by up to three
@@ -398,9 +398,8 @@ domain through two-flop synchronizers, so they lag the core by up to three
 Tile mask
 ~~~~~~~~~
 
-TILE_MASK belongs to release 1.2, which is an ECO on the routed top of
-release 1.1. In release 1.1 the address 0x014 is not mapped and reads as 0.
-The mask silences a tile whose stream has failed, while the other tiles run
+TILE_MASK came in release 1.2. In release 1.1 the address 0x014 is not
+mapped and reads as 0. The mask silences a tile whose stream has failed, while the other tiles run
 on.
 
 A masked tile still sends its five words of every region in their slots, so
@@ -447,24 +446,23 @@ Where requests meet
      - both OKAY, and the core captures the new CONFIG
    * - CTRL write of ``RUN`` = 0, then a CONFIG write in the next address phase
      - both OKAY
-   * - write to TILE_MASK while ``RUN`` is 1 (release 1.2)
+   * - write to TILE_MASK while ``RUN`` is 1
      - ERROR, and TILE_MASK is unchanged. ``RUN`` is judged as for CONFIG, so
        a TILE_MASK write right behind a CTRL write of ``RUN`` = 1 gets ERROR
        and one right behind a CTRL write of ``RUN`` = 0 is taken.
    * - TILE_MASK write, then a CTRL write of ``RUN`` = 1 in the next address
-       phase (release 1.2)
+       phase
      - both OKAY, and the core captures the new mask
    * - ``RUN`` cleared, TILE_MASK rewritten and ``RUN`` set while a region is
-       in flight (release 1.2)
+       in flight
      - the words of that region that reach the lanes from the core cycle
        after the capture carry the new mask, and the earlier ones the old.
        Regions that start after the capture are masked whole. Unlike CONFIG,
        the mask is not kept by the region in flight.
    * - a region error of tile ``i`` that reaches TILE_ERROR in the ``hclk``
-       cycle in which a write changes bit ``i`` of TILE_MASK (release 1.2)
+       cycle in which a write changes bit ``i`` of TILE_MASK
      - the error is judged by the bit as it stood before the write
    * - bit ``i`` of TILE_MASK set while bit ``i`` of TILE_ERROR is 1
-       (release 1.2)
      - the TILE_ERROR bit stays 1 until a W1C clears it
    * - W1C write of 1 to a STATUS or TILE_ERROR bit in the cycle in which an
        event sets the same bit
@@ -510,11 +508,11 @@ Resets
      - 32 ``clk`` cycles
      - clears the crossing lock, the configuration capture, the tiles and the
        output valids. The AHB registers keep their values, and the core
-       captures CONFIG (and TILE_MASK in release 1.2) again once its copy of
+       captures CONFIG and TILE_MASK again once its copy of
        ``RUN`` rises after the reset. No tile error is reported for the reset.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - clears the AHB registers, so ``RUN`` falls. Regions in flight finish
        and no new region starts. The core keeps its lock. No tile error is
-       reported for the reset. In release 1.2 TILE_MASK is cleared too, and
+       reported for the reset. TILE_MASK is cleared too, and
        the core keeps its copy of the mask until ``RUN`` rises again.

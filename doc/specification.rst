@@ -255,7 +255,7 @@ by a copy of ``RUN`` one cycle later than the synchronizer, so the first start
 forwarded after a capture already carries the new configuration. AHB writes to
 CONFIG are refused while ``RUN`` is set, so the captured bits are stable. A
 new capture reaches the tiles only with a forwarded crossing start, and each
-tile takes it with word 0 of the region that starts there. In release 1.2 the
+tile takes it with word 0 of the region that starts there. The
 tile mask is captured in the same cycle (see Tile mask).
 
 Merge
@@ -285,12 +285,11 @@ a forwarded start to the region's last cluster word.
 Tile mask
 ~~~~~~~~~
 
-Release 1.2 adds TILE_MASK, so that a tile whose crystal link has failed can
-be silenced while the other tiles run on. It is built as an ECO on the routed
-top of release 1.1, from release 1.1's spare cells where they suffice. The
-tiles do not change, and neither do the ports, the output timing or any
-other register. Release 1.2's RTL is release 1.1's with the patch in
-``eco/`` applied.
+TILE_MASK silences a tile whose crystal link has failed, while the other
+tiles run on. It came in release 1.2 as an ECO on the routed top of release
+1.1, and from release 1.3 it is part of the RTL and the top is synthesized
+with it. The tiles do not change, and neither do the ports, the output
+timing or any other register.
 
 The mask is held and applied in the top, after the tiles:
 
@@ -333,30 +332,10 @@ a gate or two a tile. The mask crosses into the core only through the core
 copy, which is qualified by the synchronized ``RUN`` as the threshold and
 factor are.
 
-Synthesis of the patched top (``make eco-count``, run
-``ecf_top_eco_synth_1``) gives 7,427 standard cells of the top's own against
-7,312 for release 1.1's RTL. Of the 115 more, 25 are registers: 12 for
-TILE_MASK and one for its data-phase select on ``hclk``, and 12 for the core
-copy on ``clk``. About 12 of the other cells come from synthesis
-restructuring logic that the patch does not touch. Mapped by hand onto the
-spare cells' types in the record of that run, the change needs the 25
-registers, about 60 gates on ``hclk`` and about 45 on ``clk``, 16 of them for
-each lane.
-
-The ECO stage (run ``ecf_top_eco_route_6``, on release 1.1's routed top
-``ecf_top_route_37``) builds the change from 170 spare
-cells: the 25 flops and 145 gates, because the spare types have no AND or OR
-besides AO22 and eight nets go through a spare BUFx4. That takes every gate
-of the eight west groups but four inverters, and 18 gates of the spine
-groups 0 and 1 (the address decode and the next state of bits 9 to 11). The
-lane gates that clear bits 23 and 31 stand beside their output registers,
-and each core copy multiplexer in its flop's group. The spares alone meet
-setup and hold at SS and FF, but their x1 gates cannot drive the nets that
-reach the spine groups within the slew limit, so the stage adds 35 buffers
-in the strips on its own nets, with every cell of release 1.1 in place.
-Sign-off of the ECO's configuration (run ``ecf_top_eco_signoff_5``) passes
-with 35 cells added, none removed, moved or resized, and 642 nets
-rerouted.
+Release 1.2 built the change from 170 of release 1.1's spare cells (25
+flops and 145 gates) and 35 added buffers, with every cell of release 1.1 in
+place (run ``ecf_top_eco_route_6``, sign-off ``ecf_top_eco_signoff_5``).
+Release 1.3 synthesizes the same RTL, so the spare cells stay spares.
 
 Latency
 -------
@@ -414,7 +393,7 @@ Clocks and modes
 
 The two clocks are asynchronous. Only three kinds of signal cross between
 them: ``RUN`` into the core through a two-flop synchronizer; the captured
-threshold and factor (and in release 1.2 the tile mask), which are qualified
+threshold, factor and tile mask, which are qualified
 by that synchronizer and stable while ``RUN`` is set; and the status toggles
 and levels into the ``hclk`` domain through two-flop synchronizers.
 

@@ -200,23 +200,24 @@ four passes fails it.
 Findings R1, R2 and R9 concern scan, the elimination loop and the floorplan,
 and are covered outside this testbench.
 
-Release 1.2
-~~~~~~~~~~~
+Tile mask
+~~~~~~~~~
 
-Release 1.2 adds TILE_MASK by an ECO on release 1.1. Its bench is release
-1.1's with the bench patch in ``eco/`` applied to a copy in ``build/eco``,
-together with the RTL patch, and has twelve runs: the eleven above and
-``tile_mask``. Its model keeps TILE_MASK as the fabric side holds it, refused
-while ``RUN`` is set and cleared by ``hresetn``, and the core's copy as taken
-at each rise of ``RUN``. Each word on a lane is compared with the model word,
-with bits 23 and 31 cleared when the core's copy holds the tile's bit. From
-2.5 to 5.5 core cycles after ``RUN`` rises either form passes, because the
-capture follows the synchronizer. A region error event is dropped when
-TILE_MASK holds the tile's bit for the whole time in which the event can
-reach TILE_ERROR, and becomes uncertain when the bit changes inside it. The
-``registers`` run also reads TILE_MASK after reset, after writes of all ones
-and of a pattern, and through address bits 1:0, and its unmapped addresses
-start at 0x018. ``reset_crossing`` reads it after both resets.
+TILE_MASK came in release 1.2 as an ECO, whose bench changes are part of the
+testbench from release 1.3 on. From then ``tb/ecf_tb.sv`` and
+``tb/ecf_tb_pkg.sv`` are locked as the specification's testbench, and
+``signoff lock`` fails if they differ from it. The bench has twelve runs: the
+eleven above and ``tile_mask``. The model keeps TILE_MASK as the fabric side
+holds it, refused while ``RUN`` is set and cleared by ``hresetn``, and the
+core's copy as taken at each rise of ``RUN``. Each word on a lane is compared
+with the model word, with bits 23 and 31 cleared when the core's copy holds
+the tile's bit. From 2.5 to 5.5 core cycles after ``RUN`` rises either form
+passes, because the capture follows the synchronizer. A region error event is
+dropped when TILE_MASK holds the tile's bit for the whole time in which the
+event can reach TILE_ERROR, and becomes uncertain when the bit changes inside
+it. The ``registers`` run also reads TILE_MASK after reset, after writes of
+all ones and of a pattern, and through address bits 1:0, and its unmapped
+addresses start at 0x018. ``reset_crossing`` reads it after both resets.
 
 .. list-table::
    :header-rows: 1
@@ -239,20 +240,10 @@ start at 0x018. ``reset_crossing`` reads it after both resets.
    * - ``registers``
      - As above, with TILE_MASK's reset value and read-back.
 
-``make eco-bench`` runs the twelve runs on the patched RTL in the team's
-simulator and the model's self-test on the patched model.
-``make eco-bench-unpatched-check`` runs ``registers`` and ``tile_mask`` of
-the patched bench on release 1.1's RTL and passes only if both fail, and
-``make eco-bench-release`` runs release 1.1's own bench on its own RTL.
-
-On the ECO stage's netlist, ``make eco-gate`` runs the twelve runs with the
-kit's cell models for the top and the RTL for the tiles, whose layout the
-ECO leaves as it is. ``make eco-gate-release-check`` runs ``registers`` and
-``tile_mask`` on release 1.1's routed netlist and passes only if both fail.
-``make eco-equiv`` proves the ECO netlist equal to the patched RTL. The spare
-flops keep their names in the layout, so the stage writes a map of the
-registers that they hold, and the check renames them after it in its copy of
-the netlist.
+Release 1.2 ran these runs on its ECO netlist, and the runs that need the
+mask failed on release 1.1's RTL and netlist (``runs/eco_tile_mask_stage.rst``).
+From release 1.3 they run in sign-off's bench check on the RTL and on the
+routed netlists, like every other run.
 
 Scan shift
 ----------

@@ -65,7 +65,7 @@ ci-sim: ci-flow
 		workload workload-broken-check mutant-proof tile-passes tile-passes-broken-check target-figures \
 		scan-enable-report scan-enable-report-broken-check
 
-ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow ci-eco
+ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 
 # full sign-off of every level, the tile first because the top reads its
 # report, and the project's own checks

@@ -12,6 +12,7 @@ PHASES = 6
 CROSSING_CYCLES = 30
 ET_LIMIT = 4095
 OUTPUT_DELAY = 48
+MASKED_FIELDS = 1 << 31 | 1 << 23
 
 
 def crystal_index(eta, phi):
@@ -96,20 +97,31 @@ def region_in_error(stream):
                for word, (valid, marker) in enumerate(stream))
 
 
-def merge_crossing(tile_words, num_tiles):
+def masked_word(word):
+    return word & ~MASKED_FIELDS
+
+
+def merge_crossing(tile_words, num_tiles, mask=0):
     cycles = []
     for number in range(PASSES):
         for phase in range(PHASES):
-            lanes = [tile_words[tile][number] if tile < num_tiles else None
+            lanes = [None if tile >= num_tiles
+                     else masked_word(tile_words[tile][number]) if mask >> tile & 1
+                     else tile_words[tile][number]
                      for tile in (2 * phase, 2 * phase + 1)]
             cycles.append((lanes[0], lanes[1], number == 0 and phase == 0))
     return cycles
 
 
-def top_crossing(regions, streams, threshold, factor):
+def top_crossing(regions, streams, threshold, factor, mask=0):
     tile_words = [find_clusters(ets, threshold, factor, tile, region_in_error(stream))
                   for tile, (ets, stream) in enumerate(zip(regions, streams))]
-    return merge_crossing(tile_words, len(regions))
+    return merge_crossing(tile_words, len(regions), mask)
+
+
+def reported_errors(streams, mask=0):
+    return sum(1 << tile for tile, stream in enumerate(streams)
+               if region_in_error(stream) and not mask >> tile & 1)
 
 
 def crossing_phase(counts, num_tiles):
@@ -369,6 +381,16 @@ def selftest():
     check("merge, pass 1 phase 2", merged[8], (0x14E30000, 0x15E30000, False))
     check("merge, lane 1 beyond the last tile", merged[28], (0x48EC0000, None, False))
     check("merge, both lanes beyond the last tile", merged[29], (None, None, False))
+    check("errors reported, tile 3 in error", reported_errors(streams), 0x008)
+
+    # tile mask
+    merged = top_crossing([zero] * 9, streams, 0, 0, mask=0x008)
+    check("mask, tile 3 in error and masked", merged[1], (0x02E00000, 0x03600000, False))
+    check("mask, tile 3 masked in pass 1", merged[7], (0x12E30000, 0x13630000, False))
+    check("errors reported, tile 3 masked", reported_errors(streams, 0x008), 0)
+    merged = top_crossing([zero] * 9, streams, 0, 0, mask=0x1FF)
+    check("mask, every tile masked, first pair", merged[0], (0x00600000, 0x01600000, True))
+    check("mask, every tile masked, lane 1 beyond the last tile", merged[28], (0x486C0000, None, False))
 
     # streams to lanes
     data = [[0] * CRYSTALS_PER_WORD for _ in range(8)]

@@ -21,15 +21,17 @@ module ecf_ahb_regs #(
   input  logic [NUM_TILES-1:0] tile_error_event,
   output logic                 run,
   output logic [9:0]           threshold,
-  output logic [2:0]           factor
+  output logic [2:0]           factor,
+  output logic [NUM_TILES-1:0] tile_mask
 );
 
-  localparam int REGISTERS = 5;
+  localparam int REGISTERS = 6;
   localparam int CTRL = 0;
   localparam int CONFIG = 1;
   localparam int STATUS = 2;
   localparam int TILE_ERROR = 3;
   localparam int INFO = 4;
+  localparam int TILE_MASK = 5;
 
   logic                 accept;
   logic [REGISTERS-1:0] address_select;
@@ -50,9 +52,9 @@ module ecf_ahb_regs #(
     assign address_select[index] = accept && ahb_haddr[11:2] == 10'(index);
   end
 
-  // judge CONFIG writes by the RUN value that the data phase in progress leaves
+  // judge CONFIG and TILE_MASK writes by the RUN value that the data phase in progress leaves
   assign run_next = write_select[CTRL] ? ahb_hwdata[0] : run;
-  assign error_start = address_select[CONFIG] && ahb_hwrite && run_next;
+  assign error_start = (address_select[CONFIG] || address_select[TILE_MASK]) && ahb_hwrite && run_next;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -103,6 +105,14 @@ module ecf_ahb_regs #(
     end
   end
 
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      tile_mask <= '0;
+    end else if (write_select[TILE_MASK]) begin
+      tile_mask <= ahb_hwdata[NUM_TILES-1:0];
+    end
+  end
+
   // status events, set wins over clear
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -116,7 +126,7 @@ module ecf_ahb_regs #(
     if (!hresetn) begin
       tile_error <= '0;
     end else begin
-      tile_error <= tile_error_event | (tile_error & ~({NUM_TILES{write_select[TILE_ERROR]}} & ahb_hwdata[NUM_TILES-1:0]));
+      tile_error <= (tile_error_event & ~tile_mask) | (tile_error & ~({NUM_TILES{write_select[TILE_ERROR]}} & ahb_hwdata[NUM_TILES-1:0]));
     end
   end
 
@@ -125,6 +135,7 @@ module ecf_ahb_regs #(
                     | ({32{read_select[CONFIG]}} & {13'd0, factor, 6'd0, threshold})
                     | ({32{read_select[STATUS]}} & {29'd0, lock_lost, core_idle, locked})
                     | ({32{read_select[TILE_ERROR]}} & 32'(tile_error))
-                    | ({32{read_select[INFO]}} & 32'(NUM_TILES));
+                    | ({32{read_select[INFO]}} & 32'(NUM_TILES))
+                    | ({32{read_select[TILE_MASK]}} & 32'(tile_mask));
 
 endmodule

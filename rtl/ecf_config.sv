@@ -1,14 +1,18 @@
-module ecf_config (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       run_register,
-  input  logic [9:0] threshold_register,
-  input  logic [2:0] factor_register,
-  input  logic       start,
-  output logic       run_next,
-  output logic [9:0] threshold,
-  output logic [2:0] factor,
-  output logic       core_idle
+module ecf_config #(
+  parameter int NUM_TILES = 12
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 run_register,
+  input  logic [9:0]           threshold_register,
+  input  logic [2:0]           factor_register,
+  input  logic [NUM_TILES-1:0] mask_register,
+  input  logic                 start,
+  output logic                 run_next,
+  output logic [9:0]           threshold,
+  output logic [2:0]           factor,
+  output logic [NUM_TILES-1:0] tile_mask,
+  output logic                 core_idle
 );
 
   localparam logic [6:0] IDLE_CYCLES = 7'd80;
@@ -43,6 +47,7 @@ module ecf_config (
     if (capture) begin
       threshold <= threshold_register;
       factor <= factor_register;
+      tile_mask <= mask_register;
     end
   end
 

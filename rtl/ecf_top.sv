@@ -50,6 +50,8 @@ module ecf_top #(
   logic                     run_register;
   logic [9:0]               threshold_register;
   logic [2:0]               factor_register;
+  logic [NUM_TILES-1:0]     mask_register;
+  logic [NUM_TILES-1:0]     tile_mask;
   logic [NUM_TILES-1:0]     tile_error_event;
   logic                     lock_lost_event;
   logic                     locked_status;
@@ -164,16 +166,20 @@ module ecf_top #(
     .lock_lost_toggle (lock_lost_toggle)
   );
 
-  ecf_config u_config (
+  ecf_config #(
+    .NUM_TILES (NUM_TILES)
+  ) u_config (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .run_register       (run_register),
     .threshold_register (threshold_register),
     .factor_register    (factor_register),
+    .mask_register      (mask_register),
     .start              (start),
     .run_next           (run_next),
     .threshold          (threshold),
     .factor             (factor),
+    .tile_mask          (tile_mask),
     .core_idle          (core_idle)
   );
 
@@ -185,6 +191,7 @@ module ecf_top #(
     .rst_n       (core_rst_n),
     .tile_word   (word),
     .first_valid (word_valid[0]),
+    .tile_mask   (tile_mask),
     .clu_data    (clu_data),
     .clu_valid   (clu_valid),
     .clu_bx0     (clu_bx0)
@@ -229,7 +236,8 @@ module ecf_top #(
     .tile_error_event (tile_error_event),
     .run              (run_register),
     .threshold        (threshold_register),
-    .factor           (factor_register)
+    .factor           (factor_register),
+    .tile_mask        (mask_register)
   );
 
   // top chains are stitched in the layout

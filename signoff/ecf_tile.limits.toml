@@ -34,3 +34,14 @@ max = 5
 [[goal]]
 figure = "die_area_um2"
 max = 7653
+
+# release 1.3 area recovery: release 1.2 holds 5,190.7 um2 of cells, 317 um2
+# of them hold cells, nearly all before scan inputs
+[[goal]]
+figure = "cell_area_um2"
+max = 5000
+
+# release 1.3: no more power on the workload than release 1.2 (9.34 mW)
+[[goal]]
+figure = "power_mw"
+max = 9.34

@@ -83,3 +83,14 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 148460
+
+# release 1.3 area recovery: release 1.2 holds 3,665.2 um2 of the top's own
+# cells, 608 um2 of them hold cells
+[[goal]]
+figure = "cell_area_um2"
+max = 3420
+
+# release 1.3: no more power on the workload than release 1.2 (131.7 mW, tiles included)
+[[goal]]
+figure = "power_mw"
+max = 131.7

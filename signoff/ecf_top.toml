@@ -83,8 +83,8 @@ reason = "RUN enters the core through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.threshold", "u_ahb_regs.factor"]
-reason = "threshold and factor are written only while RUN is 0 and are loaded in the cycle after the synchronized RUN rises"
+from = ["u_ahb_regs.threshold", "u_ahb_regs.factor", "u_ahb_regs.tile_mask"]
+reason = "threshold, factor and tile mask are written only while RUN is 0 and are loaded in the cycle after the synchronized RUN rises"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -188,7 +188,7 @@ workload-broken-check: workload-models
 PASSES_BUILD := build/passes
 PASSES_SEED ?= 1
 PASSES_RUNS := workload directed edges row_reuse reset_release config_order reconfigure reset_alone \
-	stream_faults reset_crossing registers
+	stream_faults reset_crossing registers tile_mask
 
 # $(call passes_run,run folder,RTL,bench run,pass or fail)
 define passes_run

@@ -8,6 +8,7 @@ package ecf_tb_pkg;
   localparam int PASSES = 5;
   localparam int ET_MAX = 1023;
   localparam int CLUSTER_MAX = 4095;
+  localparam logic [31:0] MASKED_FIELDS = 32'h8080_0000;
 
   typedef logic [10*CRYSTALS-1:0] region_t;
   typedef logic [32*PASSES-1:0] passes_t;
@@ -110,6 +111,11 @@ package ecf_tb_pkg;
             masked[row*PHI_COLUMNS + column] = 1;
     end
     return words;
+  endfunction
+
+  // a masked tile's word leaves with cluster valid and region error cleared
+  function automatic logic [31:0] masked_word(logic [31:0] word);
+    return word & ~MASKED_FIELDS;
   endfunction
 
   function automatic string describe_word(logic [31:0] word);
