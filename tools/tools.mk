@@ -31,12 +31,10 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # equivalence: $(call prove,job file)
 prove = eqcheck --config $(1)
 
-# equivalence: $(eval $(call equivalence,top,build folder,checkpoint,RTL,ports[,job,libraries,register map]))
+# equivalence: $(eval $(call equivalence,top,build folder,checkpoint,RTL,ports[,job,libraries]))
 # Proves the checkpoint's netlist equal to the RTL, with scan held off. The
 # named outputs are taken off the reference and off a copy of the netlist.
-# The job and the libraries default to the tile's. A register map (an ECO's
-# spare flops and the registers that they hold) renames those flops in the
-# copy after the synthesized netlist, whose stages guide the proof.
+# The job and the libraries default to the tile's.
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
 # so it runs in the real build folder (cd -P, resolved when the recipe runs)
 # with its inputs one level down.
@@ -44,7 +42,7 @@ EQUIV_JOB := tools/equiv.yaml
 comma := ,
 
 define equivalence
-$(2)/$(3)_equiv.md5: $(2)/$(3).odb $(4) $(or $(6),$(EQUIV_JOB)) $(8) FORCE
+$(2)/$(3)_equiv.md5: $(2)/$(3).odb $(4) $(or $(6),$(EQUIV_JOB)) FORCE
 	$$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(or $(7),$(SLOW_LIBS)) $(5))
 
 $(2)/$(3)_equiv.pass: $(2)/$(3)_equiv.md5
@@ -54,8 +52,6 @@ $(2)/$(3)_equiv.pass: $(2)/$(3)_equiv.md5
 		$$(addprefix --remove-port ,$(5)) -o $(2)/equiv/in/reference.v $(4),$(2)/equiv/reference.log)
 	@PORTS="$(5)" perl -0pe 'for my $$$$port (split " ", $$$$ENV{PORTS}) { s/\A(module \S+ \([^;]*?)(\s*$$$$port,|,\s*$$$$port(?=\)))/$$$$1/; s/^ *output (\[\d+:0\] )?$$$$port;/ wire $$$$1$$$$port;/m }' \
 		$(2)/$(3).v > $(2)/equiv/in/netlist.v
-	$(if $(8),@python3 flow/register_names.py $(8) $(2)/1_synth.v $(2)/equiv/in/netlist.v $(2)/equiv/named.v \
-		&& mv $(2)/equiv/named.v $(2)/equiv/in/netlist.v)
 	@cp -r $(2)/1_synth_stages $(2)/equiv/in/stages
 	@{ cat $(or $(6),$(EQUIV_JOB)); echo "liberty_files: [$$(subst $$(eval) ,$$(comma) ,$$(realpath $(or $(7),$(SLOW_LIBS))))]"; \
 		echo "threads: $(THREADS)"; } > $(2)/equiv/job.yaml
