@@ -568,10 +568,14 @@ these, with a minimum of 0 on every port that has one:
      - held at 0
      - held at 1
 
-The scan ports also carry the budgets of their clock in ``func``, so that no
-end is left unconstrained, but their false paths rule there. The other
-exceptions bound the three internal crossings between the clocks (``RUN``,
-the captured configuration and the status bits) and concern no port.
+The scan ports also carry the budgets of their clock in ``func``, but their
+false paths rule there. The SI pin at the head of every chain therefore has
+no timed path in ``func`` and is reported as an unconstrained endpoint (253
+in the flat netlist: 20 chains in each tile and 13 at the top). Flat timing
+allows exactly these, one for each chain input, and fails on any other. The
+other exceptions bound the three internal crossings between the clocks
+(``RUN``, the captured configuration and the status bits) and concern no
+port.
 
 Resets
 ------

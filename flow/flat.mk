@@ -87,8 +87,9 @@ flat-timing: $(flat_sessions) $(FLAT_BUILD)/loop.pass
 
 # bad inputs
 # A loop prefix that names no instance, a tile SPEF cut after its first net,
-# and a tile SPEF of the fast corner in a slow session must each stop the
-# run with its own message.
+# a tile SPEF of the fast corner in a slow session, constraints without the
+# chain inputs' false path, and constraints with a false path from a crystal
+# pin must each stop the run with its own message.
 FLAT_FAULT := $(FLAT_BUILD)/fault
 
 flat_expect_failure = if $(1) > $(2) 2>&1; then echo "$(2): passed on a bad input"; exit 1; fi; \
@@ -108,3 +109,12 @@ flat-timing-fault: $(FLAT_BUILD)/flat.md5
 	@$(call flat_expect_failure,$(call flat_env,slow) TILE_SPEF=$(call flat_spef,$(TILE),fast) \
 		MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(TOP_SDC) RESULTS=$(FLAT_FAULT) \
 		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/corner.log,was extracted for the fast RC corner)
+	@grep -v '^set_false_path -from \[get_ports scan_in\*\]$$' $(TOP_SDC) > $(FLAT_FAULT)/chain_timed.sdc
+	@! cmp -s $(TOP_SDC) $(FLAT_FAULT)/chain_timed.sdc || { echo "$(TOP_SDC) has no false path from the chain inputs"; exit 1; }
+	@$(call flat_expect_failure,$(call flat_env,slow) MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" \
+		SDC_FILE=$(FLAT_FAULT)/chain_timed.sdc RESULTS=$(FLAT_FAULT) \
+		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/chain_timed.log,chain inputs head no unconstrained)
+	@{ cat $(TOP_SDC); echo 'set_false_path -from [get_ports {xtal_data[0]}]'; } > $(FLAT_FAULT)/crystal_false.sdc
+	@$(call flat_expect_failure,$(call flat_env,slow) MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" \
+		SDC_FILE=$(FLAT_FAULT)/crystal_false.sdc RESULTS=$(FLAT_FAULT) \
+		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/crystal_false.log,unconstrained endpoints at slow func are not allowed)

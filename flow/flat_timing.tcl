@@ -174,18 +174,66 @@ if {[info exists ::env(LOOP_REPORT)]} {
         -fields {fanout cap slew} -digits 1 > $results/${session}_hold.rpt
 
     # unconstrained endpoints
+    # In func the chain inputs are false paths, as in the top's own
+    # constraints, because scan_en is held at 0 and no flop takes its SI
+    # input. The SI pin at the head of every chain then has no timed path and
+    # is listed as unconstrained; it is timed in shift. Such a pin is allowed
+    # only in func, only where a chain input is its one start, and every
+    # chain input must head exactly one. Any other unconstrained endpoint
+    # fails the run.
     with_output_to_variable text {
         check_setup -unconstrained_endpoints -verbose
     }
-    set unconstrained [lsearch -all -inline -regexp [split $text \n] {^\s+\S}]
+    set unconstrained [lmap line [lsearch -all -inline -regexp [split $text \n] {^\s+\S}] { string trim $line }]
     set count 0
     regexp {There are (\d+) unconstrained endpoints} $text -> count
     if {$count != [llength $unconstrained]} {
         error "flat: check_setup counts $count unconstrained endpoints and lists [llength $unconstrained]"
     }
+    set heads {}
+    set unexplained {}
+    set lines {}
+    foreach name $unconstrained {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "flat: unconstrained endpoint $name names [llength $pin] pins"
+        }
+        set starts [lmap start [get_fanin -to $pin -flat -startpoints_only] { get_full_name $start }]
+        if {$::env(MODE) eq "func" && [get_property $pin lib_pin_name] eq "SI" && [llength $starts] == 1
+                && [regexp {^scan_in\[\d+\]$} [lindex $starts 0]]} {
+            dict lappend heads [lindex $starts 0] $name
+            lappend lines "$name  chain head, from [lindex $starts 0], false path in func"
+        } else {
+            lappend unexplained $name
+            lappend lines "$name  not allowed, from [join [lrange $starts 0 2] {, }]"
+        }
+    }
     set report [open $results/${session}_unconstrained.rpt w]
-    puts $report [join [lmap pin $unconstrained { string trim $pin }] \n]
+    puts $report [join $lines \n]
     close $report
+    if {[llength $unexplained]} {
+        error "flat: [llength $unexplained] unconstrained endpoints at $::env(CORNER) $::env(MODE) are not allowed,\
+            first [lindex $unexplained 0] (all in ${session}_unconstrained.rpt)"
+    }
+    if {$::env(MODE) eq "func"} {
+        set chain_inputs [get_ports scan_in*]
+        set missing {}
+        foreach port $chain_inputs {
+            if {![dict exists $heads [get_full_name $port]]} {
+                lappend missing [get_full_name $port]
+            }
+        }
+        if {[llength $missing]} {
+            error "flat: [llength $missing] of [llength $chain_inputs] chain inputs head no unconstrained\
+                endpoint in func (first [lindex $missing 0]), so they are timed there against the top's\
+                constraints or reach no flop"
+        }
+        dict for {port pins} $heads {
+            if {[llength $pins] != 1} {
+                error "flat: chain input $port heads [llength $pins] unconstrained endpoints"
+            }
+        }
+    }
 
     # summary
     set cells [llength [get_cells -hierarchical * -filter "is_hierarchical == false"]]
@@ -196,7 +244,11 @@ if {[info exists ::env(LOOP_REPORT)]} {
         [sta::worst_slack -min] [sta::total_negative_slack -min]]
     lappend lines [format "failing endpoints setup %d hold %d" [sta::endpoint_violation_count max] \
         [sta::endpoint_violation_count min]]
-    lappend lines "unconstrained endpoints $count"
+    if {$::env(MODE) eq "func"} {
+        lappend lines "unconstrained endpoints $count, each the head of a chain whose input is false in func"
+    } else {
+        lappend lines "unconstrained endpoints $count"
+    }
     lappend lines "drivers without parasitics $unannotated, none with a load"
     lappend lines $parasitics
     set report [open $results/$session.rpt w]
