@@ -58,12 +58,12 @@ ci-early: ci-flow
 
 # scan shift through every chain, the four-state run from reset, flat
 # timing with the loop report, the sustained workload, the proofs of the
-# mutant survivors and the scan enable trees, each with the broken input that
-# it must fail on, and the own target figures
+# mutant survivors, the scan enable trees and the hold cell count, each with
+# the broken input that it must fail on, and the own target figures
 ci-sim: ci-flow
 	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault \
 		workload workload-broken-check mutant-proof tile-passes tile-passes-broken-check target-figures \
-		scan-enable-report scan-enable-report-broken-check
+		scan-enable-report scan-enable-report-broken-check hold-cells hold-cells-fault
 
 ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow
 
@@ -73,4 +73,4 @@ signoff: tile top top-views
 	$(SIGNOFF) signoff/ecf_tile.toml
 	$(SIGNOFF) signoff/ecf_top.toml
 	$(MAKE) --no-print-directory scan-sim xprop flat-timing workload mutant-proof tile-passes target-figures check-targets \
-		check-flow scan-enable-report
+		check-flow scan-enable-report hold-cells

@@ -64,3 +64,47 @@ target-figures:
 	cat $(FIGURES_BUILD)/target_figures.rpt; \
 	grep -h "^Error\|^\[ERROR" $(FIGURES_BUILD)/figures_*.log || true; \
 	exit $$status
+
+# hold cells
+# The cells that hold repair left at each level, by the pin that their chain
+# feeds, with their power from sign-off's instance table where it is found.
+SIGNOFF_BUILD ?= build/signoff
+HOLD_CELLS_STAGE ?= 6_final
+HOLD_CELLS_TILE_POWER ?= $(SIGNOFF_BUILD)/$(TILE)/power/instances.tsv
+HOLD_CELLS_TOP_POWER ?= $(SIGNOFF_BUILD)/$(TOP)/power/instances.tsv
+
+# Arguments: level, design, database, power table.
+define hold_cells_report
+	@LEVEL=$(2) DATABASE=$(3) POWER_REPORT=$(4) REPORT=$(FIGURES_BUILD)/hold_cells_$(1).rpt \
+	$(call logged,$(PNR) flow/hold_cells.tcl,$(FIGURES_BUILD)/hold_cells_$(1).log)
+	@sed -n '1,7p' $(FIGURES_BUILD)/hold_cells_$(1).rpt
+endef
+
+.PHONY: hold-cells hold-cells-fault
+hold-cells:
+	@mkdir -p $(FIGURES_BUILD)
+	$(call hold_cells_report,tile,$(TILE),$(TILE_BUILD)/$(HOLD_CELLS_STAGE).odb,$(HOLD_CELLS_TILE_POWER))
+	$(call hold_cells_report,top,$(TOP),$(TOP_BUILD)/$(HOLD_CELLS_STAGE).odb,$(HOLD_CELLS_TOP_POWER))
+
+# bad inputs
+# A missing database, the tile's power grid database from before any
+# repair, a power table of another layout, and copies of the tile with a
+# chain that drives nothing or a scan enable pin must each stop the run.
+HOLD_CELLS_FAULT := $(FIGURES_BUILD)/hold_cells_fault
+
+hold-cells-fault:
+	@mkdir -p $(HOLD_CELLS_FAULT)
+	@$(call flat_expect_failure,LEVEL=$(TILE) DATABASE=$(HOLD_CELLS_FAULT)/missing.odb \
+		REPORT=$(HOLD_CELLS_FAULT)/missing.rpt $(PNR) flow/hold_cells.tcl,$(HOLD_CELLS_FAULT)/missing.log,no database at)
+	@$(call flat_expect_failure,LEVEL=$(TILE) DATABASE=$(TILE_BUILD)/3_pdn.odb \
+		REPORT=$(HOLD_CELLS_FAULT)/unrepaired.rpt $(PNR) flow/hold_cells.tcl,$(HOLD_CELLS_FAULT)/unrepaired.log,no hold<N> or chain_delay_<N> cell)
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nspare_0\tBUFx4_ASAP7_75t_R\t0\t0\t0\t0\n' \
+		> $(HOLD_CELLS_FAULT)/power.tsv
+	@$(call flat_expect_failure,LEVEL=$(TILE) DATABASE=$(TILE_BUILD)/$(HOLD_CELLS_STAGE).odb \
+		POWER_REPORT=$(HOLD_CELLS_FAULT)/power.tsv REPORT=$(HOLD_CELLS_FAULT)/power.rpt $(PNR) flow/hold_cells.tcl,$(HOLD_CELLS_FAULT)/power.log,which belongs to another layout)
+	@DATABASE=$(TILE_BUILD)/$(HOLD_CELLS_STAGE).odb FAULT=$(HOLD_CELLS_FAULT) \
+		$(call logged,$(PNR) flow/hold_cells_fault.tcl,$(HOLD_CELLS_FAULT)/copies.log)
+	@$(call flat_expect_failure,LEVEL=$(TILE) DATABASE=$(HOLD_CELLS_FAULT)/open_chain.odb \
+		REPORT=$(HOLD_CELLS_FAULT)/open_chain.rpt $(PNR) flow/hold_cells.tcl,$(HOLD_CELLS_FAULT)/open_chain.log,ends nowhere)
+	@$(call flat_expect_failure,LEVEL=$(TILE) DATABASE=$(HOLD_CELLS_FAULT)/enable_chain.odb \
+		REPORT=$(HOLD_CELLS_FAULT)/enable_chain.rpt $(PNR) flow/hold_cells.tcl,$(HOLD_CELLS_FAULT)/enable_chain.log,unknown pin kind)

@@ -128,3 +128,4 @@ flat_eco_1,2026-12-25,top,flat timing,34.2,0.0,21.4,,,,"ecf_top_eco_route_6 thro
 release_4,2026-12-25,both,sign-off,33.7,0.0,20.2,,0,3665.2,"make signoff-eco on a clean clone of 06af0a9 with an empty build folder: SIGNOFF PASS on ecf_tile and on ecf_top_eco (layouts equal ecf_tile_route_4, ecf_top_route_37 and ecf_top_eco_route_6), own checks of release 1.2 pass; signoff --release passes on ecf_top_eco; model check 0 unexplained at both levels"
 ecf_top_eco_drc_2,2026-12-25,top,sign-off (drc),,,,,0,,"signoff/ecf_top_eco.toml --only drc --seed 2 on ecf_top_eco_route_6: another draw of 304 of the 1,520 windows, 0 violations"
 flat_eco_2,2026-12-25,top,flat timing,34.2,0.0,21.4,,,,"flat_eco_1's netlists and parasitics with the unconstrained endpoints judged: 253 in each func session, every one the SI pin at the head of a chain whose input is a false path in func, 0 in shift; FF func +208.1 ps, hold +9.9 ps; loop +154.9 ps in every instance; dropping the chain inputs' false path or adding one from xtal_data[0] fails the run"
+hold_cells_1,2026-12-25,both,figures,,,,,,,"hold cells of ecf_tile_route_4 and ecf_top_eco_route_6: tile 5,324 of 30,201 cells, 317.2 um2, 84.6 uW (5,070 at SI, 204 at D, 50 at inverters and a buffer); top 8,756 of 30,334, 607.8 um2, 1.10 mW (5,307 at D, 2,657 at SI, 359 at tile in_data pins, 433 elsewhere), 355 chain delay cells and 954 port buffers resized to delay cells apart"
