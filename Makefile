@@ -135,8 +135,8 @@ $(eval $(call tile_stage,4_place,3_pdn.odb,ecf_tile_place.tcl,$(TILE_SDC) \
 	flow/loop_report.tcl,$(TILE_CHAINS) $(TILE_CHAIN_LENGTH) $(TILE_SPARE_CELLS) $(TILE_SPARE_GRID)))
 
 $(eval $(call tile_stage,5_cts,4_place.odb,ecf_tile_cts.tcl,$(TILE_SDC) flow/tile_stage.tcl \
-	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl,$(FAST_LIBS) $(TILE_MAX_SKEW) \
-	$(TILE_MAX_CLOCK_SLEW) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
+	flow/loop_vt.tcl flow/loop_report.tcl flow/tile_report.tcl flow/scan_order.tcl flow/scan_stitch.tcl, \
+	$(FAST_LIBS) $(TILE_MAX_SKEW) $(TILE_MAX_CLOCK_SLEW) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_CHAIN_LENGTH)))
 $(eval $(call tile_stage,6_route,5_cts.odb,ecf_tile_route.tcl,$(TILE_SDC) flow/tile_stage.tcl \
 	flow/loop_vt.tcl flow/loop_report.tcl,$(FAST_LIBS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)))
 

@@ -230,7 +230,8 @@ if {$level eq "tile"} {
 
 # scan chains
 # Each chain is followed from its scan_in port through the SI pins of its flops
-# to its scan_out port.
+# to its scan_out port. The chains are stitched again behind the clock tree,
+# so the routed layout is checked as well as the placed one.
 # Repair may put buffers or inverter pairs into a chain, so those are passed.
 # Returns the flops whose SI the net reaches and the scan_out ports it drives.
 proc scan_loads {net} {
@@ -264,7 +265,7 @@ proc scan_output {inst} {
     return NULL
 }
 
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
     set chain_limit $::env(CHAIN_LENGTH)
     set chain_count 0
     set longest 0

@@ -19,6 +19,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# scan chains by clock tree leaf
+source flow/scan_order.tcl
+scan_order_by_tree index $::env(CHAIN_LENGTH)
+
 # setup and hold
 estimate_parasitics -placement
 repair_design

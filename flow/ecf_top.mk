@@ -128,8 +128,8 @@ top_repair = $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_FAST_LIB) flow/ecf_top_stage.tcl
 	flow/extract_corner.tcl
 top_margins = $(TOP_FAST_LIBS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_WIRE_LENGTH)
 
-$(eval $(call top_stage,5_cts,4_place.odb,ecf_top_cts.tcl,$(top_repair),$(top_margins) \
-	$(TOP_MAX_SKEW) $(TOP_MAX_CLOCK_SLEW)))
+$(eval $(call top_stage,5_cts,4_place.odb,ecf_top_cts.tcl,$(top_repair) flow/scan_order.tcl flow/scan_stitch.tcl, \
+	$(top_margins) $(TOP_MAX_SKEW) $(TOP_MAX_CLOCK_SLEW) $(TOP_CHAIN_LENGTH)))
 $(eval $(call top_stage,6_route,5_cts.odb,ecf_top_route.tcl,$(top_repair),$(top_margins)))
 
 # The last misses on extracted wires are repaired on the routed database, and

@@ -189,6 +189,9 @@ foreach register {{u_crossing.start$_SDFF_PP0_} {u_crossing.majority$_DFF_P_}} {
         -buffer_name crossing_${name}_clock -net_name crossing_${name}_clock_net
 }
 
+source flow/scan_order.tcl
+scan_order_by_tree x $::env(CHAIN_LENGTH)
+
 # port budgets from the tree
 read_mode func
 
