@@ -791,6 +791,34 @@ repair built before took 371 and 346 cells, 23 and 17 levels, and reached
 the clock gates of tile 1 2,344 ps after the pin at SS, 31 levels deep
 (``runs/scan_enable_tree.rst``).
 
+Scan chain order
+----------------
+
+Placement stitches the chains in a serpentine over bands of 5.4 um, which
+gives the placer the chains' wire and the scan enable tree its sinks. Once
+the clock tree is built, and before timing repair, both levels stitch the
+chains again by clock tree leaf. The flops on one leaf's net form a group.
+The groups of one clock port run in a serpentine over bands of 5.4 um by
+their centre, and inside a group each flop is followed by its nearest
+unvisited neighbour. The ordered flops are cut into equal runs, one for each
+chain of that clock, and the runs are paired with the chain ports as at
+placement: by index in the tile, and at the top in order of x by the middle
+of their ends. Only the SI pins and the start of the path to each scan_out
+port change. Where that path shares a cell with the last flop's functional
+loads, the cell keeps its input and the chain joins the path after it, and
+where the paths at the two ports then invert an odd number of times, an
+inverter beside the last flop restores one inversion for each flop.
+
+Shift links within one leaf need no hold delay in the tile. A link between
+two leaves loses the derate credit of the tree below their last common
+buffer, up to 13 ps at FF, while the nominal arrivals of two flops differ by
+a few ps at most, so the order keeps leaves whole rather than following
+clock arrival. In run ``ecf_tile_chain_order_3`` the tile's chains cross
+leaves on 320 links instead of 6,027, and 508 hold cells feed SI pins
+instead of 5,070. At the top, whose hold margin is 20 ps, a link within one
+leaf has about 17 ps of slack at FF, so most shift links there need delay
+in any order (run record Scan chain order by clock tree leaf).
+
 Power grid
 ----------
 
@@ -1061,7 +1089,8 @@ moves every register to the tap of its band and position (the west groups on
 ``clk`` under ``west_low``, the spine groups under ``spine_0`` to
 ``spine_3``, the south groups under ``south_west`` and ``south_east``) and
 the ``hclk`` flops to the ``hclk`` tree. SE is on ``scan_en`` like every
-other scan flop, and SI and QN are stitched into the chains by place. The
+other scan flop, and SI and QN are stitched into the chains with the other
+flops of their clock tree leaf (Scan chain order). The
 tile has 7,812 flops in 20 chains of at most 391, and the top 3,572 core
 flops in 12 chains of at most 298 and 102 fabric flops in one chain, all
 within the limit of 400. No scan check has an exception for them. With D and

@@ -129,3 +129,15 @@ release_4,2026-12-25,both,sign-off,33.7,0.0,20.2,,0,3665.2,"make signoff-eco on 
 ecf_top_eco_drc_2,2026-12-25,top,sign-off (drc),,,,,0,,"signoff/ecf_top_eco.toml --only drc --seed 2 on ecf_top_eco_route_6: another draw of 304 of the 1,520 windows, 0 violations"
 flat_eco_2,2026-12-25,top,flat timing,34.2,0.0,21.4,,,,"flat_eco_1's netlists and parasitics with the unconstrained endpoints judged: 253 in each func session, every one the SI pin at the head of a chain whose input is a false path in func, 0 in shift; FF func +208.1 ps, hold +9.9 ps; loop +154.9 ps in every instance; dropping the chain inputs' false path or adding one from xtal_data[0] fails the run"
 hold_cells_1,2026-12-25,both,figures,,,,,,,"hold cells of ecf_tile_route_4 and ecf_top_eco_route_6: tile 5,324 of 30,201 cells, 317.2 um2, 84.6 uW (5,070 at SI, 204 at D, 50 at inverters and a buffer); top 8,756 of 30,334, 607.8 um2, 1.10 mW (5,307 at D, 2,657 at SI, 359 at tile in_data pins, 433 elsewhere), 355 chain delay cells and 954 port buffers resized to delay cells apart"
+ecf_tile_chain_hold_1,2026-12-25,tile,5_cts (tree only),,,,,,,"scratch session: the tree of the clock tree stage on ecf_tile_route_4's placed database, SI hold before repair at FF, func with scan_en free and shift alike: 3,499 of 7,812 SI pins below 8 ps, none of the 1,676 links inside one leaf (worst 11.5 ps); nominal skew within 3.3 ps on nine links in ten, the loss is the derate credit of unshared tree"
+ecf_tile_chain_hold_2,2026-12-25,tile,5_cts (tree only),,,,,,,"as ecf_tile_chain_hold_1 with the chains stitched again by clock tree leaf: links across leaves 6,027 to 320, SI pins below 8 ps at FF 3,499 to 188; link wire 15.9 to 21.4 mm"
+ecf_tile_chain_order_1,2026-12-25,tile,6_final,29.9,0.0,11.2,,0,4991.2,"chains stitched again by leaf at the clock tree stage: NOT-EQUIVALENT at out_word[13], the chain joined its scan_out path at a repair buffer that also drove functional loads"
+ecf_tile_chain_order_2,2026-12-25,tile,6_final,27.2,0.0,11.5,,0,4977.7,"scan_out path joined after the last shared cell: equivalent, but scan chains FAIL, chain 1 of 391 flops inverts 392 times"
+ecf_tile_chain_order_3,2026-12-25,tile,6_final,39.6,0.0,10.6,,0,4983.9,"an inverter at the last flop where the port paths invert oddly (3 chains): 1,096 hold cells, 68.8 um2 (5,324 and 317.2 in ecf_tile_route_4), 508 on SI pins (5,070); 26,098 cells, 68.5%; loop 87.1 ps; equivalent, scan shift and routed chain check pass"
+ecf_top_chain_hold_1,2026-12-25,top,5_cts (tree only),,,,,,,"scratch session on ecf_top_chain_order_1's placed database: SI hold before repair at FF against the top's 20 ps margin, 1,849 pins below with the chains as placed and 2,546 stitched again; links inside one leaf have a median of 17.1 ps"
+ecf_top_chain_base_1,2026-12-25,top,6_final,15.6,0.0,20.3,,0,3651.1,"the RTL with the tile mask folded in (defd07c), chains as placed, tile of ecf_tile_route_4: 9,719 hold cells, 633.9 um2, 2,619 on SI pins; 31,369 cells, 61.8%"
+ecf_top_chain_order_2,2026-12-25,top,6_final,31.0,0.0,20.3,,0,3681.5,"as ecf_top_chain_base_1 with the tile of ecf_tile_chain_order_3 and the top's chains as placed: 9,145 hold cells, 592.8 um2, 2,803 on SI pins; 31,324 cells, 62.3%"
+ecf_top_chain_order_1,2026-12-25,top,6_final,34.7,0.0,20.2,,0,3678.7,"both levels stitched again by leaf, tile of ecf_tile_chain_order_3: 9,564 hold cells, 616.2 um2, 3,082 on SI pins; 31,447 cells, 62.2%; shift hold 20.2 ps; equivalent, scan shift through 253 chains and routed chain check pass"
+ecf_tile_chain_signoff_1,2026-12-25,tile,"sign-off (slack, electrical)",47.5,,12.0,,,4983.9,"signoff/ecf_tile.toml --only slack,electrical on ecf_tile_chain_order_3: both pass, SIGNOFF PARTIAL"
+ecf_top_chain_signoff_1,2026-12-25,top,"sign-off (slack, electrical)",48.6,,20.2,,,3678.7,"signoff/ecf_top.toml --only slack,electrical on ecf_top_chain_order_1 with the tile views of ecf_tile_chain_order_3: both pass, SIGNOFF PARTIAL"
+flat_chain_order_1,2026-12-25,top,flat timing,44.3,0.0,12.0,,,,"ecf_top_chain_order_1 through twelve tiles of ecf_tile_chain_order_3 on parasitics extracted as sign-off extracts them; FF func and shift hold +12.0 ps; loop +137.0 ps in every instance; unconstrained endpoints only the 253 chain heads in func, as the flat check allows"
