@@ -15,7 +15,10 @@ and P1 and P2 come from one review of the plans for the spare cells, the
 scan enable trees of both levels and the top's M8 strap above the north
 channel (Mirepoix-ECF top floorplan, Spare cells, Scan enable tree and Power
 grid), which had only the specification, the floorplan and the three
-changes, and was made before they were built.
+changes, and was made before they were built. Rows O1 to O7 come from a
+review of the plan for the scan chain order of release 1.3 (Mirepoix-ECF top
+floorplan, Scan chain order), made before it was built, with the databases
+of release 1.2 to work its cases on.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +353,69 @@ changes, and was made before they were built.
      - the check stops the stage on the settings of runs
        ``ecf_top_route_32`` and ``ecf_top_route_33``; run
        ``ecf_top_pdn_1``
+   * - O1
+     - high
+     - The plan walked a leaf group in order of clock arrival and took the
+       nearest flop only where a link grew past the group's half perimeter
+       plus 5 um, which no link inside a group can. Tile leaf groups span up
+       to 72.5 um, and the order gave 66.9 mm of chain wire in a tile
+       against 16.0 mm. None of the 1,765 links inside a group needed a hold
+       cell, so the arrival order bought nothing.
+     - Each group is walked nearest neighbour first, from the flop nearest
+       the previous group's last flop. Arrival order is not used.
+     - run ``ecf_tile_chain_order_3`` (21.4 mm of chain wire, 508 hold cells
+       on SI pins against 5,070)
+   * - O2
+     - high
+     - The plan gave the top 11 core chains and one fabric chain, and cut
+       all of a partition's flops into equal runs. The top has 12 core
+       chains and the fabric chain, and the 102 ``hclk`` flops in the same
+       cut would mix clocks in a chain.
+     - The chains are traced as stitched, and each clock's flops are cut
+       into the chains that already hold them: 12 core chains of at most
+       298 flops and one fabric chain.
+     - ``make check-targets`` (``chain_count`` 13, ``chain_length``), and
+       the stage stops on a chain that mixes clocks
+   * - O3
+     - medium
+     - Reversing a group to save one link between groups turns every link
+       inside it toward a later clock, up to 63 links of 64 at the top.
+     - No group is reversed, and the link between groups is left to hold
+       repair.
+     - run ``ecf_top_chain_order_1``
+   * - O4
+     - medium
+     - At the top the branches' arrivals move by tens of ps after the tree
+       stage (``spine_0`` 379.6 ps at the tree, 323.1 ps routed), so a 5 ps
+       comparison between groups under different taps is noise.
+     - Arrivals are not compared between groups, and the result is judged
+       by the hold cells counted after the last stage.
+     - ``make hold-cells`` on each level's routed database
+   * - O5
+     - medium
+     - A chain's own output buffer stood at the provisional last flop, up to
+       70 um from the new one in the tile, which left a long wire on an x1
+       flop's output.
+     - The re-stitch moves each ``scan_out_buffer`` to its chain's new last
+       flop, and the placement is legalized after it.
+     - run ``ecf_tile_chain_order_4``
+   * - O6
+     - low
+     - The plan moved a synchronizer's first stage to the front of its run,
+       which differs from the stitch at placement and could join it to a
+       far chain input, and no check covered the rule.
+     - The rule of the placement stitch is kept (the last other flop is
+       moved to the end), and the chain check fails on a chain whose last
+       flop is a synchronizer's first stage.
+     - ``make check-targets`` (``chain_last``), seen to fail on a routed
+       tile DEF whose flops were renamed as first stages
+   * - O7
+     - low
+     - The checks that the plan named, the zero-delay shift simulation and
+       the chain check, do not show the hold that the order is for.
+     - The hold cells on SI pins and the shift-mode hold at FF, counted
+       after each level's last stage, are the acceptance figures.
+     - ``make hold-cells``, ``runs/scan_chain_order.rst``
 
 The review also worked these cases through the plan and found them sound: the
 elimination rule and tie order against a brute-force search on random

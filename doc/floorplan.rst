@@ -807,7 +807,11 @@ of their ends. Only the SI pins and the start of the path to each scan_out
 port change. Where that path shares a cell with the last flop's functional
 loads, the cell keeps its input and the chain joins the path after it, and
 where the paths at the two ports then invert an odd number of times, an
-inverter beside the last flop restores one inversion for each flop.
+inverter beside the last flop restores one inversion for each flop. A
+chain's own output buffer (``scan_out_buffer_N``) is moved to the new last
+flop, and the placement is legalized after the re-stitch. A chain never
+ends on a synchronizer's first stage. The order was reviewed before it was
+built (Mirepoix-ECF design review, rows O1 to O7).
 
 Shift links within one leaf need no hold delay in the tile. A link between
 two leaves loses the derate credit of the tree below their last common

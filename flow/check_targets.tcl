@@ -270,6 +270,7 @@ if {$stage in {placed routed}} {
     set chain_count 0
     set longest 0
     set broken {}
+    set raw_ends {}
     set seen [dict create]
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
@@ -278,6 +279,7 @@ if {$stage in {placed routed}} {
         set net [$bterm getNet]
         set length 0
         set ends ""
+        set last ""
         while {$net ne "NULL"} {
             set loads [scan_loads $net]
             if {[llength $loads] != 1} {
@@ -292,6 +294,7 @@ if {$stage in {placed routed}} {
                 break
             }
             dict set seen [$flop getName] $chain
+            set last [$flop getName]
             incr length
             set net [scan_output $flop]
         }
@@ -303,6 +306,10 @@ if {$stage in {placed routed}} {
         if {$ends ne "scan_out\[$chain\]"} {
             lappend broken $chain
         }
+        # a synchronizer's first stage would be seen raw at the port
+        if {[regexp {sync.*stage1} $last]} {
+            lappend raw_ends $last
+        }
     }
     set scan_flops 0
     foreach inst [$block getInsts] {
@@ -313,6 +320,7 @@ if {$stage in {placed routed}} {
     verdict chain_count [expr {$chain_count == $::env(CHAINS)}] "$chain_count chains stitched, $::env(CHAINS) planned"
     verdict chain_length [expr {$longest <= $chain_limit}] "longest chain $longest flops, limit $chain_limit"
     verdict chain_ends [expr {[llength $broken] == 0}] "every chain ends on its own scan_out ([llength $broken] do not: [lrange $broken 0 4])"
+    verdict chain_last [expr {[llength $raw_ends] == 0}] "no chain ends on a synchronizer's first stage ([llength $raw_ends] do: [lrange $raw_ends 0 4])"
     verdict chain_cover [expr {[dict size $seen] == $scan_flops}] "[dict size $seen] of $scan_flops scan flops in chains"
 }
 

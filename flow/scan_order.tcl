@@ -318,6 +318,15 @@ proc scan_order_by_tree {pairing chain_length} {
             set tail [dict get $chains $chain tail]
             $tail disconnect
             $tail connect $previous
+
+            # The chain's own output buffer follows the new last flop, so that
+            # its input wire stays short. Port buffers under the edge stay.
+            set buffer [$tail getInst]
+            if {[string match scan_out_buffer_* [$buffer getName]]} {
+                lassign [[lindex $members end] getLocation] x y
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
             if {[regexp {sync.*stage1} [[lindex $members end] getName]]} {
                 error "scan order: chain $chain ends on [[lindex $members end] getName]"
             }
