@@ -398,7 +398,7 @@ of release 1.2 to work its cases on.
        flop's output.
      - The re-stitch moves each ``scan_out_buffer`` to its chain's new last
        flop, and the placement is legalized after it.
-     - run ``ecf_tile_chain_order_4``
+     - run ``ecf_tile_route_5``
    * - O6
      - low
      - The plan moved a synchronizer's first stage to the front of its run,
