@@ -34,10 +34,7 @@ TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
 # clock tree and repair margins, in ps
 # Registers on port paths must stay within 30 ps of the mean clock arrival,
-# so the tree's skew is bounded below that. With late data at the share that
-# sign-off reads (tools), sign-off read the crystal pins' hold at FF 28 ps
-# worse than the flow, so hold is repaired to 20 ps; at 30 the hold cells
-# on the words of the north row broke the slew limit.
+# so the tree's skew is bounded below that.
 TOP_MAX_SKEW := 25
 TOP_MAX_CLOCK_SLEW := 50
 
@@ -45,7 +42,11 @@ TOP_MAX_CLOCK_SLEW := 50
 # plus one delay buffer of the branch balance at SS (33 ps).
 TOP_CLOCK_SKEW := 60
 TOP_SETUP_MARGIN := 5
-TOP_HOLD_MARGIN := 20
+
+# The hold margin covers the largest gap between the flow's hold reading and
+# sign-off's, or flat timing's, on one routed database (floorplan document,
+# hold margins).
+TOP_HOLD_MARGIN := 2
 
 # growth of each band's cells after repair
 # Cell area after routing and the last repair (taps included) over the

@@ -193,10 +193,13 @@ source flow/scan_order.tcl
 scan_order_by_tree x $::env(CHAIN_LENGTH)
 
 # port budgets from the tree
+# The constraints take their reference registers from the clock arrivals
+# that the session holds as they are read, so they are read again on the
+# wires that repair works on.
+estimate_parasitics -placement
 read_mode func
 
 # setup and hold
-estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -case_ports -slew_margin 10
 repair_setup_and_hold
 detailed_placement

@@ -18,6 +18,63 @@ global_route -start_incremental
 report_clock_branches $results/6_route_branches.rpt
 balance_clock_branches mean {}
 
+# port budgets on extracted wires
+# The reference registers were taken when the checkpoint was opened, before
+# any wire was read, and the balance moved the branches since.
+read_mode func
+
+# hold cells beyond the need
+# Hold repair works in steps of whole delay cells, and on estimates before
+# the last balance of the tree. It left every crystal pin path at least
+# 29.8 ps of hold slack at FF and 49.9 ps at SS (run ecf_top_hold_6). On
+# extracted wires each delay cell is taken out where the ends behind it keep
+# the margin at both corners without its delay, and 2 ps more for the wire
+# that the joined net gains.
+proc early_arrivals {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {r (-?[0-9.]+):\S+ f (-?[0-9.]+):} $text -> rise fall]} {
+        return ""
+    }
+    list $rise $fall
+}
+
+proc trim_hold_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {![string match HB* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set name [$inst getName]
+        set input [get_pins $name/A]
+        set output [get_pins $name/Y]
+        set removable 1
+        foreach corner {slow fast} {
+            set path [lindex [find_timing_paths -path_delay min -corner $corner -through $output] 0]
+            set before [early_arrivals $input $corner]
+            set after [early_arrivals $output $corner]
+            if {$path eq "" || $before eq "" || $after eq ""} {
+                set removable 0
+                break
+            }
+            set delay [expr {max([lindex $after 0] - [lindex $before 0], [lindex $after 1] - [lindex $before 1])}]
+            if {[get_property $path slack] - $delay < $::env(HOLD_MARGIN) + 2} {
+                set removable 0
+                break
+            }
+        }
+        if {$removable} {
+            remove_buffers [list $name]
+            incr removed
+        } else {
+            incr kept
+        }
+    }
+    puts "hold cells: $removed taken out, $kept kept"
+}
+trim_hold_cells
+
 # slews on extracted wires
 # scan_en is a constant in both modes, so the timer gives its tree no edges,
 # and setup repair left it with an INVx1 driving 16 scan enables, which
@@ -30,78 +87,14 @@ balance_clock_branches mean {}
 # channel between the tiles took chains of up to 32 buffers, each round more,
 # and the streams of slots 10 and 11 missed setup by up to 1.15 ns.
 #
-# Nets that cross a row of tiles are held too. Their wire runs over the tile
-# and meets a strip only at its ends, so their buffers went wherever a strip
-# had room. One word of slot 5, from its buffer in the upper strip down to
-# its register in the spine, took 33 buffers, 27 of them in the upper strip
-# at x 134 to 181 um, and the last stage ended at -515 ps (run
-# ecf_top_strips_3). These nets are repaired on global routes by the route
-# stage, and the last stage repairs them only where they break the slew or
-# load limit itself, as a hold buffer of the route stage did that drove a
-# stream's climb of 190 um at 0.65 ns. A pin's gap counts the rows of tiles
-# whose middle lies below it. Pins west of the tile columns have none,
-# because the west strip runs beside every gap above the spine.
-set block [ord::get_db_block]
-set tile_west [[$block getDieArea] xMax]
-set tile_middles {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set tile_west [expr {min($tile_west, [$box xMin])}]
-        lappend tile_middles [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-}
-set tile_middles [lsort -integer -unique $tile_middles]
-
-proc gap_of {x y} {
-    if {$x < $::tile_west} {
-        return ""
-    }
-    set gap 0
-    foreach middle $::tile_middles {
-        if {$y > $middle} {
-            incr gap
-        }
-    }
-    return $gap
-}
-
-proc crosses_tiles {net} {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            set box [$iterm getBBox]
-            set gap [gap_of [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        } else {
-            set gap [gap_of {*}[$inst getLocation]]
-        }
-        if {[$iterm isOutputSignal]} {
-            set driver $gap
-        } else {
-            lappend loads $gap
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set gap [gap_of [$box xMin] [$box yMin]]
-        if {[$bterm getIoType] eq "INPUT"} {
-            set driver $gap
-        } else {
-            lappend loads $gap
-        }
-    }
-    if {$driver eq ""} {
-        return 0
-    }
-    foreach gap $loads {
-        if {$gap ne "" && $gap != $driver} {
-            return 1
-        }
-    }
-    return 0
-}
+# Every other net that meets its limits is held too, so that this stage
+# buffers only the nets over their slew or load limit. Repair with its slew
+# margin also took nets that met them, and its buffers went wherever a strip
+# had room: one word of slot 5 took 33 buffers on its way down over a row of
+# tiles (run ecf_top_strips_3). Holding only the nets that cross a row of
+# tiles missed such a run once an earlier stage had split it: in run
+# ecf_top_hold_5 the first round left a word of slot 5 199 ps short of setup,
+# and each later round added buffers on it.
 
 proc nets_over_limits {} {
     set block [ord::get_db_block]
@@ -134,22 +127,17 @@ proc repair_slews {} {
     unset_case_analysis [get_ports scan_en]
     set over [nets_over_limits]
     set held {}
-    set crossing 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        set hold 0
+        set hold [expr {![dict exists $over [$net getName]]}]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || [string match upper_relay_* [$inst getName]])} {
                 set hold 1
                 break
             }
-        }
-        if {!$hold && ![dict exists $over [$net getName]] && [crosses_tiles $net]} {
-            set hold 1
-            incr crossing
         }
         if {$hold} {
             $net setDoNotTouch 1
@@ -168,7 +156,7 @@ proc repair_slews {} {
             lappend opened $net
         }
     }
-    puts "slew repair: [dict size $over] nets over their limits, [llength $held] held, $crossing of them across tile rows, [llength $opened] kept nets opened"
+    puts "slew repair: [dict size $over] nets over their limits, [llength $held] held, [llength $opened] kept nets opened"
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
     foreach net [concat $held $opened] {
@@ -182,20 +170,21 @@ proc repair_slews {} {
 # rounds
 # Each round's repair reads new wires as estimates, and routing them moved
 # the ends that it had met by up to 40 ps. After the first round the routed
-# design is extracted again, and a round repairs what misses, timing or
-# slews, up to three more times.
+# design is extracted again, and a round repairs what misses, setup, hold
+# below its margin or slews, up to three more times.
 repair_slews
 for {set round 0} {$round <= 3} {incr round} {
     if {$round > 0} {
         write_def $results/6_final_round.def
         extract_wires 6_final_round
+        read_mode func
         set setup [sta::worst_slack -max]
         set hold [sta::worst_slack -min]
         set slews [sta::max_slew_violation_count]
         set loads [sta::max_capacitance_violation_count]
         puts [format "round %d: wns %.1f ps, hold %.1f ps, %d slew and %d load misses" $round $setup $hold \
             $slews $loads]
-        if {$setup >= 0 && $hold >= 0 && !$slews && !$loads} {
+        if {$setup >= 0 && $hold >= $::env(HOLD_MARGIN) && !$slews && !$loads} {
             break
         }
         global_route -start_incremental
@@ -221,5 +210,6 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 
 # reports on extracted wires
 extract_wires 6_final
+read_mode func
 report_wire_length -summary > $results/6_final_wires.rpt
 top_report 6_final

@@ -37,6 +37,7 @@ set_global_routing_region_adjustment $channel -layer M3 -adjustment 0.9
 # global route
 global_route -congestion_report_file $results/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_mode func
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $results/6_global_paths.rpt
 set global_line [format "global route wns %.1f ps hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

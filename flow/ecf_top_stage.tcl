@@ -37,11 +37,17 @@ proc read_mode {mode} {
 # because they are smaller than the buffers that it takes otherwise. They are
 # barred again at once, because slew repair also took them as buffers, and
 # five of them in one tile word cost 250 ps at SS.
+#
+# Hold repair pads only the ends below the margin. By default it also
+# padded ends that met it: on the route stage of run ecf_top_hold_2 a
+# crystal pin path read 38.7 ps at FF and 62.8 ps at SS before the repair
+# and 49.8 ps and 84.7 ps after it, and the stage added 2,988 hold cells
+# where every end already met the margin.
 proc repair_setup_and_hold {} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     unset_case_analysis [get_ports scan_en]
     unset_dont_use {HB*xp67_ASAP7_75t_R}
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -hold_missed_only
     repair_chain_hold
     set_dont_use {HB*xp67_ASAP7_75t_R}
     set_case_analysis 0 [get_ports scan_en]
