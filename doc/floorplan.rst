@@ -613,6 +613,108 @@ tree builder's own tree in run ``ecf_top_route_30``). The figures come from
 ``make clock-report``, which gives them by band and by tile at SS and FF in
 both modes.
 
+Hold margins
+------------
+
+Every layout stage repairs hold at SS and FF to a margin, and pads only the
+ends below it. The margin covers the gap between the flow's hold reading and
+the reading that decides, sign-off's for the level's own paths and flat
+timing's for paths into the tiles, on the same routed database. The flow
+reads the constraints again once the wires that repair works on are
+estimated or extracted, and after each balance of the clock tree, because
+the port budgets count from the register nearest the mean clock arrival,
+which is chosen as the constraints are read. Read only on opening a
+checkpoint, before any wire, they gave a register far from the mean: on the
+clock tree checkpoint of run ``ecf_top_route_37`` the crystal pins' worst
+hold at FF read 27.0 ps better than after reading them again on placement
+estimates (60.1 against 33.1 ps), and on its routed database the flow's last
+report read every crystal pin 7.8 ps better than sign-off. The flow holds both
+corners in one session, so its reference register is the one nearest the
+mean at both corners at once, where sign-off takes the nearest at each
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - paths
+     - flow less sign-off or flat
+     - margin
+     - measured on
+   * - the top's register paths (stream stages, word pipes, scan inputs)
+     - -0.4 to +0.4 ps
+     - 2 ps
+     - ``ecf_top_hold_7``
+   * - crystal pins to the pin registers
+     - +0.4 ps at FF, -4.6 ps at SS
+     - 2 ps
+     - ``ecf_top_hold_7``
+   * - output ports
+     - -15.4 ps at FF, -22.3 ps at SS (means)
+     - 2 ps
+     - ``ecf_top_hold_7``
+   * - top to tile pins, against flat timing
+     - +0.2 ps at most under 100 ps of slack, -6.7 ps on average
+     - 2 ps
+     - ``ecf_top_route_37``, ``flat_hold_1``
+   * - inside a tile, against flat timing
+     - +5.7 ps at most, +2.0 ps under 30 ps of slack
+     - 8 ps
+     - ``ecf_tile_route_4``, ``flat_hold_1``
+
+A positive figure is a flow reading better than the deciding one. The top's
+largest, 0.4 ps, sets its margin at 2 ps. Inside a tile the whole gap comes
+from the parasitics: with flat timing's own extraction the tile alone reads
+within 0.2 ps of flat timing, and with the tile flow's it reads up to 5.7 ps
+better. The tile's margin of 8 ps covers that, and 6 ps would.
+
+The flow reads output hold worse than sign-off, because it counts a minimum
+output budget from the late arrival at the reference register less the
+shared clock path, and sign-off from the early arrival. The outputs keep the common margin, since a lower
+one would leave negative slack in the flow's own reports. The last stage
+takes out each delay cell whose ends keep the margin at both corners
+without it, and repeats its routing round until hold is back at the margin.
+
+The crystal pins' minimum budget of 0 ps counts from the early arrival at
+the reference register, and the pin register takes the data at its late
+arrival. With the 5% derates on the whole clock path, which the two do not
+share, a mean arrival M, a pin register s after the mean (at most 30 ps),
+the hold uncertainty U of 8 ps and the register's hold time, a crystal bit
+needs a delay from the pin to the register of at least
+s(1.05) + 0.1M + U + t\ :sub:`hold`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run ``ecf_top_hold_7``
+     - FF
+     - SS
+   * - mean arrival M
+     - 354.8 ps
+     - 546.2 ps
+   * - derates, 0.1M
+     - 35.5 ps
+     - 54.6 ps
+   * - hold time of the pin register (SDFHx1)
+     - 5.8 to 7.2 ps
+     - -12.4 to -6.7 ps
+   * - needed with s = 30 ps
+     - 82.2 ps
+     - 87.4 ps
+   * - needed as placed (s about -8 ps at FF)
+     - 34.9 to 42.4 ps
+     - 67.1 to 76.3 ps
+   * - delay of pin, input buffer and wire (mean)
+     - 18.7 ps
+     - 34.3 ps
+
+The pin registers stand in the south strip, whose branches run early at FF,
+so a crystal bit needs about 21 ps of delay cells at FF as placed. The
+figures at SS include the flow's reference register, which lies 12.6 ps
+early there. Delay cells come in steps of 14 to 30 ps at FF, and the bits
+keep 8.6 ps of hold slack at least and 28.0 ps on average at FF.
+
 Scan enable tree
 ----------------
 

@@ -141,3 +141,15 @@ ecf_top_chain_order_1,2026-12-25,top,6_final,34.7,0.0,20.2,,0,3678.7,"both level
 ecf_tile_chain_signoff_1,2026-12-25,tile,"sign-off (slack, electrical)",47.5,,12.0,,,4983.9,"signoff/ecf_tile.toml --only slack,electrical on ecf_tile_chain_order_3: both pass, SIGNOFF PARTIAL"
 ecf_top_chain_signoff_1,2026-12-25,top,"sign-off (slack, electrical)",48.6,,20.2,,,3678.7,"signoff/ecf_top.toml --only slack,electrical on ecf_top_chain_order_1 with the tile views of ecf_tile_chain_order_3: both pass, SIGNOFF PARTIAL"
 flat_chain_order_1,2026-12-25,top,flat timing,44.3,0.0,12.0,,,,"ecf_top_chain_order_1 through twelve tiles of ecf_tile_chain_order_3 on parasitics extracted as sign-off extracts them; FF func and shift hold +12.0 ps; loop +137.0 ps in every instance; unconstrained endpoints only the 253 chain heads in func, as the flat check allows"
+flat_hold_1,2026-12-25,top,flat timing,,,,,,,"hold at FF per end on ecf_top_route_37 and ecf_tile_route_4 with the parasitics of flat_top_9: top to tile pins at most 0.2 ps worse flat than with the tile's view on ends under 100 ps of slack; inside the tiles flat reads at most 0.2 ps worse than the tile alone on the same parasitics and 5.7 ps worse than the tile on its own flow's parasitics"
+ecf_top_hold_1,2026-12-25,top,6_final,15.6,0.0,20.3,2,0,3651.1,"folded RTL (defd07c), flow unchanged, hold margin 20 ps: 31,369 cells, 11,211 hold cells (752.0 um2), 5,117 of them into the pin registers, 2,224 into the stream stages, 2,592 into scan inputs"
+ecf_top_hold_2,2026-12-25,top,6_final,31.5,0.0,8.2,6,0,3500.2,"budgets read again on estimated and extracted wires, minimum budgets from the fast corner's nearest register, hold margin 2 ps: 27,515 cells, 6,648 hold cells (499.5 um2); crystal pins 49.6 ps over at FF; the route stage padded 2,988 ends that met the margin"
+ecf_top_hold_3,2026-12-25,top,6_final,38.2,0.0,6.9,,0,3527.1,"run 2 with the spine's stream stages in leaf groups of their own, balanced 30 ps early at SS: the east group stayed late, the west group still lagged its pin registers at FF; 26,995 cells; a slew miss stayed through three rounds; not kept"
+ecf_top_hold_4,2026-12-25,top,6_final,-754.4,-884.2,2.3,1,0,3406.5,"budgets from the register nearest the mean at both corners (as before), hold repair pads only ends below the margin: 3,190 hold cells (270.4 um2), none at the stream stages or word pipes; slew repair of the last stage put 52 buffers on the stream of tile 11 between its upper strip buffers"
+ecf_top_hold_5,2026-12-25,top,6_final,-275.6,-275.6,2.1,1,0,3407.7,"run 4 with the last stage also holding buffered stream runs: slew repair then detoured a word of slot 5 (-119.1, -169.7, -334.6 ps in rounds 1 to 3)"
+ecf_top_hold_6,2026-12-25,top,6_final,34.0,0.0,0.1,1,0,3401.3,"the last stage repairs only nets over their slew or load limit: 24,535 cells, 3,172 hold cells (269.3 um2); crystal pins still 29.8 ps over the margin at FF"
+ecf_top_hold_signoff_1,2026-12-25,top,sign-off (timing),33.1,0.0,0.1,,,3401.3,"signoff --only timing on ecf_top_hold_6: 8 checks pass; flow less sign-off at the crystal pins +0.4 ps FF, -4.6 ps SS, register paths within 0.4 ps"
+ecf_top_hold_7,2026-12-25,top,6_final,34.0,0.0,3.0,1,0,3345.7,"run 6 with the last stage taking out 720 delay cells whose ends keep the margin plus 2 ps at both corners, and routing again until hold is back at the margin (2 rounds): 23,827 cells, 2,464 hold cells (213.7 um2), 2,009 of them into the pin registers, 0 into stream stages and word pipes, 23 into scan inputs; 0 router violations"
+ecf_top_hold_signoff_2,2026-12-25,top,sign-off (timing),33.0,0.0,3.0,,,3345.7,"signoff --only timing on ecf_top_hold_7: 8 checks pass; hold 3.0 ps FF, 16.7 ps SS; port skew 31.9 ps; crystal pins flow less sign-off +0.4 ps FF, -4.6 ps SS"
+ecf_top_hold_power_1,2026-12-25,top,sign-off (power),,,,,,3345.7,"signoff --only power on ecf_top_hold_7: 131.56 mW on the workload with each ecf_tile at 9.336 mW (131.65 mW on ecf_top_route_37, goal 131.7 mW)"
+flat_hold_2,2026-12-25,top,flat timing,19.8,0.0,6.3,,,,"make flat-timing on ecf_top_hold_7 through twelve tiles of ecf_tile_route_4: SS func +19.8 ps setup, +16.6 ps hold; FF func +190.2 ps, hold +6.3 ps; shift passes at SS and FF; loop +154.9 ps in every instance"
