@@ -397,6 +397,19 @@ threshold, factor and tile mask, which are qualified
 by that synchronizer and stable while ``RUN`` is set; and the status toggles
 and levels into the ``hclk`` domain through two-flop synchronizers.
 
+The crystal pins' minimum input delay is 0 ps, counted from the clock's mean
+arrival at the registers on port paths, which stay within 30 ps of that mean.
+With a mean arrival M, a pin register s after the mean, the 5% derates on
+the clock paths that the pin and the register do not share, the hold
+uncertainty U of 8 ps and the register's hold time, a crystal bit needs
+s(1.05) + 0.1M + U + t\ :sub:`hold` of delay from the pin to its register.
+At FF (M of 354.8 ps, t\ :sub:`hold` up to 7.2 ps) that is 82.2 ps at the
+30 ps bound and 35 to 43 ps for the pin registers as placed, of which the
+pin, input buffer and wire give about 18 ps (run ``ecf_top_hold_7``,
+Mirepoix-ECF top floorplan, Hold margins). Only that difference is made up
+with delay cells, and every other path is padded only where it falls below
+the level's hold margin.
+
 Resets
 ------
 
