@@ -29,7 +29,8 @@ read_mode func
 # 29.8 ps of hold slack at FF and 49.9 ps at SS (run ecf_top_hold_6). On
 # extracted wires each delay cell is taken out where the ends behind it keep
 # the margin at both corners without its delay, and 2 ps more for the wire
-# that the joined net gains.
+# that the joined net gains. Each one that stays then takes the smallest
+# delay cell that keeps them so.
 proc early_arrivals {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {r (-?[0-9.]+):\S+ f (-?[0-9.]+):} $text -> rise fall]} {
@@ -38,10 +39,23 @@ proc early_arrivals {pin corner} {
     list $rise $fall
 }
 
+proc keeps_margin {pin} {
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay min -corner $corner -through $pin] 0]
+        if {$path eq "" || [get_property $path slack] < $::env(HOLD_MARGIN) + 2} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc trim_hold_cells {} {
     set block [ord::get_db_block]
     set removed 0
-    set kept 0
+    set kept {}
+    set smaller 0
+    set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    unset_dont_use {HB*xp67_ASAP7_75t_R}
     foreach inst [$block getInsts] {
         if {![string match HB* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
@@ -68,10 +82,23 @@ proc trim_hold_cells {} {
             remove_buffers [list $name]
             incr removed
         } else {
-            incr kept
+            lappend kept $inst
         }
     }
-    puts "hold cells: $removed taken out, $kept kept"
+    foreach inst $kept {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        foreach size [lrange $sizes 0 [expr {[lsearch -exact $sizes $master] - 1}]] {
+            replace_cell [get_cells $name] $size
+            if {[keeps_margin [get_pins $name/Y]]} {
+                incr smaller
+                break
+            }
+            replace_cell [get_cells $name] $master
+        }
+    }
+    set_dont_use {HB*xp67_ASAP7_75t_R}
+    puts "hold cells: $removed taken out, [llength $kept] kept, $smaller of them smaller"
 }
 trim_hold_cells
 
