@@ -673,7 +673,8 @@ output budget from the late arrival at the reference register less the
 shared clock path, and sign-off from the early arrival. The outputs keep the common margin, since a lower
 one would leave negative slack in the flow's own reports. The last stage
 takes out each delay cell whose ends keep the margin at both corners
-without it, and repeats its routing round until hold is back at the margin.
+without it, gives each other one the smallest delay cell that keeps them
+so, and repeats its routing round until hold is back at the margin.
 
 The crystal pins' minimum budget of 0 ps counts from the early arrival at
 the reference register, and the pin register takes the data at its late
@@ -687,7 +688,7 @@ s(1.05) + 0.1M + U + t\ :sub:`hold`:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - run ``ecf_top_hold_7``
+   * - run ``ecf_top_hold_9``
      - FF
      - SS
    * - mean arrival M
@@ -697,23 +698,24 @@ s(1.05) + 0.1M + U + t\ :sub:`hold`:
      - 35.5 ps
      - 54.6 ps
    * - hold time of the pin register (SDFHx1)
-     - 5.8 to 7.2 ps
-     - -12.4 to -6.7 ps
+     - 5.7 to 7.2 ps
+     - -12.6 to 9.7 ps
    * - needed with s = 30 ps
      - 82.2 ps
-     - 87.4 ps
+     - 103.8 ps
    * - needed as placed (s about -8 ps at FF)
-     - 34.9 to 42.4 ps
-     - 67.1 to 76.3 ps
+     - 35.0 to 42.8 ps
+     - 67.4 to 93.4 ps
    * - delay of pin, input buffer and wire (mean)
-     - 18.7 ps
+     - 18.4 ps
      - 34.3 ps
 
 The pin registers stand in the south strip, whose branches run early at FF,
 so a crystal bit needs about 21 ps of delay cells at FF as placed. The
 figures at SS include the flow's reference register, which lies 12.6 ps
 early there. Delay cells come in steps of 14 to 30 ps at FF, and the bits
-keep 8.6 ps of hold slack at least and 28.0 ps on average at FF.
+keep 3.7 ps of hold slack at least and 10.5 ps on average at FF, and
+4.2 ps and 18.9 ps at SS.
 
 Scan enable tree
 ----------------

@@ -153,3 +153,8 @@ ecf_top_hold_7,2026-12-25,top,6_final,34.0,0.0,3.0,1,0,3345.7,"run 6 with the la
 ecf_top_hold_signoff_2,2026-12-25,top,sign-off (timing),33.0,0.0,3.0,,,3345.7,"signoff --only timing on ecf_top_hold_7: 8 checks pass; hold 3.0 ps FF, 16.7 ps SS; port skew 31.9 ps; crystal pins flow less sign-off +0.4 ps FF, -4.6 ps SS"
 ecf_top_hold_power_1,2026-12-25,top,sign-off (power),,,,,,3345.7,"signoff --only power on ecf_top_hold_7: 131.56 mW on the workload with each ecf_tile at 9.336 mW (131.65 mW on ecf_top_route_37, goal 131.7 mW)"
 flat_hold_2,2026-12-25,top,flat timing,19.8,0.0,6.3,,,,"make flat-timing on ecf_top_hold_7 through twelve tiles of ecf_tile_route_4: SS func +19.8 ps setup, +16.6 ps hold; FF func +190.2 ps, hold +6.3 ps; shift passes at SS and FF; loop +154.9 ps in every instance"
+ecf_top_hold_8,2026-12-25,top,6_final,33.5,0.0,3.1,1,0,3329.8,"run 7 with each delay cell that stays sized down in the same pass as the removal: 325 taken out, 1,673 smaller; 24,222 cells"
+ecf_top_hold_9,2026-12-25,top,6_final,33.8,0.0,3.0,1,0,3314.6,"run 7 with the delay cells that stay sized down after the removal pass: 720 taken out, 1,344 of 1,905 smaller; 23,827 cells, 2,464 hold cells (182.6 um2), 2,009 of them into the pin registers; crystal pins 3.7 ps of hold slack at least, 10.5 ps on average at FF; 0 router violations; floorplan check utilization 56.1% against 62%"
+ecf_top_hold_signoff_3,2026-12-25,top,sign-off (timing),32.9,0.0,2.6,,,3314.6,"signoff --only timing on ecf_top_hold_9: 8 checks pass"
+ecf_top_hold_power_2,2026-12-25,top,sign-off (power),,,,,,3314.6,"signoff --only power on ecf_top_hold_9: 131.53 mW on the workload with each ecf_tile at 9.336 mW"
+flat_hold_3,2026-12-25,top,flat timing,20.9,0.0,5.3,,,,"make flat-timing on ecf_top_hold_9 through twelve tiles of ecf_tile_route_4: SS func +20.9 ps setup, +16.6 ps hold; FF func +190.4 ps, hold +5.3 ps; shift passes at SS and FF; loop +154.9 ps in every instance; make top-equiv: equivalent"

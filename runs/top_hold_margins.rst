@@ -46,7 +46,13 @@ still kept 29.8 ps of hold slack or more at FF, because the repair works
 in steps of whole delay cells on estimates, so the last stage takes out
 each delay cell whose ends keep the margin plus 2 ps at both corners
 without it (720 in run ``ecf_top_hold_7``), and repeats its routing round
-until hold is back at the margin.
+until hold is back at the margin. It then gives each remaining delay cell
+the smallest size that keeps them so (1,344 of 1,905 in run
+``ecf_top_hold_9``). Sizing in the same pass as the removal
+(``ecf_top_hold_8``) spent the slack on smaller cells where a whole cell
+could go, and saved 16 um2 where the two passes save 31 um2. The crystal pin
+paths of run 9 keep 3.7 ps of hold slack at least and 10.5 ps on average at
+FF (4.2 and 18.9 ps at SS).
 
 The stream stages of the upper tiles and the word pipes needed no hold cell
 once the padding stopped. A stage in the spine captures from a pin register
@@ -88,7 +94,7 @@ Results
    * - figure
      - ``ecf_top_route_37``
      - ``ecf_top_hold_1``
-     - ``ecf_top_hold_7``
+     - ``ecf_top_hold_9``
    * - RTL, flow
      - release 1.1, margin 20 ps
      - folded, margin 20 ps
@@ -96,11 +102,11 @@ Results
    * - cells, cell area
      - 30,299, 3,662.5 um2
      - 31,369, 3,651.1 um2
-     - 23,827, 3,345.7 um2
+     - 23,827, 3,314.6 um2
    * - hold cells, area
      - 10,091, 714.8 um2
      - 11,211, 752.0 um2
-     - 2,464, 213.7 um2
+     - 2,464, 182.6 um2
    * - into pin registers (crystal data)
      - 4,295
      - 5,117
@@ -128,19 +134,23 @@ Results
    * - setup WNS SS, flow and sign-off
      - 31.9, 33.7 ps
      - 15.6 ps, not signed off
-     - 34.0, 33.0 ps
+     - 33.8, 32.9 ps
    * - hold WNS FF, flow and sign-off
      - 20.2, 20.2 ps
      - 20.3 ps, not signed off
-     - 3.0, 3.0 ps
+     - 3.0, 2.6 ps
+   * - power on the workload, tiles included
+     - 131.65 mW
+     - not run
+     - 131.53 mW
    * - crystal pins, flow less sign-off at FF
      - +7.8 ps
      -
-     - +0.4 ps (-4.6 ps at SS)
+     - +0.4 ps (-4.6 ps at SS), run 7
 
-The project's floorplan check (``make check-targets``) fails on run 7::
+The project's floorplan check (``make check-targets``) fails on run 9::
 
-  FAIL  targets_top_utilization  utilization 56.6% of 5912 um2 placeable, target 62%
+  FAIL  targets_top_utilization  utilization 56.1% of 5912 um2 placeable, target 62%
 
 The strips are sized for release 1.2's grown cells, and the strips that set
 the corners of the L cannot shrink without moving them. Giving the spine's
@@ -148,16 +158,19 @@ added row back to its channel (``TOP_SPINE_ADDED_ROWS``) would bring the top
 to about 57.6%. The rest needs a decision on the outline or on the target
 for release 1.3, and is left open.
 
-Sign-off figures of run 7 are ``signoff --only timing`` (run
-``ecf_top_hold_signoff_2``; ``ecf_top_hold_signoff_1`` on run 6 read setup
-33.1 ps and hold 0.08 ps, the last routing round having taken hold from
-the margin to 0.1 ps in the flow). Both passed every timing check.
-``signoff --only power`` on run 7 read 131.56 mW on the workload, tiles
-included (131.65 mW for release 1.1's top in ``ecf_top_signoff_9``, goal
-131.7 mW); SLVT cells rose from 8.9% to 15.5% of the top's cells. Flat
-timing through the twelve tiles (``flat_hold_2``) passes in both modes at
-SS and FF, with hold +6.3 ps at FF and setup +19.8 ps at SS, and the loop
-report reads +154.9 ps in every instance. The rest of sign-off was not run
-on these layouts, and the tile was not rebuilt:
+Sign-off figures are ``signoff --only timing`` and ``--only power``
+(``ecf_top_hold_signoff_3`` and ``ecf_top_hold_power_2`` on run 9,
+``ecf_top_hold_signoff_2`` and ``ecf_top_hold_power_1`` on run 7, and
+``ecf_top_hold_signoff_1`` on run 6, which read hold 0.08 ps after the last
+routing round had taken it from the margin to 0.1 ps in the flow). Every
+timing check passed on all three. Power is 131.65 mW for release 1.1's top
+in ``ecf_top_signoff_9`` against a goal of 131.7 mW. SLVT cells rose from
+8.9% to 15.5% of the top's cells. Flat timing through the twelve tiles
+(``flat_hold_3`` on run 9) passes in both modes at SS and FF, with hold
++5.3 ps at FF and setup +20.9 ps at SS, and the loop report reads
++154.9 ps in every instance. The routed netlist of run 9 is equivalent to
+the RTL (``make top-equiv``). The flow check fails on the placement's setup
+(-30.3 ps), which the folded RTL's placement gives before this change as
+well (run 1). The rest of sign-off was not run on these layouts, and the tile was not rebuilt:
 its margin stays at 8 ps, and its 5,072 hold cells at the scan inputs wait
 for the new chain order.
