@@ -194,7 +194,9 @@ of release 1.2 to work its cases on.
        chooses each delay buffer for both corners, SLVT where a branch
        would end early at FF: skew 27.1 ps at FF and 46.0 ps at SS, and
        1,120 hold cells after routing in run ``ecf_top_route_33``
-       (``runs/top_clock_skew.rst``).
+       (``runs/top_clock_skew.rst``). From release 1.3 the margin is 2 ps,
+       set from the measured gap between the flow and sign-off (Mirepoix-ECF
+       top floorplan, Hold margins).
      - ``figures_top_clock_skew_fast``, ``make target-figures``
    * - C6
      - low

@@ -405,7 +405,7 @@ uncertainty U of 8 ps and the register's hold time, a crystal bit needs
 s(1.05) + 0.1M + U + t\ :sub:`hold` of delay from the pin to its register.
 At FF (M of 354.8 ps, t\ :sub:`hold` up to 7.2 ps) that is 82.2 ps at the
 30 ps bound and 35 to 43 ps for the pin registers as placed, of which the
-pin, input buffer and wire give about 18 ps (run ``ecf_top_hold_7``,
+pin, input buffer and wire give about 18 ps (run ``ecf_top_hold_9``,
 Mirepoix-ECF top floorplan, Hold margins). Only that difference is made up
 with delay cells, and every other path is padded only where it falls below
 the level's hold margin.
