@@ -118,6 +118,10 @@ tile_env = DESIGN=$(TILE) RESULTS=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) \
 	CTS_BOUNDS="$(call tree_bounds,$(TILE_MAX_SKEW),$(TILE_MAX_CLOCK_SLEW))" \
 	SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN)
 
+# The layout stages run on a pinned thread count, because the placer and
+# the router do not give the same result on another count.
+$(TILE_BUILD)/%.odb $(TILE_BUILD)/views.source: override THREADS = 4
+
 define tile_stage
 $(TILE_BUILD)/$(1).md5: $(TILE_BUILD)/$(2) flow/$(3) $(4) $(PNR_HOOK) FORCE
 	$$(call stamp,$(PNR_VERSION) $(SLOW_LIBS) $(DONT_USE) $(5))

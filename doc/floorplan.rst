@@ -717,6 +717,20 @@ early there. Delay cells come in steps of 14 to 30 ps at FF, and the bits
 keep 3.7 ps of hold slack at least and 10.5 ps on average at FF, and
 4.2 ps and 18.9 ps at SS.
 
+With the margins above and the chain order of release 1.3 the top's cells
+take 3,344.5 um2 after the last repair (run ``ecf_top_route_39``), against
+3,662.5 um2 in release 1.2, and fill 56.2% of its strips instead of 62%.
+At 62% those cells need about 5,390 um2 of the 5,951.5 um2 of strips, so
+about 560 um2 could go, some five rows of the south strip, whose rows run
+the width of the die. The strips set the die's height and the corners of
+the L, which the chip fixes, so release 1.3 keeps the outline of release
+1.1 and its strips, and the top's utilization stays below its target
+(``signoff/pending``). The folded mask logic alone would have widened the
+west band by one step of the tile grid (1.728 um, run
+``ecf_top_route_38``), so the floorplan holds that band at its width of
+release 1.1 and narrows the strip until its channel takes the words. A
+smaller outline would need the growth factors measured again on this flow.
+
 Scan enable tree
 ----------------
 

@@ -70,6 +70,11 @@ TOP_NORTH_GROWTH := 0.71
 # because the chip fixes the L's corners. The spine takes one more row out of
 # its channel for them.
 TOP_SPINE_ADDED_ROWS := 1
+
+# The outline of release 1.1 (run ecf_top_route_37) is kept. The folded mask
+# logic would widen the west band by one step of the tile grid, so the band
+# is held at its width there.
+TOP_WEST_WIDTH := 10.368
 TOP_BAND_GROWTH = south $(TOP_SOUTH_GROWTH) spine $(TOP_SPINE_GROWTH) west $(TOP_WEST_GROWTH) \
 	upper $(TOP_UPPER_GROWTH) north $(TOP_NORTH_GROWTH)
 
@@ -96,11 +101,13 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) PNR_HOOK=$(TOP_PNR_HOOK) \
 	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
 	UTILIZATION=$(TOP_UTILIZATION) BAND_GROWTH="$(TOP_BAND_GROWTH)" CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
-	SPARE_CELLS="$(TOP_SPARE_CELLS)" SPARE_GROUPS="$(TOP_SPARE_GROUPS)" SPINE_ADDED_ROWS=$(TOP_SPINE_ADDED_ROWS) \
+	SPARE_CELLS="$(TOP_SPARE_CELLS)" SPARE_GROUPS="$(TOP_SPARE_GROUPS)" SPINE_ADDED_ROWS=$(TOP_SPINE_ADDED_ROWS) WEST_WIDTH=$(TOP_WEST_WIDTH) \
 	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) \
 	LIB_FAST_FILES="$(TOP_FAST_LIBS)" SDC_FUNC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT_SDC) \
 	CTS_BOUNDS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_CLOCK_SLEW))" \
 	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+$(TOP_BUILD)/%.odb $(TOP_BUILD)/$(TOP).v $(TOP_BUILD)/$(TOP).spef: override THREADS = 8
 
 define top_stage
 $(TOP_BUILD)/$(1).md5: $(TOP_BUILD)/$(2) flow/$(3) $(4) $(TOP_PNR_HOOK) FORCE
@@ -113,7 +120,7 @@ endef
 
 $(eval $(call top_stage,2_1_floorplan,1_synth.v,ecf_top_floorplan.tcl,$(TOP_SDC) $(TILE_LEF) \
 	flow/scan_swap.tcl flow/spares.tcl,$(TOP_UTILIZATION) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_BAND_GROWTH) \
-	$(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS) $(TOP_SPINE_ADDED_ROWS)))
+	$(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS) $(TOP_SPINE_ADDED_ROWS) $(TOP_WEST_WIDTH)))
 $(eval $(call top_stage,2_2_pins,2_1_floorplan.odb,ecf_top_pins.tcl,,))
 $(eval $(call top_stage,3_pdn,2_2_pins.odb,ecf_top_pdn.tcl,,))
 $(eval $(call top_stage,4_place,3_pdn.odb,ecf_top_place.tcl,$(TOP_SDC) \

@@ -446,6 +446,21 @@ set west_channel [channel_width west $west_demand [expr {$vertical_strip_density
     $vertical_channel_density]
 set west_width [snap_up [expr {$west_strip + $west_channel}] $x_grid]
 
+# The outline is fixed since release 1.1, so the west band keeps its width
+# there, and the strip narrows until the channel beside it takes the words.
+if {$west_width > $::env(WEST_WIDTH) + 1e-6} {
+    set west_width $::env(WEST_WIDTH)
+    while {$west_strip > $west_minimum && ($west_demand - $vertical_strip_density * $west_strip) \
+            / $vertical_channel_density > $west_width - $west_strip} {
+        set west_strip [expr {$west_strip - $site_width}]
+    }
+    if {($west_demand - $vertical_strip_density * $west_strip) / $vertical_channel_density > $west_width - $west_strip} {
+        error "floorplan: the west band of $west_width um cannot take $west_demand words"
+    }
+    puts [format "west band held at %.3f um, strip %.3f um for %.1f um2 of grown cells" \
+        $west_width $west_strip $west_area]
+}
+
 # spare cells
 # The south strip and the spine set the corners of the L, which the chip
 # fixes, so the spare cells of every band get their area in the west strip

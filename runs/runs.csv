@@ -158,3 +158,9 @@ ecf_top_hold_9,2026-12-25,top,6_final,33.8,0.0,3.0,1,0,3314.6,"run 7 with the de
 ecf_top_hold_signoff_3,2026-12-25,top,sign-off (timing),32.9,0.0,2.6,,,3314.6,"signoff --only timing on ecf_top_hold_9: 8 checks pass"
 ecf_top_hold_power_2,2026-12-25,top,sign-off (power),,,,,,3314.6,"signoff --only power on ecf_top_hold_9: 131.53 mW on the workload with each ecf_tile at 9.336 mW"
 flat_hold_3,2026-12-25,top,flat timing,20.9,0.0,5.3,,,,"make flat-timing on ecf_top_hold_9 through twelve tiles of ecf_tile_route_4: SS func +20.9 ps setup, +16.6 ps hold; FF func +190.4 ps, hold +5.3 ps; shift passes at SS and FF; loop +154.9 ps in every instance; make top-equiv: equivalent"
+ecf_tile_route_5,2026-12-25,tile,6_final,35.4,0.0,11.1,,0,4970.6,"folded main line with the chain order by clock tree leaf and each chain's output buffer moved to its new last flop, hold margin 8 ps: 1,084 hold cells (68.1 um2), 26,085 cells, loop 75.6 ps in the flow's estimate"
+ecf_tile_signoff_5,2026-12-25,tile,sign-off,50.7,0.0,11.9,,0,4938.2,"on ecf_tile_route_5: every check passes but record (cell area 4,938.2 against 5,190.7 recorded), which the recorded figures of this run then cure; goals met: cell area 4,938.2 um2 (at most 5,000), power 9.31 mW (at most 9.34)"
+ecf_top_route_38,2026-12-25,top,6_final,33.2,0.0,3.2,,0,3198.6,"tile of ecf_tile_route_5, the chain order and the hold margins of ecf_top_hold_9 together: 3,198.6 um2, 54.1% of the strips; the folded mask logic widened the west band by 1.728 um, so the die grew to 373.248 um and the outline of release 1.1 was lost; own checks passed but for utilization and placement setup (-47.9 ps)"
+ecf_top_signoff_10,2026-12-25,top,sign-off (partial),,,,,,3198.6,"on ecf_top_route_38: every check up to LVS passed; stopped before DRC because the outline had changed"
+ecf_top_route_39,2026-12-25,top,6_final,51.2,0.0,3.4,,0,3344.5,"run 38 with the west band held at release 1.1's width: die 371.520 x 395.550 um as in release 1.1, 1,792 hold cells (139.3 um2) and 278 chain input delay cells, 56.2% of the strips, placement setup -24.0 ps (both in signoff/pending)"
+flat_39,2026-12-25,top,flat timing,46.5,0.0,6.6,,,,"ecf_top_route_39 through twelve tiles of ecf_tile_route_5 on parasitics extracted as sign-off extracts them; FF func +210.5 ps, hold +4.3 ps; shift passes at SS and FF; loop +142.2 ps in every instance; 253 unconstrained endpoints, all chain heads"
