@@ -46,6 +46,17 @@ instances (``flat_top_9``) meets setup and hold in both modes at SS and FF.
 The timing model check passes on the views of both levels at SS, TT and
 FF (section Timing views). What is still open is listed at the end.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.1's outline, pins, layers and grid, so its LEF
+fits where release 1.1's did. The top is synthesized with TILE_MASK, whose
+register map and behaviour are release 1.2's. The chains keep their ports
+and their order at the ports, but the flops in each chain change, so test
+patterns must be generated again from the netlist of release 1.3. The hold
+figures that chip integration sees at the ports are those of the timing
+views, written as before in one session a corner.
+
 Release 1.2
 -----------
 
@@ -801,9 +812,23 @@ enable that is not tied instead of listing the top's bands, and passes on
      - listed in
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
-       81 in ``ecf_top_signoff_9`` and in
-       ``ecf_tile_signoff_4``, the rest not run; release 1.2's
-       ``ecf_top_eco_signoff_5`` ran on 304 windows as well, and a second
-       draw (``ecf_top_eco_drc_2``) on another 304, which need not include
-       every window of the ECO's cells
+       81 in ``ecf_top_signoff_11`` and ``ecf_tile_signoff_5``, the rest
+       not run
      - Mirepoix-ECF top sign-off runs
+   * - the top's utilization below its target
+     - 56.2% of the strips after the last repair in ``ecf_top_route_39``,
+       against 62%, because release 1.3 keeps the outline
+     - ``signoff/pending``, Mirepoix-ECF top floorplan (Hold margins)
+   * - the top's setup at the placement stage's estimate
+     - -24.0 ps on one reset path in ``ecf_top_route_39``, met from global
+       routing on and at sign-off
+     - ``signoff/pending``
+   * - the top's hold at the crystal pins
+     - +0.1 ps at FF at sign-off in ``ecf_top_signoff_11``, where the
+       flow read about 2 ps, so the 2 ps margin is spent on this layout
+     - ``runs/area_recovery.rst``
+   * - the tile's loop and D-pin hold cells
+     - the flow's loop estimate fell from 107.6 to 75.6 ps and the hold
+       cells on D pins rose from 204 to 462 with the new chain order, with
+       no cause traced; flat timing's loop report reads +142.2 ps
+     - ``runs/area_recovery.rst``
