@@ -49,8 +49,14 @@ FF (section Timing views). What is still open is listed at the end.
 Release 1.3
 -----------
 
-Release 1.3 keeps release 1.1's outline, pins, layers and grid, so its LEF
-fits where release 1.1's did. The top is synthesized with TILE_MASK, whose
+Release 1.3 keeps release 1.1's outline, layers and grid, and the crystal
+pins on the south edge. The pin placer places the west edge's pins
+(AHB-Lite, cluster outputs, ``hclk`` and ``hresetn``) again inside the same
+regions from the folded netlist, and they take other positions, as do
+``scan_en`` and ten ``scan_out`` pins on the north edge: 166 of the 1,891
+pins move along their edge (``ecf_top_route_39`` against
+``ecf_top_route_37``), so the chip must route to the LEF of release 1.3.
+The top is synthesized with TILE_MASK, whose
 register map and behaviour are release 1.2's. The chains keep their ports
 and their order at the ports, but the flops in each chain change, so test
 patterns must be generated again from the netlist of release 1.3. The hold
