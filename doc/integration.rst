@@ -831,7 +831,8 @@ enable that is not tied instead of listing the top's bands, and passes on
      - ``signoff/pending``
    * - the top's hold at the crystal pins
      - +0.1 ps at FF at sign-off in ``ecf_top_signoff_11``, where the
-       flow read about 2 ps, so the 2 ps margin is spent on this layout
+       flow reads no end below +3.4 ps, so the gap to sign-off (at least
+       3.3 ps) exceeds the 2 ps margin on this layout
      - ``runs/area_recovery.rst``
    * - the tile's loop and D-pin hold cells
      - the flow's loop estimate fell from 107.6 to 75.6 ps and the hold

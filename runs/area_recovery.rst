@@ -122,8 +122,10 @@ specification, Clocks and modes).
 
 What was not reached: the top's hold at FF in sign-off is +0.1 ps at the
 crystal pins (``xtal_data[46]`` to ``tile[0].u_input_stage.data[46]``),
-where the flow read about 2 ps, so the gap between the flow and sign-off at
-those pins was about 2 ps on this layout against the 0.4 ps measured on
-``ecf_top_hold_7``, and the 2 ps margin was spent. The top's strips are
+while the flow's last report reads no end below +3.4 ps at FF. The gap
+between the flow and sign-off at those pins was therefore at least 3.3 ps
+on this layout, against the 0.4 ps measured on ``ecf_top_hold_7``, and it
+took the whole 2 ps margin. The cause was not traced. A margin that covers
+it would need a new measurement of the gap on this flow. The top's strips are
 filled to 56.2% against the 62% target, and the placement stage's setup
 estimate reads -24.0 ps; both stand in ``signoff/pending``.
