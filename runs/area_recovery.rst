@@ -124,15 +124,15 @@ What was not reached: the top's hold at FF in sign-off is +0.1 ps at the
 crystal pins (``xtal_data[46]`` to ``tile[0].u_input_stage.data[46]``),
 while the flow's last report reads no end below +3.4 ps at FF. The gap
 between the flow and sign-off at those pins was therefore at least 3.3 ps
-on this layout, against the 0.4 ps measured on ``ecf_top_hold_7``, and it
+on this layout, against the 0.4 ps measured on ``ecf_top_hold_6``, and it
 took the whole 2 ps margin. The port budgets count from a reference
 register near the mean clock arrival. The flow holds both corners in one
 session and takes one register for both, while sign-off takes the nearest
 at each corner, at FF here ``tile[8].u_stream_pipe.tile_data[44]`` on the
-spine's tap, whose early arrival is 315.5 ps. On ``ecf_top_hold_7`` the two
-choices nearly agreed, and on this layout they do not. A reference chosen
-for each corner in the constraints made FF agree exactly there but read
-SS 4.3 ps worse than sign-off (``runs/top_hold_margins.rst``), so it was
-not kept. The top's strips are
+spine's tap, whose early arrival is 315.5 ps. On ``ecf_top_hold_6`` the two
+choices left 0.4 ps between the flow and sign-off at FF, and on this layout
+they leave more. A reference chosen for each corner in the constraints
+brought FF within 0.1 ps on run 37's database but read SS 4.3 ps worse than
+sign-off (``runs/top_hold_margins.rst``), so it was not kept. The top's strips are
 filled to 56.2% against the 62% target, and the placement stage's setup
 estimate reads -24.0 ps; both stand in ``signoff/pending``.
