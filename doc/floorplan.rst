@@ -666,7 +666,13 @@ A positive figure is a flow reading better than the deciding one. The top's
 largest, 0.4 ps, sets its margin at 2 ps. Inside a tile the whole gap comes
 from the parasitics: with flat timing's own extraction the tile alone reads
 within 0.2 ps of flat timing, and with the tile flow's it reads up to 5.7 ps
-better. The tile's margin of 8 ps covers that, and 6 ps would.
+better. The tile's margin of 8 ps covers that, and 6 ps would. On the
+layouts of release 1.3 (``ecf_tile_route_5`` in ``ecf_top_route_39``) the
+tile's five worst hold ends at FF read the same in flat timing, in all
+twelve instances, as in the tile's own sign-off (11.9 to 12.5 ps), the
+worst end inside any tile in flat timing is that same 11.9 ps, and the tile
+flow's last report reads 11.1 ps. Release 1.3 keeps the 8 ps, because the
+tile meets its area goal with it.
 
 The flow reads output hold worse than sign-off, because it counts a minimum
 output budget from the late arrival at the reference register less the

@@ -114,6 +114,13 @@ corners. The loop report gives +142.2 ps in every tile instance, against
 the input registers and in ``u_seed.slice``, and the loop's own estimate in
 the tile flow fell from 107.6 to 75.6 ps. No cause was traced for either.
 
+The tile's hold margin was measured again on these layouts in a scratch
+session of flat timing at FF in ``func`` (``flat_probe_1``): the tile's five
+worst hold ends in its own sign-off (11.9 to 12.5 ps) read exactly the same
+in all twelve instances, and no end inside a tile reads less than 11.9 ps.
+The 4 to 6 ps by which flat timing read hold inside a tile worse on release
+1.2's layouts is not seen at these ends, and the tile keeps its 8 ps.
+
 In the tile 500 hold cells still feed SI pins, on the links that join two
 leaves where a group ends or a chain is cut. At the top the 1,735
 hold cells at the crystal pins' registers remain, about 21 ps of delay at

@@ -167,3 +167,4 @@ flat_39,2026-12-25,top,flat timing,46.5,0.0,6.6,,,,"ecf_top_route_39 through twe
 ecf_top_signoff_11,2026-12-25,top,sign-off,53.5,0.0,0.1,,0,3344.5,"on ecf_top_route_39 with --record: every check passes but levels, because the tile's report was ecf_tile_signoff_5's, which failed only its record; goals met: cell area 3,344.5 um2 (at most 3,420), power 131.29 mW (at most 131.7); hold at FF +0.1 ps at the crystal pins"
 hold_cells_2,2026-12-25,both,figures,,,,,,,"make hold-cells on ecf_tile_route_5 and ecf_top_route_39 with the power of ecf_tile_signoff_5 and ecf_top_signoff_11: tile 1,084 hold cells (68.1 um2, 81.5 uW), top 1,792 (139.3 um2, 251.4 uW) and 278 chain input delay cells"
 release_5,2026-12-25,both,sign-off,53.5,0.0,0.1,,0,3344.5,"make signoff THREADS=8 on a clean clone of c71e232 with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal ecf_tile_route_5 and ecf_top_route_39), own checks pass with two items open in signoff/pending; make handoff model-check: 0 unexplained at both levels; signoff --release passes on both"
+flat_probe_1,2026-12-25,top,flat timing (scratch),,,11.9,,,,"scratch session of flat timing at FF func on release_5's layouts: the tile sign-off's five worst hold ends read 11.9 to 12.5 ps in all twelve instances, as in the tile alone; worst end inside any tile 11.9 ps (tile[11] u_seed.candidate[16] SI)"
