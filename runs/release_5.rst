@@ -69,6 +69,6 @@ levels (``SIGNOFF PASS ecf_tile: 28 passed`` and ``SIGNOFF PASS ecf_top: 30
 passed``, ended at 12:23 and 12:32), with ``record`` comparing every figure
 to ``runs/signoff.csv``.
 
-Before the release run, ``.ci/run`` on a clean clone of the main line with
-an empty home folder passed in 43 minutes, on the same flow and
+While the release run ran, ``.ci/run`` on a clean clone of commit a9cd347
+with an empty home folder passed in 43 minutes, on the same flow and
 constraints.
