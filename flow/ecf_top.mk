@@ -49,32 +49,24 @@ TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 2
 
 # growth of each band's cells after repair
-# Cell area after routing and the last repair (taps included) over the
-# synthesized cells and the repeater allowance that the floorplan counts for
-# the band, as measured in run ecf_top_strips_7: spine 1,271.0 over 717.1
-# um2, west 408.4 over 306.8 and north 145.8 over 206.6. The south band grew
-# by 1.87 there (1,677 over 898.9 um2) and held its cells at 67.6% while
-# routing clean and meeting timing, so it keeps the factor of run
-# ecf_top_route_31 and stays at its size. The upper strip held 243.4 um2 for
-# an allowance of 43.2 um2 (5.63), and its factor of 4.80 already fills its
-# four rows to 62%. The floorplan sizes each strip for its grown cells at
-# the target utilization.
-TOP_SOUTH_GROWTH := 1.69
-TOP_SPINE_GROWTH := 1.77
-TOP_WEST_GROWTH := 1.33
-TOP_UPPER_GROWTH := 4.80
-TOP_NORTH_GROWTH := 0.71
-# Run ecf_top_route_35 grew its cells to 3,715.6 um2 after the last repair,
-# 120 um2 more than the factors above and the spares predict, mostly in the
-# south (1.75 over 1.69), upper and north strips, which keep their rows
-# because the chip fixes the L's corners. The spine takes one more row out of
-# its channel for them.
-TOP_SPINE_ADDED_ROWS := 1
+# Cell area after the last repair, without taps, fillers and decaps as the
+# utilization target counts it, over the synthesized cells and the repeater
+# allowance that the floorplan counts for the band, as measured in run
+# ecf_top_route_39 (make target-figures): south 1,394.0 over 899.3 um2,
+# spine 1,068.5 over 675.3, west 449.3 over 365.0, upper 230.3 over 43.2 and
+# north 202.4 over 206.6. A strip's cells are those whose middle lies in it,
+# so the factors carry the repair buffers that each strip takes for the
+# others. The floorplan sizes each strip for its grown cells at the target
+# utilization.
+TOP_SOUTH_GROWTH := 1.55
+TOP_SPINE_GROWTH := 1.58
+TOP_WEST_GROWTH := 1.23
+TOP_UPPER_GROWTH := 5.33
+TOP_NORTH_GROWTH := 0.98
+# The spare cells are counted in the factors above, and the upper strip now
+# takes its own fourth row, so the spine takes no row for other strips.
+TOP_SPINE_ADDED_ROWS := 0
 
-# The outline of release 1.1 (run ecf_top_route_37) is kept. The folded mask
-# logic would widen the west band by one step of the tile grid, so the band
-# is held at its width there.
-TOP_WEST_WIDTH := 10.368
 TOP_BAND_GROWTH = south $(TOP_SOUTH_GROWTH) spine $(TOP_SPINE_GROWTH) west $(TOP_WEST_GROWTH) \
 	upper $(TOP_UPPER_GROWTH) north $(TOP_NORTH_GROWTH)
 
@@ -101,7 +93,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 top_env = DESIGN=$(TOP) TILE=$(TILE) RESULTS=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) PNR_HOOK=$(TOP_PNR_HOOK) \
 	LIB_SLOW_FILES="$(TOP_SLOW_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" \
 	UTILIZATION=$(TOP_UTILIZATION) BAND_GROWTH="$(TOP_BAND_GROWTH)" CHAINS=$(TOP_CHAINS) CHAIN_LENGTH=$(TOP_CHAIN_LENGTH) \
-	SPARE_CELLS="$(TOP_SPARE_CELLS)" SPARE_GROUPS="$(TOP_SPARE_GROUPS)" SPINE_ADDED_ROWS=$(TOP_SPINE_ADDED_ROWS) WEST_WIDTH=$(TOP_WEST_WIDTH) \
+	SPARE_CELLS="$(TOP_SPARE_CELLS)" SPARE_GROUPS="$(TOP_SPARE_GROUPS)" SPINE_ADDED_ROWS=$(TOP_SPINE_ADDED_ROWS) \
 	REPEATER_PITCH=$(TOP_REPEATER_PITCH) REPEATER=$(TOP_REPEATER) MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) \
 	LIB_FAST_FILES="$(TOP_FAST_LIBS)" SDC_FUNC=$(TOP_SDC) SDC_SHIFT=$(TOP_SHIFT_SDC) \
 	CTS_BOUNDS="$(call tree_bounds,$(TOP_MAX_SKEW),$(TOP_MAX_CLOCK_SLEW))" \
@@ -120,7 +112,7 @@ endef
 
 $(eval $(call top_stage,2_1_floorplan,1_synth.v,ecf_top_floorplan.tcl,$(TOP_SDC) $(TILE_LEF) \
 	flow/scan_swap.tcl flow/spares.tcl,$(TOP_UTILIZATION) $(TOP_REPEATER_PITCH) $(TOP_REPEATER) $(TOP_BAND_GROWTH) \
-	$(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS) $(TOP_SPINE_ADDED_ROWS) $(TOP_WEST_WIDTH)))
+	$(TOP_SPARE_CELLS) $(TOP_SPARE_GROUPS) $(TOP_SPINE_ADDED_ROWS)))
 $(eval $(call top_stage,2_2_pins,2_1_floorplan.odb,ecf_top_pins.tcl,,))
 $(eval $(call top_stage,3_pdn,2_2_pins.odb,ecf_top_pdn.tcl,,))
 $(eval $(call top_stage,4_place,3_pdn.odb,ecf_top_place.tcl,$(TOP_SDC) \

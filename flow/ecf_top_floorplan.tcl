@@ -423,9 +423,13 @@ proc grown_area {band planned} {
 # the run went down to the spine, and the wires went there and back. Repair
 # also buffers the words of the east tiles and the streams of slots 6 and 7
 # there, so the strip grows well past its allowance. Like the north strip, it
-# keeps at least three rows for its M6 supply pair.
-set upper_rows [expr {max(3, round([grown_area upper [dict get $placed_area upper]] \
-    / (4 * $slot_pitch_x) / $row_height))}]
+# keeps at least three rows for its M6 supply pair. It takes only the whole
+# rows that its grown cells fill to the target, because it holds buffers
+# alone, which legalize at a higher fill: three rows held its cells at 78.7%
+# in run ecf_top_route_39, and a fourth row was left at 54.5% in run
+# ecf_top_route_40.
+set upper_rows [expr {max(3, int(floor([grown_area upper [dict get $placed_area upper]] \
+    / (4 * $slot_pitch_x) / $row_height)))}]
 set upper_strip [expr {$upper_rows * $row_height}]
 
 # west band
@@ -435,44 +439,38 @@ set upper_strip [expr {$upper_rows * $row_height}]
 # it, those of the north-west tiles from their north edges. A row must hold two
 # of the widest registers between its endcaps and the supply strap pair along
 # the strip, or it cannot be legalized.
+# The words get only half of the strip's upright tracks, as in the spine,
+# because the strip's own cells, the merge's repair buffers and the pins of
+# the west edge wire there too. Counted at the whole strip, the band left no
+# spare track, and global routing overflowed in the strip beside the merge
+# (118% at placement in run ecf_top_route_40).
 set tap_width [microns [[$db findMaster TAPCELL_ASAP7_75t_L] getWidth]]
 set strap_width 0.27
+set west_share 0.5
 set west_height [expr {2 * $halo + 2 * $tile_height + $upper_strip + $upper_channel + $north_channel}]
 set west_area [grown_area west [dict get $placed_area west]]
 set west_minimum [expr {2 * $register_width + 2 * $tap_width + $strap_width}]
 set west_strip [snap_up [expr {max($west_area / $west_height, $west_minimum)}] $site_width]
 set west_demand [expr {$tile_count * $word_pins}]
-set west_channel [channel_width west $west_demand [expr {$vertical_strip_density * $west_strip}] \
+proc west_channel_need {strip} {
+    upvar west_demand demand west_share share vertical_strip_density strip_density \
+        vertical_channel_density channel_density
+    expr {($demand - $share * $strip_density * $strip) / $channel_density}
+}
+set west_channel [channel_width west $west_demand [expr {$west_share * $vertical_strip_density * $west_strip}] \
     $vertical_channel_density]
 set west_width [snap_up [expr {$west_strip + $west_channel}] $x_grid]
 
-# The outline is fixed since release 1.1, so the west band keeps its width
-# there, and the strip narrows until the channel beside it takes the words.
-if {$west_width > $::env(WEST_WIDTH) + 1e-6} {
-    set west_width $::env(WEST_WIDTH)
-    while {$west_strip > $west_minimum && ($west_demand - $vertical_strip_density * $west_strip) \
-            / $vertical_channel_density > $west_width - $west_strip} {
-        set west_strip [expr {$west_strip - $site_width}]
-    }
-    if {($west_demand - $vertical_strip_density * $west_strip) / $vertical_channel_density > $west_width - $west_strip} {
-        error "floorplan: the west band of $west_width um cannot take $west_demand words"
-    }
-    puts [format "west band held at %.3f um, strip %.3f um for %.1f um2 of grown cells" \
-        $west_width $west_strip $west_area]
-}
-
 # spare cells
-# The south strip and the spine set the corners of the L, which the chip
-# fixes, so the spare cells of every band get their area in the west strip
-# and the spine. The west strip widens inside its band only as far as the
-# channel beside it still takes the words on the tracks that the strip
-# leaves, and the rest goes to the spine in whole rows.
+# The spare cells of every band get their area in the west strip and the
+# spine. The west strip widens inside its band only as far as the channel
+# beside it still takes the words on the tracks that the strip leaves, and
+# the rest goes to the spine in whole rows.
 source flow/spares.tcl
 set spare_groups [tcl::mathop::+ {*}[lmap {band clock count step} $::env(SPARE_GROUPS) {set count}]]
 set spare_area [expr {$spare_groups * [spare_group_area $::env(SPARE_CELLS)]}]
 set spare_strip [snap_up [expr {$west_strip + $spare_area / $utilization / $west_height}] $site_width]
-while {$spare_strip > $west_strip && ($west_demand - $vertical_strip_density * $spare_strip) \
-        / $vertical_channel_density > $west_width - $spare_strip} {
+while {$spare_strip > $west_strip && [west_channel_need $spare_strip] > $west_width - $spare_strip} {
     set spare_strip [expr {$spare_strip - $site_width}]
 }
 set spare_rest [expr {$spare_area / $utilization - ($spare_strip - $west_strip) * $west_height}]

@@ -123,14 +123,16 @@ if {[llength $north_nets] != 1} {
         [expr {[llength $north_nets] ? "neither net" : "both nets"}] $channel_low]
 }
 set north_net [lindex $north_nets 0]
+# Where the die edge comes closer, the strap narrows to what it leaves.
 set north_low [expr {$mesh_top + 2.04}]
-set north_high [expr {$north_low + $mesh_width}]
-if {$north_high > $die_top - 1.0} {
-    error [format "pdn: the north %s strap at %.3f-%.3f um needs 1.0 um to the die edge at %.3f um" \
-        $north_net $north_low $north_high $die_top]
+set north_width [expr {min($mesh_width, floor(($die_top - 1.0 - $north_low) * $dbu / 2) * 2 / double($dbu))}]
+set north_high [expr {$north_low + $north_width}]
+if {$north_width < $landing_width} {
+    error [format "pdn: the north %s strap from %.3f um would be %.3f um wide, 1.0 um inside the die edge at %.3f um" \
+        $north_net $north_low $north_width $die_top]
 }
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $slot_pitch_y \
-    -offset [expr {$north_low + $mesh_width / 2}] -number_of_straps 1 -nets $north_net
+add_pdn_stripe -grid top -layer M8 -width $north_width -pitch $slot_pitch_y \
+    -offset [expr {$north_low + $north_width / 2}] -number_of_straps 1 -nets $north_net
 
 # The V6 cuts are spread to 0.34 by 0.08 um, because the generated arrays
 # stand 34 nm apart where the kit asks for 45. The stacks from the west
@@ -264,8 +266,8 @@ puts [format "M5 straps cut back to the strips: %d, via stack shapes removed out
 
 # grid check
 # pdngen replaces or drops a strap without a message, so every M8 and M9
-# strap must have the mesh width, the north strap must stand where it was
-# placed, and each strip must reach M8 on both nets through M7-M8 vias
+# strap but the north one must have the mesh width, the north strap must
+# stand where it was placed, and each strip must reach M8 on both nets through M7-M8 vias
 # outside the tiles. In a horizontal strip these lie on the M7 straps that
 # carry an M6-M7 via in the strip, between the tiles below and above it,
 # and in the west strip inside it.
@@ -313,13 +315,14 @@ foreach net_name {VDD VSS} {
                 lappend m7_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             } elseif {$layer in {M8 M9}} {
                 set width [expr {$layer eq "M8" ? [$sbox getDY] : [$sbox getDX]}]
-                if {$width != $mesh_dbu} {
+                set north_strap [expr {$layer eq "M8" && $net_name eq $north_net
+                    && [$sbox yMin] == round($north_low * $dbu) && [$sbox yMax] == round($north_high * $dbu)}]
+                if {$width != $mesh_dbu && !$north_strap} {
                     lappend faults [format "%s %s strap %.3f um wide at %.3f-%.3f um" $net_name $layer \
                         [microns $width] [microns [expr {$layer eq "M8" ? [$sbox yMin] : [$sbox xMin]}]] \
                         [microns [expr {$layer eq "M8" ? [$sbox yMax] : [$sbox xMax]}]]]
                 }
-                if {$layer eq "M8" && $net_name eq $north_net && [$sbox yMin] == round($north_low * $dbu)
-                    && [$sbox yMax] == round($north_high * $dbu)} {
+                if {$north_strap} {
                     set north_found 1
                 }
             }
