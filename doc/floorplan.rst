@@ -91,7 +91,11 @@ edge. Every register is assigned to its band by name, and
 each gate follows the band of its nearest registers, those that it drives
 counting twice. Nets of more than 8 pins (resets, start, configuration, scan
 enable) and the first stages of synchronizers do not vote. A gate that meets
-only such nets follows the cell that drives it. The bands hold their cells
+only such nets follows the cell that drives it. A vote counts only cells
+that already have a band, so a gate of the core reset can be settled by a
+single register before its loads have one. After global placement, a gate
+of the core reset whose loads all lie in one other band is moved to their
+centre. The bands hold their cells
 only during global placement, so that repair buffers can go wherever there is
 room.
 
@@ -181,6 +185,8 @@ where both bundles pass the west end of column 2.
 
 The core reset synchronizer, the test bypass behind it and the inverter that
 the bypass drives are held in the spine straight above the notch's east edge.
+The synchronizer's flop has an inverted output only, so the inverter between
+it and the bypass is held with them.
 The reset is synchronous and reaches registers in every band within one
 cycle, and from there the south band, the spine and the west band are about
 equally far.

@@ -825,10 +825,6 @@ enable that is not tied instead of listing the top's bands, and passes on
      - 56.2% of the strips after the last repair in ``ecf_top_route_39``,
        against 62%, because release 1.3 keeps the outline
      - ``signoff/pending``, Mirepoix-ECF top floorplan (Hold margins)
-   * - the top's setup at the placement stage's estimate
-     - -24.0 ps on one reset path in ``ecf_top_route_39``, met from global
-       routing on and at sign-off
-     - ``signoff/pending``
    * - the top's hold at the crystal pins
      - +0.1 ps at FF at sign-off in ``ecf_top_signoff_11``, where the
        flow reads no end below +3.4 ps, so the gap to sign-off (at least

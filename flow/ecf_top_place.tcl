@@ -251,11 +251,39 @@ foreach inst [$block getInsts] {
         lappend reset_root $inst
     }
 }
-set bypass [concat {*}[lmap inst $reset_root {driven_gates $inst}]]
+# The synchronizer's flop has an inverted output only, so an inverter may
+# stand between it and the bypass. The search goes on through an inverter
+# with one load. Stopped at that inverter, it left the bypass and its
+# inverter to the band vote, which put them at the west band's far end.
+set bypass {}
+set gates [concat {*}[lmap inst $reset_root {driven_gates $inst}]]
+while {[llength $gates]} {
+    set gates [lassign $gates gate]
+    if {[lsearch -exact $bypass $gate] >= 0} {
+        continue
+    }
+    lappend bypass $gate
+    set loads [driven_gates $gate]
+    if {[string match INV* [[$gate getMaster] getName]] && [llength $loads] == 1} {
+        lappend gates {*}$loads
+    }
+}
+set test_mode [$block findNet test_mode]
+set found 0
+foreach gate $bypass {
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] eq $test_mode} {
+            set found 1
+        }
+    }
+}
+if {!$found} {
+    error "place: no test bypass behind the core reset synchronizer"
+}
 set inverters {}
 foreach gate $bypass {
     foreach load [driven_gates $gate] {
-        if {[string match INV* [[$load getMaster] getName]]} {
+        if {[string match INV* [[$load getMaster] getName]] && [lsearch -exact $bypass $load] < 0} {
             lappend inverters $load
         }
     }
@@ -541,6 +569,40 @@ foreach gate $start_gates {
         incr copies
     }
     puts "start gate [$gate getName]: $copies copies"
+}
+
+# reset gates by band
+# The floorplan gives a gate the band of the cells around it that already
+# have one. So the gate of the core reset and the crossing start ahead of the
+# idle count went to the south band beside the start register, although all
+# that it drives lies in the spine, and the reset climbed to it and back. A
+# gate of the core reset whose loads all lie in one other band is moved to
+# their centre.
+set reset_nets [list $reset_net {*}[lmap inverter $inverters {[$inverter findITerm Y] getNet}]]
+foreach net $reset_nets {
+    foreach iterm [functional_loads $net] {
+        set gate [$iterm getInst]
+        if {[$gate isBlock] || [$gate findITerm CLK] ne "NULL" || [$gate isDoNotTouch]} {
+            continue
+        }
+        set loads {}
+        foreach output [$gate getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend loads {*}[lmap load [functional_loads [$output getNet]] {$load getInst}]
+            }
+        }
+        if {![llength $loads] || [lsearch -exact [lmap load $loads {$load isBlock}] 1] >= 0} {
+            continue
+        }
+        set bands [lsort -unique [lmap load $loads {band_of_inst $load}]]
+        if {[llength $bands] != 1 || $bands eq [band_of_inst $gate]} {
+            continue
+        }
+        set xs [lmap load $loads {lindex [$load getLocation] 0}]
+        set ys [lmap load $loads {lindex [$load getLocation] 1}]
+        $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        puts "reset gate [$gate getName]: moved to the $bands band"
+    }
 }
 global_connect
 

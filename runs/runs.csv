@@ -168,3 +168,5 @@ ecf_top_signoff_11,2026-12-25,top,sign-off,53.5,0.0,0.1,,0,3344.5,"on ecf_top_ro
 hold_cells_2,2026-12-25,both,figures,,,,,,,"make hold-cells on ecf_tile_route_5 and ecf_top_route_39 with the power of ecf_tile_signoff_5 and ecf_top_signoff_11: tile 1,084 hold cells (68.1 um2, 81.5 uW), top 1,792 (139.3 um2, 251.4 uW) and 278 chain input delay cells"
 release_5,2026-12-25,both,sign-off,53.5,0.0,0.1,,0,3344.5,"make signoff THREADS=8 on a clean clone of c71e232 with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal ecf_tile_route_5 and ecf_top_route_39), own checks pass with two items open in signoff/pending; make handoff model-check: 0 unexplained at both levels; signoff --release passes on both"
 flat_probe_1,2026-12-25,top,flat timing (scratch),,,11.9,,,,"scratch session of flat timing at FF func on release_5's layouts: the tile sign-off's five worst hold ends read 11.9 to 12.5 ps in all twelve instances, as in the tile alone; worst end inside any tile 11.9 ps (tile[11] u_seed.candidate[16] SI)"
+ecf_top_reset_band_1,2026-12-25,top,4_place,59.0,0.0,,10660,,2735.2,"release 1.3's floorplan with the core reset's bypass held through the synchronizer's inverter and the reset gates moved between band regions before global placement: placement +59.0 ps, but the global placer ran 360 iterations to 644,765 um of wire (599,382 um without the region move) and global routing overflowed 10,660 tracks at -96.4 ps; not taken further"
+ecf_top_reset_band_2,2026-12-25,top,6_final,45.3,0.0,2.3,,0,3299.0,"the bypass held and the core reset's gates moved to their loads' band after global placement: placement +53.1 ps (-24.0 in ecf_top_route_39), global route there +70.1 ps, clock tree stage +20.9 ps, routing stage +25.7 ps after repair, last repair +45.3 ps SS and +208.7 ps FF; 23,728 cells, 55.4% of the strips, 1,507 hold cells (127.5 um2) and 271 chain input delay cells; equivalence, flow and target checks pass but for utilization; signoff --only slack,electrical passes with setup +50.2 ps and hold +2.0 ps; signoff --early on the placed DEF passes"
