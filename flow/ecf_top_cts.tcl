@@ -209,4 +209,4 @@ write_db $results/5_cts.odb
 write_def $results/5_cts.def
 
 estimate_parasitics -placement
-top_report 5_cts
+top_report 5_cts {estimate_parasitics -placement}

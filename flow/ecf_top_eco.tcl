@@ -151,7 +151,9 @@ proc nets_over_limits {} {
 }
 
 proc repair_slews {} {
-    unset_case_analysis [get_ports scan_en]
+    each_mode {
+        unset_case_analysis [get_ports scan_en]
+    }
     set over [nets_over_limits]
     set held {}
     foreach net [[ord::get_db_block] getNets] {
@@ -185,7 +187,9 @@ proc repair_slews {} {
     }
     puts "slew repair: [dict size $over] nets over their limits, [llength $held] held, [llength $opened] kept nets opened"
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 10
-    set_case_analysis 0 [get_ports scan_en]
+    each_mode {
+        set_case_analysis 0 [get_ports scan_en]
+    }
     foreach net [concat $held $opened] {
         $net setDoNotTouch 1
     }
@@ -239,4 +243,4 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 extract_wires 6_final
 read_mode func
 report_wire_length -summary > $results/6_final_wires.rpt
-top_report 6_final
+top_report 6_final {read_spef $::env(RESULTS)/6_final.spef}

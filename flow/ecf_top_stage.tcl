@@ -1,15 +1,14 @@
 # Opens a top checkpoint with the slow and the fast corner loaded, the tile
-# by its timing views. Behind the clock tree (::clock_tree_built set) the
-# port budgets count from the tree.
+# by its timing views. Each corner is a scene with a mode of its own, so that
+# the port budgets, which behind the clock tree (::clock_tree_built set)
+# count from the tree, take their reference register at each corner as
+# sign-off does.
 proc open_checkpoint {checkpoint} {
-    define_corners slow fast
-    foreach library $::env(LIB_SLOW_FILES) {
-        read_liberty -corner slow $library
-    }
-    foreach library $::env(LIB_FAST_FILES) {
-        read_liberty -corner fast $library
+    foreach library [concat $::env(LIB_SLOW_FILES) $::env(LIB_FAST_FILES)] {
+        read_liberty $library
     }
     read_db $::env(RESULTS)/$checkpoint.odb
+    add_scenes func
     read_mode func
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)
@@ -18,12 +17,72 @@ proc open_checkpoint {checkpoint} {
     set_global_routing_layer_adjustment M2-M7 0.25
 }
 
-proc read_mode {mode} {
-    read_sdc $::env(SDC_[string toupper $mode])
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_propagated_clock [all_clocks]
+# The functional scenes take the corners' names, the others the mode's name
+# in front.
+proc scene_name {mode corner} {
+    expr {$mode eq "func" ? $corner : "${mode}_$corner"}
+}
+
+proc add_scenes {mode} {
+    foreach corner {slow fast} {
+        set_mode ${mode}_$corner
     }
-    source $::env(PNR_HOOK)
+    foreach corner {slow fast} {
+        define_scene [scene_name $mode $corner] -mode ${mode}_$corner -liberty $::env(LIB_[string toupper $corner]_FILES)
+    }
+}
+
+# The register nearest the mean clock arrival is measured over every scene
+# whose clocks are propagated. Sign-off reads the constraints with one corner
+# loaded, so while a mode reads them the clocks of every other mode are held
+# ideal, where all registers arrive at once and none lies nearer the mean.
+# Read with both corners measured, the register nearest the mean at both at
+# once read the crystal pins' hold at FF 3.3 ps better than sign-off on run
+# ecf_top_route_39.
+proc alone {mode body} {
+    set modes [lmap other [get_modes] {get_name $other}]
+    foreach other $modes {
+        set_mode $other
+        set clocks [all_clocks]
+        if {[llength $clocks]} {
+            unset_propagated_clock $clocks
+        }
+    }
+    set_mode $mode
+    uplevel 1 $body
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach other $modes {
+            set_mode $other
+            set clocks [all_clocks]
+            if {[llength $clocks]} {
+                set_propagated_clock $clocks
+            }
+        }
+    }
+    set_mode $mode
+}
+
+# Commands that time one scene take the mode of commands, which is left at
+# the slow corner's.
+proc read_mode {mode} {
+    foreach corner {slow fast} {
+        alone ${mode}_$corner {
+            read_sdc $::env(SDC_[string toupper $mode])
+            source $::env(PNR_HOOK)
+        }
+    }
+    set_mode ${mode}_slow
+}
+
+# Case analysis, exceptions and port delays belong to a mode, so edits of the
+# functional constraints are made in both.
+proc each_mode {body} {
+    upvar 1 corner corner
+    foreach corner {slow fast} {
+        set_mode func_$corner
+        uplevel 1 $body
+    }
+    set_mode func_slow
 }
 
 # Setup, then hold at both corners. Every crystal pin needs hold delay
@@ -45,12 +104,16 @@ proc read_mode {mode} {
 # where every end already met the margin.
 proc repair_setup_and_hold {} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    unset_case_analysis [get_ports scan_en]
+    each_mode {
+        unset_case_analysis [get_ports scan_en]
+    }
     unset_dont_use {HB*xp67_ASAP7_75t_R}
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -hold_missed_only
     repair_chain_hold
     set_dont_use {HB*xp67_ASAP7_75t_R}
-    set_case_analysis 0 [get_ports scan_en]
+    each_mode {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 }
 
 # The chain inputs are false paths in func and timed in shift, where the
@@ -72,9 +135,14 @@ proc repair_chain_hold {} {
             lappend core_chain_inputs $port
         }
     }
-    unset_path_exceptions -from $chain_inputs
-    set reference [at_mean_arrival clk]
-    set_input_delay {*}$reference -min -20 $core_chain_inputs
+    set references {}
+    foreach corner {slow fast} {
+        alone func_$corner {
+            unset_path_exceptions -from $chain_inputs
+            dict set references $corner [at_mean_arrival clk]
+            set_input_delay {*}[dict get $references $corner] -min -20 $core_chain_inputs
+        }
+    }
 
     set block [ord::get_db_block]
     set chain_nets {}
@@ -111,8 +179,10 @@ proc repair_chain_hold {} {
     }
     puts "chain hold: $added delay cells"
 
-    set_input_delay {*}$reference -min 0 $core_chain_inputs
-    set_false_path -from $chain_inputs
+    each_mode {
+        set_input_delay {*}[dict get $references $corner] -min 0 $core_chain_inputs
+        set_false_path -from $chain_inputs
+    }
 }
 
 # Clock branches
@@ -350,7 +420,7 @@ proc extract_wires {stage} {
 
 # Stage figures in STAGE.rpt: slack at every corner in both modes, cells,
 # utilization of the strips and, behind the tree, clock arrival and skew.
-proc top_report {stage} {
+proc top_report {stage parasitics} {
     set results $::env(RESULTS)
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
         -fields {fanout cap slew} -digits 1 > $results/${stage}_paths.rpt
@@ -402,14 +472,17 @@ proc top_report {stage} {
         close $latency
     }
 
-    # Shift mode replaces the functional constraints, so it comes last and the
-    # stage's checkpoint must be written before.
-    set_mode shift
+    # Shift mode gets scenes of its own, which the repairs would also take
+    # on, so it comes last and the stage's checkpoint must be written before.
+    # The new scenes take their wires from the command in 'parasitics' before
+    # the constraints choose their reference registers on them.
+    add_scenes shift
+    eval $parasitics
     read_mode shift
     foreach corner {slow fast} {
         lappend lines [mode_slack shift $corner]
     }
-    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 20 -format full_clock_expanded \
         -fields {fanout cap slew} -digits 1 > $results/${stage}_shift_hold.rpt
 
     set report [open $results/$stage.rpt w]
@@ -419,7 +492,8 @@ proc top_report {stage} {
 }
 
 proc mode_slack {mode corner} {
+    set scene [scene_name $mode $corner]
     format "%s %s wns %.1f ps tns %.1f ps hold %.1f ps" $mode $corner \
-        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-        [sta::worst_slack -min -corner $corner]
+        [sta::worst_slack -max -corner $scene] [sta::total_negative_slack -max -corner $scene] \
+        [sta::worst_slack -min -corner $scene]
 }
