@@ -634,10 +634,17 @@ checkpoint, before any wire, they gave a register far from the mean: on the
 clock tree checkpoint of run ``ecf_top_route_37`` the crystal pins' worst
 hold at FF read 27.0 ps better than after reading them again on placement
 estimates (60.1 against 33.1 ps), and on its routed database the flow's last
-report read every crystal pin 7.8 ps better than sign-off. The flow holds both
-corners in one session, so its reference register is the one nearest the
-mean at both corners at once, where sign-off takes the nearest at each
-corner.
+report read every crystal pin 7.8 ps better than sign-off.
+
+Sign-off reads the constraints with one corner loaded, so it takes the
+register nearest the mean at each corner. The flow holds both corners in one
+session, each as a scene with a mode of its own, and reads the constraints
+into each mode while the other mode's clocks are ideal. It therefore takes
+the same register at each corner as sign-off. Case analysis and the port
+delays that the stages change for the chain inputs are set in both modes.
+With both corners in one mode it had taken the register nearest the mean at
+both corners at once, which on run ``ecf_top_route_39`` read every crystal
+pin 3.3 ps better than sign-off at FF and 3.3 ps worse at SS.
 
 .. list-table::
    :header-rows: 1
@@ -652,9 +659,14 @@ corner.
      - 2 ps
      - ``ecf_top_hold_7``
    * - crystal pins to the pin registers
-     - +0.4 ps at FF, -4.6 ps at SS
+     - +0.1 ps at FF, 0.0 ps at SS (+0.4 and +0.1 ps on the layout of
+       ``ecf_top_hold_ref_2``)
      - 2 ps
-     - ``ecf_top_hold_7``
+     - ``ecf_top_hold_ref_1``, ``ecf_top_hold_ref_2``
+   * - crystal pins to the crossing start and majority registers
+     - -4.6 ps at FF, -8.5 ps at SS
+     - 2 ps
+     - ``ecf_top_hold_ref_1``
    * - output ports
      - -15.4 ps at FF, -22.3 ps at SS (means)
      - 2 ps
@@ -669,7 +681,17 @@ corner.
      - ``ecf_tile_route_4``, ``flat_hold_1``
 
 A positive figure is a flow reading better than the deciding one. The top's
-largest, 0.4 ps, sets its margin at 2 ps. Inside a tile the whole gap comes
+largest, 0.4 ps, sets its margin at 2 ps. At the crystal pins that figure
+is the gap between two registers that lie within 0.04 ps of the mean
+arrival, which the router's timer and sign-off's rank in a different order
+because their clock arrivals differ by about 0.03 ps. The crossing start
+and majority registers take the marker count, whose full adders and AND-OR
+cells the router's timer reads slower on late paths and faster on early
+ones than sign-off (an ``AO33x2`` on the hold path 4.4 ps faster at FF).
+Those two ends therefore read worse in the flow, for hold and for setup,
+which the margin need not cover.
+
+Inside a tile the whole gap comes
 from the parasitics: with flat timing's own extraction the tile alone reads
 within 0.2 ps of flat timing, and with the tile flow's it reads up to 5.7 ps
 better. The tile's margin of 8 ps covers that, and 6 ps would. On the

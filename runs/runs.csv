@@ -170,3 +170,6 @@ release_5,2026-12-25,both,sign-off,53.5,0.0,0.1,,0,3344.5,"make signoff THREADS=
 flat_probe_1,2026-12-25,top,flat timing (scratch),,,11.9,,,,"scratch session of flat timing at FF func on release_5's layouts: the tile sign-off's five worst hold ends read 11.9 to 12.5 ps in all twelve instances, as in the tile alone; worst end inside any tile 11.9 ps (tile[11] u_seed.candidate[16] SI)"
 ecf_top_reset_band_1,2026-12-25,top,4_place,59.0,0.0,,10660,,2735.2,"release 1.3's floorplan with the core reset's bypass held through the synchronizer's inverter and the reset gates moved between band regions before global placement: placement +59.0 ps, but the global placer ran 360 iterations to 644,765 um of wire (599,382 um without the region move) and global routing overflowed 10,660 tracks at -96.4 ps; not taken further"
 ecf_top_reset_band_2,2026-12-25,top,6_final,45.3,0.0,2.3,,0,3299.0,"the bypass held and the core reset's gates moved to their loads' band after global placement: placement +53.1 ps (-24.0 in ecf_top_route_39), global route there +70.1 ps, clock tree stage +20.9 ps, routing stage +25.7 ps after repair, last repair +45.3 ps SS and +208.7 ps FF; 23,728 cells, 55.4% of the strips, 1,507 hold cells (127.5 um2) and 271 chain input delay cells; equivalence, flow and target checks pass but for utilization; signoff --only slack,electrical passes with setup +50.2 ps and hold +2.0 ps; signoff --early on the placed DEF passes"
+ecf_top_hold_ref_1,2026-12-25,top,scratch timing,47.2,0.0,0.1,,,3344.5,"scratch sessions on ecf_top_route_39's routed database: with both corners in one mode the budgets take tile[4].u_word_pipe0.word[11] at both, and the crystal pins read hold +3.3 ps against sign-off at FF and -3.3 ps at SS; FF's register for the minimum budgets and SS's for the maximum (as ecf_top_hold_2) read SS hold -6.4 ps and FF setup +10.5 ps; a mode for each corner, read with the other mode's clocks ideal, takes sign-off's registers at both and reads every crystal pin within 0.1 ps of sign-off, but the crossing start and majority registers (hold -4.6 ps FF, -8.5 ps SS)"
+ecf_top_hold_ref_2,2026-12-25,top,6_final,42.1,0.0,3.0,,0,3289.9,"ecf_top_route_39's placement rerun from the clock tree stage with a mode for each corner: 22,358 cells, 55.3% of the strips, 1,344 hold cells kept in the last stage; flow check passes but the pending placement estimate; routed netlist equivalent to the RTL"
+ecf_top_hold_ref_signoff_1,2026-12-25,top,sign-off (slack and electrical),46.3,0.0,2.6,,,3289.9,"signoff --only slack,electrical on ecf_top_hold_ref_2: both pass; hold +2.6 ps at FF at the crystal pins, which the flow reads +0.4 ps better (FF reference register tile[5].u_word_pipe1.word[17] against the flow's tile[8].u_stream_pipe.tile_data[95]), SS hold +0.1 ps and SS setup -0.2 ps apart"
