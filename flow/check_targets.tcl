@@ -228,6 +228,69 @@ if {$level eq "tile"} {
     verdict pin_layer [expr {[llength $wrong_layer] == 0}] "every pin on M5 ([llength $wrong_layer] elsewhere)"
 }
 
+# pin plan
+# Every pin of the top must lie exactly where the committed plan puts it,
+# on its edge and layer, to the database unit.
+proc read_pin_plan {} {
+    if {![info exists ::env(PIN_PLAN)] || ![file readable $::env(PIN_PLAN)]} {
+        return -code error "no readable pin plan (PIN_PLAN)"
+    }
+    set plan [dict create]
+    set stream [open $::env(PIN_PLAN)]
+    set number 0
+    foreach line [split [read $stream] "\n"] {
+        incr number
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]] ||
+            ![string is double -strict [lindex $line 4]]} {
+            close $stream
+            return -code error "line $number of $::env(PIN_PLAN) is not port, edge, layer, x, y"
+        }
+        lassign $line name edge layer x y
+        dict set plan $name [list $edge $layer [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+    }
+    close $stream
+    if {![dict size $plan]} {
+        return -code error "$::env(PIN_PLAN) holds no pin"
+    }
+    return $plan
+}
+
+if {$level eq "top"} {
+    if {[catch {read_pin_plan} plan]} {
+        verdict pin_plan 0 "pin plan not checked: $plan"
+    } else {
+        set moved {}
+        set unplanned {}
+        set seen [dict create]
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
+                continue
+            }
+            set name [$bterm getName]
+            set box [$bterm getBBox]
+            set place [list [pin_side $bterm] [pin_layer $bterm] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {![dict exists $plan $name]} {
+                lappend unplanned $name
+                continue
+            }
+            dict set seen $name 1
+            if {$place ne [dict get $plan $name]} {
+                lassign $place edge layer x y
+                lappend moved [format "%s at %s %s %.3f %.3f" $name $edge $layer [microns $x] [microns $y]]
+            }
+        }
+        set absent [lmap name [dict keys $plan] {expr {[dict exists $seen $name] ? [continue] : $name}}]
+        verdict pin_plan [expr {[llength $moved] + [llength $unplanned] + [llength $absent] == 0}] \
+            [format "every pin where the plan puts it (%d moved: %s, %d missing from the plan: %s, %d missing from the layout: %s)" \
+            [llength $moved] [join [lrange $moved 0 2] ", "] [llength $unplanned] [lrange $unplanned 0 4] \
+            [llength $absent] [lrange $absent 0 4]]
+    }
+}
+
 # scan chains
 # Each chain is followed from its scan_in port through the SI pins of its flops
 # to its scan_out port. The chains are stitched again behind the clock tree,
@@ -426,7 +489,7 @@ if {$level eq "top"} {
     verdict channel_cells [expr {[llength $filled] == 0}] "no cell in a channel between tiles ([llength $filled] with cells: $filled)"
     set intruders {}
     foreach inst [$block getInsts] {
-        if {[overlap_area [$inst getBBox] $notch] > 0} {
+        if {[$inst isPlaced] && [overlap_area [$inst getBBox] $notch] > 0} {
             lappend intruders [$inst getName]
         }
     }

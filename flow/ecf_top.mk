@@ -73,7 +73,7 @@ TOP_BAND_GROWTH = south $(TOP_SOUTH_GROWTH) spine $(TOP_SPINE_GROWTH) west $(TOP
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: top top-synth top-floorplan top-pins top-pdn top-place top-cts top-route top-gds top-image \
-	top-placed-image clean-top
+	top-placed-image clean-top pin-plan
 top: top-route top-gds top-image
 
 # top synthesis
@@ -148,6 +148,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds flo
 $(TOP_BUILD)/$(TOP).png: $(TOP_BUILD)/6_final.odb flow/ecf_top_image.tcl
 	DEF_FILE=$(TOP_BUILD)/6_final.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
 	$(call logged,$(IMAGE) flow/ecf_top_image.tcl,$(TOP_BUILD)/image.log)
+
+# pin plan
+# The committed plan holds the place of every pin as the pin stage puts it.
+# Every run is checked against it, so it is written again only when the
+# outline changes.
+TOP_PIN_PLAN := flow/ecf_top_pin_plan.tsv
+
+pin-plan: $(TOP_BUILD)/2_2_pins.odb
+	cp $(TOP_BUILD)/2_2_pins.plan $(TOP_PIN_PLAN)
 
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-pins: $(TOP_BUILD)/2_2_pins.odb
