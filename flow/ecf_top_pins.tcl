@@ -7,7 +7,6 @@ source $::env(PNR_HOOK)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
@@ -151,21 +150,32 @@ foreach name {clk rst_n} x [list $gap_middle [expr {$gap_middle - 2 * $x_track}]
 
 # cluster lanes and AHB-Lite
 # Both sit beside the west strip, which holds the merge and the AHB-Lite
-# slave. They meet at the strip's middle, which the words from the spine
-# and from the north channel reach over equal distances: the lanes fill
-# the pitches below it, the fabric port those above. The pitch is the row
-# height rounded up to whole M4 tracks, because the placement stage sets
-# each cluster output register in the free row nearest its pin.
+# slave: the lanes spread over its lower half, nearest the words that
+# arrive from the spine, and the fabric port over its upper half. Packed at
+# one pin a row under the middle, the lanes drew the merge into 19 um of
+# the strip, and global routing overflowed the west band beside tile 8 (run
+# ecf_top_pins_1).
+proc spread_west {names low high} {
+    global y_track
+    set pitch [expr {$y_track * floor(($high - $low) / [llength $names] / $y_track)}]
+    if {$pitch < 2 * $y_track} {
+        error [format "pins: %d pins from %s on do not fit %.3f um of the west edge" [llength $names] \
+            [lindex $names 0] [expr {$high - $low}]]
+    }
+    set y [expr {$low + ($high - $low - ([llength $names] - 1) * $pitch) / 2}]
+    foreach name $names {
+        west_pin $name $y
+        set y [expr {$y + $pitch}]
+    }
+}
 source flow/strips.tcl
 lassign [dict get [strip_boxes] west] - west_low - west_high
 set west_low [microns $west_low]
 set west_high [microns $west_high]
 set middle [expr {($west_low + $west_high) / 2}]
-set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set west_pitch [expr {$y_track * ceil($row_height / $y_track - 1e-9)}]
 
 # Lane l carries clu_data bits from l times the lane width up, and its
-# valid follows it. clu_bx0 serves both lanes and lies nearest the middle.
+# valid follows it. clu_bx0 serves both lanes and comes last.
 set lane_count [llength [ports clu_valid*]]
 set lane_width [expr {[llength [ports clu_data*]] / $lane_count}]
 set lanes {}
@@ -179,15 +189,7 @@ lappend lanes clu_bx0
 if {[llength $lanes] != [llength [ports clu_*]]} {
     error "pins: the cluster lanes hold [llength $lanes] of the [llength [ports clu_*]] clu_* ports"
 }
-set first [expr {$middle - [llength $lanes] * $west_pitch}]
-if {$first < $west_low} {
-    error [format "pins: the cluster lanes need %.3f um below the west strip's middle, which has %.3f" \
-        [expr {$middle - $first}] [expr {$middle - $west_low}]]
-}
-foreach name $lanes {
-    west_pin $name $first
-    set first [expr {$first + $west_pitch}]
-}
+spread_west $lanes $west_low $middle
 
 # The fabric port takes hclk and hresetn next to the middle, then its
 # inputs and its outputs, each bus in order of bit.
@@ -199,16 +201,7 @@ foreach direction {INPUT OUTPUT} {
         }
     }
 }
-set last [expr {$middle + [llength $fabric] * $west_pitch}]
-if {$last > $west_high} {
-    error [format "pins: the AHB-Lite port needs %.3f um above the west strip's middle, which has %.3f" \
-        [expr {$last - $middle}] [expr {$west_high - $middle}]]
-}
-set y [expr {$middle + $west_pitch}]
-foreach name $fabric {
-    west_pin $name $y
-    set y [expr {$y + $west_pitch}]
-}
+spread_west $fabric $middle $west_high
 
 # tile chain ports
 # Each tile chain port lies right above the tile pin on its net, so that
