@@ -467,17 +467,45 @@ Pins
      - 371.5
      - 7,739, 7%
 
+The pin stage places every pin itself, on a track of its layer, from the
+floorplan as built: the die, the notch, the tile instances, the tile's pins
+in its abstract and the strips, each found in the database. No pin is left
+to the pin placer, so a pin moves only when the floorplan does. Pins of one
+edge are at least two tracks apart.
+
 A stream's pins lie under the south-row tile of its slot's parity (even under
 slot 0, odd under slot 1), and each bit sits under the tile pin that it feeds,
 beside the same bit of the other streams of that column, two tracks apart.
 The streams then climb straight up and no channel spreads them along a tile.
-``clk`` and ``rst_n`` enter in the channel between slots 0 and 1. Beside the
-west strip, the cluster lanes take the lower half of the west edge and the
-AHB-Lite port the upper half. A tile's chain ports lie above its own column,
-``test_mode`` and ``scan_en`` above the channel between columns 1 and 2. The
-top's core chains are spread along the whole north edge, and the stitch pairs
-the chains with the ports in order of x, each chain by the middle of its two
-ends. The fabric chain lies above the west band and column 0.
+``clk`` enters in the middle of the channel between slots 0 and 1, under
+the root of its tree, with ``rst_n`` two tracks west of it.
+
+Beside the west strip, which holds the merge and the AHB-Lite slave, the
+cluster lanes are spread evenly over the lower half of the strip, nearest
+the words that arrive from the spine, and the fabric port over the upper
+half, each group at the largest whole number of M4 tracks that fits its
+half. The placement stage sets each cluster output register in the free row
+nearest its pin. Packed at one pin a row under the middle, the lanes drew
+the merge into 19 um of the strip, and global routing overflowed the west
+band beside tile 8 (run ``ecf_top_pins_1``).
+
+Each tile chain port lies right above the tile pin on its net, so that its
+port buffer and the climb to the tile line up. The tiles of a column share
+that x, and their ports stand side by side in order of slot, spread over
+the tile's chain pin pitch of 0.768 um (0.192 um apart in columns 2 and 3,
+0.384 um in columns 0 and 1). ``test_mode`` and ``scan_en`` lie above the
+channel along the notch's east edge, over the reset bypass and the trunk of
+the ``scan_en`` tree. The fabric chain's ports lie above the west band. The
+top's core chains are spread evenly over the rest of the north edge in order
+of chain, each with its two ports side by side, and the stitch pairs the
+chains with the ports in order of x, each chain by the middle of its two
+ends.
+
+The pin stage writes the place of every pin, and ``make pin-plan`` commits
+it as the pin plan (``flow/ecf_top_pin_plan.tsv``). The check of the targets
+compares the pins of the pin stage, the placed and the routed top with it,
+and fails on any pin that lies elsewhere or is missing from either. The plan
+is written again only when the outline changes.
 
 Every chain port has its buffer in the north strip right under it, the
 input ports a BUFx6f, which drives the climb to a tile of the lower rows,

@@ -241,98 +241,81 @@ above it. The pin stage of the flow fails on any pin off the outer edges.
      - 0
      -
 
-The places below are those of the LEF that ``release_3`` wrote from run
-``ecf_top_route_37``, whose pins were placed in run 36's pin stage. A stream
-bit sits under the tile pin that it feeds, two M5 tracks (0.096 um) from the
-same bit of the other streams of its column, so the stream pins keep their
-places from run to run. The other pins are placed by the flow within their
-part of the edge and can move, so the chip takes them from the delivered
-LEF.
+Every pin is placed by the flow from the floorplan as built and is held to
+the committed pin plan (Mirepoix-ECF top floorplan, Pins), so the pins keep
+their places from run to run as long as the outline does. The places below
+are those of the plan on release 1.3's outline (runs ``ecf_top_pins_2`` and
+``ecf_top_pins_3``), and they move with the outline of release 1.4. Pitch is
+the distance between neighbouring pins of a group, and every pin is on a
+track of its layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 10 28 30
+   :widths: 20 8 8 22 14 28
 
-   * - port
+   * - ports
      - edge
-     - pins
-     - place along the edge (um)
-     - pin size (um)
-   * - ``xtal_data``
+     - layer
+     - span (um)
+     - pitch (um)
+     - order
+   * - ``xtal_data``, ``xtal_valid``, ``xtal_bx0``
      - south
-     - 1,200
-     - x 195.516 to 366.636
-     - 0.024 x 0.144
-   * - ``xtal_valid``
+     - M5
+     - x 193.884 to 366.636
+     - 0.096
+     - each bit under the tile pin that it feeds, the streams of one
+       column side by side in order of slot
+   * - ``rst_n``, ``clk``
      - south
-     - 12
-     - x 194.700 to 285.036
-     - 0.024 x 0.144
-   * - ``xtal_bx0``
-     - south
-     - 12
-     - x 193.884 to 284.220
-     - 0.024 x 0.144
-   * - ``clk``
-     - south
-     - 1
-     - x 279.468
-     - 0.024 x 0.084
-   * - ``rst_n``
-     - south
-     - 1
-     - x 279.372
-     - 0.024 x 0.084
-   * - ``clu_data``
+     - M5
+     - x 280.380 to 280.476
+     - 0.096
+     - ``clk`` in the middle of the channel between slots 0 and 1
+   * - ``clu_data``, ``clu_valid``, ``clu_bx0``
      - west
-     - 64
-     - y 242.028 to 300.492
-     - 0.084 x 0.024
-   * - ``clu_valid``
+     - M4
+     - y 207.708 to 299.580
+     - 1.392
+     - from the south: ``clu_data[0]`` to ``[31]``, ``clu_valid[0]``,
+       ``clu_data[32]`` to ``[63]``, ``clu_valid[1]``, ``clu_bx0``
+   * - ``hclk``, ``hresetn``, ``ahb_*``
      - west
-     - 2
-     - y 255.660 to 255.756
-     - 0.084 x 0.024
-   * - ``clu_bx0``
-     - west
-     - 1
-     - y 240.780
-     - 0.084 x 0.024
-   * - ``ahb_*``
-     - west
-     - 86
-     - y 300.588 to 312.492
-     - 0.084 x 0.024
-   * - ``hclk``
-     - west
-     - 1
-     - y 301.452
-     - 0.084 x 0.024
-   * - ``hresetn``
-     - west
-     - 1
-     - y 303.948
-     - 0.084 x 0.024
-   * - ``scan_in``
+     - M4
+     - y 301.404 to 393.276
+     - 1.056
+     - from the south: ``hclk``, ``hresetn``, the inputs, then the outputs,
+       each bus by name and in order of bit
+   * - ``scan_in``, ``scan_out`` of tile chains ``[0]`` to ``[239]``
      - north
-     - 253
-     - x 0.780 to 370.668
-     - 0.024 x 0.084
-   * - ``scan_out``
+     - M5
+     - x 11.820 to 367.788
+     - 0.192 (columns 2 and 3), 0.384 (columns 0 and 1)
+     - each port above the tile pin on its net, the tiles of one column side
+       by side in order of slot
+   * - ``test_mode``, ``scan_en``
      - north
-     - 253
-     - x 81.516 to 367.596
-     - 0.024 x 0.084
-   * - ``test_mode``
+     - M5
+     - x 189.708 to 189.804
+     - 0.096
+     - above the channel along the notch's east edge
+   * - ``scan_in``, ``scan_out`` ``[240]`` to ``[251]``
      - north
-     - 1
-     - x 187.788
-     - 0.024 x 0.084
-   * - ``scan_en``
+     - M5
+     - x 9.900 to 346.572
+     - 0.096 in a pair
+     - pairs spread evenly over the stretches that the other north pins
+       leave free, in order of chain from the west, ``scan_in`` west of
+       ``scan_out``
+   * - ``scan_in[252]``, ``scan_out[252]``
      - north
-     - 1
-     - x 191.724
-     - 0.024 x 0.084
+     - M5
+     - x 5.148 to 5.244
+     - 0.096
+     - above the west band
+
+Stream pins are 0.024 x 0.144 um, and all other pins 0.024 x 0.084 um on
+M5 and 0.084 x 0.024 um on M4.
 
 Supply
 ------
