@@ -173,3 +173,6 @@ ecf_top_reset_band_2,2026-12-25,top,6_final,45.3,0.0,2.3,,0,3299.0,"the bypass h
 ecf_top_hold_ref_1,2026-12-25,top,scratch timing,47.2,0.0,0.1,,,3344.5,"scratch sessions on ecf_top_route_39's routed database: with both corners in one mode the budgets take tile[4].u_word_pipe0.word[11] at both, and the crystal pins read hold +3.3 ps against sign-off at FF and -3.3 ps at SS; FF's register for the minimum budgets and SS's for the maximum (as ecf_top_hold_2) read SS hold -6.4 ps and FF setup +10.5 ps; a mode for each corner, read with the other mode's clocks ideal, takes sign-off's registers at both and reads every crystal pin within 0.1 ps of sign-off, but the crossing start and majority registers (hold -4.6 ps FF, -8.5 ps SS)"
 ecf_top_hold_ref_2,2026-12-25,top,6_final,42.1,0.0,3.0,,0,3289.9,"ecf_top_route_39's placement rerun from the clock tree stage with a mode for each corner: 22,358 cells, 55.3% of the strips, 1,344 hold cells kept in the last stage; flow check passes but the pending placement estimate; routed netlist equivalent to the RTL"
 ecf_top_hold_ref_signoff_1,2026-12-25,top,sign-off (slack and electrical),46.3,0.0,2.6,,,3289.9,"signoff --only slack,electrical on ecf_top_hold_ref_2: both pass; hold +2.6 ps at FF at the crystal pins, which the flow reads +0.4 ps better (FF reference register tile[5].u_word_pipe1.word[17] against the flow's tile[8].u_stream_pipe.tile_data[95]), SS hold +0.1 ps and SS setup -0.2 ps apart"
+ecf_top_pins_1,2026-12-25,top,6_route,-56.3,-162.9,10.6,"116% at (8.0, 283.9) um",,,"every pin placed by the pin stage, lanes and AHB-Lite packed 0.288 um apart at the west strip's middle; global routing overflowed the west band beside tile 8 (GRT-0116); figures of the clock tree stage"
+ecf_top_pins_2,2026-12-25,top,6_final,47.3,0.0,3.5,,0,3306.7,"lanes spread over the west strip's lower half, fabric port over its upper half; every pin where the committed pin plan puts it at the pin, placed and routed stages; placement estimate -102.9 ps"
+ecf_top_pins_3,2026-12-25,top,6_final,47.3,0.0,3.5,,0,3306.7,"ecf_top_pins_2 again from the pin stage on: every DEF from 2_2_pins to 6_final equal to run 2's to the byte"
