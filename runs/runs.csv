@@ -176,3 +176,13 @@ ecf_top_hold_ref_signoff_1,2026-12-25,top,sign-off (slack and electrical),46.3,0
 ecf_top_pins_1,2026-12-25,top,6_route,-56.3,-162.9,10.6,"116% at (8.0, 283.9) um",,,"every pin placed by the pin stage, lanes and AHB-Lite packed 0.288 um apart at the west strip's middle; global routing overflowed the west band beside tile 8 (GRT-0116); figures of the clock tree stage"
 ecf_top_pins_2,2026-12-25,top,6_final,47.3,0.0,3.5,,0,3306.7,"lanes spread over the west strip's lower half, fabric port over its upper half; every pin where the committed pin plan puts it at the pin, placed and routed stages; placement estimate -102.9 ps"
 ecf_top_pins_3,2026-12-25,top,6_final,47.3,0.0,3.5,,0,3306.7,"ecf_top_pins_2 again from the pin stage on: every DEF from 2_2_pins to 6_final equal to run 2's to the byte"
+ecf_tile_chain_loop_1,2026-12-25,tile,6_final,31.8,0.0,8.3,,0,5223.0,"current commit with the re-stitch by clock tree leaf left out of the clock tree stage (local edit), from the floorplan at 4 threads: 6_final.def equal to ecf_tile_route_4's; loop 107.6 ps; setup repair at the tree started at +24.2 ps and was taken back; hold cells at D pins 180 after the tree, 204 final"
+ecf_tile_chain_loop_2,2026-12-25,tile,6_final,35.4,0.0,11.1,,0,4970.6,"committed flow run again from the floorplan: 6_final.def equal to ecf_tile_route_5's; loop 75.6 ps; setup repair at the tree started at -159.3 ps (scan_out[2]), resized 2,955 cells and removed 226 buffers, rebuffer2541 of the loop's broadcast among them; hold cells at D pins 178 after the tree, 462 final, 219 of them from the routing stage's hold repair, nearly all on ends that met the margin"
+ecf_tile_chain_loop_probe_1,2026-12-25,tile,5_cts (tree only),,,,,,,"scratch sessions of the clock tree stage on the placed database, stopped after the re-stitch, placement estimates: 13 of 20 scan_out ports below zero at SS (worst -196.2 ps), 6 register ends below 5 ps (worst -18.5 ps), 384 links over 10 um (1 without the re-stitch); after setup repair 121 D pins below 8 ps of hold at FF (124 without the re-stitch)"
+ecf_tile_chain_loop_3,2026-12-25,tile,6_final,29.9,0.0,11.4,,,5004.0,"re-stitch keeping each chain's last flop, links over 15 um buffered (227): setup repair at the tree from +15.6 ps, 2,042 cells resized; loop 63.1 ps; overwritten before its hold cells and router violations were counted"
+ecf_tile_chain_loop_4,2026-12-25,tile,6_final,22.5,0.0,11.5,,0,5013.4,"as ecf_tile_chain_loop_3, links also buffered from flops under 60 ps of setup slack (453 in all) and hung on a buffer that repair gave a QN alone: setup repair at the tree from +20.8 ps, 1,000 cells resized; loop 104.0 ps; 1,018 hold cells, 436 at D pins; 26,347 cells, 4,981.1 um2 without taps; equivalent, scan shift, routed chain check and flow check pass; not kept"
+ecf_tile_chain_loop_5,2026-12-25,tile,6_final,27.1,0.0,10.6,,0,4985.3,"re-stitch keeping each chain's last flop, links hung on a buffer that repair gave a QN alone, none buffered: setup repair at the tree from +2.2 ps, 1,157 cells resized; loop 67.5 ps"
+ecf_tile_chain_loop_6,2026-12-25,tile,6_final,21.8,0.0,11.5,,0,4974.8,"as ecf_tile_chain_loop_3, links also hung on a buffer that repair gave a QN alone: setup repair at the tree from +19.1 ps, 1,755 cells resized; loop 80.9 ps"
+ecf_tile_chain_loop_timing_1,2026-12-25,tile,timing (tile alone),,,,,,,"6_final.def of each chain_loop run extracted as flat timing extracts the tile and timed alone at SS with the functional constraints: loop +154.9 ps (_1), +142.2 (_2), +148.8 (_4), +119.5 (_5), +136.0 (_6), equal to the flat loop report for _1 and _2; setup WNS 38.5, 50.3, 32.0, 44.1 and 30.3 ps"
+ecf_tile_chain_loop_signoff_1,2026-12-25,tile,"sign-off (slack, electrical)",32.5,,12.2,,,,"signoff/ecf_tile.toml --only slack,electrical on ecf_tile_chain_loop_4: both pass, SIGNOFF PARTIAL; worst setup u_sum.upper_sum[1] to u_sum.cluster_et[1]"
+ecf_tile_chain_loop_power_1,2026-12-25,tile,sign-off (power),,,,,,,"signoff/ecf_tile.toml --only power on ecf_tile_chain_loop_4: 9.385 mW on the workload, over the goal of 9.34 mW (9.31 mW in ecf_tile_signoff_5)"

@@ -232,14 +232,15 @@ Hold repair at the tile's clock tree stage, before and after:
 In the tile the order removed 4,562 of the 5,070 hold cells on SI pins, and
 the cell area fell by 239.1 um2 (4.6%). The tile's hold cells on D pins rose
 from 204 to 469, mostly at the seed finder's slices (26 to 123) and the
-region store (22 to 61), and its loop slack fell from 107.6 to 87.1 ps. Both
-are functional paths that the order does not change, and their cause was
-not traced. At the top, with the tile fixed, the
-order added 279 hold cells on SI pins and 419 in all, while the cell area
-fell by 2.8 um2, because the placement buffers on 1,060 old links, which
-gave those links 33 ps of hold slack, went with them. The top gains from
-the order only once its shift links are repaired to a smaller margin than
-the 20 ps that its crystal pins need.
+region store (22 to 61), and its loop slack fell from 107.6 to 87.1 ps. The
+order does not touch these functional paths itself, but the repairs that
+follow it change them (run record Tile chain order and the elimination
+loop). At the top, with the tile fixed, the order added 279 hold cells on SI
+pins and 419 in all, while the cell area fell by 2.8 um2, because the
+placement buffers on 1,060 old links, which gave those links 33 ps of hold
+slack, went with them. The top gains from the order only once its shift
+links are repaired to a smaller margin than the 20 ps that its crystal pins
+need.
 
 On the tile of run 3, the chain check on the routed layout, the scan shift
 simulation through every chain of both levels, the flow check and
