@@ -108,3 +108,13 @@ hold-cells-fault:
 		REPORT=$(HOLD_CELLS_FAULT)/open_chain.rpt $(PNR) flow/hold_cells.tcl,$(HOLD_CELLS_FAULT)/open_chain.log,ends nowhere)
 	@$(call flat_expect_failure,LEVEL=$(TILE) DATABASE=$(HOLD_CELLS_FAULT)/enable_chain.odb \
 		REPORT=$(HOLD_CELLS_FAULT)/enable_chain.rpt $(PNR) flow/hold_cells.tcl,$(HOLD_CELLS_FAULT)/enable_chain.log,unknown pin kind)
+
+# fill of the top's strips at any stage, with repeaters and hold cells
+STRIP_FILL_STAGE ?= 6_final
+.PHONY: strip-fill
+strip-fill:
+	@mkdir -p $(FIGURES_BUILD)
+	@RESULTS=$(TOP_BUILD) STRIP_FILL_STAGE=$(STRIP_FILL_STAGE) \
+		STRIP_FILL_REPORT=$(FIGURES_BUILD)/strip_fill_top_$(STRIP_FILL_STAGE).rpt \
+		$(call logged,$(PNR) flow/strip_fill.tcl,$(FIGURES_BUILD)/strip_fill_top_$(STRIP_FILL_STAGE).log)
+	@cat $(FIGURES_BUILD)/strip_fill_top_$(STRIP_FILL_STAGE).rpt

@@ -209,34 +209,8 @@ if {$level eq "top"} {
 # shows where the overall figure comes from; the target itself is judged by
 # the floorplan check.
 if {$level eq "top"} {
-    source flow/strips.tcl
-    set fill [open $figures/strip_fill_top.rpt w]
-    puts $fill [format "%-8s %12s %12s %8s" strip "area (um2)" "cells (um2)" fill]
-    set total_area 0.0
-    set total_cells 0.0
-    dict for {band edges} [strip_boxes] {
-        lassign $edges x0 y0 x1 y1
-        set area [expr {[microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
-        set cells 0.0
-        foreach inst [$block getInsts] {
-            set master [$inst getMaster]
-            if {[$master isBlock] || [string match TAPCELL* [$master getName]] \
-                    || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
-                continue
-            }
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-            }
-        }
-        puts $fill [format "%-8s %12.1f %12.1f %7.1f%%" $band $area $cells [expr {100 * $cells / $area}]]
-        set total_area [expr {$total_area + $area}]
-        set total_cells [expr {$total_cells + $cells}]
-    }
-    puts $fill [format "%-8s %12.1f %12.1f %7.1f%%" all $total_area $total_cells [expr {100 * $total_cells / $total_area}]]
-    close $fill
+    source flow/strip_fill.tcl
+    write_strip_fill $block $figures/strip_fill_top.rpt
 }
 
 set report [open $figures/figures_$level.rpt w]
