@@ -252,9 +252,7 @@ of both edges' pins jog along it at once, which gives a minimum of
    * - spine
      - streams of slots 8 and 9, words of slots 0 to 5, configuration
      - 429
-     - the limit, 9.99 um on the row grid, less two rows for the spine's
-       spare cells and the grown cells of other strips, so 9.45 um, 455
-       tracks
+     - the limit, 9.99 um on the row grid, 481 tracks
    * - rows 2 to 3
      - streams of slots 10 and 11
      - 206
@@ -266,8 +264,8 @@ of both edges' pins jog along it at once, which gives a minimum of
    * - west (vertical)
      - every tile's word, on its way to the merge
      - 408
-     - (408 - 27.3 x 4.104) / 48.2 = 6.14 um, 6.264 um on the tile grid,
-       and 5.994 um beside the widened strip
+     - (408 - 0.5 x 27.3 x 3.888) / 48.2 = 7.36 um, a band of 12.096 um
+       on the tile grid, and 7.776 um beside the strip with the spare cells
    * - south, rows 0 to 1
      - none
      - 0
@@ -281,9 +279,8 @@ of both edges' pins jog along it at once, which gives a minimum of
      - 0
      - tile width plus the minimum on the tile grid, 2.376 um
 
-The spine's 429 wires fit its channel (455 tracks), and the channel stays
-within two rows of the 10 um limit rather than at the 8.9 um that the
-bundles alone need,
+The spine's 429 wires fit its channel (481 tracks), and the channel stays
+at the 10 um limit rather than at the 8.9 um that the bundles alone need,
 because the spine's own cells and their repair buffers wire on the same
 layers and global routing overflowed there in run ``ecf_top_strips_7``. A
 strip would carry any excess on M4 and M6, at half of its tracks. While all
@@ -293,6 +290,13 @@ strips after routing (run ``ecf_top_route_31``). With the stages of
 slots 9 to 11 under their own tiles, the router took the south strip and the
 channel along the notch as often as the climb over the tiles, because that
 route is no longer, and both overflowed.
+
+The words in the west band likewise get only half of its strip's upright
+tracks. Counted at the whole strip they had 409.5 tracks for 408 words,
+and placement overflowed global routing by 1,921 tracks in the strip beside
+the merge, at 118% (run ``ecf_top_route_40``). With the band one step of
+the tile grid wider, placement overflowed by one track (run
+``ecf_top_route_41``).
 
 The channel along the notch's east edge carries the reset, start,
 configuration and chain bundles up from the south strip's west end. Streams
@@ -307,13 +311,14 @@ Strips
 Clock tree, hold cells and repair grow each band's cells well past the
 synthesized cells and the repeater allowance, so each strip is sized for its
 cells after that growth at 62%. The growth of a band is its cell area after
-the last repair (taps included) over its synthesized cells and allowance, as
-measured in run ``ecf_top_strips_7``. A strip with stacked streams gets at
-least their rows; its other cells first fill the stream rows where no stream
-lies beneath them, and then further rows at 62%. Each strip takes the whole
-number of rows nearest to what it needs: rounded up, the spine's 19.003 rows
-became 20 and the upper strip's 3.45 became 4, and once the clock tree
-needed fewer hold cells the strips held 60.1% (run ``ecf_top_skew_2c``).
+the last repair, without taps, fillers and decaps as the utilization target
+counts it, over its synthesized cells and allowance. The factors below were
+measured on run ``ecf_top_route_39``, release 1.3's layout, with ``make
+strip-fill``, which counts each cell in the strip that holds its middle, so
+they carry the repair buffers that each strip takes for the others. A strip
+with stacked streams gets at least their rows. Each strip takes the whole
+number of rows nearest to what it needs, except the upper strip, which holds
+buffers alone and takes only the rows that its cells fill to the target.
 Utilization of the top is its cell area over the area of the strips, judged
 after the last repair.
 
@@ -326,90 +331,100 @@ after the last repair.
      - growth
      - strip
    * - south
-     - 673.7 + 225.3
-     - 1.69, kept from run ``ecf_top_route_31``
-     - 1.69 x 899.0 / 0.62 / 183.8 = 13.33, so 49 rows above the empty
-       lowest row, 13.50 um (32 of them for streams)
+     - 674.0 + 225.3
+     - 1,394.0 / 899.3 = 1.55
+     - 1.55 x 899.3 / 0.62 / 183.8 = 12.23 um, so 45 rows above the
+       empty lowest row, 12.42 um (32 of them for streams)
    * - spine
-     - 531.2 + 136.6
-     - 1,271.0 / 717.1 = 1.77
-     - 1.77 x 667.8 / 0.62 / 371.5 = 5.13, over the 16 stream rows
-       (4.32 um) under the east columns, so 19 rows, one row for the spare
-       cells and one for the grown cells of the fixed strips, 21 rows,
-       5.67 um
+     - 538.7 + 136.6
+     - 1,068.5 / 675.3 = 1.58
+     - 1.58 x 675.3 / 0.62 / 373.2 = 4.61 um, so 17 rows, 4.59 um, over
+       the 16 stream rows under the east columns
    * - west
-     - 313.1 + 43.1
-     - 408.4 / 306.8 = 1.33
-     - 1.33 x 356.2 / 0.62 / 187.65 = 4.07, so 4.104 um wide, and
-       4.374 um with the spare cells
+     - 321.9 + 43.1
+     - 449.3 / 365.0 = 1.23
+     - 1.23 x 365.0 / 0.62 / 187.38 = 3.86, so 3.888 um wide, and
+       4.320 um with the spare cells
    * - upper
      - 43.2
-     - 4.80, from run ``ecf_top_strips_1``
-     - 4.80 x 43.2 / 0.62 / 361.2 = 0.93, so three rows, 0.81 um
+     - 230.3 / 43.2 = 5.33
+     - 5.33 x 43.2 / 0.62 / 361.2 = 1.03 um, 3.81 rows, so three rows,
+       0.81 um
    * - north
      - 4 x 506 x 0.1021 = 206.6
-     - 145.8 / 206.6 = 0.71
-     - 0.71 x 206.6 / 0.62 / 371.5 = 0.64, so three rows, 0.81 um, the
+     - 202.4 / 206.6 = 0.98
+     - 0.98 x 206.6 / 0.62 / 373.2 = 0.87 um, so three rows, 0.81 um, the
        least that holds its M6 supply pair
 
-The south strip grew by 1.87 in run ``ecf_top_strips_7`` and held its cells
-at 67.6% there while routing clean and meeting timing, so it keeps the
-smaller factor. A row of the west strip must hold two of the widest
-registers between the endcaps and the supply strap pair along the strip
+A row of the west strip must hold two of the widest registers between the
+endcaps and the supply strap pair along the strip
 (2 x 1.404 + 2 x 0.108 + 0.27 = 3.294 um), which the grown cells exceed.
-Without spare cells the strips gave 5,700.3 um2 for 3,529.1 um2 of grown
-cells (61.9%), and the cells of run ``ecf_top_route_33`` filled 62.7% of them
-after the last repair. The grown cells of the south, upper and north strips
-came out above their factors once the spare cells and the ``scan_en`` tree
-joined (3,715.6 um2 and 63.5% of the strips in run ``ecf_top_route_35``),
-and those strips cannot grow because they fix the corners of the L, so the
-spine takes one more row for them (section Spare cells). The strips now give
-5,951.5 um2 for 3,529.3 um2 of grown cells and 44.1 um2 of spares (60.0%).
-The cells fill 44.7% at placement (run ``ecf_top_route_36``, whose
-placement run ``ecf_top_route_37`` keeps), and 30,299 cells of 3,662.5 um2
-fill 61.5% after the last repair of run 37. The fill of each strip after
-the last repair, without taps, fillers and decaps, counts every cell whose
-centre lies in the strip (``make target-figures`` on run 37):
+The spare cells fit in the west strip, so the spine takes no row for them.
+The upper strip held its cells at 78.7% in three rows in run 39, and a
+fourth row was left at 54.5% in run ``ecf_top_route_40``.
+
+The strips give 5,350.9 um2 for 3,342.8 um2 of grown cells (62.5%). In run
+``ecf_top_route_43`` the cells fill 50.9% at placement, and 22,619 cells of
+3,284.4 um2 fill 61.4% after the last repair (``make strip-fill``, with the
+repeaters and the hold and chain input delay cells of each strip):
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 16 16 12 20 20
 
    * - strip
      - area (um2)
-     - cell area (um2)
+     - cells (um2)
      - fill
+     - repeaters (um2)
+     - hold cells (um2)
    * - south
-     - 2,431.9
-     - 1,582.6
-     - 65.1%
+     - 2,233.4
+     - 1,419.1
+     - 63.5%
+     - 348.3
+     - 113.5
    * - spine
-     - 2,106.5
-     - 1,182.6
-     - 56.1%
+     - 1,713.2
+     - 1,029.8
+     - 60.1%
+     - 447.2
+     - 0.1
    * - west
-     - 819.6
-     - 502.8
-     - 61.3%
+     - 809.5
+     - 451.1
+     - 55.7%
+     - 89.3
+     - 0.1
    * - upper
      - 292.5
-     - 212.4
-     - 72.6%
+     - 216.9
+     - 74.1%
+     - 203.3
+     - 0.4
    * - north
-     - 300.9
-     - 182.1
-     - 60.5%
+     - 302.3
+     - 167.5
+     - 55.4%
+     - 72.6
+     - 26.1
    * - all
-     - 5,951.5
-     - 3,662.5
-     - 61.5%
+     - 5,350.9
+     - 3,284.4
+     - 61.4%
+     - 1,160.7
+     - 140.2
+
+The cells after the last repair moved by up to 179 um2 between runs on
+outlines within 190 um2 of each other (``runs/top_outline_1_4.rst``), so a
+factor measured on one run sizes the strips to within about two points.
 
 Die and core
 ------------
 
 The core is the die. Both are the L with these corners, in um, counter-clockwise
-from the south-east corner of the notch: (187.704, 0), (371.520, 0),
-(371.520, 395.550), (0, 395.550), (0, 191.700), (187.704, 191.700).
+from the south-east corner of the notch: (189.432, 0), (373.248, 0),
+(373.248, 393.930), (0, 393.930), (0, 190.620), (189.432, 190.620).
 
 .. list-table::
    :header-rows: 1
@@ -421,19 +436,23 @@ from the south-east corner of the notch: (187.704, 0), (371.520, 0),
      - tile 87.48 um plus column channel 2.376 um
    * - slot pitch in y, 89.10 um
      - tile 87.48 um plus channel 1.62 um
-   * - die width, 371.520 um
-     - west band 10.368 um, four slot pitches and one more step of 1.728 um
+   * - die width, 373.248 um
+     - west band 12.096 um, four slot pitches and one more step of 1.728 um
        at the notch
-   * - die height, 395.550 um
-     - south band 15.12, two rows of slots, spine 15.12 (channel 9.45 and
-       strip 5.67) and halo 0.54, row 2,
+   * - die height, 393.930 um
+     - south band 14.04 (strip 12.42 and channel 1.62), two rows of slots,
+       spine 14.58 (channel 9.99 and strip 4.59) and halo 0.54, row 2,
        halo 0.54, upper strip 0.81, channel 5.94, row 3, north channel 4.59,
        north strip 0.81 and two rows of 0.27 to the edge
-   * - notch, 187.704 x 191.700 um
-     - west band and two slot pitches less the notch channel, by the south
-       band and rows 0 and 1
-   * - core area, 110,971.9 um2
+   * - notch, 189.432 x 190.620 um
+     - west band, two slot pitches and one step of 1.728 um, less the notch
+       channel, by the south band and rows 0 and 1
+   * - core area, 110,924.1 um2
      - of which 91,834 um2 are tiles
+
+Release 1.3's die was 371.520 x 395.550 um with a notch of 187.704 x
+191.700 um and a core of 110,971.9 um2. Release 1.4's is 1.728 um wider and
+1.620 um lower, and its core is 47.8 um2 smaller.
 
 Pins
 ----
@@ -780,18 +799,9 @@ keep 3.7 ps of hold slack at least and 10.5 ps on average at FF, and
 4.2 ps and 18.9 ps at SS.
 
 With the margins above and the chain order of release 1.3 the top's cells
-take 3,344.5 um2 after the last repair (run ``ecf_top_route_39``), against
-3,662.5 um2 in release 1.2, and fill 56.2% of its strips instead of 62%.
-At 62% those cells need about 5,390 um2 of the 5,951.5 um2 of strips, so
-about 560 um2 could go, some five rows of the south strip, whose rows run
-the width of the die. The strips set the die's height and the corners of
-the L, which the chip fixes, so release 1.3 keeps the outline of release
-1.1 and its strips, and the top's utilization stays below its target
-(``signoff/pending``). The folded mask logic alone would have widened the
-west band by one step of the tile grid (1.728 um, run
-``ecf_top_route_38``), so the floorplan holds that band at its width of
-release 1.1 and narrows the strip until its channel takes the words. A
-smaller outline would need the growth factors measured again on this flow.
+took 3,344.5 um2 after the last repair (run ``ecf_top_route_39``), against
+3,662.5 um2 in release 1.2, and filled 56.2% of release 1.1's strips.
+Release 1.4 sizes the strips again for them (section Strips).
 
 Scan enable tree
 ----------------
@@ -1071,13 +1081,13 @@ drew their supply over the rails from the west strip: sign-off read a drop of
 The north strip
 ~~~~~~~~~~~~~~~
 
-pdngen centres the M8 straps at y = 5.375 + 5.569 k um, with ``VSS`` for
+pdngen centres the M8 straps at y = 4.295 + 5.569 k um, with ``VSS`` for
 even k, because it rounds the half pitch of 5.56875 um to database units.
-The last strap inside the die is k = 69, ``VDD`` at 388.836 to 390.436 um.
-The tiles of row 3 end at 389.61 um, and the north strip's M7 pairs start
+The last strap inside the die is k = 69, ``VDD`` at 387.756 to 389.356 um.
+The tiles of row 3 end at 387.99 um, and the north strip's M7 pairs start
 0.072 um above them, so its ``VDD`` M7 straps land on that strap over
-0.754 um. Strap k = 70 (``VSS``, 394.405 to 396.005 um) would cross the
-north edge at 395.55 um and is not drawn. The mesh therefore gives the north
+1.294 um. Strap k = 70 (``VSS``, 393.325 to 394.925 um) would cross the
+north edge at 393.930 um and is not drawn. The mesh therefore gives the north
 strip ``VDD`` and no ``VSS``.
 
 The north strip gets one more M8 strap, of the net that it lacks and of the
@@ -1088,29 +1098,26 @@ table gives each of the two widths at long parallel run (1.0 um each above
 this is dropped without a message, and pdngen then fills the gap with a strap
 of its own, centred and narrowed until its clearances hold. Two straps of
 1.6 um therefore need 2.0 um. The strap's lower edge is set 2.04 um above the
-mesh's last strap (2.0 um and half of the 0.08 um M8 track), which places
-it at 392.476 to
-394.076 um, 1.474 um inside the north edge. The least M8 gap is then
-2.040 um, against the kit's 1.0 um, and every M8 and M9 strap is 1.6 um
-wide.
+mesh's last strap (2.0 um and half of the 0.08 um M8 track), at 391.396 um.
+Its upper edge must stay 1.0 um, the kit's spacing of wide M8, inside the
+north edge, so the strap narrows to 1.532 um and ends at 392.928 um. The
+least M8 gap is then 2.040 um, against the kit's 1.0 um, and every other M8
+and M9 strap is 1.6 um wide. In release 1.3's die, 1.62 um taller, the strap
+had the mesh width.
 
 The script derives the strap from the database. It takes the die's north
 edge, the tiles' north edge and the mesh straps as pdngen rounds them, and
 counts a mesh strap for the north strip if it lies inside the die and
 overlaps the channel by at least an M7 strap's width (0.288 um). The stage
 stops with an error, and writes no database, if the mesh leaves the north
-strip with other than one net missing, or if the strap would come within
-1.0 um (the kit's spacing of wide M8) of the die edge. With the die 0.27 um taller (one more spine row)
-the strap stays at 392.476 um and the grid passes. With two more rows
-(0.54 um), strap k = 70 fits inside the die, the ``VDD`` landing on
-k = 69 shrinks below 0.288 um, and a ``VDD`` strap above k = 70 would lie
-at 398.045 to 399.645 um, outside the die (396.09 um), so the stage stops.
-The mesh must then move.
+strip with other than one net missing, or if the strap would be narrower
+than an M7 strap (0.288 um) once it keeps 1.0 um from the die edge.
 
 After pdngen and the M5 trim, the stage checks the grid and stops if any
 of these fails:
 
-- every M8 and M9 strap of ``VDD`` and ``VSS`` is 1.6 um wide;
+- every M8 and M9 strap of ``VDD`` and ``VSS`` but the north strap is
+  1.6 um wide;
 - an M8 strap of the north net lies exactly at the computed y range;
 - every strip reaches M8 on both nets through M7-M8 vias outside the
   tiles. In a horizontal strip these are the vias on the M7 straps that
@@ -1118,7 +1125,7 @@ of these fails:
   and in the west strip the vias inside it.
 
 The stage's report gives the M7-M8 vias of each strip, here those of run
-``ecf_top_route_36``, the same as in run ``ecf_top_pdn_1``:
+``ecf_top_route_43``, with the lower edge of each M8 strap reached:
 
 .. list-table::
    :header-rows: 1
@@ -1131,23 +1138,23 @@ The stage's report gives the M7-M8 vias of each strip, here those of run
    * - south
      - 16
      - 16
-     - 4.575 (``VSS``) and 10.144 um (``VDD``)
+     - 3.495 (``VSS``) and 9.064 um (``VDD``)
    * - spine
      - 33
      - 66
-     - 193.921 and 205.059 um (``VSS``), 199.49 um (``VDD``)
+     - 192.841 and 203.979 um (``VSS``), 198.410 um (``VDD``)
    * - upper
      - 32
      - 48
-     - 294.163 (``VSS``) and 299.732 um (``VDD``)
+     - 293.083 (``VSS``) and 298.652 um (``VDD``)
    * - north
      - 33
      - 33
-     - 388.836 (``VDD``) and 392.476 um (``VSS``)
+     - 387.756 (``VDD``) and 391.396 um (``VSS``)
    * - west
      - 34
-     - 47
-     - 17 straps of each net, up to 388.836 um (``VDD``) and the north
+     - 30
+     - 17 straps of each net, up to 387.756 um (``VDD``) and the north
        strap (``VSS``)
 
 The pair that ran above the north channel before (a strap of each net,
@@ -1285,17 +1292,11 @@ The equivalence proof of each level with ``scan_en`` held at 0 runs on the
 netlist with every spare cell in it. A spare flop then holds a constant and
 reaches no output, and the proof passes without removing any spare.
 
-The heights of the south strip and of the spine's band (its channel and
-strip) set the corners of the L, so they stay as they were. The west strip widens from
-4.104 to 4.374 um inside its band of 10.368 um, as far as the channel beside
-it still carries the 408 words ((408 - 27.3 x 4.374) / 48.2 = 5.99 um of the
-5.994 um left). The rest of the spare area at 62% (71.1 um2 less 50.6 um2)
-takes one row of the spine strip, which comes out of the channel under it.
-The south, upper and north strips then held more grown cells than their
-factors give, and cannot grow, so the spine takes a second row from the
-same channel for them. The spine strip has 21 rows (5.67 um), the channel
-narrows from 9.99 to 9.45 um (455 tracks for 429 wires), and the die keeps
-its height. The strips then give 5,951.5 um2, and the routed top stands at
-61.5% of them (run ``ecf_top_route_37``). With the west strip alone it stood
-at 63.2% (run ``ecf_top_spares_1``), and with one spine row at 63.5% (run
-``ecf_top_route_35``), both outside the target's 1%.
+The spare cells take 44.1 um2, 71.1 um2 at 62%. The west strip widens
+from 3.888 to 4.320 um inside its band for them, as far as the channel
+beside it still carries the 408 words on half of the strip's tracks
+((408 - 0.5 x 27.3 x 4.320) / 48.2 = 7.24 um of the 7.776 um left), which
+holds all of that area, so the spine takes no row for them. Releases 1.1 to
+1.3 kept the outline of run ``ecf_top_route_37``, in which the spine took two
+rows from its channel for the spare cells and for the grown cells of the
+other strips.

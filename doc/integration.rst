@@ -144,12 +144,14 @@ Views
 Outline
 -------
 
-The die of ``ecf_top`` is an L, with these corners in um: (187.704, 0),
-(187.704, 191.7), (0, 191.7), (0, 395.55), (371.52, 395.55), (371.52, 0).
-Its bounding box is 371.52 x 395.55 um, the notch 187.704 x 191.7 um and the
-L itself 110,971.9 um2. The notch at the south-west corner belongs to the
-slow-control controller. A LEF macro has only a rectangular SIZE (371.52 by
-395.55), and the kit's technology LEF defines no OVERLAP layer, so the
+The die of ``ecf_top`` is an L, with these corners in um: (189.432, 0),
+(189.432, 190.62), (0, 190.62), (0, 393.93), (373.248, 393.93),
+(373.248, 0). Its bounding box is 373.248 x 393.93 um, the notch
+189.432 x 190.62 um and the L itself 110,924.1 um2. Release 1.3's die was
+371.52 x 395.55 um with a notch of 187.704 x 191.7 um, so the chip's
+floorplan must take the new outline. The notch at the south-west corner
+belongs to the slow-control controller. A LEF macro has only a rectangular
+SIZE (373.248 by 393.93), and the kit's technology LEF defines no OVERLAP layer, so the
 corners are given in a comment under SIZE. The router's abstract blocked the
 notch on every layer, as if it were part of the macro. ``make handoff`` cuts
 every obstruction back to the die, after checking that no instance, pin,
@@ -203,7 +205,7 @@ Pins
 ----
 
 Pins lie on three outer edges of the L, and none on the east edge. No port
-may use the notch's two edges (x = 187.704 um and y = 191.7 um), where the
+may use the notch's two edges (x = 189.432 um and y = 190.62 um), where the
 slow-control controller abuts. The crystal streams, ``clk`` and ``rst_n``
 therefore take the part of the south edge east of the notch, and the cluster
 lanes, the AHB-Lite port, ``hclk`` and ``hresetn`` the part of the west edge
@@ -219,19 +221,19 @@ above it. The pin stage of the flow fails on any pin off the outer edges.
      - pins
      - ports
    * - south
-     - x 187.704 to 371.52
+     - x 189.432 to 373.248
      - M5
      - 1,226
      - ``xtal_data`` (1,200), ``xtal_valid`` (12), ``xtal_bx0`` (12),
        ``clk``, ``rst_n``
    * - west
-     - y 191.7 to 395.55
+     - y 190.62 to 393.93
      - M4
      - 155
      - ``clu_data`` (64), ``clu_valid`` (2), ``clu_bx0``, ``hclk``,
        ``hresetn``, ``ahb_*`` (86)
    * - north
-     - x 0 to 371.52
+     - x 0 to 373.248
      - M5
      - 508
      - ``scan_in`` (253), ``scan_out`` (253), ``scan_en``, ``test_mode``
@@ -244,8 +246,11 @@ above it. The pin stage of the flow fails on any pin off the outer edges.
 Every pin is placed by the flow from the floorplan as built and is held to
 the committed pin plan (Mirepoix-ECF top floorplan, Pins), so the pins keep
 their places from run to run as long as the outline does. The places below
-are those of the plan on release 1.3's outline (runs ``ecf_top_pins_2`` and
-``ecf_top_pins_3``), and they move with the outline of release 1.4. Pitch is
+are those of the plan on release 1.4's outline (run ``ecf_top_route_43``).
+Every pin moved from release 1.3 with the outline: the south and north pins
+by 1.728 um to the east with the west band, and the west pins, which the
+pin placer set until release 1.3, into the groups below. Later releases keep
+these places. Pitch is
 the distance between neighbouring pins of a group, and every pin is on a
 track of its layer.
 
@@ -262,47 +267,47 @@ track of its layer.
    * - ``xtal_data``, ``xtal_valid``, ``xtal_bx0``
      - south
      - M5
-     - x 193.884 to 366.636
+     - x 195.612 to 368.364
      - 0.096
      - each bit under the tile pin that it feeds, the streams of one
        column side by side in order of slot
    * - ``rst_n``, ``clk``
      - south
      - M5
-     - x 280.380 to 280.476
+     - x 282.108 to 282.204
      - 0.096
      - ``clk`` in the middle of the channel between slots 0 and 1
    * - ``clu_data``, ``clu_valid``, ``clu_bx0``
      - west
      - M4
-     - y 207.708 to 299.580
+     - y 206.124 to 297.996
      - 1.392
      - from the south: ``clu_data[0]`` to ``[31]``, ``clu_valid[0]``,
        ``clu_data[32]`` to ``[63]``, ``clu_valid[1]``, ``clu_bx0``
    * - ``hclk``, ``hresetn``, ``ahb_*``
      - west
      - M4
-     - y 301.404 to 393.276
+     - y 299.820 to 391.692
      - 1.056
      - from the south: ``hclk``, ``hresetn``, the inputs, then the outputs,
        each bus by name and in order of bit
    * - ``scan_in``, ``scan_out`` of tile chains ``[0]`` to ``[239]``
      - north
      - M5
-     - x 11.820 to 367.788
+     - x 13.548 to 369.516
      - 0.192 (columns 2 and 3), 0.384 (columns 0 and 1)
      - each port above the tile pin on its net, the tiles of one column side
        by side in order of slot
    * - ``test_mode``, ``scan_en``
      - north
      - M5
-     - x 189.708 to 189.804
+     - x 191.436 to 191.532
      - 0.096
      - above the channel along the notch's east edge
    * - ``scan_in``, ``scan_out`` ``[240]`` to ``[251]``
      - north
      - M5
-     - x 9.900 to 346.572
+     - x 9.948 to 348.204
      - 0.096 in a pair
      - pairs spread evenly over the stretches that the other north pins
        leave free, in order of chain from the west, ``scan_in`` west of
@@ -310,7 +315,7 @@ track of its layer.
    * - ``scan_in[252]``, ``scan_out[252]``
      - north
      - M5
-     - x 5.148 to 5.244
+     - x 6.012 to 6.108
      - 0.096
      - above the west band
 
@@ -337,17 +342,17 @@ Those are not feed points: sign-off feeds each net at its M9 straps alone.
      - strap centres (um)
      - extent in y (um)
    * - ``VSS``
-     - x = 2.268 + 11.232 k, k = 0 to 32
-     - 192.700 to 395.559 for k = 0 to 16, -0.009 to 395.559 for k = 17
+     - x = 3.996 + 11.232 k, k = 0 to 32
+     - 191.620 to 393.939 for k = 0 to 16, -0.009 to 393.939 for k = 17
        to 32
    * - ``VDD``
-     - x = 7.884 + 11.232 k, k = 0 to 32
+     - x = 9.612 + 11.232 k, k = 0 to 32
      - the same
 
 Under them the top has its own M8 mesh of horizontal pairs, 1.6 um wide
 every 11.138 um, which runs to the west and east edges of the die, and one
-more ``VSS`` strap of 1.6 um above the north channel, at y = 392.476 to
-394.076 um, which ends 1.474 um inside the north edge. M8 is blocked over the whole L, so the chip's M8 must keep
+more ``VSS`` strap above the north channel, at y = 391.396 to 392.928 um,
+narrowed to 1.532 um so that it ends 1.002 um inside the north edge. M8 is blocked over the whole L, so the chip's M8 must keep
 its spacing from the macro's edges. The chip's grid reaches the macro on
 M9, with straps of its own laid onto the macro's straps at the same x and
 width. Every strap can be met at the north edge, and the 16 of each net east
@@ -358,8 +363,8 @@ every strap must be connected.
 
 The M9 straps end 9 nm beyond the die edge, at the north edge for all 66 of
 them and at the south edge for the 32 east of the notch, and their pins in
-the LEF do too. The LEF of ``release_3`` (run ``ecf_top_route_37``) has its
-M9 pins at y = -0.009 to 395.559 um. A chip strap that meets them at the
+the LEF do too. The layout of release 1.4 (run ``ecf_top_route_43``) has its
+M9 straps at y = -0.009 to 393.939 um. A chip strap that meets them at the
 edge covers the 9 nm, and any other chip shape near those ends must keep the
 M9 spacing from them.
 

@@ -444,11 +444,10 @@ RTL freeze
 The RTL is frozen at commit 29c3cdb, which registers the crossing start and
 counts the stream markers at the pins. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded in
-``runs/`` with it. The outline measured on the frozen RTL (run
-``ecf_top_route_33``, with the north strip that holds the chain port
-buffers) is kept with the spare cells and the second spine row of release
-1.1 (run ``ecf_top_route_37``, on the floorplan of run
-``ecf_top_route_36``), whose area the strips inside it take:
+``runs/`` with it. Releases 1.1 to 1.3 kept the outline of run
+``ecf_top_route_37`` (371.520 x 395.550 um, notch 187.704 x 191.700 um).
+Release 1.4 sizes the strips again for its cells at 62% (run
+``ecf_top_route_43``, Mirepoix-ECF top floorplan, Strips):
 
 .. list-table::
    :header-rows: 1
@@ -457,11 +456,11 @@ buffers) is kept with the spare cells and the second spine row of release
    * - figure
      - value
    * - die bounding box
-     - 371.520 x 395.550 um
+     - 373.248 x 393.930 um
    * - notch (south-west, outside the macro)
-     - 187.704 x 191.700 um
+     - 189.432 x 190.620 um
    * - L-shaped core area
-     - 110,971.9 um2
+     - 110,924.1 um2
    * - tile
      - 87.480 x 87.480 um, twelve instances in R0
    * - slot pitch
@@ -469,14 +468,12 @@ buffers) is kept with the spare cells and the second spine row of release
    * - plain channels
      - 1.620 um between rows 0 and 1, 5.940 um between rows 2 and 3,
        4.590 um along the north edge, 2.376 um between columns, 4.104 um
-       beside the notch, 9.450 um under the spine strip (9.990 um without
-       the two added rows), 5.994 um beside the west strip (6.264 um
-       without spare cells) and 1.620 um above the south strip
+       beside the notch, 9.990 um under the spine strip, 7.776 um beside
+       the west strip and 1.620 um above the south strip
    * - placeable strips
-     - south 13.500 um, spine 5.670 um (5.130 um without the two added
-       rows), west 4.374 um wide (4.104 um without spare cells), upper
-       0.810 um (above row 2), north 0.810 um, 5,951.5 um2 in all
-       (5,700.3 um2 without either)
+     - south 12.420 um (45 rows above an empty row), spine 4.590 um, west
+       4.320 um wide (3.888 um without spare cells), upper 0.810 um (above
+       row 2), north 0.810 um, 5,350.9 um2 in all
 
 Utilization is cell area, without taps and fillers, over the placeable
 area, from the project's own check (``make check-targets``). The tile is
@@ -498,10 +495,10 @@ after the last repair. Both levels are reported at both stages:
      - 61.9% (judged), 62.4% with the spare cells
      - 65.6%
      - 71.3%
-   * - ``ecf_top``, ``ecf_top_route_37``
-     - 25.5%, from the floorplan's report
-     - 44.7%
-     - 61.5% (judged)
+   * - ``ecf_top``, ``ecf_top_route_43``
+     - 28.7%, from the floorplan's report
+     - 50.9%
+     - 61.4% (judged)
 
 On the top's basis the tile stands at 71.3%, 9.3 points over the target,
 because repair and the clock tree add 14% to its cells and spare cells

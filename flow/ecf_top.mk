@@ -63,8 +63,8 @@ TOP_SPINE_GROWTH := 1.58
 TOP_WEST_GROWTH := 1.23
 TOP_UPPER_GROWTH := 5.33
 TOP_NORTH_GROWTH := 0.98
-# The spare cells are counted in the factors above, and the upper strip now
-# takes its own fourth row, so the spine takes no row for other strips.
+# The spare cells are counted in the factors above and fit in the west
+# strip, so the spine takes no row for them or for other strips.
 TOP_SPINE_ADDED_ROWS := 0
 
 TOP_BAND_GROWTH = south $(TOP_SOUTH_GROWTH) spine $(TOP_SPINE_GROWTH) west $(TOP_WEST_GROWTH) \

@@ -186,3 +186,7 @@ ecf_tile_chain_loop_6,2026-12-25,tile,6_final,21.8,0.0,11.5,,0,4974.8,"as ecf_ti
 ecf_tile_chain_loop_timing_1,2026-12-25,tile,timing (tile alone),,,,,,,"6_final.def of each chain_loop run extracted as flat timing extracts the tile and timed alone at SS with the functional constraints: loop +154.9 ps (_1), +142.2 (_2), +148.8 (_4), +119.5 (_5), +136.0 (_6), equal to the flat loop report for _1 and _2; setup WNS 38.5, 50.3, 32.0, 44.1 and 30.3 ps"
 ecf_tile_chain_loop_signoff_1,2026-12-25,tile,"sign-off (slack, electrical)",32.5,,12.2,,,,"signoff/ecf_tile.toml --only slack,electrical on ecf_tile_chain_loop_4: both pass, SIGNOFF PARTIAL; worst setup u_sum.upper_sum[1] to u_sum.cluster_et[1]"
 ecf_tile_chain_loop_power_1,2026-12-25,tile,sign-off (power),,,,,,,"signoff/ecf_tile.toml --only power on ecf_tile_chain_loop_4: 9.385 mW on the workload, over the goal of 9.34 mW (9.31 mW in ecf_tile_signoff_5)"
+ecf_top_route_40,2026-12-25,top,6_final,23.0,0.0,2.1,1921,0,3286.4,"outline attempt 1: strips from growth measured on ecf_top_route_39 without taps (south 45 rows, spine 17, upper 4, west 4.320 um), die 371.520 x 394.200 um, 5,440.3 um2 of strips; 60.4% after the last repair; placement overflowed 1,921 upright tracks in the west strip beside the merge (118%), whose words had exactly the band's tracks; not kept"
+ecf_top_route_41,2026-12-25,top,6_final,25.7,0.0,3.7,1,0,3172.6,"outline attempt 2: the west band's words take half of its strip's tracks (band 12.096 um), the upper strip three rows, the north M8 strap narrowed to the die edge; die 373.248 x 393.930 um, 5,350.9 um2 of strips; 59.3% after the last repair"
+ecf_top_route_42,2026-12-25,top,6_final,45.8,0.0,2.2,2,3,3351.2,"outline attempt 3: growth measured on run 41 (south 43 rows, spine 16), with the pin plan, the placement stage's reset gates and the reference register at each corner; die 373.248 x 393.120 um, 5,161.0 um2 of strips; 64.9%, spine 69.0%; three router violations in the VSS grid (V7 cut and M7 spacing at 70.45, 204.10 um); not kept"
+ecf_top_route_43,2026-12-25,top,6_final,39.5,0.0,2.3,2,0,3284.4,"release 1.4 layout: attempt 2's outline with the pin plan, the placement stage's reset gates and the reference register at each corner; 61.4% of 5,350.9 um2 of strips after the last repair; placement +52.3 ps; check-targets and check-flow pass"
