@@ -707,9 +707,10 @@ pin 3.3 ps better than sign-off at FF and 3.3 ps worse at SS.
      - ``ecf_top_hold_7``
    * - crystal pins to the pin registers
      - +0.1 ps at FF, 0.0 ps at SS (+0.4 and +0.1 ps on the layout of
-       ``ecf_top_hold_ref_2``)
+       ``ecf_top_hold_ref_2``, +0.1 ps at FF on release 1.4's)
      - 2 ps
-     - ``ecf_top_hold_ref_1``, ``ecf_top_hold_ref_2``
+     - ``ecf_top_hold_ref_1``, ``ecf_top_hold_ref_2``,
+       ``ecf_top_route_43`` in ``release_6``
    * - crystal pins to the crossing start and majority registers
      - -4.6 ps at FF, -8.5 ps at SS
      - 2 ps
@@ -737,6 +738,12 @@ cells the router's timer reads slower on late paths and faster on early
 ones than sign-off (an ``AO33x2`` on the hold path 4.4 ps faster at FF).
 Those two ends therefore read worse in the flow, for hold and for setup,
 which the margin need not cover.
+
+On release 1.4's layout (run ``ecf_top_route_43``) the worst hold end at
+FF is the crystal pin ``xtal_bx0[3]`` at ``tile[3].u_input_stage.bx0``,
+read at 2.3 ps by the flow's last report and at 2.2 ps by sign-off in the
+release run ``release_6``, so sign-off's hold stays above the 2 ps margin
+that the flow repairs to.
 
 Inside a tile the whole gap comes
 from the parasitics: with flat timing's own extraction the tile alone reads
@@ -834,12 +841,13 @@ Each leaf and branch stands at the centre of what it drives.
    * - leaves and tile pin drivers
      - BUFx6f_ASAP7_75t_R
 
-At the top the trunk runs straight down from the pin on the north edge
-(x = 191.7 um): the root stands in the north strip, and junctions stand in
-the upper strip, in the spine and in the top row of the south strip, which
-lies in the channel along the notch's east edge. A fifth junction at the
-west end of the north strip feeds the west band. Each band's leaves hang
-under the junction in its strip. A tile pin takes its driver from the
+At the top the ``clk`` pin lies on the south edge between slots 0 and 1,
+and the root stands beside it in the south strip. The trunk climbs to a
+junction in the spine above the pin, runs west along the spine to a
+junction at x = 140 um and another at the west end, which feeds the west
+band, and climbs from the spine to a junction in the north strip, which
+runs west to one more at x = 100 um. Every leaf group hangs under the
+nearest junction. A tile pin takes its driver from the
 nearest strip above the pin: the north strip for row 3, the upper strip for
 row 2, and the spine's lowest row for rows 1 and 0, where one driver serves
 both tiles of a column, 10 um and 99 um above their pins. A driver in the
