@@ -46,6 +46,53 @@ instances (``flat_top_9``) meets setup and hold in both modes at SS and FF.
 The timing model check passes on the views of both levels at SS, TT and
 FF (section Timing views). What is still open is listed at the end.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's tile, layers, tile grid and power grid plan,
+and gives the top a new outline (section Outline). The top's strips are
+sized again for its cells, and the west band is one step of the tile grid
+wider, so the die is 1.728 um wider and 1.620 um lower, and every pin moves
+with the outline (section Pins). The pins are now placed by the flow from
+the floorplan and held to a committed plan, so later releases keep them.
+The chains keep their ports and the flops in each chain, but the top's
+netlist changes, so test patterns must be generated again. The figures of
+release 1.4 come from release run ``release_6`` on runs
+``ecf_tile_route_5`` and ``ecf_top_route_43``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS
+     - FF
+   * - setup, top alone (sign-off)
+     - +43.4 ps
+     - +216.4 ps
+   * - hold, top alone (sign-off)
+     - +13.8 ps
+     - +2.2 ps
+   * - setup, flat
+     - +38.3 ps
+     - +208.7 ps
+   * - hold, flat
+     - +13.3 ps
+     - +3.7 ps
+   * - elimination loop in every tile instance, flat
+     - +142.2 ps
+     -
+   * - mean clock arrival at the top's registers, ``clk``
+     - 505.3 ps
+     - 325.9 ps
+   * - static IR drop, worst rail of the top (share 2%)
+     - 1.32%
+     -
+
+Where the sections below give figures of run ``ecf_top_route_37``, they
+describe the design as it stood in release 1.1, and only the outline, pins,
+supply straps and the figures above have been measured again.
+
 Release 1.3
 -----------
 
@@ -806,20 +853,20 @@ enable that is not tied instead of listing the top's bands, and passes on
      - listed in
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
-       81 in ``ecf_top_signoff_11`` and ``ecf_tile_signoff_5``, the rest
-       not run
+       81 in ``release_6``, the rest not run
      - Mirepoix-ECF top sign-off runs
-   * - the top's utilization below its target
-     - 56.2% of the strips after the last repair in ``ecf_top_route_39``,
-       against 62%, because release 1.3 keeps the outline
-     - ``signoff/pending``, Mirepoix-ECF top floorplan (Hold margins)
-   * - the top's hold at the crystal pins
-     - +0.1 ps at FF at sign-off in ``ecf_top_signoff_11``, where the
-       flow reads no end below +3.4 ps, so the gap to sign-off (at least
-       3.3 ps) exceeds the 2 ps margin on this layout
-     - ``runs/area_recovery.rst``
-   * - the tile's loop and D-pin hold cells
-     - the flow's loop estimate fell from 107.6 to 75.6 ps and the hold
-       cells on D pins rose from 204 to 462 with the new chain order, with
-       no cause traced; flat timing's loop report reads +142.2 ps
-     - ``runs/area_recovery.rst``
+   * - the top's cells after the last repair vary between runs
+     - 3,172.6 to 3,351.2 um2 on outlines within 190 um2 of strips
+       (runs ``ecf_top_route_41`` to ``_43``), about two points of
+       utilization; release 1.4 reads 61.4%
+     - ``runs/top_outline_1_4.rst``
+   * - the tile's loop and D-pin hold cells after the chain order
+     - traced to the chain order stage (loop) and to hold repair at
+       routing (D pins); the tile of release 1.3 is kept, flat timing's
+       loop report reads +142.2 ps
+     - ``runs/tile_chain_order_loop.rst``
+   * - the tile's flow takes its port budgets' reference register for both
+       corners at once
+     - the tile's sign-off hold (+11.9 ps at FF) keeps its 8 ps margin;
+       not changed
+     - ``runs/top_hold_reference.rst``

@@ -190,3 +190,4 @@ ecf_top_route_40,2026-12-25,top,6_final,23.0,0.0,2.1,1921,0,3286.4,"outline atte
 ecf_top_route_41,2026-12-25,top,6_final,25.7,0.0,3.7,1,0,3172.6,"outline attempt 2: the west band's words take half of its strip's tracks (band 12.096 um), the upper strip three rows, the north M8 strap narrowed to the die edge; die 373.248 x 393.930 um, 5,350.9 um2 of strips; 59.3% after the last repair"
 ecf_top_route_42,2026-12-25,top,6_final,45.8,0.0,2.2,2,3,3351.2,"outline attempt 3: growth measured on run 41 (south 43 rows, spine 16), with the pin plan, the placement stage's reset gates and the reference register at each corner; die 373.248 x 393.120 um, 5,161.0 um2 of strips; 64.9%, spine 69.0%; three router violations in the VSS grid (V7 cut and M7 spacing at 70.45, 204.10 um); not kept"
 ecf_top_route_43,2026-12-25,top,6_final,39.5,0.0,2.3,2,0,3284.4,"release 1.4 layout: attempt 2's outline with the pin plan, the placement stage's reset gates and the reference register at each corner; 61.4% of 5,350.9 um2 of strips after the last repair; placement +52.3 ps; check-targets and check-flow pass"
+release_6,2026-12-25,both,sign-off,43.4,0.0,2.2,2,0,3284.4,"make signoff THREADS=8 on a clean clone of 23b0a6e with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal ecf_tile_route_5 and ecf_top_route_43), own checks pass with nothing pending; flat SS func +38.3/+13.3 ps, FF +208.7/+3.7 ps, shift met, loop +142.2 ps in every instance; top 3,284.4 um2, 130.78 mW, IR 1.32%; make handoff model-check: 0 unexplained at both levels"
