@@ -477,14 +477,14 @@ Pins
      - ``clu_*``, ``hclk``, ``hresetn``, ``ahb_*``
      - 155
      - M4
-     - 204.4
-     - 4,258, 4%
+     - 203.3
+     - 4,235, 4%
    * - north
      - ``scan_*``, ``test_mode``, ``scan_en``
      - 508
      - M5
-     - 371.5
-     - 7,739, 7%
+     - 373.2
+     - 7,776, 7%
 
 The pin stage places every pin itself, on a track of its layer, from the
 floorplan as built: the die, the notch, the tile instances, the tile's pins
