@@ -61,6 +61,19 @@ output check, the target figures, the scan enable report and the hold cell
 count. ``make check-targets`` and ``make check-flow`` pass with nothing
 open, and ``signoff/pending`` is empty.
 
+``make handoff model-check`` wrote the views of both levels, and the model
+check leaves none of the 3,192 figures of the top and none of the 394 of
+the tile unexplained at SS, TT and FF. The top's LEF gives SIZE 373.248 BY
+393.93 with the L's corners in a comment.
+
+``signoff run --release`` then passed on the release run's build at both
+levels (``SIGNOFF PASS ecf_tile: 28 passed`` and ``SIGNOFF PASS ecf_top: 30
+passed``, ended at 15:23 and 15:37), with ``record`` comparing every figure
+to ``runs/signoff.csv`` as written from this run.
+
+While the release run ran, ``.ci/run`` on a clean clone of commit 23b0a6e
+with an empty home folder passed in 35 minutes.
+
 Before and after
 ----------------
 
