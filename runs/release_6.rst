@@ -68,7 +68,7 @@ the tile unexplained at SS, TT and FF. The top's LEF gives SIZE 373.248 BY
 
 ``signoff run --release`` then passed on the release run's build at both
 levels (``SIGNOFF PASS ecf_tile: 28 passed`` and ``SIGNOFF PASS ecf_top: 30
-passed``, ended at 15:23 and 15:37), with ``record`` comparing every figure
+passed``, ended at 15:13 and 15:34), with ``record`` comparing every figure
 to ``runs/signoff.csv`` as written from this run.
 
 While the release run ran, ``.ci/run`` on a clean clone of commit 23b0a6e
