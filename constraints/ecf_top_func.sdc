@@ -83,6 +83,7 @@ proc data_pins {pattern} {
     get_pins -of_objects [get_cells $pattern] -filter "name == D"
 }
 set core_reset_first [data_pins u_core_reset_sync.stage1*]
+set fabric_reset_first [data_pins u_status_sync.u_reset_sync.stage1*]
 set run_first [data_pins u_config.u_run_sync.stage1*]
 set capture [data_pins {u_config.threshold* u_config.factor* u_config.tile_mask*}]
 set status_first [data_pins {u_status_sync.u_error_sync.stage1* u_status_sync.u_lock_lost_sync.stage1*
@@ -99,6 +100,17 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first $period
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_first
 
+# core reset into the fabric side
+# The status edge detectors hold while the fabric copy of the core reset
+# reads 0. The error and lock-lost toggles that the core reset clears change
+# two core edges after the core synchronizer's first stage samples the pin,
+# so the copy's first stage must see the pin before the toggles' own
+# synchronizers see them cleared, or a core reset alone reports an error. One
+# core period from the pin keeps that order, as it bounds the core's first
+# stage, and hold is meaningless.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $fabric_reset_first $period
+set_false_path -hold -from [get_ports rst_n] -to $fabric_reset_first
+
 # RUN into the core
 # RUN enters the core only through its two-flop synchronizer. The bound of one
 # core period keeps the resolution time of the first stage, and hold is
@@ -107,9 +119,15 @@ set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $run_first $peri
 set_false_path -hold -from [get_clocks hclk] -to $run_first
 
 # threshold, factor and tile mask into the core
-# The captured bits are written at least one fabric cycle before RUN rises and
-# are loaded only in the cycle after the synchronized RUN rises, so they are
-# stable when taken. One core period bounds their skew against RUN.
+# The capture flops load only at the core edge after a rise of the
+# synchronized RUN; the delayed copy of RUN has no reset, so a core reset
+# loads nothing. The fabric registers change only by a write while RUN is 0,
+# or at an hresetn edge, which clears RUN at the same edge. They are
+# therefore stable from a fabric cycle before RUN rises until RUN falls. With
+# RUN's wire bounded by one core period above, the capture comes at most four
+# core periods (3.33 ns) after RUN's fabric edge, before the next fabric edge
+# (4 ns), at which hresetn could clear them. One core period bounds the bits'
+# own wires, and hold is meaningless.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $capture $period
 set_false_path -hold -from [get_clocks hclk] -to $capture
 

@@ -70,7 +70,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $run_first $peri
 set_false_path -hold -from [get_clocks hclk] -to $run_first
 
 # threshold, factor and tile mask into the core
-# Captured only behind the synchronized RUN, as in functional mode.
+# Loaded only at the core edge after a rise of the synchronized RUN, while the
+# fabric registers are stable, for the reasons that the functional
+# constraints give.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $capture $period
 set_false_path -hold -from [get_clocks hclk] -to $capture
 

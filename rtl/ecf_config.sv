@@ -29,13 +29,13 @@ module ecf_config #(
     .q   (run_sync)
   );
 
-  // starts wait for the delayed copy, so that the first one already carries the new capture
+  // The delayed copy has no reset, so that only a rise of the synchronized
+  // RUN captures. A core reset then keeps the configuration of the last rise,
+  // and no capture samples the fabric registers while hresetn may be
+  // clearing them. A start is registered at the same edge as the capture, so
+  // the first one already carries the new configuration.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      run <= 1'b0;
-    end else begin
-      run <= run_sync;
-    end
+    run <= run_sync;
   end
 
   assign run_next = run_sync;

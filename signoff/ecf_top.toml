@@ -84,7 +84,7 @@ reason = "RUN enters the core through a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.threshold", "u_ahb_regs.factor", "u_ahb_regs.tile_mask"]
-reason = "threshold, factor and tile mask are written only while RUN is 0 and are loaded in the cycle after the synchronized RUN rises"
+reason = "threshold, factor and tile mask change only by a write while RUN is 0 or at hresetn, which clears RUN with them; the core loads them only at the edge after a rise of the synchronized RUN, at most four core periods after RUN's fabric edge and so before the next one, and a core reset loads nothing"
 
 [[crossing]]
 scheme = "synchroniser"
