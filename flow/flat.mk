@@ -88,8 +88,11 @@ flat-timing: $(flat_sessions) $(FLAT_BUILD)/loop.pass
 # bad inputs
 # A loop prefix that names no instance, a tile SPEF cut after its first net,
 # a tile SPEF of the fast corner in a slow session, constraints without the
-# chain inputs' false path, and constraints with a false path from a crystal
-# pin must each stop the run with its own message.
+# chain inputs' false path, constraints with a false path from a crystal
+# pin, and constraints whose core clock uncertainty eats the setup or the
+# hold slack must each stop the run with its own message.
+FLAT_FAULT_SETUP_UNCERTAINTY := 400
+FLAT_FAULT_HOLD_UNCERTAINTY := 150
 FLAT_FAULT := $(FLAT_BUILD)/fault
 
 flat_expect_failure = if $(1) > $(2) 2>&1; then echo "$(2): passed on a bad input"; exit 1; fi; \
@@ -118,3 +121,13 @@ flat-timing-fault: $(FLAT_BUILD)/flat.md5
 	@$(call flat_expect_failure,$(call flat_env,slow) MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" \
 		SDC_FILE=$(FLAT_FAULT)/crystal_false.sdc RESULTS=$(FLAT_FAULT) \
 		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/crystal_false.log,unconstrained endpoints at slow func are not allowed)
+	@{ cat $(TOP_SDC); echo 'set_clock_uncertainty -setup $(FLAT_FAULT_SETUP_UNCERTAINTY) [get_clocks clk]'; } \
+		> $(FLAT_FAULT)/setup_short.sdc
+	@$(call flat_expect_failure,$(call flat_env,slow) MODE=func CORNER_LIB_FILES="$(SLOW_LIBS)" \
+		SDC_FILE=$(FLAT_FAULT)/setup_short.sdc RESULTS=$(FLAT_FAULT) \
+		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/setup_short.log,timing not met at slow func: setup slack -)
+	@{ cat $(TOP_SDC); echo 'set_clock_uncertainty -hold $(FLAT_FAULT_HOLD_UNCERTAINTY) [get_clocks clk]'; } \
+		> $(FLAT_FAULT)/hold_short.sdc
+	@$(call flat_expect_failure,$(call flat_env,fast) MODE=func CORNER_LIB_FILES="$(FAST_LIBS)" \
+		SDC_FILE=$(FLAT_FAULT)/hold_short.sdc RESULTS=$(FLAT_FAULT) \
+		$(PNR) flow/flat_timing.tcl,$(FLAT_FAULT)/hold_short.log,timing not met at fast func: hold slack -)

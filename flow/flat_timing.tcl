@@ -255,4 +255,25 @@ if {[info exists ::env(LOOP_REPORT)]} {
     puts $report [join $lines \n]
     close $report
     puts [join $lines \n]
+
+    # verdict
+    # The report above stays either way. Negative setup or hold slack, or any
+    # failing endpoint, fails the session.
+    set faults {}
+    foreach {kind check} {setup max hold min} {
+        set slack [sta::worst_slack -$check]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            lappend faults "$kind slack reads '$slack'"
+        } elseif {$slack < 0} {
+            lappend faults [format "%s slack %.1f ps" $kind $slack]
+        }
+        set failing [sta::endpoint_violation_count $check]
+        if {$failing} {
+            lappend faults "$failing $kind endpoints failing"
+        }
+    }
+    if {[llength $faults]} {
+        error "flat: timing not met at $::env(CORNER) $::env(MODE): [join $faults {, }] (worst paths in\
+            ${session}_setup.rpt and ${session}_hold.rpt)"
+    }
 }
