@@ -600,8 +600,9 @@ these, with a minimum of 0 on every port that has one:
      - output 2,000
    * - ``rst_n``
      - ``hclk`` in ``func``, ``clk`` in ``shift``
-     - input 330, and at most 831.67 to the first stage of the core reset
-       synchronizer, clock latency ignored, with no hold check
+     - input 330, and at most 831.67 to the first stages of the core reset
+       synchronizer and of the ``hclk`` copy of the core reset, clock latency
+       ignored, with no hold check
      - input 330
    * - ``scan_in[0]`` to ``scan_in[251]``
      - ``clk``

@@ -307,7 +307,9 @@ cycles. In cycle ``6p+j`` of that window (pass ``p`` from 0 to 4, phase ``j``
 from 0 to 5) lane 0 carries the word of tile ``2j`` and lane 1 the word of
 tile ``2j+1`` for pass ``p``. ``clu_valid[l]`` is high when the lane carries a
 word, and a lane that would carry a tile beyond ``NUM_TILES - 1`` is not
-valid. ``clu_bx0`` is high in the first cycle of the window only. The last
+valid. A lane that is not valid carries 0, except in the first cycle of a
+core reset, when it may still carry that cycle's word. ``clu_bx0`` is high in
+the first cycle of the window only. The last
 cluster word of a crossing leaves 48 cycles after the cycle in which word 29
 of that crossing is on ``xtal_data``.
 
@@ -364,7 +366,7 @@ An address phase in the second cycle of an ERROR response is taken.
      - RO
      - 1
      - ``CORE_IDLE``: no crossing start has been forwarded to the tiles in
-       the last 80 core cycles
+       the last 80 core cycles, or since the last core reset
    * -
      -
      - 2
@@ -506,10 +508,11 @@ Resets
      - a reset of this domain alone
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - clears the crossing lock, the configuration capture, the tiles and the
-       output valids. The AHB registers keep their values, and the core
-       captures CONFIG and TILE_MASK again once its copy of
-       ``RUN`` rises after the reset. No tile error is reported for the reset.
+     - clears the crossing lock, the tiles and the output valids. The AHB
+       registers keep their values. The core keeps its synchronized copy of
+       ``RUN`` and its captured configuration, so with ``RUN`` at 1 a start in
+       the first cycle after the release is forwarded with the configuration
+       of the last ``RUN`` rise. No tile error is reported for the reset.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - clears the AHB registers, so ``RUN`` falls. Regions in flight finish

@@ -231,8 +231,9 @@ A majority is a count ``n`` with ``2n > NUM_TILES`` (5 of 8, 6 of 10, 7 of
 third crossing that shows it. A majority at another phase while a candidate is
 counting replaces the candidate with a count of one, and a majority at phase 0
 leaves the candidate as it is. Every start that the phase gives counts as the
-last start for the 30-cycle rule, whether or not it is forwarded. A normal
-move therefore sets ``LOCK_LOST`` at the two old phase 0 cycles before it.
+last start for the 30-cycle rule, whether or not it is forwarded. A move sets
+``LOCK_LOST`` at each old phase 0 before it: two, or three when an old phase 0
+passes before the first majority at the new phase.
 Stream words between the old and the new phase belong to no region.
 
 Crossing starts are never less than 30 cycles apart. A start is forwarded to
@@ -250,10 +251,12 @@ Configuration capture
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core captures the seed threshold and strip factor from the AHB registers
-in the cycle after its synchronized copy of ``RUN`` rises. Starts are enabled
-by a copy of ``RUN`` one cycle later than the synchronizer, so the first start
-forwarded after a capture already carries the new configuration. AHB writes to
-CONFIG are refused while ``RUN`` is set, so the captured bits are stable. A
+in the cycle after its synchronized copy of ``RUN`` rises, and only then. A
+start is registered in the same cycle as the capture, so the first start
+forwarded after a capture already carries the new configuration. The copy of
+``RUN`` that marks the rise has no reset, so a core reset captures nothing
+and keeps the configuration of the last rise. AHB writes to CONFIG are
+refused while ``RUN`` is set, so the captured bits are stable. A
 new capture reaches the tiles only with a forwarded crossing start, and each
 tile takes it with word 0 of the region that starts there. The
 tile mask is captured in the same cycle (see Tile mask).
@@ -264,9 +267,9 @@ Merge
 In phase ``j`` (0 to 5) of each pass, lane 0 carries ``tile[2j]`` and lane 1
 ``tile[2j+1]``. The merge starts its six phases when the word of tile 0
 arrives with its valid, so a crossing's 60 words leave in pass order over 30
-cycles, and ``clu_bx0`` marks the pair of phase 0 of pass 0. A lane that is
-not valid carries 0. The first pair of a crossing leaves 48 cycles after word
-0 of the crossing is on ``xtal_data``.
+cycles, and ``clu_bx0`` marks the pair of phase 0 of pass 0. The first pair
+of a crossing leaves 48 cycles after word 0 of the crossing is on
+``xtal_data``.
 
 Status
 ~~~~~~
@@ -423,11 +426,13 @@ bypasses the reset synchronizers.
 
 Both reset synchronizers sample the pin as data on their own clock, so
 assertion also takes two edges and the clocks must run during a reset. The
-``hclk`` copy of the core reset samples the ``rst_n`` pin directly. A tile
-registers its reset at its port, so it is reset one cycle after that port,
-and a start that arrives with the first high ``rst_n`` at the tile port is
-taken. The first stream word taken after a core reset is the one on the pins
-in the first cycle after the synchronized reset is released.
+``hclk`` copy of the core reset samples the ``rst_n`` pin directly, over a
+wire bounded like the core synchronizer's by one core period, so it sees the
+pin before the status synchronizers see the toggles that the core reset
+clears. A tile registers its reset at its port, so it is reset one cycle after
+that port, and a start that arrives with the first high ``rst_n`` at the tile
+port is taken. The first stream word taken after a core reset is the one on
+the pins in the first cycle after the synchronized reset is released.
 
 The minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles
 for ``hresetn``. The core reset takes 4 ``clk`` cycles to reach every tile
