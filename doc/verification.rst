@@ -97,8 +97,8 @@ the status events still in flight uncertain until the next clear.
 Runs
 ----
 
-Each run takes well under a second of simulation except ``reset_crossing``,
-which takes about four, and all eleven take about 12 s together.
+Each run takes about a second of simulation except ``reset_crossing``,
+which takes about six, and all twelve take about 19 s together.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,14 @@ which takes about four, and all eleven take about 12 s together.
        faults and AHB activity, then reset values and correct regions.
        ``rst_n`` in each of eight cycles around a rise of ``RUN``, ``hresetn``
        one to four ``hclk`` cycles after it, and both resets across the
-       passage of a tile error toggle into the ``hclk`` domain.
+       passage of a tile error toggle into the ``hclk`` domain. Then, with
+       threshold 1023, factor 7 and a random tile mask, ``rst_n`` rises in
+       cycle R, word 0 of a crossing is on the pins in R+2, and the first
+       ``hclk`` edge that samples ``hresetn`` low falls in each cycle from
+       R-2 to R+4 in turn. One masked and one unmasked tile get a region
+       error in that crossing. It must be dropped or come out under the
+       configuration and mask of the last ``RUN`` rise, and no later crossing
+       may be forwarded before ``RUN`` is set again.
      - R4, R7
    * - ``registers``
      - Reset values, read-only bits, unmapped addresses, address bits 1:0,
@@ -197,6 +204,14 @@ bench passes and every region takes five passes of exactly six cycles, and
 ``make workload-broken-check`` passes only if a copy whose tiles stop after
 four passes fails it.
 
+``make bench-broken-check`` runs ``reset_crossing`` on a copy of the RTL in
+which the core reset clears the delayed copy of ``RUN`` in the configuration
+capture (``tests/cases/bench/config_capture_in_reset.patch``). The core then
+captures in every cycle of the reset and in the first cycle after it, so an
+``hresetn`` edge in R+1 or R+2 gives the crossing threshold 0, factor 0 and
+no mask. The target passes only if the run fails on the words of that
+crossing.
+
 Findings R1, R2 and R9 concern scan, the elimination loop and the floorplan,
 and are covered outside this testbench.
 
@@ -204,10 +219,8 @@ Tile mask
 ~~~~~~~~~
 
 TILE_MASK came in release 1.2 as an ECO, whose bench changes are part of the
-testbench from release 1.3 on. From then ``tb/ecf_tb.sv`` and
-``tb/ecf_tb_pkg.sv`` are locked as the specification's testbench, and
-``signoff lock`` fails if they differ from it. The bench has twelve runs: the
-eleven above and ``tile_mask``. The model keeps TILE_MASK as the fabric side
+testbench from release 1.3 on. The bench has twelve runs: the eleven above
+and ``tile_mask``. The model keeps TILE_MASK as the fabric side
 holds it, refused while ``RUN`` is set and cleared by ``hresetn``, and the
 core's copy as taken at each rise of ``RUN``. Each word on a lane is compared
 with the model word, with bits 23 and 31 cleared when the core's copy holds

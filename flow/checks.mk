@@ -82,7 +82,7 @@ ci-early: ci-flow
 # the broken input that it must fail on, and the own target figures
 ci-sim: ci-flow
 	$(MAKE) --no-print-directory xprop xprop-broken-check scan-sim scan-sim-broken-check flat-timing flat-timing-fault \
-		workload workload-broken-check mutant-proof tile-passes tile-passes-broken-check target-figures \
+		workload workload-broken-check mutant-proof tile-passes tile-passes-broken-check bench-broken-check target-figures \
 		scan-enable-report scan-enable-report-broken-check hold-cells hold-cells-fault pin-plan-fault
 
 ci: ci-function ci-mutants ci-flow ci-early ci-sim check-targets check-flow

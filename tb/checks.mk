@@ -229,3 +229,32 @@ tile-passes-broken-check: workload-models
 	$(call passes_broken,processing_last_word,tests/cases/mutants/top_processing_last_word.patch,^FIGURE tile_words_extra [1-9])
 	$(call passes_broken,processing_pick,tests/cases/mutants/top_processing_pick.patch,^FIGURE tile_words_extra [1-9])
 	$(call passes_broken,idle_lane_data,tests/cases/bench/idle_lane_data.patch,lane [01] carries .* while not valid)
+
+# configuration capture in a core reset
+# The reset_crossing run must fail on a copy whose delayed RUN is cleared by
+# the core reset, and for that reason: the crossing after the release comes
+# out with the configuration that hresetn left in the fabric registers.
+BENCH_BUILD := build/bench
+BENCH_BROKEN := tests/cases/bench/config_capture_in_reset.patch
+BENCH_BROKEN_DIR := $(BENCH_BUILD)/config_capture_in_reset
+BENCH_BROKEN_LOG := $(BENCH_BROKEN_DIR)/reset_crossing.log
+BENCH_BROKEN_LINE := of a core reset release: the crossing with word 0 in cycle
+
+.PHONY: bench-broken-check
+
+bench-broken-check: workload-models
+	@rm -rf $(BENCH_BROKEN_DIR) && mkdir -p $(BENCH_BROKEN_DIR)
+	@cp -r rtl $(BENCH_BROKEN_DIR)/
+	@patch -s -p1 -d $(BENCH_BROKEN_DIR) < $(BENCH_BROKEN)
+	@printf '%s\n' $(SEQUENTIAL_MODELS) $(WORKLOAD_BUILD)/flavors.v $(addprefix $(BENCH_BROKEN_DIR)/,$(TILE_RTL) $(TOP_RTL)) \
+		$(BENCH_DIR)/ecf_tb_pkg.sv $(BENCH_DIR)/ecf_tb.sv > $(BENCH_BROKEN_DIR)/files.f
+	@timeout $(CHECK_TIMEOUT) $(call simulate_cells,$(BENCH_BROKEN_DIR)/files.f,ecf_tb,1) \
+		+test=reset_crossing +period_ns=$(WORKLOAD_PERIOD) > $(BENCH_BROKEN_LOG) 2>&1; \
+	if grep -q '^BENCH PASS' $(BENCH_BROKEN_LOG) || ! grep -q '^BENCH FAIL reset_crossing' $(BENCH_BROKEN_LOG); then \
+		tail -20 $(BENCH_BROKEN_LOG); echo "bench: FAIL, the broken copy gave no failure, log in $(BENCH_BROKEN_LOG)"; exit 1; \
+	fi
+	@grep -q '$(BENCH_BROKEN_LINE)' $(BENCH_BROKEN_LOG) \
+		|| { grep '^bench: error' $(BENCH_BROKEN_LOG) | head -5; \
+		echo "bench: FAIL, the broken copy failed for another reason, log in $(BENCH_BROKEN_LOG)"; exit 1; }
+	@grep '$(BENCH_BROKEN_LINE)' $(BENCH_BROKEN_LOG)
+	@echo "bench: the broken copy failed as it must"

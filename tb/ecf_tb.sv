@@ -2299,6 +2299,150 @@ module ecf_tb;
     join
   endtask
 
+  // hresetn around the release of a core reset
+
+  // hclk edges closer than this to a clk edge are not used
+  localparam real EDGE_MARGIN = 0.1;
+
+  function automatic string release_name(int offset);
+    if (offset == 0)
+      return "R";
+    return offset < 0 ? $sformatf("R%0d", offset) : $sformatf("R+%0d", offset);
+  endfunction
+
+  // The first crossing far enough ahead whose word 0 comes two cycles after a
+  // release in cycle R with an hclk rising edge inside cycle R + offset. The
+  // clock phases are measured here, because the simulator rounds the clk
+  // half period to the time precision.
+  task automatic find_release(int offset, output int release_cycle, output realtime hclk_edge);
+    realtime hclk_time;
+    realtime clk_time;
+    realtime period;
+    int reference;
+    int word0;
+
+    @(posedge hclk);
+    hclk_time = $realtime;
+    wait_clk(1);
+    clk_time = $realtime;
+    reference = cycle;
+    wait_clk(1);
+    period = $realtime - clk_time;
+
+    word0 = next_word0(cycle + 45);
+    release_cycle = -1;
+    hclk_edge = 0;
+    for (int crossing = 0; crossing < 40 && release_cycle < 0; crossing++) begin
+      realtime low;
+      realtime high;
+      realtime edge_time;
+      low = clk_time + (word0 - 2 + offset - reference - 0.5) * period + EDGE_MARGIN;
+      high = low + period - 2 * EDGE_MARGIN;
+      edge_time = hclk_time + $ceil((low - hclk_time) / HCLK_PERIOD) * HCLK_PERIOD;
+      if (edge_time < high) begin
+        release_cycle = word0 - 2;
+        hclk_edge = edge_time;
+      end else
+        word0 += WORDS;
+    end
+    if (release_cycle < 0)
+      fail($sformatf("no crossing within 40 puts an hclk edge in cycle %s of a core reset release",
+                     release_name(offset)));
+  endtask
+
+  // rst_n rises in cycle R, word 0 is on the pins in R+2, and the first hclk
+  // edge that samples hresetn low is in R + offset. No crystal reaches the
+  // threshold of 1023, so no word may carry cluster valid, and a region error
+  // on one masked and one unmasked tile shows the mask in bit 31.
+  task automatic release_with_fabric_reset(int offset, output bit forwarded);
+    config_t settings;
+    logic [NUM_TILES-1:0] mask;
+    int masked_tile;
+    int open_tile;
+    int release_cycle;
+    int word0;
+    int case_start;
+    int valid_words;
+    int shown_errors;
+    int later_windows;
+    realtime hclk_edge;
+    string name;
+
+    name = $sformatf("hresetn edge in cycle %s of a core reset release", release_name(offset));
+    settings = make_config(1023, 7);
+    mask = $urandom_range(1, (1 << NUM_TILES) - 2);
+    masked_tile = -1;
+    open_tile = -1;
+    for (int tile = NUM_TILES - 1; tile >= 0; tile--)
+      if (mask[tile])
+        masked_tile = tile;
+      else
+        open_tile = tile;
+
+    // armed by a RUN rise
+    if (shadow_run)
+      ahb_write(CTRL, 0);
+    ahb_write(TILE_MASK, 32'(mask));
+    configure(settings);
+
+    find_release(offset, release_cycle, hclk_edge);
+    if (release_cycle < 0)
+      return;
+    word0 = release_cycle + 2;
+    case_start = word0 + 1;
+    inject(masked_tile, word0 + 5, INJECT_DROP_VALID);
+    inject(open_tile, word0 + 7, INJECT_DROP_VALID);
+    rst_from = release_cycle - 32;
+    rst_until = release_cycle;
+
+    // hresetn falls at the hclk falling edge before the chosen rising edge
+    wait_until(hclk_edge - 0.875 * HCLK_PERIOD);
+    hrst_left = 8;
+    wait (hresetn === 0);
+    @(posedge hclk);
+    if (cycle != release_cycle + offset || $realtime > hclk_edge + 0.01 || $realtime < hclk_edge - 0.01)
+      fail($sformatf("%s: the first hclk edge with hresetn low came in cycle %0d at %0.3f ns, planned %0d at %0.3f ns",
+                     name, cycle, $realtime, release_cycle + offset, hclk_edge));
+    wait (hrst_left == 0);
+    wait_hclk(2);
+
+    wait (cycle > case_start + WORDS + LATENCY + WINDOW);
+    forwarded = window_started(case_start);
+    if (forwarded) begin
+      window_log_t entry;
+      foreach (window_log[index])
+        if (window_log[index].matched && window_log[index].start_cycle == case_start)
+          entry = window_log[index];
+      valid_words = 0;
+      shown_errors = 0;
+      for (int tile = 0; tile < NUM_TILES; tile++)
+        for (int pass = 0; pass < PASSES; pass++) begin
+          if (entry.words[tile][pass][23] !== 0)
+            valid_words++;
+          if (mask[tile] && entry.words[tile][pass][31] !== 0)
+            shown_errors++;
+        end
+      if (entry.misses > 0 || valid_words > 0 || shown_errors > 0)
+        fail($sformatf("%s: the crossing with word 0 in cycle %0d left %0d words unlike threshold %0d factor %0d mask %h, %0d with cluster valid and %0d of masked tiles with region error",
+                       name, word0, entry.misses, settings.threshold, settings.factor, mask, valid_words,
+                       shown_errors));
+    end
+
+    // nothing forwarded behind it while RUN is 0
+    later_windows = 0;
+    foreach (window_log[index])
+      if (window_log[index].window_cycle > case_start + LATENCY - 1)
+        later_windows++;
+    if (later_windows > 0)
+      fail($sformatf("%s: the crossings after the one from cycle %0d opened %0d windows while hresetn had cleared RUN",
+                     name, word0, later_windows));
+    if (forwarded)
+      note($sformatf("%s: crossing with word 0 in cycle %0d forwarded", name, word0));
+    else
+      note($sformatf("%s: crossing with word 0 in cycle %0d not forwarded", name, word0));
+    ahb_write(TILE_ERROR, '1);
+  endtask
+
   task automatic test_reset_crossing();
     config_t settings;
     logic [31:0] data;
@@ -2390,6 +2534,25 @@ module ecf_tb;
       tile_errors(2, 1);
       expect_read(TILE_ERROR, '1, 32'h4, "TILE_ERROR after a later error of tile 2");
       ahb_write(TILE_ERROR, 32'h4);
+    end
+
+    // hresetn in each cycle around the release of a core reset
+    begin
+      int forwarded_count;
+      sparse_peak_max = 1000;
+      forwarded_count = 0;
+      for (int offset = -2; offset <= 4; offset++) begin
+        bit forwarded;
+        release_with_fabric_reset(offset, forwarded);
+        if (forwarded)
+          forwarded_count++;
+      end
+      if (forwarded_count == 0)
+        fail("hresetn around a core reset release: no crossing after the release was forwarded");
+      sparse_peak_max = ET_MAX;
+      settings = make_config(70, 2);
+      configure(settings);
+      expect_core_settings(settings, "RUN set after the hresetn sweep");
     end
     drain();
   endtask
