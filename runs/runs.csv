@@ -191,3 +191,7 @@ ecf_top_route_41,2026-12-25,top,6_final,25.7,0.0,3.7,1,0,3172.6,"outline attempt
 ecf_top_route_42,2026-12-25,top,6_final,45.8,0.0,2.2,2,3,3351.2,"outline attempt 3: growth measured on run 41 (south 43 rows, spine 16), with the pin plan, the placement stage's reset gates and the reference register at each corner; die 373.248 x 393.120 um, 5,161.0 um2 of strips; 64.9%, spine 69.0%; three router violations in the VSS grid (V7 cut and M7 spacing at 70.45, 204.10 um); not kept"
 ecf_top_route_43,2026-12-25,top,6_final,39.5,0.0,2.3,2,0,3284.4,"release 1.4 layout: attempt 2's outline with the pin plan, the placement stage's reset gates and the reference register at each corner; 61.4% of 5,350.9 um2 of strips after the last repair; placement +52.3 ps; check-targets and check-flow pass"
 release_6,2026-12-25,both,sign-off,43.4,0.0,2.2,2,0,3284.4,"make signoff THREADS=8 on a clean clone of 23b0a6e with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal ecf_tile_route_5 and ecf_top_route_43), own checks pass with nothing pending; flat SS func +38.3/+13.3 ps, FF +208.7/+3.7 ps, shift met, loop +142.2 ps in every instance; top 3,284.4 um2, 130.78 mW, IR 1.32%; make handoff model-check: 0 unexplained at both levels"
+ecf_top_route_44,2026-12-25,top,6_final,40.8,0.0,3.1,6,0,3286.4,"configuration capture only at a rise of the synchronized RUN and rst_n bounded to the hclk copy of the core reset, on release 1.4's outline, pin plan and tile (ecf_tile_route_5); 61.4% of 5,350.9 um2 of strips after the last repair (53.8% placed); placement +46.3 ps; 1,237 hold cells and 233 chain input delay cells; check-targets and check-flow pass"
+flat_44,2026-12-25,top,flat timing,48.8,0.0,14.5,,,,"ecf_top_route_44 through twelve tiles of ecf_tile_route_5, each session now failing on negative slack: FF func +212.9 ps, hold +4.7 ps; shift passes at SS and FF; loop +142.2 ps in every instance (+142.3 in tiles 0 and 1); the two new slack faults fail as they must (setup -326.2 ps at SS, hold -137.3 ps at FF)"
+ecf_top_signoff_12,2026-12-25,top,sign-off,51.9,0.0,3.1,,0,3286.4,"make signoff on ecf_tile_route_5 and ecf_top_route_44: SIGNOFF PASS on the tile; the top passes every check but record (22 exceptions and 674 excepted endpoints against 20 and 672 recorded), hold at FF worst at xtal_bx0[2]; power 131.02 mW, IR 1.43%"
+ecf_top_signoff_13,2026-12-26,top,sign-off,51.9,0.0,3.1,,0,3286.4,"signoff --record on ecf_top_route_44: SIGNOFF PASS, 29 checks, record not compared; its figures written to runs/signoff.csv; coverage 99.5% of lines and 99.2% of branches with the new reset case, mutants 90%"

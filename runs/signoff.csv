@@ -19,16 +19,16 @@ ecf_top,bench_cycles_per_region,30
 ecf_top,bench_latency_cycles,48
 ecf_top,bench_mismatches,0
 ecf_top,bench_passes_per_region,5
-ecf_top,cell_area_um2,3284.44
+ecf_top,cell_area_um2,3286.45
 ecf_top,core_area_um2,146731
 ecf_top,die_area_um2,147034
-ecf_top,excepted_endpoints,672
-ecf_top,exceptions,20
-ecf_top,hold_slack_ns,0.002206
+ecf_top,excepted_endpoints,674
+ecf_top,exceptions,22
+ecf_top,hold_slack_ns,0.003104
 ecf_top,max_delays_ns,14.8317
 ecf_top,period_ns,0.83167
-ecf_top,power_mw,130.78
-ecf_top,setup_slack_ns,0.04344
-ecf_top,synth_cells,7427
+ecf_top,power_mw,131.024
+ecf_top,setup_slack_ns,0.051918
+ecf_top,synth_cells,7397
 ecf_top,timed_endpoints,18140
-ecf_top,wire_length_um,643922
+ecf_top,wire_length_um,648992
