@@ -707,10 +707,12 @@ pin 3.3 ps better than sign-off at FF and 3.3 ps worse at SS.
      - ``ecf_top_hold_7``
    * - crystal pins to the pin registers
      - +0.1 ps at FF, 0.0 ps at SS (+0.4 and +0.1 ps on the layout of
-       ``ecf_top_hold_ref_2``, +0.1 ps at FF on release 1.4's)
+       ``ecf_top_hold_ref_2``, +0.1 ps at FF on release 1.4's, 0.0 ps on
+       release 1.5's)
      - 2 ps
      - ``ecf_top_hold_ref_1``, ``ecf_top_hold_ref_2``,
-       ``ecf_top_route_43`` in ``release_6``
+       ``ecf_top_route_43`` in ``release_6``, ``ecf_top_route_44`` in
+       ``release_7``
    * - crystal pins to the crossing start and majority registers
      - -4.6 ps at FF, -8.5 ps at SS
      - 2 ps
@@ -739,11 +741,11 @@ ones than sign-off (an ``AO33x2`` on the hold path 4.4 ps faster at FF).
 Those two ends therefore read worse in the flow, for hold and for setup,
 which the margin need not cover.
 
-On release 1.4's layout (run ``ecf_top_route_43``) the worst hold end at
-FF is the crystal pin ``xtal_bx0[3]`` at ``tile[3].u_input_stage.bx0``,
-read at 2.3 ps by the flow's last report and at 2.2 ps by sign-off in the
-release run ``release_6``, so sign-off's hold stays above the 2 ps margin
-that the flow repairs to.
+On release 1.5's layout (run ``ecf_top_route_44``) the worst hold end at
+FF is the crystal pin ``xtal_bx0[2]`` at ``tile[2].u_input_stage.bx0``,
+read at 3.1 ps by the flow's last report and by sign-off in the release
+run ``release_7``, so sign-off's hold stays above the 2 ps margin that the
+flow repairs to.
 
 Inside a tile the whole gap comes
 from the parasitics: with flat timing's own extraction the tile alone reads

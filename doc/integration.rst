@@ -46,6 +46,47 @@ instances (``flat_top_9``) meets setup and hold in both modes at SS and FF.
 The timing model check passes on the views of both levels at SS, TT and
 FF (section Timing views). What is still open is listed at the end.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's tile, outline, pins and power grid. The core
+captures CONFIG and TILE_MASK only at a rise of its synchronized ``RUN``,
+and keeps them across a core reset (Mirepoix-ECF interface, Resets). The
+functional constraints also bound ``rst_n`` to the first stage of the
+``hclk`` copy of the core reset (section Constraints). The top's netlist
+changes, so test patterns must be generated again. The figures of release
+1.5 come from release run ``release_7`` on runs ``ecf_tile_route_5`` and
+``ecf_top_route_44``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS
+     - FF
+   * - setup, top alone (sign-off)
+     - +51.9 ps
+     - +222.7 ps
+   * - hold, top alone (sign-off)
+     - +18.8 ps
+     - +3.1 ps
+   * - setup, flat
+     - +48.8 ps
+     - +212.9 ps
+   * - hold, flat
+     - +14.5 ps
+     - +4.7 ps
+   * - elimination loop in every tile instance, flat
+     - +142.2 ps
+     -
+   * - mean clock arrival at the top's registers, ``clk``
+     - 518.3 ps
+     - 335.4 ps
+   * - static IR drop, worst rail of the top (share 2%)
+     - 1.43%
+     -
+
 Release 1.4
 -----------
 
@@ -854,12 +895,12 @@ enable that is not tied instead of listing the top's bands, and passes on
      - listed in
    * - DRC on part of the die only
      - the deck ran on 304 of the top's 1,520 windows and 36 of the tile's
-       81 in ``release_6``, the rest not run
+       81 in ``release_7``, the rest not run
      - Mirepoix-ECF top sign-off runs
    * - the top's cells after the last repair vary between runs
      - 3,172.6 to 3,351.2 um2 on outlines within 190 um2 of strips
        (runs ``ecf_top_route_41`` to ``_43``), about two points of
-       utilization; release 1.4 reads 61.4%
+       utilization; releases 1.4 and 1.5 read 61.4%
      - ``runs/top_outline_1_4.rst``
    * - the tile's loop and D-pin hold cells after the chain order
      - traced to the chain order stage (loop) and to hold repair at
@@ -871,3 +912,9 @@ enable that is not tied instead of listing the top's bands, and passes on
      - the tile's sign-off hold (+11.9 ps at FF) keeps its 8 ps margin;
        not changed
      - ``runs/top_hold_reference.rst``
+   * - the bench's start model is looser than the specification
+     - any crossing start within 6 core cycles before or 3 after a change
+       of ``RUN`` may be dropped, so the sweep of ``hresetn`` around a core
+       reset release requires only one of its seven crossings to be
+       forwarded (those of R+3 and R+4 were)
+     - Mirepoix-ECF verification
