@@ -195,3 +195,4 @@ ecf_top_route_44,2026-12-25,top,6_final,40.8,0.0,3.1,6,0,3286.4,"configuration c
 flat_44,2026-12-25,top,flat timing,48.8,0.0,14.5,,,,"ecf_top_route_44 through twelve tiles of ecf_tile_route_5, each session now failing on negative slack: FF func +212.9 ps, hold +4.7 ps; shift passes at SS and FF; loop +142.2 ps in every instance (+142.3 in tiles 0 and 1); the two new slack faults fail as they must (setup -326.2 ps at SS, hold -137.3 ps at FF)"
 ecf_top_signoff_12,2026-12-25,top,sign-off,51.9,0.0,3.1,,0,3286.4,"make signoff on ecf_tile_route_5 and ecf_top_route_44: SIGNOFF PASS on the tile; the top passes every check but record (22 exceptions and 674 excepted endpoints against 20 and 672 recorded), hold at FF worst at xtal_bx0[2]; power 131.02 mW, IR 1.43%"
 ecf_top_signoff_13,2026-12-26,top,sign-off,51.9,0.0,3.1,,0,3286.4,"signoff --record on ecf_top_route_44: SIGNOFF PASS, 29 checks, record not compared; its figures written to runs/signoff.csv; coverage 99.5% of lines and 99.2% of branches with the new reset case, mutants 90%"
+release_7,2026-12-26,both,sign-off,51.9,0.0,3.1,6,0,3286.4,"make signoff THREADS=8 on a clean clone of cddcb7b with an empty build folder: SIGNOFF PASS on ecf_tile and ecf_top (layouts equal ecf_tile_route_5 and ecf_top_route_44), own checks pass with nothing pending; flat SS func +48.8/+14.5 ps, FF +212.9/+4.7 ps, shift met, loop +142.2 ps in every instance; top 3,286.4 um2, 131.02 mW, IR 1.43%; make handoff model-check: 0 unexplained at both levels; signoff --release passes on both levels"
