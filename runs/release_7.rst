@@ -140,3 +140,6 @@ The rise in the top's combinational power was not traced to cells.
 
 Not run or not judged: DRC ran on sampled windows (304 of the top's 1,520,
 36 of the tile's 81), and the flat clock skew (69.2 ps at SS) is not judged.
+
+The layout picture in ``doc/ecf_top.png`` is that of run
+``ecf_top_route_44``, made by ``make doc/ecf_top.png``.
