@@ -918,3 +918,9 @@ enable that is not tied instead of listing the top's bands, and passes on
        reset release requires only one of its seven crossings to be
        forwarded (those of R+3 and R+4 were)
      - Mirepoix-ECF verification
+   * - the bench's fabric reset task can start ``hresetn`` one ``hclk``
+       cycle apart in two simulators
+     - it sets its count at the ``hclk`` falling edge on which the driver
+       reads it; the sweep around a core reset release sets the count away
+       from any edge and checks the edge that it planned
+     - Mirepoix-ECF verification
