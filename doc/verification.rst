@@ -315,6 +315,15 @@ running passes after its last region sends words that the merge never
 reads. The bounds in the table above leave the exact lag of each status bit
 unchecked, and the bench does not drive scan shift.
 
+The start model lets any start within the interval around a change of
+``RUN`` be dropped, although the specification decides most of them. The
+sweep of ``hresetn`` around a core reset release therefore requires only one
+of its seven crossings to be forwarded. The ``fabric_reset`` task sets its
+count at the ``hclk`` falling edge on which the driver reads it, so
+``hresetn`` can fall one ``hclk`` cycle later in one simulator than in
+another. The sweep sets its count away from any edge and checks that the
+first edge with ``hresetn`` low is the one it planned.
+
 Mutant proof
 ~~~~~~~~~~~~
 
