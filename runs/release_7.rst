@@ -73,7 +73,8 @@ to ``runs/signoff.csv`` as the release commit holds it.
 
 While those ran, ``.ci/run`` on a clean clone of commit a4ea731, which adds
 only the README and the documents to the release commit, passed with an
-empty home folder in 34 minutes.
+empty home folder in 34 minutes, and again on commit 639e402, which adds
+this record, in 34 minutes.
 
 Before and after
 ----------------
